@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. Each row is a fault that a case showed, the fix, and
+the test or run that covers it. A row stays open until that test or run exists
+and passes; the status column says where it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - Status
+   * - DR-1
+     - A write to word 0x0000 and a read of word 0x0010 in bank 0 hit SRAM 0
+       row 0, in opposite halves, on one edge when the read issues five
+       cycles after the write. The word compare sees two addresses, nothing is
+       forwarded, and the read returns the data of a read-write collision.
+     - serious
+     - The SRAM write port is clocked on the falling edge, so no read shares an
+       edge with a write. Forwarding covers E2, E3, W and WB1 only.
+     - Bench run ``same_address`` (half-row pairs and same-word pairs at issue
+       distances 1 to 6, every op as the second); the bank pipeline model.
+     - see below
+   * - DR-2
+     - Free-running SRAM clocks give 4.84 mW a macro in func and 1.08 mW in
+       shift, against 2.5 mW an access.
+     - serious
+     - Each SRAM port clock has its own ICG, enabled by that port's access.
+     - Sign-off power at each level in both modes, SRAM instance power
+       against 2.5 mW times the access rate.
+     - open
+   * - DR-3
+     - With toggle handshakes, an even number of mode writes and then a reset
+       of one side leave core and ring disagreeing.
+     - serious
+     - Four-phase handshakes that restart after a reset of either side; the
+       ring node sends ``MODE`` again after either reset; ``lsu_req_ready``
+       waits for the copy after a core reset; a snapshot that meets a core
+       reset completes with zeros.
+     - Bench runs ``reset_core``, ``reset_ring`` and ``reset_both``.
+     - see below
+   * - DR-4
+     - At 6 partitions, grouping by level leaves ``scan_clk_g3`` clocking
+       nothing.
+     - serious at 6
+     - Group table in ``atu_pkg`` with four non-empty groups at every setting.
+     - Scan shift simulation of the final netlists; elaboration at 6, 7 and 8.
+     - open
+   * - DR-5
+     - The core reset reaches level-3 partitions four cycles after the top, so
+       an op issued shortly before the reset still writes while its response
+       is dropped.
+     - minor
+     - The interface document states which ops may or may not have written.
+     - Bench run ``reset_core``.
+     - see below
+   * - DR-6
+     - At 6 or 7 partitions an address at or above the capacity truncates onto
+       a real word.
+     - minor
+     - ``req_oor`` goes with each bank request; the bank returns 0 and writes
+       nothing.
+     - Short directed run at 6 and 7 partitions.
+     - open
+   * - DR-7
+     - A flip-flop behind a clock gate that is off during a synchronous reset
+       keeps an unknown value.
+     - minor
+     - Logic clock gates are not used: the only gates are the SRAM port
+       gates, which hold no state. Every control flip-flop resets
+       synchronously.
+     - Four-state Icarus run from an all-X start.
+     - open
+   * - DR-8
+     - A fourth FP stage needs five bypass sources and a three-cycle hold.
+     - minor
+     - Not taken: the FP adders have three stages.
+     - Bank pipeline model, run at both depths.
+     - see below
+   * - DR-9
+     - Every SRAM input from a same-edge register misses 50 ps of hold at FF,
+       costing more hold buffers than the budget.
+     - minor
+     - Falling-edge write port; SRAM read clocks on the register tree;
+       hold-buffer budget by source.
+     - Hold-buffer area script at every placement and routing run.
+     - open
+   * - DR-10
+     - At 24,000 cells a partition the sizing rule picks 7 partitions, for
+       which the 8-partition floorplan does not hold.
+     - minor
+     - Floorplan, groups and chains derive from ``ATU_PARTITIONS``.
+     - Floorplan script at the chosen setting.
+     - open
+   * - DR-11
+     - An IR workload that sweeps addresses loads each partition at half and
+       each SRAM at a quarter access a cycle; strided code can put two adds a
+       cycle in four partitions and one read and one write a cycle in one
+       SRAM a bank.
+     - serious
+     - The power workload is eight conflict-free FP32 adds a cycle confined to
+       the eight banks of partitions 0 to 3, one SRAM a bank, rotating over
+       four rows.
+     - Bench run ``workload``; sign-off power and IR at both levels.
+     - open
+   * - DR-12
+     - A counter read on a ring without back-pressure cannot wait for data
+       that must first cross from the core clock.
+     - serious
+     - Counters are read from a snapshot: a write to ``SNAP`` starts it, a
+       busy bit shows it, and reads return the last completed snapshot in the
+       passing flit.
+     - Bench run ``ring``.
+     - see below
+   * - DR-13
+     - Scan ports had no stated launch or sampling clock, so a chip that
+       drives all chains on one edge loads the staggered groups one bit apart.
+     - minor
+     - The interface document gives each scan port's group clock edge and a
+       2.0 ns budget; the top's shift SDC uses the same edges.
+     - Shift-mode timing at the top; scan shift simulation.
+     - open

@@ -1,0 +1,181 @@
+Arrowtown-ATU plan
+==================
+
+Arrowtown-ATU is the shared-memory atomic unit of one shader cluster. The
+load-store pipe hands it up to eight lanes a cycle. Each lane reads one 32-bit
+word, changes it by its op, writes it back, and gets the old value returned.
+The unit holds 16 banks of 1,024 words (64 KB) in 64 two-port SRAMs, split
+over eight hardened partitions of two banks each, and a top that owns the
+request stage, both crossbars and the register ring. It is built in ASAP7 and
+signed off at 900 MHz (SS, 0.63 V, 100 C) in functional and scan shift modes.
+
+The behaviour at the ports, the op codes, the ordering rules, the ring
+registers and the resets are specified in the interface document. This
+document covers how the design meets them: units, pipeline, sizes, floorplan,
+clocks and scan.
+
+Units and levels
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Contents
+   * - top
+     - ``atu_top``
+     - ``atu_req`` (request stage), ``atu_xbar_req``, ``atu_xbar_rsp``,
+       ``atu_ring_node``, reset synchronizers, clock multiplexers, and the
+       partitions
+   * - partition (hardened, one design, eight copies)
+     - ``atu_part``
+     - two ``atu_bank``, ``atu_ring_node``, bank counters, clock multiplexers
+   * - inside a bank
+     - ``atu_bank``
+     - four ``atu_sram`` (one ``fakeregfile_128x64`` each), the
+       read-modify-write pipeline with forwarding, ``atu_alu_int``,
+       ``atu_fadd32``, ``atu_fadd16x2``
+
+Kit cells are used only behind wrappers: ``atu_sram`` (the register file and
+its two port clock gates), ``atu_clk_gate`` (ICG cell), ``atu_clk_mux`` (the
+kit has no multiplexer cell, so an AO22 cell with an inverter on the select),
+``atu_sync`` (two-flop synchronizer) and ``atu_reset_sync``. The kit ships no
+usable simulation model of ``fakeregfile_128x64``, so the project has its own.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle of the request handshake. Every row ends in a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Place
+     - Work
+   * - 0
+     - south band
+     - The beat enters a two-entry queue, so ``lsu_req_ready`` is a register.
+   * - 1
+     - south band
+     - Bank conflicts, FP hazard table and issue limit on the head beat. Issue
+       registers hold a one-hot lane select per bank. The accept report is
+       registered here too.
+   * - 2
+     - spine
+     - The issue registers are broadcast up the spine. Beside each partition a
+       per-bank AND-OR select loads the top-side port registers.
+   * - 3
+     - partition
+     - Partition input register (R0).
+   * - 4
+     - partition
+     - Stage R0: SRAM read address and read enable. The SRAM reads on the
+       rising edge that ends the cycle.
+   * - 5
+     - partition
+     - Stage R1: read data, half select, and compares of the row against the
+       ops in E1, E2, E3 and W. The bypass selects are registered one-hot.
+   * - 6
+     - partition
+     - Stage E1: bypass select, integer ALU, FP stage 1.
+   * - 7
+     - partition
+     - Stage E2: the old value goes to the partition output register. FP stage 2.
+   * - 8
+     - spine, partition
+     - Per-lane AND-OR of the bank responses into the response registers at
+       the south edge. In the bank, stage E3: FP stage 3.
+   * - 9
+     - port, partition
+     - ``lsu_rsp_valid`` and data at the port. In the bank, stage W writes the
+       SRAM on the falling edge.
+
+The latency is 9 cycles against the specification's 10, so one stage is spare
+for timing closure. Integer results are ready after E1 and ride through E2 and
+E3 unchanged. FP results are ready after E3. An op in E1 can need the result of
+any of the four ops ahead of it (in E2, E3, W and the held stage WB1); the op
+five ahead wrote on the falling edge before this op's read, so the SRAM already
+holds it, whole 64-bit row included. Because the write uses the falling edge,
+no read shares an edge with a write, and a read of one half of a row never meets
+a write of the other half.
+
+The loop that must close in one cycle is the E2 result register, the bypass
+select, the 32-bit add or min/max, the result select and back into the E2
+result register. Same-address integer ops issue every cycle, so the loop cannot
+be pipelined. A same-address FP add waits two cycles for the one ahead of it,
+which the request stage enforces with its hazard table, so the FP result needs
+only the W and WB1 bypass sources.
+
+SRAM port clocks
+~~~~~~~~~~~~~~~~
+
+Each SRAM port clock has its own ICG in ``atu_sram``, enabled by that port's
+access and forced off while ``scan_en`` is high, with the test enable tied
+low. The read clock is ``clk`` gated by the read enable from R0. The write clock
+is the inverted ``clk`` gated by the write enable from W, so the write lands on
+the falling edge, half a cycle after the W register launches its data: each
+write pin gets half a cycle of setup and of hold. SRAMs are therefore clocked
+only when accessed and never in shift, so no free-running macro clock inflates
+the power.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (SDC name)
+     - Port
+     - Period
+     - Mode
+   * - ``clk``
+     - ``clk`` (top and partition)
+     - 1,111 ps
+     - func
+   * - ``ring_clk``
+     - ``ring_clk`` (top and partition)
+     - 10,000 ps, asynchronous to ``clk``
+     - func
+   * - ``scan_clk``
+     - ``scan_clk`` (partition)
+     - 5,000 ps
+     - shift
+   * - ``scan_clk_g0`` to ``scan_clk_g3``
+     - same names (top)
+     - 5,000 ps, rising edges at 0, 1,250, 2,500 and 3,750 ps
+     - shift
+
+The modes are ``func`` (``scan_en`` = 0, also the capture mode) and ``shift``
+(``scan_en`` = 1). Every flip-flop's clock passes an ``atu_clk_mux`` selected
+by ``scan_en``: the core and ring clocks of a partition are both replaced by its
+group's shift clock, and the top's by ``scan_clk_g0``.
+
+Crossings between ``clk`` and ``ring_clk`` are only in ``atu_ring_node``. Mode
+bits cross from ring to core, and counter snapshots from core to ring, by
+two-phase (toggle) request and acknowledge handshakes with held data. Each side
+sees the other's reset through a synchronizer. A toggle handshake loses its
+parity if one side alone is reset, so the acknowledges are not reset by the core
+reset and are cleared only by the synchronized ring reset, when the requests are
+cleared too. A four-phase handshake would avoid that, but a ``MODE`` write that
+lands during a transfer then takes 5 to 6 ring cycles, which breaks the
+interface's bound of 3 ring cycles plus 4 core cycles. In the SDC these crossings are bounded
+by ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``, never
+by clock groups.
+
+Both resets are asynchronous at the top's ports and synchronized there. ASAP7's
+scan flip-flops have no reset pin, so every flip-flop resets synchronously. The
+core reset is pipelined up the spine, one register per level, and registered
+once more in each partition. The minimum reset lengths and what each reset does
+are in the interface document.
+
+Scan
+----
+
+Every flip-flop is replaced by its scan twin after synthesis, and the chains are
+stitched by placement. Each partition has two chains, and the top two of its
+own. Groups are whole partitions, so no chain crosses a group and no chain link
+becomes a hold path between staggered clocks. The group table and the chain map
+are in the interface document, and ``atu_pkg`` derives them from
+``ATU_PARTITIONS``.

@@ -1,0 +1,263 @@
+# atu_top floorplan: die, partitions, port register fences, pins, fill-bus band, taps, power grid
+source [file dirname [info script]]/setup.tcl
+source $flow_dir/../lib/scan.tcl
+source $flow_dir/scan.tcl
+
+flow_read_views
+read_verilog $build_dir/synth/$design.v
+link_design $design
+flow_read_sdc $func_sdc
+scan_swap scan_en
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set site_width 0.054
+set row_height 0.27
+set m4_pitch 0.048
+
+# outline
+# The partition size comes from its abstract. Partition rows stand on the
+# 48 nm M4 track grid so that their pins land on track. West edge: west
+# column flush with the die; then the spine; then the mirrored east column.
+set part_master [[ord::get_db] findMaster atu_part]
+set part_width [expr {[$part_master getWidth] / double($dbu)}]
+set part_height [expr {[$part_master getHeight] / double($dbu)}]
+set spine [expr {round($::env(TOP_SPINE) / $site_width) * $site_width}]
+set south_band [expr {ceil($::env(TOP_SOUTH_BAND) / $m4_pitch) * $m4_pitch}]
+set level_pitch [expr {ceil(($part_height + $::env(TOP_CHANNEL)) / $m4_pitch) * $m4_pitch}]
+set channel [expr {$level_pitch - $part_height}]
+set die_width [expr {2 * $part_width + $spine}]
+set die_height [expr {ceil(($south_band + 3 * $level_pitch + $part_height) / $row_height) * $row_height}]
+puts [format "outline: die %.3f x %.3f um, partition %.3f x %.3f um" $die_width $die_height $part_width $part_height]
+puts [format "outline: spine %.3f um, channels %.3f um, south band %.3f um, north margin %.3f um" \
+  $spine $channel $south_band [expr {$die_height - $south_band - 3 * $level_pitch - $part_height}]]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
+source $kit/openRoad/make_tracks.tcl
+
+# partitions
+# Partition p of the west column sits at level p in orientation R0 with its
+# spine edge east; the east column is mirrored (MY) to face the spine.
+set part_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "atu_part"} {
+    continue
+  }
+  # the netlist escapes the generate brackets in the instance name
+  if {![regexp {^gen_part\\?\[(\d+)\\?\]\.u_part$} [$inst getName] -> part]} {
+    error "unexpected partition instance [$inst getName]"
+  }
+  set west [expr {$part < 4}]
+  set level [expr {$part % 4}]
+  set x [expr {$west ? 0.0 : $part_width + $spine}]
+  set y [expr {$south_band + $level * $level_pitch}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [expr {$west ? "R0" : "MY"}]
+  $inst setPlacementStatus FIRM
+  set part_level($part) $level
+  set part_west($part) $west
+  set part_inst($part) $inst
+  incr part_count
+}
+if {$part_count != 8} {
+  error "found $part_count partitions, expected 8"
+}
+
+# port register fences
+# The top-side registers that drive a partition's req_* pins are fenced
+# into a strip of the spine beside that partition, so each boundary path
+# crosses only the spine edge. The registers are found as the drivers of
+# the partition's req_* pins.
+# The flops have only QN, so a register may reach the pin through an
+# inverter that synthesis put on its output: walk back through those too,
+# and fence the inverters with their register.
+proc port_register {net} {
+  set path {}
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      return [linsert $path 0 $inst]
+    }
+    if {![regexp {^(INV|BUF)x} $master]} {
+      return ""
+    }
+    lappend path $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+set fence_width [expr {round($::env(TOP_FENCE) / $site_width) * $site_width}]
+foreach part [lsort -integer [array names part_level]] {
+  set inst $part_inst($part)
+  set registers {}
+  set members {}
+  set unregistered {}
+  foreach iterm [$inst getITerms] {
+    if {![string match req_* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set chain [port_register $net]
+    if {$chain ne ""} {
+      lappend registers [lindex $chain 0]
+      lappend members {*}$chain
+    } else {
+      lappend unregistered [[$iterm getMTerm] getName]
+    }
+  }
+  # 168 req_* pins; a bit that synthesis tied to a constant has no register
+  if {[llength $registers] + [llength $unregistered] != 168 || [llength $registers] < 160} {
+    error "partition $part: [llength $registers] port registers found for 168 pins"
+  }
+  if {[llength $unregistered]} {
+    puts "fence: partition $part, no register on [join $unregistered { }]"
+  }
+  set y_low [expr {$south_band + $part_level($part) * $level_pitch}]
+  set x_low [expr {$part_west($part) ? $part_width : $part_width + $spine - $fence_width}]
+  set region [odb::dbRegion_create $block "fence_part$part"]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] \
+    [expr {round(($x_low + $fence_width) * $dbu)}] [expr {round(($y_low + $part_height) * $dbu)}]
+  set group [odb::dbGroup_create $region "port_registers_part$part"]
+  foreach member [lsort -unique $members] {
+    $group addInst $member
+  }
+  puts "fence: partition $part, [llength $registers] registers, [llength [lsort -unique $members]] cells"
+}
+
+# fill-bus band
+# The partitions keep M6 free in the middle third of their height for the
+# cluster's L1 fill bus; the top carries each band across the whole die.
+set m6 [$tech findLayer M6]
+for {set level 0} {$level < 4} {incr level} {
+  set y_low [expr {$south_band + $level * $level_pitch + $part_height / 3}]
+  set y_high [expr {$south_band + $level * $level_pitch + 2 * $part_height / 3}]
+  odb::dbObstruction_create $block $m6 0 [expr {round($y_low * $dbu)}] \
+    [expr {round($die_width * $dbu)}] [expr {round($y_high * $dbu)}]
+  lappend fill_bands [list $y_low $y_high]
+}
+
+# rows and taps
+set tap_cell TAPCELL_ASAP7_75t_L
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x 1 -halo_width_y 1
+
+# pins
+# Lane ports, clocks, resets and scan on the south edge, with clk at its
+# centre under the clock root. Ring ports on the west edge beside the ring
+# node, within the south band.
+set half_width [expr {$die_width / 2}]
+place_pin -pin_name clk -layer M5 -location [list $half_width 0] -pin_size {0.024 0.5}
+set ring_pins {}
+set south_pins {}
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if {[$port getSigType] ne "SIGNAL" || $name eq "clk"} {
+    continue
+  }
+  if {[regexp {^ring_} $name]} {
+    lappend ring_pins $name
+  } else {
+    lappend south_pins $name
+  }
+}
+set_io_pin_constraint -pin_names $ring_pins -region left:1-[expr {$south_band - 1}]
+set_io_pin_constraint -pin_names $south_pins -region bottom:2-[expr {$die_width - 2}]
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks -corner_avoidance 1
+
+# power grid
+# M1/M2 rails, M5 straps and M6 straps in the top's own rows, M7 straps over
+# everything, and M8/M9 meshes under the bumps. The M6 straps repeat every
+# level so none enters a fill-bus band. The partitions' M6 pins are reached
+# from M7 by a macro grid. The M6-M7 and M8-M9 via cut pitches keep the
+# cut spacing of the deck.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
+set band_start [expr {[lindex $fill_bands 0 0] - $south_band}]
+set band_end [expr {[lindex $fill_bands 0 1] - $south_band}]
+for {set offset 1.0} {$offset < $level_pitch - 1.0} {set offset [expr {$offset + 4.32}]} {
+  set low [expr {$south_band + $offset - 0.6}]
+  set high [expr {$south_band + $offset + 0.6}]
+  set clear 1
+  foreach band $fill_bands {
+    if {$high > [lindex $band 0] && $low < [lindex $band 1]} {
+      set clear 0
+    }
+  }
+  if {$clear} {
+    add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $level_pitch \
+      -offset [expr {fmod($south_band + $offset, $level_pitch)}]
+  }
+}
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 5.44 -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+define_pdn_grid -name partitions -macro -cells atu_part -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
+pdngen
+
+# bumps
+file mkdir $build_dir/floorplan
+# Each rail has a bump every 50 um, VSS a half pitch east of VDD. The IR
+# check is fed at the points of each 16 um pad's footprint on its rail's M9
+# straps, one point a micron along each strap.
+set pad 16.0
+set sources [open $build_dir/floorplan/bump_sources.toml w]
+puts $sources "# generated by flow/atu_top/floorplan.tcl: bump feed points on M9, pads of $pad um"
+foreach {net x_start} {VDD 25.0 VSS 50.0} {
+  set points {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+        continue
+      }
+      set strap_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set strap_low [expr {[$box yMin] / double($dbu)}]
+      set strap_high [expr {[$box yMax] / double($dbu)}]
+      for {set bump_x $x_start} {$bump_x < $die_width} {set bump_x [expr {$bump_x + 50}]} {
+        if {abs($strap_x - $bump_x) > $pad / 2} {
+          continue
+        }
+        for {set bump_y 25.0} {$bump_y < $die_height} {set bump_y [expr {$bump_y + 50}]} {
+          for {set y [expr {$bump_y - $pad / 2 + 0.5}]} {$y < $bump_y + $pad / 2} {set y [expr {$y + 1.0}]} {
+            if {$y > $strap_low && $y < $strap_high} {
+              lappend points [format {["M9", %.3f, %.3f]} $strap_x $y]
+            }
+          }
+        }
+      }
+    }
+  }
+  puts "bumps: $net, [llength $points] feed points"
+  puts $sources "sources.$net = \[[join $points {, }]\]"
+}
+close $sources
+
+flow_save floorplan
+write_def $build_dir/floorplan/$design.def
+report_design_area

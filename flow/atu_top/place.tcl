@@ -1,0 +1,51 @@
+# atu_top placement: global (timing-driven), scan stitching, repair, detailed
+source [file dirname [info script]]/setup.tcl
+source $flow_dir/../lib/scan.tcl
+source $flow_dir/scan.tcl
+
+flow_load floorplan
+flow_read_sdc $func_sdc
+top_parasitics
+set_routing_layers -signal $min_layer-$max_layer
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* ICG* SDFL* DFFASRHQN*}
+
+# global placement
+# A first pass with the pins free lets them follow their logic along the
+# edges allowed to them; the timed pass then starts from the final pins.
+global_placement -skip_io -density $::env(TOP_DENSITY)
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks -corner_avoidance 1
+global_placement -timing_driven -density $::env(TOP_DENSITY)
+
+# scan chains 8 and 9 of the top's own flops, stitched by location
+top_scan_stitch {scan_in[8] scan_out[8] scan_in[9] scan_out[9]}
+
+# electrical repair
+estimate_parasitics -placement
+report_design_area
+repair_design
+report_design_area
+
+# detailed placement
+# Cells that global placement leaves over a partition may need more than
+# the default reach to find a row in the spine.
+set displacement {3000 600}
+detailed_placement -max_displacement $displacement
+
+# setup repair, LVT first
+estimate_parasitics -placement
+report_worst_slack -max
+repair_timing -setup -setup_margin 10 -max_passes 20
+detailed_placement -max_displacement $displacement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+top_report $build_dir/place timing_summary {
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+flow_save place
+write_def $build_dir/place/$design.def
+write_verilog $build_dir/place/$design.v
+report_design_area

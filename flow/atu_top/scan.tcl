@@ -1,0 +1,64 @@
+# Chain stitching of the top's own registers (chains 8 and 9); the flop swap is the shared one
+
+# Stitch the scan flops into chains by placement: the flops are cut into
+# equal shares by x, each snaking through its share by rows of 5 um. The
+# chains are inverting (QN to SI), which the shift test allows for. A chain
+# must not end on a synchronizer's first stage, so such a flop is moved up.
+proc top_scan_stitch {chains} {
+  set block [ord::get_db_block]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lassign [$inst getLocation] x y
+      lappend flops [list $inst $x $y]
+    }
+  }
+  set flops [lsort -integer -index 1 $flops]
+  set count [llength $flops]
+  set chain_count [expr {[llength $chains] / 2}]
+  set share [expr {($count + $chain_count - 1) / $chain_count}]
+  set band [expr {5 * [$block getDbUnitsPerMicron]}]
+  set index 0
+  foreach {scan_in scan_out} $chains {
+    set members [lrange $flops [expr {$index * $share}] [expr {($index + 1) * $share - 1}]]
+    incr index
+    set keyed {}
+    foreach member $members {
+      lassign $member inst x y
+      set row [expr {$y / $band}]
+      set key [expr {$row % 2 ? -$x : $x}]
+      lappend keyed [list $inst $row $key]
+    }
+    set ordered [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
+    if {[string match *sync_meta_q* [[lindex $ordered end 0] getName]]} {
+      set ordered [linsert [lrange $ordered 0 end-1] end-1 [lindex $ordered end]]
+    }
+    set last [lindex $ordered end 0]
+    set previous [$block findNet $scan_in]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block $scan_in]
+      [$block findBTerm $scan_in] connect $previous
+    }
+    foreach entry $ordered {
+      set inst [lindex $entry 0]
+      set si [$inst findITerm SI]
+      if {[$si getNet] ne "NULL"} {
+        $si disconnect
+      }
+      $si connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block [$inst getName]_qn]
+        [$inst findITerm QN] connect $previous
+      }
+    }
+    # the port was tied low in the RTL: take it off the tie and onto the chain
+    set port [$block findBTerm $scan_out]
+    set tied [$port getNet]
+    if {$tied ne "NULL"} {
+      $port disconnect
+    }
+    $port connect $previous
+    puts "scan: chain $scan_in -> $scan_out, [llength $ordered] flops, ends at [$last getName]"
+  }
+}

@@ -1,0 +1,2640 @@
+// Self-checking top-level testbench of the atomic unit
+`timescale 1ns/1ps
+
+module atu_tb;
+
+  localparam int PARTS = atu_pkg::ATU_PARTITIONS;
+  localparam int BANKS = 2 * PARTS;
+  localparam int WORDS = 1024 * BANKS;
+  localparam int RING_LATENCY = PARTS + 1;
+  localparam int TOP_NODE = 8;
+  localparam int RSP_DELAY = 8;
+  localparam int MAX_CANDIDATES = 16;
+  localparam real RING_PERIOD = 10.0;
+  localparam int CORE_RESET_CYCLES = 48;
+  localparam int RING_RESET_CYCLES = 4;
+
+  // ports
+  logic         clk;
+  logic         rst_n;
+  logic         ring_clk;
+  logic         ring_rst_n;
+  logic         scan_en;
+  logic         scan_clk_g0;
+  logic         scan_clk_g1;
+  logic         scan_clk_g2;
+  logic         scan_clk_g3;
+  logic [9:0]   scan_in;
+  wire  [9:0]   scan_out;
+
+  logic         lsu_req_valid;
+  wire          lsu_req_ready;
+  logic [7:0]   lsu_req_lane;
+  logic [31:0]  lsu_req_op;
+  logic [111:0] lsu_req_addr;
+  logic [255:0] lsu_req_data;
+  logic [255:0] lsu_req_cmp;
+  wire          lsu_acc_valid;
+  wire  [7:0]   lsu_acc_mask;
+  wire  [7:0]   lsu_rsp_valid;
+  wire  [255:0] lsu_rsp_data;
+
+  logic         ring_in_valid;
+  logic         ring_in_write;
+  logic [3:0]   ring_in_node;
+  logic [3:0]   ring_in_reg;
+  logic [31:0]  ring_in_data;
+  logic         ring_in_done;
+  wire          ring_out_valid;
+  wire          ring_out_write;
+  wire  [3:0]   ring_out_node;
+  wire  [3:0]   ring_out_reg;
+  wire  [31:0]  ring_out_data;
+  wire          ring_out_done;
+
+  atu_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .scan_en        (scan_en),
+    .scan_clk_g0    (scan_clk_g0),
+    .scan_clk_g1    (scan_clk_g1),
+    .scan_clk_g2    (scan_clk_g2),
+    .scan_clk_g3    (scan_clk_g3),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .lsu_req_valid  (lsu_req_valid),
+    .lsu_req_ready  (lsu_req_ready),
+    .lsu_req_lane   (lsu_req_lane),
+    .lsu_req_op     (lsu_req_op),
+    .lsu_req_addr   (lsu_req_addr),
+    .lsu_req_data   (lsu_req_data),
+    .lsu_req_cmp    (lsu_req_cmp),
+    .lsu_acc_valid  (lsu_acc_valid),
+    .lsu_acc_mask   (lsu_acc_mask),
+    .lsu_rsp_valid  (lsu_rsp_valid),
+    .lsu_rsp_data   (lsu_rsp_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_write  (ring_in_write),
+    .ring_in_node   (ring_in_node),
+    .ring_in_reg    (ring_in_reg),
+    .ring_in_data   (ring_in_data),
+    .ring_in_done   (ring_in_done),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_write (ring_out_write),
+    .ring_out_node  (ring_out_node),
+    .ring_out_reg   (ring_out_reg),
+    .ring_out_data  (ring_out_data),
+    .ring_out_done  (ring_out_done)
+  );
+
+  // run options
+  string test_name;
+  int    seed;
+  real   period_ns;
+  real   timeout_ns;
+
+  // random numbers
+  // The bench keeps its own generator so that a run repeats exactly
+  // whatever the simulator does to $urandom.
+  bit [63:0] rng;
+
+  function automatic bit [31:0] rand32();
+    rng = rng ^ (rng << 13);
+    rng = rng ^ (rng >> 7);
+    rng = rng ^ (rng << 17);
+    return rng[63:32];
+  endfunction
+
+  function automatic int rand_below(int n);
+    return int'(rand32() % n);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return rand_below(100) < percent;
+  endfunction
+
+  // failure
+  int cycle;
+  int ring_cycle;
+
+  task automatic fail(string msg);
+    $display("BENCH FAIL cycle %0d ring_cycle %0d t=%0.3f ns: %s", cycle, ring_cycle, $realtime, msg);
+    $finish;
+  endtask
+
+  // floating-point add
+  // Subnormals flush to zero on input and tiny results flush to zero on
+  // output. The smaller operand keeps 30 guard bits and a sticky bit, which
+  // is enough for exact round to nearest even.
+  function automatic bit [31:0] fp_add(bit [31:0] a, bit [31:0] b, int ew, int mw);
+    int          emax;
+    bit          sa;
+    bit          sb;
+    int          ea;
+    int          eb;
+    bit [63:0]   ma;
+    bit [63:0]   mb;
+    bit [31:0]   nan_value;
+    bit [31:0]   inf_value;
+    bit          swap;
+    int          d;
+    bit [63:0]   big;
+    bit [63:0]   addend;
+    bit [63:0]   shifted;
+    bit [63:0]   sum;
+    bit [63:0]   kept;
+    bit [63:0]   rem;
+    bit [63:0]   half;
+    int          p;
+    int          sh;
+    int          e;
+    bit          t_s;
+    int          t_e;
+    bit [63:0]   t_m;
+
+    emax = (1 << ew) - 1;
+    nan_value = (ew == 8) ? 32'h7FC0_0000 : 32'h0000_7E00;
+    sa = a[ew + mw];
+    sb = b[ew + mw];
+    ea = int'((a >> mw) & emax);
+    eb = int'((b >> mw) & emax);
+    ma = 64'(a) & ((64'd1 << mw) - 1);
+    mb = 64'(b) & ((64'd1 << mw) - 1);
+    inf_value = 32'(emax) << mw;
+
+    // special operands
+    if ((ea == emax && ma != 0) || (eb == emax && mb != 0))
+      return nan_value;
+    if (ea == emax && eb == emax)
+      return (sa == sb) ? ((32'(sa) << (ew + mw)) | inf_value) : nan_value;
+    if (ea == emax)
+      return (32'(sa) << (ew + mw)) | inf_value;
+    if (eb == emax)
+      return (32'(sb) << (ew + mw)) | inf_value;
+    if (ea == 0 && eb == 0)
+      return 32'(sa & sb) << (ew + mw);
+    if (ea == 0)
+      return (32'(sb) << (ew + mw)) | (32'(eb) << mw) | 32'(mb);
+    if (eb == 0)
+      return (32'(sa) << (ew + mw)) | (32'(ea) << mw) | 32'(ma);
+
+    // larger magnitude first
+    ma = ma | (64'd1 << mw);
+    mb = mb | (64'd1 << mw);
+    swap = (eb > ea) || (eb == ea && mb > ma);
+    if (swap) begin
+      t_s = sa; sa = sb; sb = t_s;
+      t_e = ea; ea = eb; eb = t_e;
+      t_m = ma; ma = mb; mb = t_m;
+    end
+
+    // align and add
+    d = ea - eb;
+    big = ma << 30;
+    shifted = mb << 30;
+    if (d >= 64) begin
+      addend = 64'd1;
+    end else begin
+      addend = shifted >> d;
+      if ((addend << d) != shifted)
+        addend = addend | 64'd1;
+    end
+    sum = (sa == sb) ? big + addend : big - addend;
+    if (sum == 0)
+      return 32'd0;
+
+    // normalize and round
+    p = 63;
+    while (!sum[p])
+      p--;
+    if (p > mw) begin
+      sh = p - mw;
+      kept = sum >> sh;
+      rem = sum & ((64'd1 << sh) - 1);
+      half = 64'd1 << (sh - 1);
+      if (rem > half || (rem == half && kept[0]))
+        kept = kept + 1;
+      if ((kept >> (mw + 1)) != 0) begin
+        kept = kept >> 1;
+        p++;
+      end
+    end else begin
+      kept = sum << (mw - p);
+    end
+    e = p + ea - mw - 30;
+    if (e >= emax)
+      return (32'(sa) << (ew + mw)) | inf_value;
+    if (e <= 0)
+      return 32'(sa) << (ew + mw);
+    return (32'(sa) << (ew + mw)) | (32'(e) << mw) | 32'(kept & ((64'd1 << mw) - 1));
+  endfunction
+
+  function automatic bit [31:0] fadd32(bit [31:0] a, bit [31:0] b);
+    return fp_add(a, b, 8, 23);
+  endfunction
+
+  function automatic bit [31:0] hadd(bit [31:0] a, bit [31:0] b);
+    bit [31:0] low;
+    bit [31:0] high;
+    low = fp_add({16'd0, a[15:0]}, {16'd0, b[15:0]}, 5, 10);
+    high = fp_add({16'd0, a[31:16]}, {16'd0, b[31:16]}, 5, 10);
+    return {high[15:0], low[15:0]};
+  endfunction
+
+  // op semantics
+  function automatic bit [31:0] op_result(bit [3:0] op, bit [31:0] old, bit [31:0] data, bit [31:0] cmp);
+    case (op)
+      4'd1, 4'd2: return data;
+      4'd3:       return (old == cmp) ? data : old;
+      4'd4, 4'd5: return old + data;
+      4'd6:       return ($signed(old) < $signed(data)) ? old : data;
+      4'd7:       return ($signed(old) > $signed(data)) ? old : data;
+      4'd8:       return (old < data) ? old : data;
+      4'd9:       return (old > data) ? old : data;
+      4'd10:      return old & data;
+      4'd11:      return old | data;
+      4'd12:      return old ^ data;
+      4'd13:      return fadd32(old, data);
+      4'd14:      return hadd(old, data);
+      default:    return old;
+    endcase
+  endfunction
+
+  function automatic bit is_fp(bit [3:0] op);
+    return op == 4'd13 || op == 4'd14;
+  endfunction
+
+  function automatic string op_name(bit [3:0] op);
+    case (op)
+      4'd0:  return "LOAD";
+      4'd1:  return "STORE";
+      4'd2:  return "EXCH";
+      4'd3:  return "CAS";
+      4'd4:  return "ADD";
+      4'd5:  return "ADDU";
+      4'd6:  return "SMIN";
+      4'd7:  return "SMAX";
+      4'd8:  return "UMIN";
+      4'd9:  return "UMAX";
+      4'd10: return "AND";
+      4'd11: return "OR";
+      4'd12: return "XOR";
+      4'd13: return "FADD";
+      4'd14: return "HADD";
+      default: return "OP15";
+    endcase
+  endfunction
+
+  function automatic int bank_of(int addr);
+    return addr % BANKS;
+  endfunction
+
+  // memory model
+  // Each word holds a set of candidate values: none means unknown, one is
+  // an exact value, and more come from ops that a core reset may have cut.
+  int        mem_count [16384];
+  bit [31:0] mem_value [16384][MAX_CANDIDATES];
+  int        mem_serial [16384];
+
+  typedef struct {
+    int        due;
+    int        issue;
+    int        take;
+    bit        uncontended;
+    int        lane;
+    int        addr;
+    bit [3:0]  op;
+    bit [31:0] data;
+    bit [31:0] cmp;
+    int        count;
+    bit [31:0] value [MAX_CANDIDATES];
+    int        serial;
+  } expect_t;
+
+  expect_t expect_q [8][$];
+  expect_t dropped_q [$];
+
+  // beats
+  typedef struct {
+    int        id;
+    int        gap;
+    int        take;
+    bit [7:0]  lanes;
+    bit [7:0]  pending;
+    bit [3:0]  op [8];
+    int        addr [8];
+    bit [31:0] data [8];
+    bit [31:0] cmp [8];
+    int        head;
+    int        first_issue;
+    int        last_issue;
+    int        reports;
+    int        limit_low;
+    int        limit_high;
+    bit [8:0]  limit_ok;
+    bit        watch;
+  } beat_t;
+
+  beat_t source_q [$];
+  beat_t beat_q [$];
+  beat_t next_beat;
+  int    beat_serial;
+
+  // issue limit history
+  // Every MODE value that may reach the core is listed with the time it
+  // may first apply and the time by which it must apply.
+  int      limit_value [$];
+  realtime limit_from [$];
+  realtime limit_by [$];
+  int      limit_used;
+
+  function automatic int limit_effective(bit [31:0] mode);
+    int raw;
+    raw = int'(mode[3:0]);
+    return (raw == 0 || raw > 8) ? 8 : raw;
+  endfunction
+
+  // core-side statistics
+  longint lanes_issued;
+  longint beats_taken;
+  longint responses_checked;
+  longint responses_unchecked;
+  int     latency_max;
+  int     fp_issue [int];
+  int     word_last_issue [int];
+  bit [3:0] word_last_op [int];
+  int     watch_first_popcount;
+  int     watch_beats;
+
+  // derived counters
+  longint top_beats;
+  longint top_multi_low;
+  longint top_multi_high;
+  longint top_extra_low;
+  longint top_extra_high;
+  longint top_held_low;
+  longint top_held_high;
+  longint bank_ops [16];
+  longint bank_fwd_low [16];
+  longint bank_fwd_high [16];
+  longint bank_wait_low [16];
+  longint bank_wait_high [16];
+
+  // ring node model
+  bit [31:0] node_mode [9];
+  int        node_snap_at [9];
+  bit        node_snap_known [9];
+  longint    node_snap_low [9][6];
+  longint    node_snap_high [9][6];
+  bit        next_snap_known [9];
+  longint    next_snap_low [9][6];
+  longint    next_snap_high [9][6];
+
+  function automatic bit node_present(int node);
+    return node == TOP_NODE || node < PARTS;
+  endfunction
+
+  function automatic int node_position(int node);
+    int west;
+    west = (PARTS + 1) / 2;
+    if (node == TOP_NODE)
+      return 0;
+    if (node < west)
+      return 1 + node;
+    return 1 + west + (PARTS - 1 - node);
+  endfunction
+
+  function automatic bit counting(int node);
+    return node_mode[node][4] && !node_mode[node][5];
+  endfunction
+
+  // reset bookkeeping
+  localparam int CORE_BOOT = 0;
+  localparam int CORE_NORMAL = 1;
+  localparam int CORE_FALL = 2;
+  localparam int CORE_RESET = 3;
+  localparam int CORE_WAIT = 4;
+
+  int      core_state;
+  int      core_fall;
+  int      core_rise;
+  realtime core_rise_time;
+  realtime core_fall_time;
+  bit      core_fall_seen;
+  bit      reports_stopped;
+  int      ring_fall;
+  int      ring_rise;
+  realtime ring_rise_time;
+  int      ready_first;
+  int      last_take;
+
+  // clocks
+  realtime core_edge;
+  realtime core_edge_before;
+  realtime ring_edge;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.1111;
+    clk = 1'b0;
+    #(period_ns / 2.0);
+    forever begin
+      clk = ~clk;
+      #(period_ns / 2.0);
+    end
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #3.217;
+    forever begin
+      ring_clk = ~ring_clk;
+      #(RING_PERIOD / 2.0);
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    core_edge_before = core_edge;
+    core_edge = $realtime;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_cycle = ring_cycle + 1;
+    ring_edge = $realtime;
+  end
+
+  // limit candidates
+  task automatic limit_push(int value, realtime from_time, realtime by_time);
+    limit_value.push_back(value);
+    limit_from.push_back(from_time);
+    limit_by.push_back(by_time);
+  endtask
+
+  task automatic limit_open(ref beat_t b, input realtime head_time);
+    int low;
+    int high;
+    low = limit_used;
+    high = limit_used;
+    for (int i = limit_used; i < limit_value.size(); i++) begin
+      if (limit_by[i] + period_ns <= head_time)
+        low = i;
+      if (limit_from[i] <= head_time)
+        high = i;
+    end
+    if (high < low)
+      high = low;
+    b.limit_low = low;
+    b.limit_high = high;
+    b.limit_ok = '0;
+    for (int i = low; i <= high; i++)
+      b.limit_ok[limit_value[i]] = 1'b1;
+  endtask
+
+  task automatic limit_commit(ref beat_t b);
+    for (int i = b.limit_low; i <= b.limit_high; i++) begin
+      if (b.limit_ok[limit_value[i]]) begin
+        limit_used = i;
+        return;
+      end
+    end
+  endtask
+
+  function automatic string limit_text(beat_t b);
+    string s;
+    s = "";
+    for (int i = b.limit_low; i <= b.limit_high; i++)
+      s = {s, $sformatf(" %0d", limit_value[i])};
+    return s;
+  endfunction
+
+  // candidate sets
+  function automatic bit in_set(expect_t e, bit [31:0] v);
+    for (int i = 0; i < e.count; i++)
+      if (e.value[i] == v)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic string set_text(expect_t e);
+    string s;
+    if (e.count == 0)
+      return "unknown";
+    s = $sformatf("%08h", e.value[0]);
+    for (int i = 1; i < e.count; i++)
+      s = {s, $sformatf(" or %08h", e.value[i])};
+    return s;
+  endfunction
+
+  task automatic mem_add_candidate(int addr, bit [31:0] v);
+    for (int i = 0; i < mem_count[addr]; i++)
+      if (mem_value[addr][i] == v)
+        return;
+    if (mem_count[addr] >= MAX_CANDIDATES) begin
+      mem_count[addr] = 0;
+      return;
+    end
+    mem_value[addr][mem_count[addr]] = v;
+    mem_count[addr]++;
+  endtask
+
+  // apply one issued op
+  task automatic apply_op(ref beat_t b, input int lane, input int t, input bit uncontended);
+    expect_t   e;
+    int        a;
+    bit [31:0] prior [MAX_CANDIDATES];
+    int        n;
+
+    a = b.addr[lane];
+    e.due = t + RSP_DELAY;
+    e.issue = t;
+    e.take = b.take;
+    e.uncontended = uncontended;
+    e.lane = lane;
+    e.addr = a;
+    e.op = b.op[lane];
+    e.data = b.data[lane];
+    e.cmp = b.cmp[lane];
+    e.serial = 0;
+    e.count = 0;
+
+    if (a >= WORDS) begin
+      e.count = 1;
+      e.value[0] = 32'd0;
+    end else begin
+      n = mem_count[a];
+      e.count = n;
+      for (int i = 0; i < n; i++) begin
+        e.value[i] = mem_value[a][i];
+        prior[i] = mem_value[a][i];
+      end
+      if (e.op == 4'd1 || e.op == 4'd2) begin
+        mem_count[a] = 1;
+        mem_value[a][0] = e.data;
+      end else if (n > 0) begin
+        mem_count[a] = 0;
+        for (int i = 0; i < n; i++)
+          mem_add_candidate(a, op_result(e.op, prior[i], e.data, e.cmp));
+      end
+      mem_serial[a]++;
+      e.serial = mem_serial[a];
+    end
+    expect_q[lane].push_back(e);
+  endtask
+
+  // counters for one issue cycle
+  // A lane surely held by the FP rule has no lower lane of its bank
+  // pending and is within the smallest allowed limit. Any pending lane on a
+  // held word may count, so the counter is checked against both.
+  task automatic count_cycle(beat_t b, input bit [7:0] prior, input bit [7:0] issued, input bit [7:0] fp_match,
+                             input bit [7:0] clear, input int t);
+    bit [15:0] wait_low;
+    bit [15:0] wait_high;
+    bit        held_low;
+    bit        held_high;
+    int        issued_below;
+    int        limit_min;
+
+    wait_low = '0;
+    wait_high = '0;
+    held_low = 1'b0;
+    held_high = 1'b0;
+    limit_min = 8;
+    for (int limit = 8; limit >= 1; limit--)
+      if (b.limit_ok[limit])
+        limit_min = limit;
+    issued_below = 0;
+    for (int l = 0; l < 8; l++) begin
+      if (prior[l] && !issued[l]) begin
+        wait_low[bank_of(b.addr[l])] = 1'b1;
+        wait_high[bank_of(b.addr[l])] = 1'b1;
+        if (fp_match[l])
+          held_high = 1'b1;
+        if (fp_match[l] && clear[l] && issued_below < limit_min)
+          held_low = 1'b1;
+      end
+      if (issued[l])
+        issued_below++;
+    end
+    for (int q = 1; q < beat_q.size(); q++)
+      if (beat_q[q].take < t)
+        for (int l = 0; l < 8; l++)
+          if (beat_q[q].lanes[l])
+            wait_high[bank_of(beat_q[q].addr[l])] = 1'b1;
+
+    if (counting(TOP_NODE)) begin
+      top_held_low += held_low;
+      top_held_high += held_high;
+    end
+    for (int k = 0; k < BANKS; k++)
+      if (counting(k / 2)) begin
+        bank_wait_low[k] += wait_low[k];
+        bank_wait_high[k] += wait_high[k];
+      end
+  endtask
+
+  task automatic count_ops(beat_t b, input bit [7:0] issued, input int t);
+    int a;
+    int k;
+    int gap;
+    bit [3:0] prev;
+    for (int l = 0; l < 8; l++) begin
+      if (!issued[l])
+        continue;
+      a = b.addr[l];
+      k = bank_of(a);
+      if (counting(k / 2)) begin
+        bank_ops[k]++;
+        if (word_last_issue.exists(a)) begin
+          gap = t - word_last_issue[a];
+          prev = word_last_op[a];
+          if (gap <= 1 && prev != 4'd0 && prev != 4'd15 && prev != 4'd3)
+            bank_fwd_low[k]++;
+          if (gap <= 12)
+            bank_fwd_high[k]++;
+        end
+      end
+      word_last_issue[a] = t;
+      word_last_op[a] = b.op[l];
+    end
+  endtask
+
+  task automatic count_retire(beat_t b);
+    if (!counting(TOP_NODE))
+      return;
+    top_beats++;
+    top_multi_low += (b.reports > 1);
+    top_multi_high += (b.last_issue > b.head);
+    top_extra_low += b.reports - 1;
+    top_extra_high += b.last_issue - b.head;
+  endtask
+
+  task automatic clear_counters(int node);
+    if (node == TOP_NODE) begin
+      top_beats = 0;
+      top_multi_low = 0;
+      top_multi_high = 0;
+      top_extra_low = 0;
+      top_extra_high = 0;
+      top_held_low = 0;
+      top_held_high = 0;
+    end else begin
+      for (int k = 2 * node; k < 2 * node + 2; k++) begin
+        bank_ops[k] = 0;
+        bank_fwd_low[k] = 0;
+        bank_fwd_high[k] = 0;
+        bank_wait_low[k] = 0;
+        bank_wait_high[k] = 0;
+      end
+    end
+  endtask
+
+  // issue check for cycle t, reported in cycle t + 1
+  task automatic check_issue(int t, bit report_valid, bit [7:0] report_mask, bit optional);
+    beat_t     b;
+    bit [7:0]  fp_match;
+    bit [7:0]  eligible;
+    bit [7:0]  clear;
+    bit [7:0]  issued;
+    bit [7:0]  prior;
+    bit [8:0]  fits;
+    int        taken;
+    bit        uncontended;
+    string     lanes_text;
+
+    if (beat_q.size() == 0 || beat_q[0].take >= t) begin
+      if (report_valid)
+        fail($sformatf("accept report mask %02h for issue cycle %0d with no beat at the head", report_mask, t));
+      return;
+    end
+    b = beat_q[0];
+    if (b.head < 0) begin
+      b.head = t;
+      limit_open(b, core_edge_before);
+    end
+
+    // empty beat
+    if (b.lanes == 0) begin
+      if (!report_valid) begin
+        if (optional) begin
+          reports_stopped = 1'b1;
+          return;
+        end
+        fail($sformatf("empty beat %0d (taken in cycle %0d) gave no accept report for issue cycle %0d", b.id, b.take, t));
+      end
+      if (report_mask != 0)
+        fail($sformatf("empty beat %0d reported mask %02h, expected 00", b.id, report_mask));
+      b.reports = 1;
+      b.first_issue = t;
+      b.last_issue = t;
+      count_retire(b);
+      void'(beat_q.pop_front());
+      return;
+    end
+
+    // eligible lanes
+    fp_match = '0;
+    clear = '0;
+    prior = b.pending;
+    for (int l = 0; l < 8; l++) begin
+      if (!b.pending[l])
+        continue;
+      if (fp_issue.exists(b.addr[l]) && t - fp_issue[b.addr[l]] <= 2)
+        fp_match[l] = 1'b1;
+      clear[l] = 1'b1;
+      for (int k = 0; k < l; k++)
+        if (b.pending[k] && bank_of(b.addr[k]) == bank_of(b.addr[l]))
+          clear[l] = 1'b0;
+    end
+    eligible = clear & ~fp_match;
+
+    if (!report_valid) begin
+      if (optional) begin
+        reports_stopped = 1'b1;
+        beat_q[0] = b;
+        return;
+      end
+      if (eligible != 0)
+        fail($sformatf("no accept report for issue cycle %0d, expected lanes %08b of beat %0d (taken in cycle %0d, pending %08b)",
+                       t, eligible, b.id, b.take, b.pending));
+      count_cycle(b, prior, 8'd0, fp_match, clear, t);
+      beat_q[0] = b;
+      return;
+    end
+
+    // match against each allowed limit
+    fits = '0;
+    for (int limit = 1; limit <= 8; limit++) begin
+      if (!b.limit_ok[limit])
+        continue;
+      issued = '0;
+      taken = 0;
+      for (int l = 0; l < 8; l++)
+        if (eligible[l] && taken < limit) begin
+          issued[l] = 1'b1;
+          taken++;
+        end
+      if (issued == report_mask && issued != 0)
+        fits[limit] = 1'b1;
+    end
+    if (fits == 0) begin
+      lanes_text = "";
+      for (int l = 0; l < 8; l++)
+        if (b.pending[l])
+          lanes_text = {lanes_text, $sformatf(" l%0d:%s@%04h", l, op_name(b.op[l]), b.addr[l])};
+      fail($sformatf("accept mask %08b for issue cycle %0d of beat %0d (taken %0d) breaks the issue rules: eligible %08b, fp-held %08b, allowed limits%s, pending%s",
+                     report_mask, t, b.id, b.take, eligible, fp_match, limit_text(b), lanes_text));
+    end
+    b.limit_ok = fits;
+    limit_commit(b);
+
+    // apply in lane order
+    uncontended = (b.reports == 0) && (t == b.take + 1) && (report_mask == b.lanes);
+    if (b.reports == 0)
+      b.first_issue = t;
+    b.reports++;
+    b.last_issue = t;
+    if (b.watch && b.reports == 1) begin
+      watch_first_popcount = $countones(report_mask);
+      watch_beats++;
+    end
+    count_cycle(b, prior, report_mask, fp_match, clear, t);
+    count_ops(b, report_mask, t);
+    for (int l = 0; l < 8; l++) begin
+      if (!report_mask[l])
+        continue;
+      apply_op(b, l, t, uncontended);
+      if (is_fp(b.op[l]))
+        fp_issue[b.addr[l]] = t;
+      lanes_issued++;
+    end
+    b.pending = b.pending & ~report_mask;
+    if (b.pending == 0) begin
+      count_retire(b);
+      void'(beat_q.pop_front());
+    end else begin
+      beat_q[0] = b;
+    end
+  endtask
+
+  // responses in cycle c
+  task automatic check_responses(int c, bit [7:0] valid, bit [255:0] data, bit optional);
+    expect_t   e;
+    bit [31:0] seen;
+    for (int l = 0; l < 8; l++) begin
+      seen = data[32 * l +: 32];
+      if (expect_q[l].size() > 0 && expect_q[l][0].due < c)
+        fail($sformatf("lane %0d response for %s @%04h issued in cycle %0d is overdue", l,
+                       op_name(expect_q[l][0].op), expect_q[l][0].addr, expect_q[l][0].issue));
+      if (expect_q[l].size() > 0 && expect_q[l][0].due == c) begin
+        e = expect_q[l].pop_front();
+        if (!valid[l]) begin
+          if (optional) begin
+            dropped_q.push_back(e);
+            continue;
+          end
+          fail($sformatf("lane %0d: no response in cycle %0d for %s @%04h data %08h issued in cycle %0d, expected old value %s",
+                         l, c, op_name(e.op), e.addr, e.data, e.issue, set_text(e)));
+        end
+        if (e.count == 0) begin
+          responses_unchecked++;
+        end else begin
+          if (!in_set(e, seen))
+            fail($sformatf("lane %0d response in cycle %0d: %s @%04h data %08h cmp %08h issued in cycle %0d returned %08h, expected %s",
+                           l, c, op_name(e.op), e.addr, e.data, e.cmp, e.issue, seen, set_text(e)));
+          responses_checked++;
+          if (e.count > 1 && e.addr < WORDS && mem_serial[e.addr] == e.serial) begin
+            mem_count[e.addr] = 1;
+            mem_value[e.addr][0] = op_result(e.op, seen, e.data, e.cmp);
+          end
+        end
+        if (e.uncontended && c - e.take > latency_max)
+          latency_max = c - e.take;
+      end else if (valid[l]) begin
+        fail($sformatf("lane %0d: response %08h in cycle %0d with no op due", l, seen, c));
+      end
+    end
+  endtask
+
+  // core reset reaches the top
+  // Ops that were reported but not answered may or may not have written,
+  // so their words take every value of the chain as a candidate.
+  task automatic core_reset_cleanup();
+    expect_t cut [$];
+    expect_t e;
+    int      a;
+
+    foreach (dropped_q[i])
+      cut.push_back(dropped_q[i]);
+    for (int l = 0; l < 8; l++)
+      foreach (expect_q[l][i])
+        cut.push_back(expect_q[l][i]);
+    cut.sort() with (item.issue * 8 + item.lane);
+    foreach (cut[i]) begin
+      e = cut[i];
+      a = e.addr;
+      if (a >= WORDS)
+        continue;
+      if (e.count == 0 || mem_count[a] == 0) begin
+        mem_count[a] = 0;
+      end else begin
+        for (int k = 0; k < e.count; k++)
+          mem_add_candidate(a, e.value[k]);
+      end
+      mem_serial[a]++;
+    end
+    dropped_q.delete();
+    for (int l = 0; l < 8; l++)
+      expect_q[l].delete();
+    beat_q.delete();
+    fp_issue.delete();
+    word_last_issue.delete();
+    word_last_op.delete();
+    clear_counters(TOP_NODE);
+    for (int p = 0; p < PARTS; p++)
+      clear_counters(p);
+  endtask
+
+  // lane port drive
+  task automatic drive_beat(beat_t b, bit valid);
+    lsu_req_valid = valid;
+    lsu_req_lane = b.lanes;
+    for (int l = 0; l < 8; l++) begin
+      lsu_req_op[4 * l +: 4] = b.op[l];
+      lsu_req_addr[14 * l +: 14] = 14'(b.addr[l]);
+      lsu_req_data[32 * l +: 32] = b.data[l];
+      lsu_req_cmp[32 * l +: 32] = b.cmp[l];
+    end
+  endtask
+
+  function automatic beat_t junk_beat();
+    beat_t b;
+    b.id = 0;
+    b.gap = 0;
+    b.take = 0;
+    b.lanes = 8'(rand32());
+    b.pending = b.lanes;
+    for (int l = 0; l < 8; l++) begin
+      b.op[l] = 4'(rand32());
+      b.addr[l] = rand_below(16384);
+      b.data[l] = rand32();
+      b.cmp[l] = rand32();
+    end
+    b.head = -1;
+    b.first_issue = -1;
+    b.last_issue = -1;
+    b.reports = 0;
+    b.limit_low = 0;
+    b.limit_high = 0;
+    b.limit_ok = '0;
+    b.watch = 1'b0;
+    return b;
+  endfunction
+
+  task automatic drive_source(int c, bit ready);
+    beat_t b;
+    if (source_q.size() > 0 && source_q[0].gap > 0) begin
+      source_q[0].gap = source_q[0].gap - 1;
+      drive_beat(junk_beat(), 1'b0);
+      return;
+    end
+    if (source_q.size() > 0 && ready) begin
+      b = source_q.pop_front();
+      b.take = c;
+      b.pending = b.lanes;
+      drive_beat(b, 1'b1);
+      beat_q.push_back(b);
+      beats_taken++;
+      last_take = c;
+      return;
+    end
+    // A beat that is not taken may change, so offer a decoy half the time.
+    if (source_q.size() > 0 && chance(50))
+      drive_beat(source_q[0], 1'b1);
+    else
+      drive_beat(junk_beat(), !ready && chance(50));
+  endtask
+
+  // core-side step, at the falling edge of clk
+  task automatic core_step();
+    int         c;
+    bit         ready;
+    bit         acc_valid;
+    bit [7:0]   acc_mask;
+    bit [7:0]   rsp_valid;
+    bit [255:0] rsp_data;
+    bit         expect_ready;
+
+    c = cycle;
+    ready = lsu_req_ready;
+    acc_valid = lsu_acc_valid;
+    acc_mask = lsu_acc_mask;
+    rsp_valid = lsu_rsp_valid;
+    rsp_data = lsu_rsp_data;
+
+    if (core_state == CORE_NORMAL && core_fall_seen && c >= core_fall + 2)
+      core_state = CORE_FALL;
+    if ((core_state == CORE_FALL || core_state == CORE_WAIT) && core_fall_seen && c >= core_fall + 4) begin
+      if (core_state == CORE_FALL)
+        core_reset_cleanup();
+      core_state = CORE_RESET;
+    end
+    if (core_state == CORE_RESET && !core_fall_seen && c > core_rise)
+      core_state = CORE_WAIT;
+    if (core_state == CORE_BOOT && rst_n && c > core_rise)
+      core_state = CORE_WAIT;
+
+    case (core_state)
+      CORE_NORMAL: begin
+        check_issue(c - 1, acc_valid, acc_mask, 1'b0);
+        check_responses(c, rsp_valid, rsp_data, 1'b0);
+        expect_ready = beat_q.size() <= 1;
+        if (ready != expect_ready)
+          fail($sformatf("lsu_req_ready is %0d, expected %0d with %0d beats in the queue", ready, expect_ready, beat_q.size()));
+      end
+      CORE_FALL: begin
+        if (reports_stopped && acc_valid)
+          fail("accept report after the core reset stopped reports");
+        if (!reports_stopped)
+          check_issue(c - 1, acc_valid, acc_mask, 1'b1);
+        check_responses(c, rsp_valid, rsp_data, 1'b1);
+      end
+      CORE_RESET: begin
+        if (acc_valid || rsp_valid != 0 || ready)
+          fail($sformatf("core reset: acc_valid %0d rsp_valid %02h ready %0d, all must be low", acc_valid, rsp_valid, ready));
+      end
+      CORE_WAIT: begin
+        if (acc_valid || rsp_valid != 0)
+          fail($sformatf("after core reset: acc_valid %0d rsp_valid %02h prior any beat was taken", acc_valid, rsp_valid));
+        if (ready && c < core_rise + 10)
+          fail($sformatf("lsu_req_ready rose %0d cycles after rst_n rose, at least 10 expected", c - core_rise));
+        if (ready) begin
+          core_state = CORE_NORMAL;
+          ready_first = c;
+          reports_stopped = 1'b0;
+        end else if ($realtime > core_rise_time + 400.0 && $realtime > ring_rise_time + 400.0) begin
+          fail("lsu_req_ready did not rise within 400 ns of the resets ending");
+        end
+      end
+      default: ;
+    endcase
+
+    drive_source(c, ready && core_state == CORE_NORMAL || ready && core_state == CORE_FALL);
+  endtask
+
+  always @(negedge clk)
+    core_step();
+
+  // ring
+  typedef struct {
+    bit        valid;
+    bit        write;
+    bit [3:0]  node;
+    bit [3:0]  register;
+    bit [31:0] data;
+    bit        done;
+  } flit_t;
+
+  typedef struct {
+    flit_t     flit;
+    int        id;
+    int        check;
+    bit [31:0] low;
+    bit [31:0] high;
+  } ring_job_t;
+
+  typedef struct {
+    flit_t     sent_flit;
+    flit_t     expect_flit;
+    bit [31:0] low;
+    bit [31:0] high;
+    int        sent;
+    int        id;
+  } ring_record_t;
+
+  localparam int CHECK_MODEL = 0;
+  localparam int CHECK_RANGE = 1;
+  localparam int CHECK_ANY = 2;
+
+  ring_job_t    ring_q [$];
+  ring_record_t ring_fly [$];
+  int           ring_id;
+  int           ring_done_id;
+  bit [31:0]    ring_result [int];
+  bit           ring_dropped [int];
+  bit           ring_fill;
+  longint       ring_flits;
+
+  function automatic bit [31:0] node_register(int node, int register, int at, output bit [31:0] high);
+    bit [31:0] value;
+    value = 32'd0;
+    high = 32'd0;
+    case (register)
+      0: value = 32'(node) | (32'(PARTS) << 4);
+      1: value = (node == TOP_NODE) ? (node_mode[node] & 32'h3F) : (node_mode[node] & 32'h30);
+      2: value = 32'd0;
+      3, 4, 5, 6, 7, 8: begin
+        if (node == TOP_NODE && register >= 7) begin
+          value = 32'd0;
+        end else if (node_snap_known[node]) begin
+          value = 32'(node_snap_low[node][register - 3]);
+          high = 32'(node_snap_high[node][register - 3]);
+          return value;
+        end else begin
+          high = 32'hFFFF_FFFF;
+          return 32'd0;
+        end
+      end
+      default: value = 32'd0;
+    endcase
+    high = value;
+    if (register == 2 && at - node_snap_at[node] <= 4)
+      high = 32'd1;
+    return value;
+  endfunction
+
+  task automatic ring_model(ref ring_record_t rec, input ring_job_t job, input int s, input bit apply);
+    flit_t     f;
+    int        node;
+    int        at;
+    bit [31:0] low;
+    bit [31:0] high;
+    realtime   mode_pass;
+    realtime   mode_by;
+
+    f = job.flit;
+    rec.sent_flit = f;
+    rec.expect_flit = f;
+    rec.low = f.data;
+    rec.high = f.data;
+    if (!f.valid)
+      return;
+    node = int'(f.node);
+    if (f.done || !node_present(node))
+      return;
+    at = s + node_position(node);
+    rec.expect_flit.done = 1'b1;
+    if (f.write) begin
+      if (!apply)
+        return;
+      if (f.register == 4'd1) begin
+        if (node == TOP_NODE) begin
+          node_mode[node] = f.data & 32'h3F;
+          mode_pass = ring_edge + RING_PERIOD;
+          mode_by = mode_pass + 3.0 * RING_PERIOD + 4.0 * period_ns;
+          // A write during a transfer goes in the next one, which starts
+          // once the acknowledge is back (up to 3 more ring cycles).
+          if (mode_pass < limit_by[limit_by.size() - 1])
+            mode_by = limit_by[limit_by.size() - 1] + 6.0 * RING_PERIOD + 4.0 * period_ns;
+          limit_push(limit_effective(f.data), mode_pass, mode_by);
+        end else begin
+          node_mode[node] = f.data & 32'h30;
+        end
+        if (f.data[5]) begin
+          clear_counters(node);
+        end
+      end else if (f.register == 4'd2) begin
+        if (at - node_snap_at[node] <= 4) begin
+          node_snap_known[node] = 1'b0;
+        end else begin
+          node_snap_known[node] = next_snap_known[node];
+          for (int i = 0; i < 6; i++) begin
+            node_snap_low[node][i] = next_snap_low[node][i];
+            node_snap_high[node][i] = next_snap_high[node][i];
+          end
+        end
+        next_snap_known[node] = 1'b0;
+        node_snap_at[node] = at;
+      end
+      return;
+    end
+    low = node_register(node, int'(f.register), at, high);
+    if (job.check == CHECK_RANGE) begin
+      low = job.low;
+      high = job.high;
+    end else if (job.check == CHECK_ANY) begin
+      low = 32'd0;
+      high = 32'hFFFF_FFFF;
+    end
+    rec.expect_flit.data = low;
+    rec.low = low;
+    rec.high = high;
+  endtask
+
+  function automatic string flit_text(flit_t f);
+    return $sformatf("valid %0d write %0d node %0d reg %0d data %08h done %0d", f.valid, f.write, f.node, f.register, f.data, f.done);
+  endfunction
+
+  function automatic ring_job_t filler_job();
+    ring_job_t job;
+    int        pick;
+    job.id = 0;
+    job.check = CHECK_MODEL;
+    job.low = 0;
+    job.high = 0;
+    job.flit.valid = 1'b1;
+    job.flit.write = 1'b0;
+    job.flit.done = 1'b0;
+    job.flit.data = rand32();
+    job.flit.node = 4'(rand_below(PARTS));
+    if (chance(20))
+      job.flit.node = 4'(TOP_NODE);
+    job.flit.register = 4'(rand_below(2));
+    pick = rand_below(10);
+    if (pick == 0)
+      job.flit.node = 4'(9 + rand_below(7));
+    if (pick == 1)
+      job.flit.done = 1'b1;
+    if (pick == 2)
+      job.flit.register = 4'(9 + rand_below(7));
+    if (pick == 3) begin
+      job.flit.write = 1'b1;
+      job.flit.register = chance(50) ? 4'd0 : 4'(9 + rand_below(7));
+    end
+    return job;
+  endfunction
+
+  task automatic ring_step();
+    int           r;
+    flit_t        out;
+    ring_record_t rec;
+    ring_job_t    job;
+    int           out_cycle;
+    bit           must;
+    bit           may;
+    bit           apply;
+    bit           in_reset;
+
+    r = ring_cycle;
+    out.valid = ring_out_valid;
+    out.write = ring_out_write;
+    out.node = ring_out_node;
+    out.register = ring_out_reg;
+    out.data = ring_out_data;
+    out.done = ring_out_done;
+
+    // output check
+    if (ring_fly.size() > 0 && ring_fly[0].sent + RING_LATENCY == r) begin
+      rec = ring_fly.pop_front();
+      out_cycle = r;
+      must = 1'b1;
+      may = 1'b1;
+      if (out_cycle >= ring_fall + 2 && out_cycle <= ring_fall + 3)
+        must = 1'b0;
+      if (out_cycle >= ring_fall + 4 && (ring_rise < ring_fall || rec.sent <= ring_rise + 1)) begin
+        must = 1'b0;
+        may = 1'b0;
+      end
+      if (rec.sent >= ring_rise + 2 && rec.sent <= ring_rise + 3 && ring_rise > ring_fall)
+        must = 1'b0;
+      if (!rec.sent_flit.valid) begin
+        must = 1'b0;
+        may = 1'b0;
+      end
+      if (out.valid && !may)
+        fail($sformatf("ring_out carries %s, expected no flit (sent in ring cycle %0d: %s)", flit_text(out), rec.sent, flit_text(rec.sent_flit)));
+      if (!out.valid && must)
+        fail($sformatf("ring_out has no flit, expected %s (sent in ring cycle %0d)", flit_text(rec.expect_flit), rec.sent));
+      if (out.valid) begin
+        if (out.write != rec.expect_flit.write || out.node != rec.expect_flit.node || out.register != rec.expect_flit.register ||
+            out.done != rec.expect_flit.done || out.data < rec.low || out.data > rec.high)
+          fail($sformatf("ring_out carries %s, expected %s with data %08h to %08h (sent in ring cycle %0d as %s)",
+                         flit_text(out), flit_text(rec.expect_flit), rec.low, rec.high, rec.sent, flit_text(rec.sent_flit)));
+      end
+      if (rec.id > 0) begin
+        ring_result[rec.id] = out.data;
+        ring_dropped[rec.id] = !out.valid;
+        ring_done_id = rec.id;
+      end
+    end else if (out.valid && r > ring_rise + RING_LATENCY + 4) begin
+      fail($sformatf("ring_out carries %s with nothing sent", flit_text(out)));
+    end
+
+    // next flit
+    in_reset = (r >= ring_fall) && (ring_rise < ring_fall || r <= ring_rise + 3);
+    apply = !in_reset;
+    if (ring_q.size() > 0 && (!in_reset || ring_q[0].id < 0)) begin
+      job = ring_q.pop_front();
+      if (job.id < 0)
+        job.id = 0;
+    end else if (ring_fill && !in_reset) begin
+      job = filler_job();
+    end else begin
+      job.flit.valid = 1'b0;
+      job.flit.write = 1'b0;
+      job.flit.node = 4'd0;
+      job.flit.register = 4'd0;
+      job.flit.data = 32'd0;
+      job.flit.done = 1'b0;
+      job.id = 0;
+      job.check = CHECK_MODEL;
+      job.low = 0;
+      job.high = 0;
+    end
+    ring_model(rec, job, r, apply);
+    rec.sent = r;
+    rec.id = job.id;
+    ring_fly.push_back(rec);
+    if (job.flit.valid)
+      ring_flits++;
+
+    ring_in_valid = job.flit.valid;
+    ring_in_write = job.flit.write;
+    ring_in_node = job.flit.node;
+    ring_in_reg = job.flit.register;
+    ring_in_data = job.flit.data;
+    ring_in_done = job.flit.done;
+  endtask
+
+  always @(negedge ring_clk)
+    ring_step();
+
+  // ring helpers
+  task automatic ring_send(bit write, int node, int register, bit [31:0] data, int check, bit [31:0] low, bit [31:0] high,
+                           output int id);
+    ring_job_t job;
+    ring_id++;
+    id = ring_id;
+    job.id = id;
+    job.check = check;
+    job.low = low;
+    job.high = high;
+    job.flit.valid = 1'b1;
+    job.flit.write = write;
+    job.flit.node = 4'(node);
+    job.flit.register = 4'(register);
+    job.flit.data = data;
+    job.flit.done = 1'b0;
+    ring_q.push_back(job);
+  endtask
+
+  task automatic ring_wait(int id);
+    while (ring_done_id < id)
+      @(posedge ring_clk);
+  endtask
+
+  task automatic ring_write(int node, int register, bit [31:0] data);
+    int id;
+    ring_send(1'b1, node, register, data, CHECK_MODEL, 0, 0, id);
+  endtask
+
+  task automatic ring_read(int node, int register, output bit [31:0] data);
+    int id;
+    ring_send(1'b0, node, register, 32'h0BAD_F00D, CHECK_MODEL, 0, 0, id);
+    ring_wait(id);
+    data = ring_result[id];
+  endtask
+
+  task automatic ring_drain();
+    int id;
+    ring_send(1'b0, TOP_NODE, 0, 32'd0, CHECK_MODEL, 0, 0, id);
+    ring_wait(id);
+  endtask
+
+  task automatic set_mode(int node, bit [31:0] mode);
+    ring_write(node, 1, mode | (rand32() & 32'hFFFF_FFC0));
+  endtask
+
+  // expected snapshot of a node from the derived counters
+  task automatic expect_snapshot(int node);
+    next_snap_known[node] = 1'b1;
+    if (node == TOP_NODE) begin
+      next_snap_low[node][0] = top_beats;
+      next_snap_high[node][0] = top_beats;
+      next_snap_low[node][1] = top_multi_low;
+      next_snap_high[node][1] = top_multi_high;
+      next_snap_low[node][2] = top_extra_low;
+      next_snap_high[node][2] = top_extra_high;
+      next_snap_low[node][3] = top_held_low;
+      next_snap_high[node][3] = top_held_high;
+      next_snap_low[node][4] = 0;
+      next_snap_high[node][4] = 0;
+      next_snap_low[node][5] = 0;
+      next_snap_high[node][5] = 0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        next_snap_low[node][3 * k] = bank_ops[2 * node + k];
+        next_snap_high[node][3 * k] = bank_ops[2 * node + k];
+        next_snap_low[node][3 * k + 1] = bank_fwd_low[2 * node + k];
+        next_snap_high[node][3 * k + 1] = bank_fwd_high[2 * node + k];
+        next_snap_low[node][3 * k + 2] = bank_wait_low[2 * node + k];
+        next_snap_high[node][3 * k + 2] = bank_wait_high[2 * node + k];
+      end
+    end
+  endtask
+
+  task automatic expect_zero_snapshot(int node);
+    next_snap_known[node] = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      next_snap_low[node][i] = 0;
+      next_snap_high[node][i] = 0;
+    end
+  endtask
+
+  // snapshot every node and read all counters back
+  task automatic snapshot_all(bit from_counters);
+    int id;
+    foreach (node_mode[n]) begin
+      if (!node_present(n))
+        continue;
+      if (from_counters)
+        expect_snapshot(n);
+      else
+        expect_zero_snapshot(n);
+      ring_write(n, 2, rand32());
+    end
+    for (int i = 0; i < 6; i++)
+      ring_send(1'b0, TOP_NODE, 2, 0, CHECK_MODEL, 0, 0, id);
+    foreach (node_mode[n]) begin
+      if (!node_present(n))
+        continue;
+      ring_send(1'b0, n, 2, 0, CHECK_MODEL, 0, 0, id);
+      for (int register = 3; register <= 8; register++)
+        ring_send(1'b0, n, register, 0, CHECK_MODEL, 0, 0, id);
+    end
+    ring_wait(id);
+  endtask
+
+  // core-side helpers
+  task automatic beat_begin();
+    next_beat = junk_beat();
+    next_beat.lanes = 8'd0;
+    next_beat.watch = 1'b0;
+  endtask
+
+  task automatic beat_lane(int lane, int op, int addr, bit [31:0] data, bit [31:0] cmp);
+    next_beat.lanes[lane] = 1'b1;
+    next_beat.op[lane] = 4'(op);
+    next_beat.addr[lane] = addr;
+    next_beat.data[lane] = data;
+    next_beat.cmp[lane] = cmp;
+  endtask
+
+  task automatic beat_end(int gap);
+    beat_serial++;
+    next_beat.id = beat_serial;
+    next_beat.gap = gap;
+    next_beat.pending = next_beat.lanes;
+    source_q.push_back(next_beat);
+  endtask
+
+  function automatic int expect_total();
+    int n;
+    n = dropped_q.size();
+    for (int l = 0; l < 8; l++)
+      n += expect_q[l].size();
+    return n;
+  endfunction
+
+  task automatic core_wait(int cycles);
+    repeat (cycles)
+      @(posedge clk);
+  endtask
+
+  task automatic core_drain();
+    while (source_q.size() > 0 || beat_q.size() > 0 || expect_total() > 0 || core_state != CORE_NORMAL)
+      @(posedge clk);
+    @(posedge clk);
+  endtask
+
+  task automatic source_wait(int left);
+    while (source_q.size() > left)
+      @(posedge clk);
+  endtask
+
+  // resets
+  task automatic core_reset_pulse(int cycles);
+    @(posedge clk);
+    #0.1;
+    rst_n = 1'b0;
+    core_fall = cycle;
+    core_fall_time = $realtime;
+    core_fall_seen = 1'b1;
+    repeat (cycles)
+      @(posedge clk);
+    #0.1;
+    rst_n = 1'b1;
+    core_rise = cycle;
+    core_rise_time = $realtime;
+    core_fall_seen = 1'b0;
+  endtask
+
+  function automatic int core_reset_length();
+    int by_ring;
+    by_ring = int'($ceil(RING_RESET_CYCLES * RING_PERIOD / period_ns));
+    return (by_ring > CORE_RESET_CYCLES) ? by_ring : CORE_RESET_CYCLES;
+  endfunction
+
+  function automatic int ring_reset_length();
+    int by_core;
+    by_core = int'($ceil(16.0 * period_ns / RING_PERIOD));
+    return (by_core > RING_RESET_CYCLES) ? by_core : RING_RESET_CYCLES;
+  endfunction
+
+  task automatic ring_reset_begin();
+    @(posedge ring_clk);
+    #0.1;
+    ring_rst_n = 1'b0;
+    ring_fall = ring_cycle;
+    for (int n = 0; n < 9; n++) begin
+      node_mode[n] = (n == TOP_NODE) ? 32'h18 : 32'h10;
+      node_snap_at[n] = -100;
+      node_snap_known[n] = 1'b1;
+      next_snap_known[n] = 1'b0;
+      for (int i = 0; i < 6; i++) begin
+        node_snap_low[n][i] = 0;
+        node_snap_high[n][i] = 0;
+      end
+    end
+    limit_push(8, $realtime, 1.0e12);
+  endtask
+
+  task automatic ring_reset_end();
+    @(posedge ring_clk);
+    #0.1;
+    ring_rst_n = 1'b1;
+    ring_rise = ring_cycle;
+    ring_rise_time = $realtime;
+    limit_by[limit_by.size() - 1] = $realtime + 6.0 * RING_PERIOD + 4.0 * period_ns;
+  endtask
+
+  task automatic ring_reset_pulse(int cycles);
+    ring_reset_begin();
+    repeat (cycles - 1)
+      @(posedge ring_clk);
+    ring_reset_end();
+  endtask
+
+  task automatic both_reset_pulse();
+    int core_cycles;
+    realtime ring_end;
+    core_cycles = core_reset_length();
+    @(posedge clk);
+    #0.1;
+    rst_n = 1'b0;
+    core_fall = cycle;
+    core_fall_seen = 1'b1;
+    ring_rst_n = 1'b0;
+    ring_fall = ring_cycle;
+    for (int n = 0; n < 9; n++) begin
+      node_mode[n] = (n == TOP_NODE) ? 32'h18 : 32'h10;
+      node_snap_at[n] = -100;
+      node_snap_known[n] = 1'b1;
+      next_snap_known[n] = 1'b0;
+      for (int i = 0; i < 6; i++) begin
+        node_snap_low[n][i] = 0;
+        node_snap_high[n][i] = 0;
+      end
+    end
+    limit_push(8, $realtime, 1.0e12);
+    ring_end = $realtime + ring_reset_length() * RING_PERIOD;
+    fork
+      begin
+        #(ring_end - $realtime);
+        ring_rst_n = 1'b1;
+        ring_rise = ring_cycle;
+        ring_rise_time = $realtime;
+        limit_by[limit_by.size() - 1] = $realtime + 7.0 * RING_PERIOD + 4.0 * period_ns;
+      end
+      begin
+        repeat (core_cycles)
+          @(posedge clk);
+        #0.1;
+        rst_n = 1'b1;
+        core_rise = cycle;
+        core_rise_time = $realtime;
+        core_fall_seen = 1'b0;
+      end
+    join
+  endtask
+
+  task automatic wait_ready();
+    while (core_state != CORE_NORMAL)
+      @(posedge clk);
+  endtask
+
+  // address helpers
+  function automatic int word_at(int bank, int row);
+    return row * BANKS + bank;
+  endfunction
+
+  function automatic bit [31:0] nice_float();
+    bit [31:0] v;
+    v = {1'b0, 8'(120 + rand_below(14)), 23'(rand32())};
+    if (chance(30))
+      v[31] = 1'b1;
+    return v;
+  endfunction
+
+  function automatic bit [31:0] nice_half_pair();
+    bit [15:0] h;
+    bit [15:0] g;
+    h = {1'(rand_below(2)), 5'(10 + rand_below(12)), 10'(rand32())};
+    g = {1'(rand_below(2)), 5'(10 + rand_below(12)), 10'(rand32())};
+    return {h, g};
+  endfunction
+
+  function automatic bit [31:0] edge_value();
+    case (rand_below(12))
+      0: return 32'h0000_0000;
+      1: return 32'hFFFF_FFFF;
+      2: return 32'h7FFF_FFFF;
+      3: return 32'h8000_0000;
+      4: return 32'h0000_0001;
+      5: return 32'h7F80_0000;
+      6: return 32'hFF80_0000;
+      7: return 32'h7FC0_0000;
+      8: return 32'h0040_0000;
+      9: return 32'h7C00_FC00;
+      10: return 32'h0200_8001;
+      default: return rand32();
+    endcase
+  endfunction
+
+  function automatic bit [31:0] operand_for(int op);
+    if (chance(15))
+      return edge_value();
+    if (op == 13)
+      return nice_float();
+    if (op == 14)
+      return nice_half_pair();
+    if (chance(50))
+      return 32'(rand_below(64)) - 32'd16;
+    return rand32();
+  endfunction
+
+  // random traffic
+  int pool [$];
+
+  task automatic build_pool();
+    int hot;
+    pool.delete();
+    hot = rand_below(WORDS);
+    for (int i = 0; i < 4; i++)
+      pool.push_back((hot + i * 7 * BANKS + i) % WORDS);
+    for (int r = 0; r < 6; r++)
+      pool.push_back(word_at(3, r));
+    pool.push_back(word_at(3, 0) ^ 16);
+    pool.push_back(word_at(5, 2) ^ 16);
+    for (int i = 0; i < 20; i++)
+      pool.push_back(rand_below(WORDS));
+    for (int i = 0; i < 10; i++)
+      pool.push_back(word_at(i % BANKS, rand_below(1024)));
+  endtask
+
+  function automatic int pool_word();
+    return pool[rand_below(pool.size())];
+  endfunction
+
+  function automatic int random_op();
+    int pick;
+    pick = rand_below(100);
+    if (pick < 14)
+      return 1;
+    if (pick < 22)
+      return 2;
+    if (pick < 30)
+      return 13;
+    if (pick < 36)
+      return 14;
+    if (pick < 44)
+      return 0;
+    return rand_below(16);
+  endfunction
+
+  task automatic random_beats(int count, int idle_percent);
+    int        op;
+    int        addr;
+    bit [7:0]  mask;
+    bit [31:0] cmp;
+    int        style;
+    for (int i = 0; i < count; i++) begin
+      beat_begin();
+      style = rand_below(10);
+      if (style == 0)
+        mask = 8'h00;
+      else if (style < 3)
+        mask = 8'hFF;
+      else
+        mask = 8'(rand32() & rand32()) | 8'(1 << rand_below(8));
+      for (int l = 0; l < 8; l++) begin
+        if (!mask[l])
+          continue;
+        op = random_op();
+        addr = pool_word();
+        cmp = (mem_count[addr] == 1 && chance(50)) ? mem_value[addr][0] : rand32();
+        beat_lane(l, op, addr, operand_for(op), cmp);
+      end
+      beat_end(chance(idle_percent) ? 1 + rand_below(5) : 0);
+    end
+  endtask
+
+  // store known values into a list of words
+  task automatic fill_words(int words [$]);
+    int lane;
+    lane = 0;
+    beat_begin();
+    foreach (words[i]) begin
+      if (lane == 8) begin
+        beat_end(0);
+        beat_begin();
+        lane = 0;
+      end
+      beat_lane(lane, 1, words[i], rand32(), 0);
+      lane++;
+    end
+    if (lane > 0)
+      beat_end(0);
+  endtask
+
+  // conflict-free probe beats with the issue limit observed
+  task automatic probe_limit(int beats, output int popcount);
+    for (int i = 0; i < beats; i++) begin
+      beat_begin();
+      for (int l = 0; l < 8; l++)
+        beat_lane(l, 4, word_at((2 * l + i) % BANKS, 1000 + i % 8), 1, 0);
+      next_beat.watch = 1'b1;
+      beat_end(0);
+    end
+    core_drain();
+    popcount = watch_first_popcount;
+  endtask
+
+  // tests
+  task automatic check_fp_function(bit [31:0] a, bit [31:0] b, bit [31:0] want, bit half);
+    bit [31:0] got;
+    got = half ? hadd(a, b) : fadd32(a, b);
+    if (got != want)
+      fail($sformatf("bench %s %08h + %08h = %08h, expected %08h", half ? "HADD" : "FADD", a, b, got, want));
+  endtask
+
+  task automatic fp_function_cases();
+    check_fp_function(32'h3F80_0000, 32'h3F80_0000, 32'h4000_0000, 1'b0);
+    check_fp_function(32'h0040_0000, 32'h8000_0000, 32'h0000_0000, 1'b0);
+    check_fp_function(32'h0080_0001, 32'h8080_0000, 32'h0000_0000, 1'b0);
+    check_fp_function(32'h7F7F_FFFF, 32'h7380_0000, 32'h7F80_0000, 1'b0);
+    check_fp_function(32'h8000_0000, 32'h8000_0000, 32'h8000_0000, 1'b0);
+    check_fp_function(32'h3F80_0000, 32'hBF80_0000, 32'h0000_0000, 1'b0);
+    check_fp_function(32'h3F80_0000, 32'h3380_0000, 32'h3F80_0000, 1'b0);
+    check_fp_function(32'h3F80_0001, 32'h3380_0000, 32'h3F80_0002, 1'b0);
+    check_fp_function(32'h7F80_0000, 32'hFF80_0000, 32'h7FC0_0000, 1'b0);
+    check_fp_function(32'h7F80_0001, 32'h3F80_0000, 32'h7FC0_0000, 1'b0);
+    check_fp_function(32'hFF80_0000, 32'h3F80_0000, 32'hFF80_0000, 1'b0);
+    check_fp_function(32'h0080_0000, 32'h8000_0001, 32'h0080_0000, 1'b0);
+    check_fp_function(32'h3C00_3C00, 32'h3C00_BC00, 32'h4000_0000, 1'b1);
+    check_fp_function(32'h7BFF_0001, 32'h5000_8000, 32'h7C00_0000, 1'b1);
+    check_fp_function(32'h7C00_7E01, 32'hFC00_3C00, 32'h7E00_7E00, 1'b1);
+    check_fp_function(32'h8000_0401, 32'h8000_8400, 32'h8000_0000, 1'b1);
+  endtask
+
+  task automatic directed_ops();
+    int        w;
+    bit [31:0] values [$];
+    int        words [$];
+
+    // every op code on known words
+    values = '{32'h0000_0000, 32'h0000_0001, 32'h7FFF_FFFF, 32'h8000_0000, 32'hFFFF_FFFF, 32'h1234_5678};
+    for (int op = 0; op < 16; op++) begin
+      foreach (values[i]) begin
+        w = word_at((op + i) % BANKS, 10 + op);
+        beat_begin();
+        beat_lane(0, 1, w, values[i], 0);
+        beat_end(0);
+        beat_begin();
+        beat_lane(3, op, w, values[(i + 2) % values.size()], values[i]);
+        beat_end(0);
+        beat_begin();
+        beat_lane(5, 0, w, 0, 0);
+        beat_end(1);
+      end
+    end
+
+    // CAS hit and miss, STORE against EXCH
+    w = word_at(6, 40);
+    beat_begin();
+    beat_lane(0, 1, w, 32'hAAAA_0001, 0);
+    beat_end(0);
+    beat_begin();
+    beat_lane(0, 3, w, 32'hBBBB_0002, 32'hAAAA_0001);
+    beat_end(0);
+    beat_begin();
+    beat_lane(0, 3, w, 32'hCCCC_0003, 32'hAAAA_0001);
+    beat_end(0);
+    beat_begin();
+    beat_lane(0, 2, w, 32'hDDDD_0004, 0);
+    beat_lane(1, 1, w + 1, 32'hEEEE_0005, 0);
+    beat_end(0);
+    beat_begin();
+    beat_lane(0, 1, w, 32'h0000_0006, 0);
+    beat_lane(1, 2, w + 1, 32'h0000_0007, 0);
+    beat_end(0);
+    beat_begin();
+    beat_lane(0, 0, w, 0, 0);
+    beat_lane(1, 15, w + 1, 32'hFFFF_FFFF, 0);
+    beat_end(0);
+
+    // FP cases of the specification
+    fp_case(13, 32'h3F80_0000, 32'h3F80_0000);
+    fp_case(13, 32'h0040_0000, 32'h8000_0000);
+    fp_case(13, 32'h0080_0001, 32'h8080_0000);
+    fp_case(13, 32'h7F7F_FFFF, 32'h7380_0000);
+    fp_case(13, 32'h8000_0000, 32'h8000_0000);
+    fp_case(13, 32'h3F80_0001, 32'h3380_0000);
+    fp_case(13, 32'h7F80_0000, 32'hFF80_0000);
+    fp_case(13, 32'h7F80_0001, 32'h3F80_0000);
+    fp_case(13, 32'h4040_0000, 32'hC040_0000);
+    fp_case(14, 32'h3C00_3C00, 32'h3C00_BC00);
+    fp_case(14, 32'h7BFF_0001, 32'h5000_8000);
+    fp_case(14, 32'h7C00_7E01, 32'hFC00_3C00);
+    fp_case(14, 32'h8000_0401, 32'h8000_8400);
+    core_drain();
+
+    // specification examples on issue order
+    words = '{32'h0123, 7, 9, 0, 16, 1, word_at(9, 60)};
+    fill_words(words);
+    beat_begin();
+    beat_lane(0, 4, 32'h0123, 1, 0);
+    beat_lane(5, 4, 32'h0123, 1, 0);
+    beat_end(2);
+    beat_begin();
+    beat_lane(3, 2, 7, 32'hA000_0001, 0);
+    beat_end(2);
+    beat_begin();
+    beat_lane(3, 2, 7, 32'hB000_0002, 0);
+    beat_end(0);
+    beat_begin();
+    beat_lane(0, 13, 9, 32'h3F80_0000, 0);
+    beat_end(2);
+    beat_begin();
+    beat_lane(2, 0, 9, 0, 0);
+    beat_end(0);
+    beat_begin();
+    beat_lane(0, 0, 0, 0, 0);
+    beat_lane(1, 0, 16, 0, 0);
+    beat_end(2);
+    beat_begin();
+    beat_lane(0, 0, 0, 0, 0);
+    beat_lane(1, 0, 1, 0, 0);
+    beat_end(0);
+    core_drain();
+
+    // empty beats
+    for (int i = 0; i < 6; i++) begin
+      beat_begin();
+      beat_end(i % 2);
+    end
+    beat_begin();
+    for (int l = 0; l < 8; l++)
+      beat_lane(l, 4, word_at(9, 60), 1, 0);
+    beat_end(0);
+    beat_begin();
+    beat_end(0);
+    beat_begin();
+    beat_end(0);
+    core_drain();
+
+    // every lane mask, conflict-free and with shared banks
+    words.delete();
+    for (int l = 0; l < 8; l++) begin
+      words.push_back(word_at(l, 100 + l));
+      words.push_back(word_at(l % 3, 100 + l));
+      words.push_back(word_at(12, 71 + l));
+    end
+    words.push_back(word_at(12, 70));
+    words.push_back(word_at(9, 60));
+    fill_words(words);
+    for (int m = 0; m < 256; m++) begin
+      beat_begin();
+      for (int l = 0; l < 8; l++)
+        if (m[l])
+          beat_lane(l, (m + l) % 13, word_at(m % 2 == 0 ? l : l % 3, 100 + l), 32'(m), 32'(l));
+      beat_end(m % 5 == 0 ? 1 : 0);
+    end
+    core_drain();
+
+    // all lanes on one word and on one bank
+    beat_begin();
+    for (int l = 0; l < 8; l++)
+      beat_lane(l, 4, word_at(12, 70), 32'(l + 1), 0);
+    beat_end(0);
+    beat_begin();
+    for (int l = 0; l < 8; l++)
+      beat_lane(l, 1, word_at(12, 71 + l), 32'(l), 0);
+    beat_end(0);
+    beat_begin();
+    for (int l = 0; l < 8; l++)
+      beat_lane(l, 13, word_at(12, 70), 32'h3F80_0000, 0);
+    beat_end(0);
+    core_drain();
+  endtask
+
+  task automatic fp_case(int op, bit [31:0] a, bit [31:0] b);
+    int w;
+    w = word_at(13, 200 + rand_below(100));
+    beat_begin();
+    beat_lane(0, 1, w, a, 0);
+    beat_end(0);
+    beat_begin();
+    beat_lane(1, op, w, b, 0);
+    beat_end(0);
+    beat_begin();
+    beat_lane(2, 0, w, 0, 0);
+    beat_end(0);
+  endtask
+
+  task automatic directed_limits();
+    int seen;
+    for (int limit = 0; limit < 16; limit++) begin
+      set_mode(TOP_NODE, 32'h10 | 32'(limit));
+      ring_drain();
+      core_wait(12);
+      probe_limit(3, seen);
+      if (seen != limit_effective(32'(limit)))
+        fail($sformatf("issue limit %0d written, first report issued %0d lanes", limit, seen));
+      beat_begin();
+      for (int l = 0; l < 8; l++)
+        beat_lane(l, random_op(), word_at(l % 3, 300 + l), rand32(), 0);
+      beat_end(0);
+      random_beats(4, 0);
+    end
+    core_drain();
+    set_mode(TOP_NODE, 32'h18);
+    ring_drain();
+    core_wait(12);
+  endtask
+
+  task automatic directed_out_of_range();
+    if (WORDS >= 16384) begin
+      $display("NOTE out-of-range ops: not applicable at %0d partitions, every 14-bit address is in range", PARTS);
+      return;
+    end
+    for (int op = 0; op < 16; op++) begin
+      beat_begin();
+      beat_lane(op % 8, op, WORDS + rand_below(16384 - WORDS), rand32(), rand32());
+      beat_lane((op + 1) % 8, op, 16383, rand32(), 0);
+      beat_end(0);
+    end
+    core_drain();
+  endtask
+
+  // FP vectors of the reference model
+  localparam int VECTOR_MAX = 8192;
+  bit [31:0] vector_mem [VECTOR_MAX * 3];
+
+  task automatic directed_vectors(string path, bit half);
+    int count;
+    int w;
+    for (int i = 0; i < VECTOR_MAX * 3; i++)
+      vector_mem[i] = 32'hDEAD_BEEF;
+    $readmemh(path, vector_mem);
+    count = 0;
+    while (count < VECTOR_MAX && !(vector_mem[3 * count] == 32'hDEAD_BEEF && vector_mem[3 * count + 1] == 32'hDEAD_BEEF))
+      count++;
+    if (count == 0)
+      fail($sformatf("no vectors read from %s", path));
+    for (int i = 0; i < count; i++)
+      check_fp_function(vector_mem[3 * i], vector_mem[3 * i + 1], vector_mem[3 * i + 2], half);
+    for (int i = 0; i < count; i += 8) begin
+      beat_begin();
+      for (int l = 0; l < 8 && i + l < count; l++)
+        beat_lane(l, 1, word_at(l, 900 + (i / 8) % 64), vector_mem[3 * (i + l)], 0);
+      beat_end(0);
+      beat_begin();
+      for (int l = 0; l < 8 && i + l < count; l++)
+        beat_lane(l, half ? 14 : 13, word_at(l, 900 + (i / 8) % 64), vector_mem[3 * (i + l) + 1], 0);
+      beat_end(0);
+      beat_begin();
+      for (int l = 0; l < 8 && i + l < count; l++)
+        beat_lane(l, 0, word_at(l, 900 + (i / 8) % 64), 0, 0);
+      beat_end(0);
+    end
+    core_drain();
+    $display("NOTE %0d %s vectors from %s checked against the bench and the design", count, half ? "HADD" : "FADD", path);
+  endtask
+
+  task automatic test_directed();
+    fp_function_cases();
+    directed_ops();
+    directed_out_of_range();
+    directed_limits();
+    directed_vectors("tests/cases/fadd32.hex", 1'b0);
+    directed_vectors("tests/cases/hadd.hex", 1'b1);
+  endtask
+
+  task automatic test_random();
+    int        seen;
+    bit [31:0] mode;
+    build_pool();
+    ring_fill = 1'b1;
+    for (int block = 0; block < 30; block++) begin
+      random_beats(100, 30);
+      if (block % 5 == 2) begin
+        mode = 32'h10 | 32'(rand_below(16));
+        set_mode(TOP_NODE, mode);
+      end
+      if (block % 10 == 9)
+        build_pool();
+      source_wait(20);
+    end
+    core_drain();
+    set_mode(TOP_NODE, 32'h18);
+    ring_drain();
+  endtask
+
+  task automatic test_same_address();
+    int        w;
+    int        partner;
+    int        ops [$];
+    int        first;
+    int        words [$];
+    int        rows;
+
+    // integer ops to one word every cycle
+    w = word_at(4, 33);
+    fill_words('{w});
+    for (int i = 0; i < 400; i++) begin
+      beat_begin();
+      first = rand_below(14);
+      if (first >= 13)
+        first = (first == 13) ? 15 : 0;
+      beat_lane(i % 8, first, w, operand_for(first), chance(50) && mem_count[w] == 1 ? mem_value[w][0] : rand32());
+      beat_end(0);
+    end
+    beat_begin();
+    for (int l = 0; l < 8; l++)
+      beat_lane(l, 4 + l, w, 32'(l), 0);
+    beat_end(0);
+    core_drain();
+
+    // FP back to back on one word
+    for (int i = 0; i < 60; i++) begin
+      beat_begin();
+      first = (i % 3 == 2) ? 14 : 13;
+      beat_lane(i % 8, first, w, first == 13 ? nice_float() : nice_half_pair(), 0);
+      if (i % 4 == 1)
+        beat_lane((i + 3) % 8, 0, w ^ 16, 0, 0);
+      beat_end(0);
+      if (i % 10 == 5) begin
+        beat_begin();
+        beat_lane(0, rand_below(13), w, rand32(), rand32());
+        beat_end(0);
+      end
+    end
+    beat_begin();
+    for (int l = 0; l < 8; l++)
+      beat_lane(l, 13, w, 32'h3F80_0000, 0);
+    beat_end(0);
+    beat_begin();
+    beat_lane(0, 13, w, 32'h3F80_0000, 0);
+    beat_lane(1, 13, w + BANKS, 32'h3F80_0000, 0);
+    beat_lane(2, 13, w ^ 16, 32'h3F80_0000, 0);
+    beat_end(0);
+    core_drain();
+
+    // pairs in one SRAM row and on one word at distances 1 to 6
+    words.delete();
+    for (int b = 0; b < BANKS; b++)
+      for (int r = 0; r < 8; r++)
+        words.push_back(word_at(b, 2 * r + 500));
+    rows = words.size();
+    for (int i = 0; i < rows; i++)
+      words.push_back(words[i] ^ 16);
+    fill_words(words);
+    core_drain();
+    rows = 0;
+    for (int distance = 1; distance <= 6; distance++) begin
+      for (int same = 0; same < 2; same++) begin
+        for (int op1 = 0; op1 < 16; op1++) begin
+          for (int chunk = 0; chunk < 2; chunk++) begin
+            rows++;
+            beat_begin();
+            for (int l = 0; l < 8; l++)
+              beat_lane(l, op1, word_at((2 * l + rows) % BANKS, 2 * (rows % 8) + 500), operand_for(op1), rand32());
+            beat_end(0);
+            beat_begin();
+            for (int l = 0; l < 8; l++) begin
+              w = word_at((2 * l + rows) % BANKS, 2 * (rows % 8) + 500);
+              partner = (same != 0) ? w : w ^ 16;
+              first = chunk * 8 + l;
+              beat_lane(l, first, partner, operand_for(first),
+                        mem_count[partner] == 1 && chance(50) ? mem_value[partner][0] : rand32());
+            end
+            beat_end(distance - 1);
+            beat_begin();
+            beat_end(6);
+          end
+        end
+      end
+    end
+    core_drain();
+  endtask
+
+  task automatic test_workload();
+    int      words [$];
+    int      start_issue;
+    longint  start_lanes;
+    int      first_cycle;
+    int      last_cycle;
+    real     rate;
+
+    for (int r = 0; r < 4; r++)
+      for (int b = 0; b < 8; b++)
+        words.push_back(word_at(b, r));
+    fill_words(words);
+    core_drain();
+
+    start_lanes = lanes_issued;
+    first_cycle = cycle + 1;
+    for (int k = 0; k < 2000; k++) begin
+      beat_begin();
+      for (int l = 0; l < 8; l++)
+        beat_lane(l, 13, word_at((l + k) % 8, k % 4), {2'b00, 7'(rand32() | 7'h70), 23'(rand32())}, 0);
+      beat_end(0);
+    end
+    while (source_q.size() > 0)
+      @(posedge clk);
+    while (beat_q.size() > 0)
+      @(posedge clk);
+    last_cycle = cycle - 1;
+    core_drain();
+    rate = real'(lanes_issued - start_lanes) / real'(last_cycle - first_cycle - 1);
+    $display("FIGURE lane_ops_per_cycle %0.2f", rate);
+  endtask
+
+  // mid-traffic core reset at the minimum length
+  task automatic traffic_core_reset(int count);
+    random_beats(count, 10);
+    core_wait(10 + rand_below(count));
+    core_reset_pulse(core_reset_length());
+  endtask
+
+  task automatic reset_first_access();
+    // Beats wait with no gap, so one is taken in the cycle ready rises.
+    foreach (source_q[i])
+      source_q[i].gap = 0;
+    beat_begin();
+    for (int l = 0; l < 8; l++)
+      beat_lane(l, 0, pool_word(), 0, 0);
+    beat_end(0);
+    wait_ready();
+    if (last_take != ready_first)
+      fail($sformatf("no beat taken in cycle %0d, the first with lsu_req_ready high after the reset", ready_first));
+  endtask
+
+  task automatic mode_writes_then(int writes, int kind, int delay_ring_cycles);
+    int seen;
+    int want;
+    int values [3];
+    values = '{3, 5, 2};
+    random_beats(60, 10);
+    for (int i = 0; i < writes; i++)
+      set_mode(TOP_NODE, 32'h10 | 32'(values[(i + writes) % 3]));
+    want = values[(writes - 1 + writes) % 3];
+    ring_wait(ring_id);
+    repeat (delay_ring_cycles)
+      @(posedge ring_clk);
+    if (kind == 0) begin
+      core_reset_pulse(core_reset_length());
+      wait_ready();
+    end else begin
+      ring_reset_pulse(ring_reset_length());
+      want = 8;
+    end
+    core_drain();
+    repeat (8)
+      @(posedge ring_clk);
+    probe_limit(4, seen);
+    if (seen != want)
+      fail($sformatf("%0d MODE writes then a %s reset: issue limit %0d at the lane port, expected %0d",
+                     writes, kind == 0 ? "core" : "ring", seen, want));
+  endtask
+
+  task automatic test_reset_core();
+    int         id;
+    int         seen;
+    bit [31:0]  value;
+
+    build_pool();
+    ring_fill = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      traffic_core_reset(40 + 20 * i);
+      reset_first_access();
+      random_beats(40, 20);
+      core_drain();
+    end
+
+    // mode writes, then a core reset
+    for (int writes = 1; writes <= 3; writes++)
+      for (int delay = 0; delay < 3; delay++)
+        mode_writes_then(writes, 0, 2 * delay);
+    set_mode(TOP_NODE, 32'h18);
+    ring_drain();
+
+    // snapshot in flight across a core reset
+    ring_fill = 1'b0;
+    random_beats(100, 0);
+    source_wait(10);
+    ring_drain();
+    for (int pos = 8; pos >= 0; pos--) begin
+      for (int n = 0; n < 9; n++) begin
+        if (node_present(n) && node_position(n) == pos) begin
+          expect_zero_snapshot(n);
+          ring_send(1'b1, n, 2, 1, CHECK_MODEL, 0, 0, id);
+        end
+      end
+    end
+    // The last write reaches its node at the ring edge that ends the wait,
+    // so the core reset falls while every snapshot is in flight.
+    while (ring_q.size() > 0)
+      @(posedge ring_clk);
+    core_reset_pulse(core_reset_length());
+    for (int n = 0; n < 9; n++) begin
+      if (!node_present(n))
+        continue;
+      ring_send(1'b0, n, 2, 0, CHECK_MODEL, 0, 0, id);
+      for (int register = 3; register <= 8; register++)
+        ring_send(1'b0, n, register, 0, CHECK_MODEL, 0, 0, id);
+    end
+    ring_wait(id);
+    wait_ready();
+
+    // counters restart from zero
+    random_beats(80, 20);
+    core_drain();
+    ring_drain();
+    snapshot_all(1'b1);
+    ring_fill = 1'b1;
+    random_beats(50, 20);
+    core_drain();
+
+    // core reset a ring cycle into a snapshot of the farthest west node
+    snapshot_late_reset(PARTS >= 4 ? 3 : PARTS - 1);
+  endtask
+
+  // The core reset falls just after a SNAP read passes the node two ring
+  // cycles behind the write, so busy read as 1 proves that the snapshot was
+  // in flight when the reset started.
+  task automatic snapshot_late_reset(int node);
+    int        id;
+    int        busy_id;
+    bit [31:0] busy;
+
+    ring_fill = 1'b0;
+    random_beats(100, 0);
+    source_wait(10);
+    ring_drain();
+    next_snap_known[node] = 1'b0;
+    ring_send(1'b1, node, 2, 1, CHECK_MODEL, 0, 0, id);
+    ring_send(1'b0, TOP_NODE, 0, 0, CHECK_MODEL, 0, 0, id);
+    ring_send(1'b0, node, 2, 0, CHECK_MODEL, 0, 0, busy_id);
+    while (ring_q.size() > 0)
+      @(posedge ring_clk);
+    repeat (node_position(node))
+      @(posedge ring_clk);
+    $display("NOTE SNAP write reached node %0d at %0.3f ns, its SNAP read at %0.3f ns", node,
+             $realtime - 2.0 * RING_PERIOD, $realtime);
+    core_reset_pulse(core_reset_length());
+    $display("NOTE rst_n fell at %0.3f ns", core_fall_time);
+    ring_wait(busy_id);
+    busy = ring_result[busy_id];
+    if (busy[0]) begin
+      node_snap_known[node] = 1'b1;
+      for (int i = 0; i < 6; i++) begin
+        node_snap_low[node][i] = 0;
+        node_snap_high[node][i] = 0;
+      end
+    end
+    repeat (4)
+      @(posedge ring_clk);
+    for (int register = 2; register <= 8; register++)
+      ring_send(1'b0, node, register, 0, CHECK_MODEL, 0, 0, id);
+    ring_wait(id);
+    wait_ready();
+    $display("NOTE snapshot of node %0d read busy %0d after the write", node, busy[0]);
+  endtask
+
+  task automatic test_reset_ring();
+    int seen;
+    build_pool();
+    ring_fill = 1'b1;
+
+    // ring reset alone in mid-traffic
+    for (int i = 0; i < 3; i++) begin
+      random_beats(150, 20);
+      source_wait(100);
+      ring_reset_pulse(ring_reset_length());
+      repeat (3)
+        @(posedge ring_clk);
+      source_wait(0);
+      core_drain();
+    end
+
+    // flits offered during the reset are dropped
+    ring_fill = 1'b0;
+    ring_drain();
+    ring_reset_begin();
+    repeat (2)
+      @(posedge ring_clk);
+    for (int i = 0; i < 2; i++) begin
+      ring_q.push_back(filler_job());
+      ring_q[ring_q.size() - 1].id = -1;
+    end
+    repeat (ring_reset_length() - 3)
+      @(posedge ring_clk);
+    ring_reset_end();
+    ring_fill = 1'b1;
+
+    // mode writes, then a ring reset
+    for (int writes = 1; writes <= 3; writes++)
+      for (int delay = 0; delay < 3; delay++)
+        mode_writes_then(writes, 1, 2 * delay);
+    core_drain();
+  endtask
+
+  task automatic test_reset_both();
+    int        seen;
+    int        limit;
+    int        kind;
+    bit [31:0] mode;
+    int        id;
+    realtime   passed;
+
+    build_pool();
+    ring_fill = 1'b1;
+    random_beats(200, 10);
+    source_wait(80);
+    both_reset_pulse();
+    reset_first_access();
+    core_drain();
+
+    // a reset at each offset of a MODE transfer
+    ring_fill = 1'b0;
+    limit = 1;
+    for (kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset < 40; offset++) begin
+        limit = (limit % 7) + 1;
+        random_beats(6, 0);
+        ring_drain();
+        set_mode(TOP_NODE, 32'h10 | 32'(limit));
+        id = ring_id;
+        while (ring_q.size() > 0)
+          @(posedge ring_clk);
+        passed = $realtime + RING_PERIOD;
+        while ($realtime < passed)
+          @(posedge clk);
+        core_wait(offset);
+        if (kind == 0) begin
+          core_reset_pulse(core_reset_length());
+        end else if (kind == 1) begin
+          ring_reset_pulse(ring_reset_length());
+        end else begin
+          both_reset_pulse();
+        end
+        wait_ready();
+        core_drain();
+        repeat (8)
+          @(posedge ring_clk);
+        probe_limit(2, seen);
+        ring_read(TOP_NODE, 1, mode);
+        if (limit_effective(mode) != seen)
+          fail($sformatf("reset kind %0d at offset %0d: MODE reads %08h but the lane port issues %0d lanes", kind, offset, mode, seen));
+        if (seen != (kind == 0 ? limit : 8))
+          fail($sformatf("reset kind %0d at offset %0d: issue limit %0d, expected %0d", kind, offset, seen, kind == 0 ? limit : 8));
+      end
+    end
+    set_mode(TOP_NODE, 32'h18);
+    ring_drain();
+  endtask
+
+  // Beats that never share the queue, integer writers only, and per bank
+  // either one word or fresh words, so every counter has one reading.
+  task automatic counter_traffic_exact(int beats);
+    int       next_row [16];
+    int       word_of_bank [16];
+    bit [7:0] mask;
+    int       k;
+    int       ops [$];
+    int       op;
+    ops = '{1, 2, 4, 5, 6, 7, 8, 9, 10, 11, 12};
+    for (int b = 0; b < 16; b++)
+      next_row[b] = 0;
+    for (int i = 0; i < beats; i++) begin
+      for (int b = 0; b < 16; b++)
+        word_of_bank[b] = -1;
+      mask = 8'(rand32()) | 8'(1 << rand_below(8));
+      beat_begin();
+      for (int l = 0; l < 8; l++) begin
+        if (!mask[l])
+          continue;
+        k = chance(50) ? rand_below(4) : rand_below(BANKS);
+        if (word_of_bank[k] < 0) begin
+          word_of_bank[k] = word_at(k, 600 + next_row[k]);
+          next_row[k] = (next_row[k] + 1) % 40;
+        end
+        op = ops[rand_below(ops.size())];
+        beat_lane(l, op, word_of_bank[k], operand_for(op), 0);
+      end
+      beat_end(9);
+    end
+  endtask
+
+  // Pairs of one-lane beats: an FP add, then an op on the same word that
+  // the FP rule holds for two cycles.
+  task automatic counter_traffic_fp(int pairs);
+    int w;
+    int op;
+    for (int i = 0; i < pairs; i++) begin
+      w = word_at(i % BANKS, 600 + (i / BANKS) % 40);
+      beat_begin();
+      beat_lane(rand_below(8), chance(50) ? 13 : 14, w, chance(50) ? nice_float() : nice_half_pair(), 0);
+      beat_end(8);
+      op = rand_below(16);
+      beat_begin();
+      beat_lane(rand_below(8), op, w, operand_for(op), rand32());
+      beat_end(0);
+    end
+  endtask
+
+  task automatic test_ring();
+    bit [31:0] value;
+    int        id;
+    int        words [$];
+
+    // identity, mode and unused registers of every node
+    for (int n = 0; n < 16; n++) begin
+      ring_send(1'b0, n, 0, rand32(), CHECK_MODEL, 0, 0, id);
+      ring_send(1'b1, n, 0, rand32(), CHECK_MODEL, 0, 0, id);
+      ring_send(1'b0, n, 0, rand32(), CHECK_MODEL, 0, 0, id);
+      ring_send(1'b0, n, 1, rand32(), CHECK_MODEL, 0, 0, id);
+      for (int register = 9; register < 16; register++)
+        ring_send(1'b0, n, register, rand32(), CHECK_MODEL, 0, 0, id);
+      ring_send(1'b1, n, 12, rand32(), CHECK_MODEL, 0, 0, id);
+      ring_send(1'b0, n, 12, rand32(), CHECK_MODEL, 0, 0, id);
+    end
+    ring_wait(id);
+    for (int n = 0; n < 9; n++) begin
+      if (!node_present(n))
+        continue;
+      for (int i = 0; i < 4; i++) begin
+        ring_write(n, 1, rand32() | 32'h10);
+        ring_send(1'b0, n, 1, 0, CHECK_MODEL, 0, 0, id);
+      end
+      ring_write(n, 1, (n == TOP_NODE) ? 32'h18 : 32'h10);
+      ring_send(1'b0, n, 1, 0, CHECK_MODEL, 0, 0, id);
+      ring_write(n, 3, rand32());
+      ring_send(1'b0, n, 3, 0, CHECK_ANY, 0, 0, id);
+    end
+    ring_wait(id);
+
+    // counters from a clean start
+    core_drain();
+    for (int n = 0; n < 9; n++)
+      if (node_present(n))
+        set_mode(n, (n == TOP_NODE) ? 32'h38 : 32'h30);
+    ring_drain();
+    core_wait(20);
+    for (int n = 0; n < 9; n++)
+      if (node_present(n))
+        set_mode(n, (n == TOP_NODE) ? 32'h18 : 32'h10);
+    ring_drain();
+    core_wait(20);
+    build_pool();
+    for (int b = 0; b < BANKS; b++)
+      for (int r = 0; r < 40; r++)
+        words.push_back(word_at(b, 600 + r));
+    fill_words(words);
+    core_drain();
+    for (int n = 0; n < 9; n++)
+      if (node_present(n))
+        set_mode(n, (n == TOP_NODE) ? 32'h38 : 32'h30);
+    ring_drain();
+    core_wait(20);
+    for (int n = 0; n < 9; n++)
+      if (node_present(n))
+        set_mode(n, (n == TOP_NODE) ? 32'h18 : 32'h10);
+    ring_drain();
+    core_wait(20);
+    counter_traffic_exact(200);
+    core_drain();
+    snapshot_all(1'b1);
+    counter_traffic_fp(60);
+    core_drain();
+    snapshot_all(1'b1);
+    random_beats(300, 30);
+    core_drain();
+    snapshot_all(1'b1);
+
+    // counters held while disabled
+    for (int n = 0; n < 9; n++)
+      if (node_present(n) && n % 2 == 0)
+        set_mode(n, (n == TOP_NODE) ? 32'h08 : 32'h00);
+    ring_drain();
+    core_wait(20);
+    random_beats(200, 30);
+    core_drain();
+    snapshot_all(1'b1);
+    for (int n = 0; n < 9; n++)
+      if (node_present(n))
+        set_mode(n, (n == TOP_NODE) ? 32'h18 : 32'h10);
+    ring_drain();
+    core_wait(20);
+
+    // issue limit changes in mid-traffic with flits in every ring cycle
+    ring_fill = 1'b1;
+    for (int i = 0; i < 20; i++) begin
+      random_beats(40, 10);
+      set_mode(TOP_NODE, 32'h10 | 32'(rand_below(16)));
+      source_wait(10);
+    end
+    core_drain();
+    set_mode(TOP_NODE, 32'h18);
+    ring_drain();
+    core_wait(20);
+    random_beats(100, 10);
+    core_drain();
+    snapshot_all(1'b1);
+  endtask
+
+  // run
+  initial begin
+    int ring_start;
+
+    // options
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "directed";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    timeout_ns = (test_name == "reset_both") ? 2.0e5 : 6.0e4;
+    rng = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0001_0000_01B3);
+    void'(rand32());
+
+    // bench state
+    cycle = 0;
+    ring_cycle = 0;
+    core_edge = 0;
+    core_edge_before = 0;
+    ring_edge = 0;
+    for (int a = 0; a < 16384; a++) begin
+      mem_count[a] = 0;
+      mem_serial[a] = 0;
+    end
+    beat_serial = 0;
+    limit_used = 0;
+    limit_push(8, 0.0, 0.0);
+    lanes_issued = 0;
+    beats_taken = 0;
+    responses_checked = 0;
+    responses_unchecked = 0;
+    latency_max = -1;
+    watch_first_popcount = 0;
+    watch_beats = 0;
+    clear_counters(TOP_NODE);
+    for (int p = 0; p < 8; p++)
+      clear_counters(p);
+    for (int n = 0; n < 9; n++) begin
+      node_mode[n] = (n == TOP_NODE) ? 32'h18 : 32'h10;
+      node_snap_at[n] = -100;
+      node_snap_known[n] = 1'b1;
+      next_snap_known[n] = 1'b0;
+      for (int i = 0; i < 6; i++) begin
+        node_snap_low[n][i] = 0;
+        node_snap_high[n][i] = 0;
+      end
+    end
+    core_state = CORE_BOOT;
+    core_fall = 0;
+    core_rise = 1 << 30;
+    core_rise_time = 1.0e12;
+    core_fall_seen = 1'b0;
+    reports_stopped = 1'b0;
+    ring_fall = 0;
+    ring_rise = -(1 << 20);
+    ring_rise_time = 1.0e12;
+    ready_first = -1;
+    last_take = -1;
+    ring_id = 0;
+    ring_done_id = 0;
+    ring_fill = 1'b0;
+    ring_flits = 0;
+
+    // inputs
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_clk_g0 = 1'b0;
+    scan_clk_g1 = 1'b0;
+    scan_clk_g2 = 1'b0;
+    scan_clk_g3 = 1'b0;
+    scan_in = '0;
+    lsu_req_valid = 1'b0;
+    lsu_req_lane = '0;
+    lsu_req_op = '0;
+    lsu_req_addr = '0;
+    lsu_req_data = '0;
+    lsu_req_cmp = '0;
+    ring_in_valid = 1'b0;
+    ring_in_write = 1'b0;
+    ring_in_node = '0;
+    ring_in_reg = '0;
+    ring_in_data = '0;
+    ring_in_done = 1'b0;
+
+    // power-on reset, at the minimum lengths in the reset_both run
+    if (test_name == "reset_both") begin
+      #(ring_reset_length() * RING_PERIOD);
+      ring_rst_n = 1'b1;
+      ring_rise = ring_cycle;
+      ring_rise_time = $realtime;
+      while (cycle < core_reset_length())
+        @(posedge clk);
+    end else begin
+      repeat (8)
+        @(posedge ring_clk);
+      #0.1;
+      ring_rst_n = 1'b1;
+      ring_rise = ring_cycle;
+      ring_rise_time = $realtime;
+      repeat (8)
+        @(posedge clk);
+    end
+    @(posedge clk);
+    #0.1;
+    rst_n = 1'b1;
+    core_rise = cycle;
+    core_rise_time = $realtime;
+    wait_ready();
+
+    case (test_name)
+      "directed":     test_directed();
+      "random":       test_random();
+      "same_address": test_same_address();
+      "workload":     test_workload();
+      "reset_core":   test_reset_core();
+      "reset_ring":   test_reset_ring();
+      "reset_both":   test_reset_both();
+      "ring":         test_ring();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    ring_fill = 1'b0;
+    core_drain();
+    ring_drain();
+    if (latency_max >= 0)
+      $display("FIGURE latency_cycles %0d", latency_max);
+    $display("FIGURE cycles %0d", cycle);
+    $display("SUMMARY test=%s seed=%0d cycles=%0d beats=%0d lanes=%0d responses_checked=%0d unchecked=%0d ring_flits=%0d",
+             test_name, seed, cycle, beats_taken, lanes_issued, responses_checked, responses_unchecked, ring_flits);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #2;
+    #(timeout_ns);
+    fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, timeout_ns));
+  end
+
+endmodule
