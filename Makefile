@@ -11,7 +11,7 @@ PART_BUILD := build/$(PART)
 export BUILD_DIR = $(PART_BUILD)
 
 # partition outline: core rows and aspect, port region width (um)
-CORE_ROWS ?= 272
+CORE_ROWS ?= 277
 CORE_ASPECT ?= 1.40
 PORT_REGION ?= 14.6
 export CORE_ROWS CORE_ASPECT PORT_REGION
@@ -96,7 +96,8 @@ views-part: $(PART_VIEWS)
 
 # placed picture for the documents
 $(PART_BUILD)/place/$(PART).png: $(PART_BUILD)/place/$(PART).odb scripts/layout_png.py scripts/check_floorplan.py
-	$(PYTHON_EXE) scripts/layout_png.py --def $(PART_BUILD)/place/$(PART).def --png $@
+	$(PYTHON_EXE) scripts/layout_png.py --def $(PART_BUILD)/place/$(PART).def \
+	  --groups $(PART_BUILD)/place/$(PART)_fences.def --png $@
 
 layout-part: $(PART_BUILD)/place/$(PART).png
 

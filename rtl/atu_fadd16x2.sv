@@ -1,7 +1,7 @@
 // Two independent binary16 adders in three stages for the HADD op, one on bits
 // [15:0] and one on bits [31:16]. Each half follows the binary32 adder: flush,
-// order and exponent difference first, then the far path (align, add, one-place
-// normalize) beside the near path (subtract, full normalize), then round to
+// order and exponent difference first, then alignment with sticky, the add and
+// the leading zero anticipation, then normalize with a one-place fix, round to
 // nearest even and pack. The sum leaves unregistered.
 module atu_fadd16x2 (
   input  logic        clk,
@@ -61,45 +61,33 @@ module atu_fadd16x2 (
     assign exp_diff = swap ? b_minus_a : a_minus_b;
     assign shift = (exp_diff > 5'(PREC + 2)) ? 4'(PREC + 2) : exp_diff[3:0];
 
-    // exact zero sum, both operands zero or equal magnitudes cancelling
-    logic subtract;
-    logic exact_zero;
-
-    assign subtract = a_half[15] ^ b_half[15];
-    assign exact_zero = (a_zero & b_zero) | (subtract & (a_half[14:0] == b_half[14:0]));
-
     logic s2_sign;
     logic s2_subtract;
-    logic s2_near;
     logic [4:0] s2_exp;
     logic [PREC-1:0] s2_greater;
     logic [PREC-1:0] s2_lesser;
     logic [3:0] s2_shift;
     logic s2_nan;
     logic s2_inf;
-    logic s2_zero;
 
     always_ff @(posedge clk) begin
       s2_sign <= greater[15];
-      s2_subtract <= subtract;
-      s2_near <= subtract & (exp_diff <= 5'd1);
+      s2_subtract <= a_half[15] ^ b_half[15];
       s2_exp <= greater[14:10];
       s2_greater <= greater_zero ? '0 : {1'b1, greater[9:0]};
       s2_lesser <= lesser_zero ? '0 : {1'b1, lesser[9:0]};
       s2_shift <= shift;
-      s2_nan <= a_nan | b_nan | (a_inf & b_inf & subtract);
+      s2_nan <= a_nan | b_nan | (a_inf & b_inf & (a_half[15] ^ b_half[15]));
       s2_inf <= a_inf | b_inf;
-      s2_zero <= exact_zero;
     end
 
-    // stage 2, far path: align with sticky, then add or subtract
+    // stage 2: align with sticky, then add or subtract
     logic [2*PREC+1:0] aligned;
     logic sticky;
     logic [WIDE-1:0] greater_ext;
     logic [WIDE-1:0] lesser_ext;
     logic [WIDE-1:0] lesser_signed;
     logic [WIDE:0] total_carry;
-    logic [WIDE-1:0] total;
 
     assign aligned = {s2_lesser, (PREC + 2)'(0)} >> s2_shift;
     assign sticky = aligned[PREC-1:0] != '0;
@@ -107,157 +95,120 @@ module atu_fadd16x2 (
     assign lesser_ext = {1'b0, aligned[2*PREC+1:PREC], sticky};
     assign lesser_signed = lesser_ext ^ {WIDE{s2_subtract}};
     assign total_carry = {greater_ext, 1'b1} + {lesser_signed, s2_subtract};
-    assign total = total_carry[WIDE:1];
 
-    // far path normalize, the leading one is in one of the top three places
-    logic [6:0] exp_up;
-    logic [6:0] exp_same;
-    logic [6:0] exp_down;
-    logic [PREC-1:0] far_significand;
-    logic far_guard;
-    logic far_sticky;
-    logic [6:0] far_exp;
-
-    assign exp_same = {2'b00, s2_exp};
-    assign exp_up = exp_same + 7'd1;
-    assign exp_down = exp_same - 7'd1;
-
-    always_comb begin
-      if (total[WIDE-1]) begin
-        far_significand = total[WIDE-1:4];
-        far_guard = total[3];
-        far_sticky = total[2:0] != '0;
-        far_exp = exp_up;
-      end else if (total[WIDE-2]) begin
-        far_significand = total[WIDE-2:3];
-        far_guard = total[2];
-        far_sticky = total[1:0] != '0;
-        far_exp = exp_same;
-      end else begin
-        far_significand = total[WIDE-3:2];
-        far_guard = total[1];
-        far_sticky = total[0];
-        far_exp = exp_down;
-      end
-    end
-
-    // near path: exact difference, then normalize while counting leading zeros
-    logic [PREC:0] near_lesser;
-    logic [PREC:0] near_difference;
-    logic [15:0] near0;
-    logic [15:0] near1;
-    logic [15:0] near2;
-    logic [15:0] near3;
-    logic [15:0] near4;
+    // leading zero anticipation, exact or one place short
+    logic [WIDE-1:0] differ;
+    logic [WIDE-1:0] no_borrow;
+    logic [15:0] mark;
+    logic [3:0] zero4;
+    logic [7:0] zero2;
     logic lead8;
     logic lead4;
     logic lead2;
     logic lead1;
     logic [3:0] lead;
-    logic [6:0] near_exp;
 
-    assign near_lesser = s2_shift[0] ? {1'b0, s2_lesser} : {s2_lesser, 1'b0};
-    assign near_difference = {s2_greater, 1'b0} - near_lesser;
+    assign differ = greater_ext ^ lesser_ext;
+    assign no_borrow = {greater_ext[WIDE-2:0] | ~lesser_ext[WIDE-2:0], 1'b1};
+    assign mark = {differ & no_borrow, 1'b0};
 
-    assign near0 = {near_difference, 4'b0};
-
-    // Each count bit picks its zero flag from the unshifted difference, so the
-    // count does not wait for the previous shift level.
-    logic [3:0] zero4;
-    logic [7:0] zero2;
-
+    // count bits from zero flags of the unshifted marks
     always_comb begin
       for (int i = 0; i < 4; i++) begin
-        zero4[i] = near0[4*i+:4] == '0;
+        zero4[i] = mark[4*i+:4] == '0;
       end
       for (int i = 0; i < 8; i++) begin
-        zero2[i] = near0[2*i+:2] == '0;
+        zero2[i] = mark[2*i+:2] == '0;
       end
     end
 
-    assign lead8 = near0[15:8] == '0;
+    assign lead8 = mark[15:8] == '0;
     assign lead4 = zero4[{~lead8, 1'b1}];
     assign lead2 = zero2[{~lead8, ~lead4, 1'b1}];
-    assign lead1 = !near0[{~lead8, ~lead4, ~lead2, 1'b1}];
-    assign lead = {lead8, lead4, lead2, lead1};
-
-    assign near1 = lead8 ? {near0[7:0], 8'b0} : near0;
-    assign near2 = lead4 ? {near1[11:0], 4'b0} : near1;
-    assign near3 = lead2 ? {near2[13:0], 2'b0} : near2;
-    assign near4 = lead1 ? {near3[14:0], 1'b0} : near3;
-    assign near_exp = exp_same - {3'b0, lead};
-
-    // path select and special results
-    logic [PREC-1:0] significand;
-    logic guard;
-    logic rest;
-    logic [6:0] exp_norm;
-    logic special;
-    logic [15:0] special_value;
-
-    assign significand = s2_near ? near4[15:5] : far_significand;
-    assign guard = s2_near ? near4[4] : far_guard;
-    // The far sticky bits are zero for near operands, so they serve both paths.
-    assign rest = far_sticky;
-    assign exp_norm = s2_near ? near_exp : far_exp;
-    assign special = s2_nan | s2_inf | s2_zero;
-
-    always_comb begin
-      if (s2_nan) begin
-        special_value = CANONICAL_NAN;
-      end else if (s2_inf) begin
-        special_value = {s2_sign, 5'h1F, 10'b0};
-      end else begin
-        special_value = {s2_sign & ~s2_subtract, 15'b0};
-      end
-    end
+    assign lead1 = !mark[{~lead8, ~lead4, ~lead2, 1'b1}];
+    assign lead = s2_subtract ? {lead8, lead4, lead2, lead1} : '0;
 
     logic s3_sign;
-    logic [PREC-1:0] s3_significand;
-    logic s3_guard;
-    logic s3_rest;
-    logic [6:0] s3_exp;
-    logic s3_special;
-    logic [15:0] s3_special_value;
+    logic s3_subtract;
+    logic [4:0] s3_exp;
+    logic [WIDE-1:0] s3_total;
+    logic [3:0] s3_lead;
+    logic s3_nan;
+    logic s3_inf;
 
     always_ff @(posedge clk) begin
       s3_sign <= s2_sign;
-      s3_significand <= significand;
-      s3_guard <= guard;
-      s3_rest <= rest;
-      s3_exp <= exp_norm;
-      s3_special <= special;
-      s3_special_value <= special_value;
+      s3_subtract <= s2_subtract;
+      s3_exp <= s2_exp;
+      s3_total <= total_carry[WIDE:1];
+      s3_lead <= lead;
+      s3_nan <= s2_nan;
+      s3_inf <= s2_inf;
     end
 
-    // stage 3: round to nearest even, both increments ready before the decision
+    // stage 3: normalize by the anticipated count, then fix by one place
+    logic [15:0] norm0;
+    logic [15:0] norm1;
+    logic [15:0] norm2;
+    logic [15:0] norm3;
+    logic [15:0] norm4;
+    logic [15:0] norm5;
+    logic fix;
+
+    assign norm0 = {s3_total, 1'b0};
+    assign norm1 = s3_lead[3] ? {norm0[7:0], 8'b0} : norm0;
+    assign norm2 = s3_lead[2] ? {norm1[11:0], 4'b0} : norm1;
+    assign norm3 = s3_lead[1] ? {norm2[13:0], 2'b0} : norm2;
+    assign norm4 = s3_lead[0] ? {norm3[14:0], 1'b0} : norm3;
+    assign fix = !norm4[15];
+    assign norm5 = fix ? {norm4[14:0], 1'b0} : norm4;
+
+    // round to nearest even, both increments ready before the decision
+    logic guard;
+    logic rest;
     logic round_up;
     logic carry;
+    logic [PREC-1:0] significand;
     logic [PREC-1:0] significand_up;
     logic [PREC-1:0] rounded;
 
-    assign round_up = s3_guard & (s3_rest | s3_significand[0]);
-    assign significand_up = s3_significand + 1'b1;
-    assign rounded = round_up ? significand_up : s3_significand;
-    assign carry = round_up & (&s3_significand);
+    assign significand = norm5[15:5];
+    assign guard = norm5[4];
+    assign rest = norm5[3:0] != '0;
+    assign round_up = guard & (rest | significand[0]);
+    assign significand_up = significand + 1'b1;
+    assign rounded = round_up ? significand_up : significand;
+    assign carry = round_up & (&significand);
 
-    // exponent and range
+    // exponent, signed, with room for tiny and overflowed sums
     // A tiny sum is exact, so it never carries. A carry out of exponent 30
     // packs as infinity by itself, so only an exponent of 31 needs the flag.
+    logic [6:0] exp_keep;
+    logic [6:0] exp_less;
+    logic [6:0] exp_norm;
     logic [4:0] exp_field_up;
     logic [4:0] exp_field;
+    logic total_zero;
     logic tiny;
     logic huge;
 
-    assign exp_field_up = s3_exp[4:0] + 5'd1;
-    assign exp_field = carry ? exp_field_up : s3_exp[4:0];
-    assign tiny = s3_exp[6] | (s3_exp == '0);
-    assign huge = !s3_exp[6] && (s3_exp >= 7'd31);
+    assign exp_keep = {2'b00, s3_exp} + 7'd1 - {3'b0, s3_lead};
+    assign exp_less = exp_keep - 7'd1;
+    assign exp_norm = fix ? exp_less : exp_keep;
+    assign exp_field_up = exp_norm[4:0] + 5'd1;
+    assign exp_field = carry ? exp_field_up : exp_norm[4:0];
+    assign total_zero = s3_total == '0;
+    assign tiny = exp_norm[6] | (exp_norm == '0);
+    assign huge = !exp_norm[6] && (exp_norm >= 7'd31);
 
     // pack
     always_comb begin
-      if (s3_special) begin
-        sum[16*half+:16] = s3_special_value;
+      if (s3_nan) begin
+        sum[16*half+:16] = CANONICAL_NAN;
+      end else if (s3_inf) begin
+        sum[16*half+:16] = {s3_sign, 5'h1F, 10'b0};
+      end else if (total_zero) begin
+        sum[16*half+:16] = {s3_sign & ~s3_subtract, 15'b0};
       end else if (huge) begin
         sum[16*half+:16] = {s3_sign, 5'h1F, 10'b0};
       end else if (tiny) begin

@@ -1,10 +1,10 @@
 // Binary32 adder in three stages for the FADD op. Stage 1 flushes subnormal
 // inputs, orders the operands by magnitude and finds the exponent difference.
-// Stage 2 has two paths: the far path aligns with guard, round and sticky bits,
-// adds or subtracts and normalizes by one place, and the near path (subtract
-// with exponents at most one apart) subtracts and normalizes fully. Stage 3
-// rounds to nearest even and packs, with the NaN, infinity and zero results
-// chosen in stage 2; the sum leaves unregistered.
+// Stage 2 aligns the smaller operand with guard, round and sticky bits, adds or
+// subtracts, and beside the add anticipates the leading zero count to within
+// one place. Stage 3 normalizes by that count with a one-place fix, rounds to
+// nearest even and packs, with zero, tiny, overflow and NaN handled there; the
+// sum leaves unregistered.
 module atu_fadd32 (
   input  logic        clk,
   input  logic [31:0] a,
@@ -56,45 +56,33 @@ module atu_fadd32 (
   assign exp_diff = swap ? b_minus_a : a_minus_b;
   assign shift = (exp_diff > 8'(PREC + 2)) ? 5'(PREC + 2) : exp_diff[4:0];
 
-  // exact zero sum, both operands zero or equal magnitudes cancelling
-  logic subtract;
-  logic exact_zero;
-
-  assign subtract = a[31] ^ b[31];
-  assign exact_zero = (a_zero & b_zero) | (subtract & (a[30:0] == b[30:0]));
-
   logic s2_sign;
   logic s2_subtract;
-  logic s2_near;
   logic [7:0] s2_exp;
   logic [PREC-1:0] s2_greater;
   logic [PREC-1:0] s2_lesser;
   logic [4:0] s2_shift;
   logic s2_nan;
   logic s2_inf;
-  logic s2_zero;
 
   always_ff @(posedge clk) begin
     s2_sign <= greater[31];
-    s2_subtract <= subtract;
-    s2_near <= subtract & (exp_diff <= 8'd1);
+    s2_subtract <= a[31] ^ b[31];
     s2_exp <= greater[30:23];
     s2_greater <= greater_zero ? '0 : {1'b1, greater[22:0]};
     s2_lesser <= lesser_zero ? '0 : {1'b1, lesser[22:0]};
     s2_shift <= shift;
-    s2_nan <= a_nan | b_nan | (a_inf & b_inf & subtract);
+    s2_nan <= a_nan | b_nan | (a_inf & b_inf & (a[31] ^ b[31]));
     s2_inf <= a_inf | b_inf;
-    s2_zero <= exact_zero;
   end
 
-  // stage 2, far path: align with sticky, then add or subtract
+  // stage 2: align with sticky, then add or subtract
   logic [2*PREC+1:0] aligned;
   logic sticky;
   logic [WIDE-1:0] greater_ext;
   logic [WIDE-1:0] lesser_ext;
   logic [WIDE-1:0] lesser_signed;
   logic [WIDE:0] total_carry;
-  logic [WIDE-1:0] total;
 
   assign aligned = {s2_lesser, (PREC + 2)'(0)} >> s2_shift;
   assign sticky = aligned[PREC-1:0] != '0;
@@ -104,161 +92,127 @@ module atu_fadd32 (
 
   // subtract as greater + ~lesser + 1, the carry-in riding in an extra low bit
   assign total_carry = {greater_ext, 1'b1} + {lesser_signed, s2_subtract};
-  assign total = total_carry[WIDE:1];
 
-  // far path normalize, the leading one is in one of the top three places
-  logic [9:0] exp_up;
-  logic [9:0] exp_same;
-  logic [9:0] exp_down;
-  logic [PREC-1:0] far_significand;
-  logic far_guard;
-  logic far_sticky;
-  logic [9:0] far_exp;
-
-  assign exp_same = {2'b00, s2_exp};
-  assign exp_up = exp_same + 10'd1;
-  assign exp_down = exp_same - 10'd1;
-
-  always_comb begin
-    if (total[WIDE-1]) begin
-      far_significand = total[WIDE-1:4];
-      far_guard = total[3];
-      far_sticky = total[2:0] != '0;
-      far_exp = exp_up;
-    end else if (total[WIDE-2]) begin
-      far_significand = total[WIDE-2:3];
-      far_guard = total[2];
-      far_sticky = total[1:0] != '0;
-      far_exp = exp_same;
-    end else begin
-      far_significand = total[WIDE-3:2];
-      far_guard = total[1];
-      far_sticky = total[0];
-      far_exp = exp_down;
-    end
-  end
-
-  // near path: exact difference, then normalize while counting leading zeros
-  logic [PREC:0] near_lesser;
-  logic [PREC:0] near_difference;
-  logic [31:0] near0;
-  logic [31:0] near1;
-  logic [31:0] near2;
-  logic [31:0] near3;
-  logic [31:0] near4;
-  logic [31:0] near5;
+  // leading zero anticipation
+  // A place is marked where the operand bits differ and the place below cannot
+  // borrow. The difference is never negative, so its leading one is at the
+  // highest mark or one place lower. A sum counts 0 and lands in the same range.
+  logic [WIDE-1:0] differ;
+  logic [WIDE-1:0] no_borrow;
+  logic [31:0] mark;
+  logic [7:0] zero4;
+  logic [15:0] zero2;
   logic lead16;
   logic lead8;
   logic lead4;
   logic lead2;
   logic lead1;
   logic [4:0] lead;
-  logic [9:0] near_exp;
 
-  assign near_lesser = s2_shift[0] ? {1'b0, s2_lesser} : {s2_lesser, 1'b0};
-  assign near_difference = {s2_greater, 1'b0} - near_lesser;
+  assign differ = greater_ext ^ lesser_ext;
+  assign no_borrow = {greater_ext[WIDE-2:0] | ~lesser_ext[WIDE-2:0], 1'b1};
+  assign mark = {differ & no_borrow, 4'b0};
 
-  assign near0 = {near_difference, 7'b0};
-
-  // Each count bit picks its zero flag from the unshifted difference, so the
-  // count does not wait for the previous shift level.
-  logic [7:0] zero4;
-  logic [15:0] zero2;
-
+  // count bits from zero flags of the unshifted marks
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      zero4[i] = near0[4*i+:4] == '0;
+      zero4[i] = mark[4*i+:4] == '0;
     end
     for (int i = 0; i < 16; i++) begin
-      zero2[i] = near0[2*i+:2] == '0;
+      zero2[i] = mark[2*i+:2] == '0;
     end
   end
 
-  assign lead16 = near0[31:16] == '0;
-  assign lead8 = lead16 ? (near0[15:8] == '0) : (near0[31:24] == '0);
+  assign lead16 = mark[31:16] == '0;
+  assign lead8 = lead16 ? (mark[15:8] == '0) : (mark[31:24] == '0);
   assign lead4 = zero4[{~lead16, ~lead8, 1'b1}];
   assign lead2 = zero2[{~lead16, ~lead8, ~lead4, 1'b1}];
-  assign lead1 = !near0[{~lead16, ~lead8, ~lead4, ~lead2, 1'b1}];
-  assign lead = {lead16, lead8, lead4, lead2, lead1};
-
-  assign near1 = lead16 ? {near0[15:0], 16'b0} : near0;
-  assign near2 = lead8 ? {near1[23:0], 8'b0} : near1;
-  assign near3 = lead4 ? {near2[27:0], 4'b0} : near2;
-  assign near4 = lead2 ? {near3[29:0], 2'b0} : near3;
-  assign near5 = lead1 ? {near4[30:0], 1'b0} : near4;
-  assign near_exp = exp_same - {5'b0, lead};
-
-  // path select and special results
-  logic [PREC-1:0] significand;
-  logic guard;
-  logic rest;
-  logic [9:0] exp_norm;
-  logic special;
-  logic [31:0] special_value;
-
-  assign significand = s2_near ? near5[31:8] : far_significand;
-  assign guard = s2_near ? near5[7] : far_guard;
-  // The far sticky bits are zero for near operands, so they serve both paths.
-  assign rest = far_sticky;
-  assign exp_norm = s2_near ? near_exp : far_exp;
-  assign special = s2_nan | s2_inf | s2_zero;
-
-  always_comb begin
-    if (s2_nan) begin
-      special_value = CANONICAL_NAN;
-    end else if (s2_inf) begin
-      special_value = {s2_sign, 8'hFF, 23'b0};
-    end else begin
-      special_value = {s2_sign & ~s2_subtract, 31'b0};
-    end
-  end
+  assign lead1 = !mark[{~lead16, ~lead8, ~lead4, ~lead2, 1'b1}];
+  assign lead = s2_subtract ? {lead16, lead8, lead4, lead2, lead1} : '0;
 
   logic s3_sign;
-  logic [PREC-1:0] s3_significand;
-  logic s3_guard;
-  logic s3_rest;
-  logic [9:0] s3_exp;
-  logic s3_special;
-  logic [31:0] s3_special_value;
+  logic s3_subtract;
+  logic [7:0] s3_exp;
+  logic [WIDE-1:0] s3_total;
+  logic [4:0] s3_lead;
+  logic s3_nan;
+  logic s3_inf;
 
   always_ff @(posedge clk) begin
     s3_sign <= s2_sign;
-    s3_significand <= significand;
-    s3_guard <= guard;
-    s3_rest <= rest;
-    s3_exp <= exp_norm;
-    s3_special <= special;
-    s3_special_value <= special_value;
+    s3_subtract <= s2_subtract;
+    s3_exp <= s2_exp;
+    s3_total <= total_carry[WIDE:1];
+    s3_lead <= lead;
+    s3_nan <= s2_nan;
+    s3_inf <= s2_inf;
   end
 
-  // stage 3: round to nearest even, both increments ready before the decision
+  // stage 3: normalize by the anticipated count, then fix by one place
+  logic [31:0] norm0;
+  logic [31:0] norm1;
+  logic [31:0] norm2;
+  logic [31:0] norm3;
+  logic [31:0] norm4;
+  logic [31:0] norm5;
+  logic [31:0] norm6;
+  logic fix;
+
+  assign norm0 = {s3_total, 4'b0000};
+  assign norm1 = s3_lead[4] ? {norm0[15:0], 16'b0} : norm0;
+  assign norm2 = s3_lead[3] ? {norm1[23:0], 8'b0} : norm1;
+  assign norm3 = s3_lead[2] ? {norm2[27:0], 4'b0} : norm2;
+  assign norm4 = s3_lead[1] ? {norm3[29:0], 2'b0} : norm3;
+  assign norm5 = s3_lead[0] ? {norm4[30:0], 1'b0} : norm4;
+  assign fix = !norm5[31];
+  assign norm6 = fix ? {norm5[30:0], 1'b0} : norm5;
+
+  // round to nearest even, both increments ready before the decision
+  logic guard;
+  logic rest;
   logic round_up;
   logic carry;
+  logic [PREC-1:0] significand;
   logic [PREC-1:0] significand_up;
   logic [PREC-1:0] rounded;
 
-  assign round_up = s3_guard & (s3_rest | s3_significand[0]);
-  assign significand_up = s3_significand + 1'b1;
-  assign rounded = round_up ? significand_up : s3_significand;
-  assign carry = round_up & (&s3_significand);
+  assign significand = norm6[31:8];
+  assign guard = norm6[7];
+  assign rest = norm6[6:0] != '0;
+  assign round_up = guard & (rest | significand[0]);
+  assign significand_up = significand + 1'b1;
+  assign rounded = round_up ? significand_up : significand;
+  assign carry = round_up & (&significand);
 
-  // exponent and range
+  // exponent, signed, with room for tiny and overflowed sums
   // A tiny sum is exact, so it never carries. A carry out of exponent 254
   // packs as infinity by itself, so only an exponent of 255 needs the flag.
+  logic [9:0] exp_keep;
+  logic [9:0] exp_less;
+  logic [9:0] exp_norm;
   logic [7:0] exp_field_up;
   logic [7:0] exp_field;
+  logic total_zero;
   logic tiny;
   logic huge;
 
-  assign exp_field_up = s3_exp[7:0] + 8'd1;
-  assign exp_field = carry ? exp_field_up : s3_exp[7:0];
-  assign tiny = s3_exp[9] | (s3_exp == '0);
-  assign huge = !s3_exp[9] && (s3_exp >= 10'd255);
+  assign exp_keep = {2'b00, s3_exp} + 10'd1 - {5'b0, s3_lead};
+  assign exp_less = exp_keep - 10'd1;
+  assign exp_norm = fix ? exp_less : exp_keep;
+  assign exp_field_up = exp_norm[7:0] + 8'd1;
+  assign exp_field = carry ? exp_field_up : exp_norm[7:0];
+  assign total_zero = s3_total == '0;
+  assign tiny = exp_norm[9] | (exp_norm == '0);
+  assign huge = !exp_norm[9] && (exp_norm >= 10'd255);
 
   // pack
   always_comb begin
-    if (s3_special) begin
-      sum = s3_special_value;
+    if (s3_nan) begin
+      sum = CANONICAL_NAN;
+    end else if (s3_inf) begin
+      sum = {s3_sign, 8'hFF, 23'b0};
+    end else if (total_zero) begin
+      sum = {s3_sign & ~s3_subtract, 31'b0};
     end else if (huge) begin
       sum = {s3_sign, 8'hFF, 23'b0};
     end else if (tiny) begin

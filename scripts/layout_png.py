@@ -54,13 +54,14 @@ def main():
         os.path.join(kit_lef, "asap7sc7p5t_28_L_1x_220121a.lef"),
         os.path.join(kit_lef, "asap7sc7p5t_28_SL_1x_220121a.lef"),
         os.path.join(kit_lef, "fakeregfile_128x64.lef")])
+    parser.add_argument("--groups", help="DEF with the fence groups, if the placed DEF has none")
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=800)
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
     design = read_def(args.def_file)
-    groups, regions = read_groups(args.def_file)
+    groups, regions = read_groups(args.groups or args.def_file)
 
     layout = db.Layout()
     layout.dbu = 0.001

@@ -151,6 +151,17 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 3 -min_distance_in_tracks
 # pushed out to the port region, so none are kept; repair_design adds them.
 global_placement -timing_driven -density 0.65 -keep_resize_below_overflow 0
 
+# The fences steer global placement only. The legalizer packs a fenced
+# group from the region's edges, which cost one run 78% of its wirelength,
+# and it would keep every repair buffer out of both channels, so the fences
+# go once the fence membership is written for the layout picture.
+write_def $out_dir/${design}_fences.def
+foreach bank {0 1} {
+  set region [$group($bank) getRegion]
+  odb::dbGroup_destroy $group($bank)
+  odb::dbRegion_destroy $region
+}
+
 # scan chains by placement
 scan_stitch 2 scan_in scan_out
 
@@ -169,7 +180,6 @@ if {$stop eq "global"} {
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-flow_join_regions
 detailed_placement
 check_placement -verbose
 
@@ -177,7 +187,6 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 repair_timing -setup -setup_margin 10 -max_passes 20 -skip_vt_swap
-flow_join_regions
 detailed_placement
 optimize_mirroring
 check_placement -verbose

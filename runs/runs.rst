@@ -1,0 +1,72 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at SS (0.63 V,
+100 C) with 5% derates, 10% on the SRAM's typical-only view, 33 ps setup and
+8 ps hold uncertainty, ideal clocks and placement parasitics. Hold is the
+worst hold slack. Overflow and DRC are not given before global routing.
+Area is the standard-cell area (taps included, SRAMs excluded).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - P1
+     - partition
+     - placement
+     - -22.3
+     - -319.5
+     - +11.9
+     - not routed
+     - not routed
+     - 1,779
+     - :doc:`partition_placement`
+   * - P2
+     - partition
+     - placement, bank fences kept through legalization
+     - -58.3
+     - -1,655
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - :doc:`partition_placement`
+   * - P3
+     - partition
+     - placement, new FP stage 3, fences in global placement only
+     - +8.7
+     - 0
+     - +12.3
+     - not routed
+     - not routed
+     - 4,160 with SRAMs (55%)
+     - :doc:`partition_placement`
+   * - P4
+     - partition
+     - placement at 277 rows
+     - -21.6
+     - -59.5
+     - +11.9
+     - not routed
+     - not routed
+     - 4,166 with SRAMs (53.0%)
+     - :doc:`partition_placement`
+   * - T1
+     - top
+     - placement, stand-in partition abstract
+     - -132.2
+     - -5,889
+     - +14.8
+     - not routed
+     - not routed
+     - not read
+     - :doc:`top_placement`
