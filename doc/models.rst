@@ -213,30 +213,30 @@ the lane and address are those of the trace.
        C lane 1 ``ADD`` 0x0000, offered in cycles 0, 1 and 2. The ``FADD``
        issues in cycle 1 and the empty beat retires in cycle 2, so C's lane
        must wait until cycle 4.
-     - Not yet a directed case; the random run may hit it.
+     - ``model_cases``, with the exact cycle of every report.
    * - Hazard table ages only in cycles that issue a lane
      - liveness: the unit never drains
      - Limit 2. Beat A: lane 0 ``ADD`` 0x0001, lane 1 ``FADD`` 0x0000. Beat
        B: lane 0 ``FADD`` 0x0001, lane 1 ``ADD`` 0x0001. B's lane 1 is held,
        nothing else issues, the table never ages and the lane is held for
        ever. It must issue three cycles after B's lane 0.
-     - ``same_address`` (FP back to back on one word); the specification's
-       ``FADD`` and ``LOAD`` example.
+     - ``model_cases``; also ``same_address`` (FP back to back on one word).
    * - ``lsu_req_ready`` high with two entries
      - beat taken into a full queue
      - Limit 1. Beat A: lanes 0 ``FADD`` and 1 ``ADD``, both 0x0000, then two
        empty beats in cycles 1 and 2. Ready must be low in cycle 2.
-     - Every run: the bench checks ready against the queue in every cycle.
+     - ``model_cases``; every run checks ready against the queue in every
+       cycle.
    * - W bypass removed
      - wrong old value
      - ``ADD`` 0x0000, two ``LOAD`` of 0x0010, then ``LOAD`` 0x0000 three
        cycles after the ``ADD``. It must return the sum.
-     - ``same_address``, same word at distance 3.
+     - ``model_cases`` and ``same_address``, same word at distance 3.
    * - WB1 bypass removed
      - wrong old value
      - As above with three loads of 0x0010 between, so the same-word
        ``LOAD`` is four cycles behind.
-     - ``same_address``, same word at distance 4.
+     - ``model_cases`` and ``same_address``, same word at distance 4.
    * - FP hold removed
      - read of an undefined value (E2 result of an ``FADD``)
      - ``FADD`` 0x0000, then ``LOAD`` 0x0000 one cycle later.
@@ -247,7 +247,9 @@ the lane and address are those of the trace.
      - ``ADD`` 0x0000, then loads of 0x0000; the one five cycles behind reads
        the row as the ``ADD`` writes it. A read of 0x0010 at that distance
        meets the same write, which is DR-1.
-     - ``same_address``, half-row and same-word pairs at distance 5.
+     - ``same_address``, half-row and same-word pairs at distance 5. The
+       ``model_cases`` replay of this trace does not catch it, because in
+       Verilator a read and a write on one edge resolve write-first.
    * - Four-stage adder with a two-cycle hold
      - read of an undefined value (E4 result of an ``FADD``)
      - ``FADD`` 0x0000, two loads of 0x0010, then ``LOAD`` 0x0000 three
@@ -257,8 +259,8 @@ the lane and address are those of the trace.
 Decisions in the models
 -----------------------
 
-These choices were needed to write the models, and the specification should
-state each of them:
+These choices were needed to write the models. The interface document now
+states each of them:
 
 - The FP hold counts clock cycles, whether or not the head beat issues a
   lane, and idle cycles and empty beats count. A table that ages only when a

@@ -96,9 +96,9 @@ module atu_req
   logic [3:0]                     drain_q;
   logic                           parts_ready;
 
-  // bank of each incoming lane
   assign in_addr = lsu_req_addr;
 
+  // bank of each incoming lane
   generate
     if (ATU_BANKS == 16) begin : gen_bank_slice
       for (genvar l = 0; l < 8; l++) begin : gen_lane
