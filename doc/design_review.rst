@@ -26,7 +26,7 @@ and passes; the status column says where it stands.
        edge with a write. Forwarding covers E2, E3, W and WB1 only.
      - Bench run ``same_address`` (half-row pairs and same-word pairs at issue
        distances 1 to 6, every op as the second); the bank pipeline model.
-     - see below
+     - closed: ``same_address`` and ``model_cases`` pass; the model passes
    * - DR-2
      - Free-running SRAM clocks give 4.84 mW a macro in func and 1.08 mW in
        shift, against 2.5 mW an access.
@@ -34,24 +34,26 @@ and passes; the status column says where it stands.
      - Each SRAM port clock has its own ICG, enabled by that port's access.
      - Sign-off power at each level in both modes, SRAM instance power
        against 2.5 mW times the access rate.
-     - open
+     - open: no power run yet
    * - DR-3
      - With toggle handshakes, an even number of mode writes and then a reset
        of one side leave core and ring disagreeing.
      - serious
-     - Four-phase handshakes that restart after a reset of either side; the
+     - Two-phase handshakes whose acknowledges are cleared only with the
+       requests, by the ring reset, so both sides restart in step after a
+       reset of either side; the
        ring node sends ``MODE`` again after either reset; ``lsu_req_ready``
        waits for the copy after a core reset; a snapshot that meets a core
        reset completes with zeros.
      - Bench runs ``reset_core``, ``reset_ring`` and ``reset_both``.
-     - see below
+     - closed: the three reset runs pass
    * - DR-4
      - At 6 partitions, grouping by level leaves ``scan_clk_g3`` clocking
        nothing.
      - serious at 6
      - Group table in ``atu_pkg`` with four non-empty groups at every setting.
      - Scan shift simulation of the final netlists; elaboration at 6, 7 and 8.
-     - open
+     - open: the group table is checked at 6, 7 and 8 by ``directed`` (``scripts/sim_sizes.sh``); no scan shift simulation yet
    * - DR-5
      - The core reset reaches level-3 partitions four cycles after the top, so
        an op issued shortly before the reset still writes while its response
@@ -59,7 +61,7 @@ and passes; the status column says where it stands.
      - minor
      - The interface document states which ops may or may not have written.
      - Bench run ``reset_core``.
-     - see below
+     - closed: ``reset_core`` passes
    * - DR-6
      - At 6 or 7 partitions an address at or above the capacity truncates onto
        a real word.
@@ -67,22 +69,22 @@ and passes; the status column says where it stands.
      - ``req_oor`` goes with each bank request; the bank returns 0 and writes
        nothing.
      - Short directed run at 6 and 7 partitions.
-     - open
+     - closed: ``directed`` at 6 and 7 partitions passes (``scripts/sim_sizes.sh``)
    * - DR-7
      - A flip-flop behind a clock gate that is off during a synchronous reset
        keeps an unknown value.
      - minor
      - Logic clock gates are not used: the only gates are the SRAM port
-       gates, which hold no state. Every control flip-flop resets
+       gates, which clock no flip-flop. Every control flip-flop resets
        synchronously.
      - Four-state Icarus run from an all-X start.
-     - open
+     - open: the four-state run is not written yet
    * - DR-8
      - A fourth FP stage needs five bypass sources and a three-cycle hold.
      - minor
      - Not taken: the FP adders have three stages.
      - Bank pipeline model, run at both depths.
-     - see below
+     - closed: the model passes at both depths; three stages are built
    * - DR-9
      - Every SRAM input from a same-edge register misses 50 ps of hold at FF,
        costing more hold buffers than the budget.
@@ -90,14 +92,14 @@ and passes; the status column says where it stands.
      - Falling-edge write port; SRAM read clocks on the register tree;
        hold-buffer budget by source.
      - Hold-buffer area script at every placement and routing run.
-     - open
+     - open: no clock tree yet
    * - DR-10
      - At 24,000 cells a partition the sizing rule picks 7 partitions, for
        which the 8-partition floorplan does not hold.
      - minor
      - Floorplan, groups and chains derive from ``ATU_PARTITIONS``.
      - Floorplan script at the chosen setting.
-     - open
+     - closed: 8 partitions (64 SRAMs) chosen after synthesis; floorplan run P4
    * - DR-11
      - An IR workload that sweeps addresses loads each partition at half and
        each SRAM at a quarter access a cycle; strided code can put two adds a
@@ -108,7 +110,7 @@ and passes; the status column says where it stands.
        the eight banks of partitions 0 to 3, one SRAM a bank, rotating over
        four rows.
      - Bench run ``workload``; sign-off power and IR at both levels.
-     - open
+     - open: the ``workload`` run exists; no power or IR run yet
    * - DR-12
      - A counter read on a ring without back-pressure cannot wait for data
        that must first cross from the core clock.
@@ -117,7 +119,7 @@ and passes; the status column says where it stands.
        busy bit shows it, and reads return the last completed snapshot in the
        passing flit.
      - Bench run ``ring``.
-     - see below
+     - closed: ``ring`` passes
    * - DR-13
      - Scan ports had no stated launch or sampling clock, so a chip that
        drives all chains on one edge loads the staggered groups one bit apart.
@@ -125,4 +127,4 @@ and passes; the status column says where it stands.
      - The interface document gives each scan port's group clock edge and a
        2.0 ns budget; the top's shift SDC uses the same edges.
      - Shift-mode timing at the top; scan shift simulation.
-     - open
+     - open: the interface and the top's shift SDC state the edges; no scan shift simulation yet

@@ -179,3 +179,94 @@ own. Groups are whole partitions, so no chain crosses a group and no chain link
 becomes a hold path between staggered clocks. The group table and the chain map
 are in the interface document, and ``atu_pkg`` derives them from
 ``ATU_PARTITIONS``.
+
+Size and partition count
+------------------------
+
+``ATU_PARTITIONS`` was set after the first synthesis of both levels, to come
+nearest the requirement's 188,000 placed cells. Yosys mapped a partition to
+11,358 cells (2,172 flip-flops and 8 SRAMs) and the top's own logic to 26,348
+cells. Placement of the partition (run P4) gave 12,086 cells, taps included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ATU_PARTITIONS``
+     - Cells after synthesis
+     - SRAMs
+   * - 8
+     - 8 x 11,358 + 26,348 = 117,212
+     - 64
+   * - 7
+     - 7 x 11,358 + 26,348 = 105,854
+     - 56
+   * - 6
+     - 6 x 11,358 + 26,348 = 94,496
+     - 48
+
+Every setting lands below 188,000, and 8 is nearest, so the unit has 8
+partitions, 16 banks and 64 SRAMs, the largest the architecture accepts. The
+estimate of 21,000 cells a partition assumed about 2,300 um2 of logic; the
+built partition has 1,965 um2 of standard cells after placement, so the unit is smaller than
+estimated. No logic was added to reach a size.
+
+Partition floorplan
+-------------------
+
+The partition's spine edge is east in its own orientation. Two banks stand
+side by side, bank 1 (the far bank) west and bank 0 east. Each bank is two
+columns of two SRAMs (8.36 by 33.6 um), the west column mirrored (MY) so that
+both columns' pins, all on one edge on M4, face the bank's own logic channel
+between them. The SRAMs are flush with the core's top and bottom edges, which
+keeps every row segment beside them either empty or at least 14 um long, so
+it gets taps. The port region (input and output registers, ring node,
+counters and clock multiplexers) runs along the east edge, and every signal
+pin is on that edge on M4.
+
+The outline is derived from the placed area. Run P4 has 4,166 um2 of cells,
+taps and SRAMs (the SRAMs alone 2,201 um2 by their Liberty area). At 53% that
+needs 7,860 um2 of core. With 0.27 um rows and aspect 1.40, 277 rows give a
+core of 105.14 by 74.79 um (7,863 um2, 53.0%) inside a die of 106.22 by
+75.87 um, with 0.54 um between die and core so the edge rails keep their vias.
+The space left between the upper and lower SRAMs is 74.79 - 2 x 33.6 =
+7.6 um, less than the 9 um first planned because the logic is smaller than
+estimated. That corridor carries the far bank's buses to the port region on
+M2 and M4. Across the width, the four SRAM columns take 33.4 um and the port
+region 14.6 um, leaving about 28.5 um for each bank channel.
+
+M6 is blocked over the middle third of the height (the cluster's L1 fill bus
+crosses there), so the power straps on M5 and M6 and every M6 wire stay out of
+that band. The partition routes to M6, and its supply pins are on M6.
+
+Each bank's logic is steered into its own channel during global placement:
+cells named after a bank seed it, and every other cell joins the bank that
+most of its neighbours belong to. These fences are removed before
+legalization, because hard fences packed the logic against their edges and
+cost 36 ps (run P2).
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The request ports are driven by the top-side port registers placed beside
+each partition, and the response ports go to the top's response registers,
+so each boundary path crosses only the spine edge. Each side of such a path
+gets 30% of the period: 333 ps of input delay on ``req_*`` and 333 ps of
+output delay on ``rsp_*``, counted from the mean clock arrival. The ring and
+``part_id`` ports get 3 ns of the 10 ns ring period, and the scan ports 1.5 ns
+of the 5 ns shift period. These budgets are held by the partition's sign-off
+configuration, not by the specification's locked limits.
+
+Top floorplan
+-------------
+
+The top has a vertical spine of 40 um in the middle, four partitions stacked
+on each side (west in N, east mirrored MY so both spine edges face the
+spine), plain channels of 5 um between partitions, and a south band of 20 um
+across the full width. With the partition of run P4 that gives a die of about
+253 by 340 um. The request stage sits at the south end of the spine, the core
+clock pin at the south edge centre, and the ring ports on the west edge in the
+south band. The top-side port registers of each partition are fenced into a
+strip 6 um wide along that partition's spine edge. The M6 band of every
+partition is continued across the die. The top routes to M7; M8 and M9 carry
+power from bumps at a 50 um pitch, VSS offset by 25 um, fed to the IR check at
+the points of each 16 um pad on the M9 straps.
