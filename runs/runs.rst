@@ -70,3 +70,13 @@ Area is the standard-cell area (taps included, SRAMs excluded).
      - not routed
      - not read
      - :doc:`top_placement`
+   * - T2
+     - top
+     - placement, new issue cycle, stand-in partition abstract
+     - +123.1
+     - 0
+     - +13.7
+     - not routed
+     - not routed
+     - 69,354 with partitions (81% of the spine and band rows)
+     - :doc:`top_placement`
