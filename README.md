@@ -15,6 +15,9 @@ staggered-clock scan.
 The partition after placement (run P4): bank 1 in orange, bank 0 in blue, the
 port region along the spine edge on the right, and the M6 fill-bus band shaded.
 
+The design has 8 partitions, so 16 banks and 64 SRAMs (doc/plan.rst, Size and
+partition count).
+
 **Status: not signed off.** Both levels are synthesized and placed at full
 size. Clock trees, routing, GDS and the full `signoff` run are not done yet,
 so only the function checks and early sign-off of the constraints have run.
@@ -26,10 +29,10 @@ so only the function checks and early sign-off of the constraints have run.
 | Lane ops a cycle | 8 | 8.00 | bench `workload` run |
 | Response latency | at most 10 cycles | 9 | every bench run with uncontended ops |
 | Core clock, partition | 900 MHz at SS with OCV | -21.6 ps WNS after placement (ideal clocks) | run P4 |
-| Core clock, top | 900 MHz at SS with OCV | -132 ps WNS after placement (stand-in partition) | run T1 |
+| Core clock, top | 900 MHz at SS with OCV | +123.1 ps WNS after placement, on a stand-in partition abstract (estimate) | run T2 |
 | Partition outline | 53%, aspect 1.4:1 | 53.0%, 1.400 (106.22 x 75.87 um) | run P4 |
-| Channels between partitions | at most 10 um | 5.0 um | top floorplan, run T1 |
-| SLVT share | at most 32% of cells | partition 0%, top 3.5% | runs P4, T1 |
+| Channels between partitions | at most 10 um | 5.0 um | top floorplan, run T2 |
+| SLVT share | at most 32% of cells | 0% at both levels | runs P4, T2 |
 | Hold buffers | under 8% of cell area | not measured (no clock tree yet) | |
 | Static IR drop | 0.8% partition, 1.6% top | not run | |
 | Setup and hold, both modes, SS and FF | met | not run (no routed layout) | |
@@ -79,7 +82,8 @@ bench at 6 and 7 partitions). Build outputs go to `build/`.
 ## Open items
 
 - Clock trees, routing, GDS and the full sign-off of both levels.
-- Top-level timing: the request stage's issue cycle misses by 132 ps at
-  placement.
+- Top-level timing with the partition's own views: the views written from
+  the placed partition carry its unbuilt clock network and must be written
+  again after its clock tree.
 - Scan shift simulation, four-state reset simulation, hold-buffer, SRAM power
   and flat timing scripts.
