@@ -27,7 +27,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     }
   ],
@@ -68,7 +68,8 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",
-      "+test=ring"
+      "+test=ring",
+      "+test=model_cases"
     ]
   },
   "spec": "doc/interface.rst",

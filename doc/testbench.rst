@@ -5,8 +5,9 @@ The testbench (``atu_tb``) drives one ``atu_top`` through its ports and
 checks everything it sees against rules taken from the Arrowtown-ATU
 interface specification. Nothing in the design is read. ``clk`` runs at
 ``+period_ns`` (1.1111 ns by default), ``ring_clk`` at 10 ns with a start
-offset of 3.217 ns, so the two clocks never line up, and the scan clocks,
-``scan_en`` and ``scan_in`` are held at 0.
+offset of 3.217 ns, so the two clocks never line up. The scan clocks,
+``scan_en`` and ``scan_in`` are held at 0, except in the shift at the end
+of ``reset_both`` (see below).
 
 Build and run it from the project root::
 
@@ -17,7 +18,8 @@ Build and run it from the project root::
 Every run ends with a ``SUMMARY`` line and then ``BENCH PASS``. The first
 mismatch prints ``BENCH FAIL`` with the cycle, lane, address, op, expected
 and seen values, and stops the run. A watchdog stops a run after 60 us of
-simulated time (200 us for ``reset_both``).
+simulated time (100 us for ``directed`` and ``ring``, 200 us for
+``reset_both``).
 
 How it checks
 -------------
@@ -51,7 +53,11 @@ functions, written from the floating-point rules of the specification.
 The ring checker expects each flit at ``ring_out`` 9 ring cycles after it
 entered, with ``done`` set and the data of a register model when it hits a
 present node, and unchanged otherwise. ``SNAP`` may read busy for 4 ring
-cycles after a write and must read 0 after that.
+cycles after a write and must read 0 after that. Busy cannot clear before
+the request and its acknowledge have crossed two-flop synchronizers, so a
+second write that reaches the node in the 4 ring cycles after the first
+is taken as a write while busy. It is ignored, the 4 cycles still count
+from the first write, and the counters read the first snapshot.
 
 The counters are derived from what the ports showed. Where the wording
 leaves more than one reading, the bench computes a lower and an upper count
@@ -79,8 +85,14 @@ and accepts anything in between:
      - lanes of the head beat
      - lanes of both queued beats
 
-The ``ring`` run has a phase of traffic shaped so that both counts agree for
-every counter, so those phases are checked exactly.
+The ``ring`` run has two phases of traffic shaped so that both counts agree
+for every counter, so those phases are checked exactly, and the bench fails
+if its own counts disagree there. The second phase is 3,600 beats of four
+``STORE`` and ``ADD`` pairs, one pair per bank, each beat one cycle apart
+from the next. Each ``ADD`` is forwarded and waits one cycle, so at
+8 partitions every bank counts 1,800 ops, 900 forwarded ops and 900 waiting
+cycles, and the top counts 3,600 beats, multi-cycle beats and extra issue
+cycles. Every one of these has bit 9 set.
 
 ``FIGURE latency_cycles`` is the largest handshake-to-response distance of
 an uncontended op (a beat that was the queue's only entry and issued in full
@@ -102,10 +114,22 @@ Runs
        beats, all 256 lane masks, every issue limit from 0 to 15, and the FP
        vectors in ``tests/cases/fadd32.hex`` and ``tests/cases/hadd.hex``
        checked against the bench's own functions and then through real
-       ``FADD`` and ``HADD`` ops. Out-of-range addresses do not exist at 8
-       partitions, so that part prints a note and runs only at 6 or 7.
-     - Op codes, floating-point adds, issue and ordering, DR-6 (at 6 or 7
-       partitions)
+       ``FADD`` and ``HADD`` ops in every bank (an ``EXCH`` loads the first
+       operand and returns the sum the word held before). Row 0 of every
+       bank is stored and then read, added and exchanged after 1 to 8 idle
+       cycles in that bank, because a bubble leaves row 0 in the bank
+       pipeline. Every bank also gets ``CAS`` hits and misses and FP adds
+       whose rounding or sum carries into the next exponent, and an FP add
+       in each lane is followed one or two beats later, in back-to-back
+       cycles, by an op on the same word (address bit 4 set, held) or on
+       its SRAM-row partner (not held). It starts by checking
+       ``atu_pkg::part_group`` against the scan group table of the
+       specification, and that all four groups have members. At 6 and 7
+       partitions every op code also goes to out-of-range addresses (see
+       below). Out-of-range addresses do not exist at 8 partitions, so that
+       part prints a note there.
+     - Op codes, floating-point adds, issue and ordering, DR-4, DR-6 (at 6
+       or 7 partitions)
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - 3,000 random beats each, over a small address pool with hot words,
        one bank with many rows, SRAM-row partners and random words, random
@@ -125,7 +149,10 @@ Runs
      - Six core resets of the minimum length in mid-traffic, a beat taken in
        the first cycle ``lsu_req_ready`` is high, one to three ``MODE`` writes
        followed by a core reset and the issue limit checked at the lane port,
-       and snapshots in flight across a core reset.
+       two ``MODE`` writes that pass the top node while the core is in reset
+       (the first beat after ``lsu_req_ready`` rises, the probes and the
+       ``MODE`` read back must all show the second), and snapshots in flight
+       across a core reset.
      - Core reset alone, DR-3, DR-5
    * - ``+test=reset_ring``
      - Ring resets of the minimum length in mid-traffic, flits offered
@@ -137,20 +164,138 @@ Runs
        together in mid-traffic, and a sweep that asserts a core, ring or
        both reset at each of 40 core-cycle offsets after a ``MODE`` write
        passes the top node, then compares the ``MODE`` read back with the
-       issue limit seen at the lane port.
-     - Both resets, minimum reset lengths, DR-3
+       issue limit seen at the lane port. It ends with a scan shift (see
+       below).
+     - Both resets, minimum reset lengths, scan shift, DR-3
    * - ``+test=ring``
      - ``ID``, ``MODE`` and unused registers of all 16 node numbers
        (missing nodes leave ``done`` low), writes to read-only registers,
        counter clear and enable, snapshots of every node against the derived
-       counters, and issue-limit changes in mid-traffic with a flit in every
-       ring cycle.
+       counters, issue-limit changes in mid-traffic with a flit in every
+       ring cycle, counts past 512 checked exactly, and a second ``SNAP``
+       write 1 to 4 ring cycles after the first at every node.
      - Register ring, registers, counters
+   * - ``+test=model_cases``
+     - The counterexamples of the Murphi models, replayed at the ports
+       (see the table below).
+     - FP hazard rule, ``lsu_req_ready``, bank bypass, DR-1, DR-8
+
+Model counterexamples
+---------------------
+
+Each seeded fault of the request-stage and bank-pipeline models left a
+shortest trace. The ``model_cases`` run plays each trace as a short
+sequence of one- and two-lane beats and fixes in advance the cycle of every
+handshake, every accept report with its mask, every response with its value,
+and, where the trace is about it, ``lsu_req_ready``. Cycles are counted from
+the handshake of the case's first beat (cycle 0), and a cycle with no
+expected report or response must have none. The usual checkers run at the
+same time. The cycles follow from the issue rules alone, so the cases hold
+at every partition count. Word 0 and its SRAM-row partner (row 1 of bank 0,
+0x0010 at 8 partitions) are stored first, and then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Model fault it replays
+     - Beats and expected cycles
+   * - ``fp_hold_idle``
+     - FP hold of one cycle
+     - Limit 1. Lane 1 ``FADD`` 0x0000, an empty beat and lane 1 ``ADD``
+       0x0000 are taken in cycles 0, 1 and 2. Reports in cycles 2 (mask
+       0x02), 3 (mask 0) and 5 (0x02), so the ``ADD`` issues in cycle 4,
+       three cycles after the ``FADD``. Responses in cycles 9 and 12, the
+       second carrying the sum.
+   * - ``hazard_ageing``
+     - Hazard table that ages only in cycles that issue a lane
+     - Limit 2. Beat A (lane 0 ``ADD`` 0x0001, lane 1 ``FADD`` 0x0000) and
+       beat B (lane 0 ``FADD`` 0x0001, lane 1 ``ADD`` 0x0001) in cycles 0
+       and 1. Reports 0x03, 0x01 and 0x02 in cycles 2, 3 and 6, and nothing
+       in cycles 4 and 5 while B's lane 1 is held. Responses in cycles 9, 10
+       and 13.
+   * - ``ready_two_entries``
+     - ``lsu_req_ready`` high with two entries
+     - Limit 1. Beat A (lanes 0 ``FADD`` and 1 ``ADD``, both 0x0000), then
+       two empty beats offered from cycles 1 and 2. Ready is low in cycles
+       2 to 4, and the second empty beat is taken in cycle 5. Reports in
+       cycles 2, 5, 6 and 7.
+   * - ``w_bypass``
+     - W bypass removed
+     - ``ADD`` 0x0000, two ``LOAD`` of 0x0010 and ``LOAD`` 0x0000 in cycles
+       0 to 3. The last load, three cycles behind the ``ADD``, returns the
+       sum in cycle 12.
+   * - ``wb1_bypass``
+     - WB1 bypass removed
+     - As ``w_bypass`` with three loads of 0x0010, so the same-word load is
+       four cycles behind and returns the sum in cycle 13.
+   * - ``write_edge_same_word``
+     - SRAM write on the rising edge
+     - ``ADD`` 0x0000, then five loads of 0x0000 at distances 1 to 5, each
+       returning the sum.
+   * - ``write_edge_half_row``
+     - SRAM write on the rising edge (DR-1)
+     - ``ADD`` 0x0000 and a load of 0x0010 five cycles behind it, a load of
+       0x0000 at six, then ``STORE`` 0x0010 and the same pair of loads. Each
+       load of the other half returns that half unchanged.
+   * - ``fp_read_distance_1``, ``hadd_read_distance_1``
+     - FP hold removed
+     - ``FADD`` (then ``HADD``) 0x0000 and a ``LOAD`` 0x0000 in the next
+       cycle. The load is held to three cycles behind and returns the sum
+       in cycle 12.
+   * - ``fp_read_distance_3``
+     - Four-stage adder with a two-cycle hold (DR-8)
+     - ``FADD`` 0x0000, two loads of 0x0010 and ``LOAD`` 0x0000 in cycles 0
+       to 3. The load three cycles behind the ``FADD`` returns the sum.
+
+Scan shift
+----------
+
+The ``reset_both`` run ends by storing three words in each of the four
+SRAMs of every bank (two halves of one SRAM row and a random word). With
+the traffic drained, both functional clocks are stopped low, ``scan_en``
+rises, and the four group clocks run 400 cycles of 5 ns with their rising
+edges at 0, 1.25, 2.5 and 3.75 ns. ``scan_in`` stays 0. In the first 340
+cycles the bench drives random beats (mostly ``STORE``) to those words and
+random ring flits. The RTL keeps running on the shift clocks, so its
+pipelines take these beats, and the idle 60 cycles at the end let them empty
+while the SRAMs are not clocked. The shift clocks stop, ``scan_en`` falls,
+both resets are asserted, and the functional clocks restart. Both resets are
+held for the minimum lengths.
+
+Until the resets have acted, nothing is checked (4 core cycles and 4 ring
+cycles after the restart), because on a netlist with scan chains every
+flip-flop then holds shifted data. After ``lsu_req_ready`` rises every word
+with a known value is loaded and must return what it held before the shift.
+
+Out-of-range addresses
+----------------------
+
+At 6 and 7 partitions the directed run sends every op code to an address
+above the capacity and to 0x3FFF. The response must be 0 in its usual
+cycle. We also watch the in-range word that the op would reach if the top
+bits of its row were dropped (the address less the capacity, same bank).
+That word holds a known value, a ``CAS`` compares against it, loads read it
+at distances 1 to 5 and 8 behind the out-of-range op, and in-range writes to
+it go one to five cycles ahead of the op, so a stray write or a bypass in
+either direction shows. An ``FADD`` to the out-of-range address then holds a
+later lane to the same address but not a lane to the in-range word, and a
+lane in the same bank is held back by the bank rule. The random runs add
+two out-of-range words and their in-range partners to the address pool at 6
+and 7 partitions.
+
+The bench is built for the partition count of ``atu_pkg``.
+``scripts/sim_sizes.sh`` copies the RTL to ``build/sim_sizes/6`` and
+``build/sim_sizes/7``, sets ``ATU_PARTITIONS`` in the copy, builds the bench
+there and runs ``+test=directed`` and ``+test=random +seed=1``. It prints a
+summary line for each run and fails on a failed build or run.
 
 Results
 -------
 
-Measured with Verilator 5.046 on the full design with 16 banks.
+Measured with Verilator 5.046 on the full design with 16 banks, one build of
+the bench at ``-O0`` and four runs at a time, so the wall times are upper
+bounds.
 
 .. list-table::
    :header-rows: 1
@@ -160,53 +305,112 @@ Measured with Verilator 5.046 on the full design with 16 banks.
      - Wall time (s)
      - Result
    * - ``test=directed``
-     - 8,438
-     - 0.21
+     - 38,438
+     - 6.84
      - pass
    * - ``test=random,seed=1``
-     - 7,035
-     - 0.14
+     - 7,719
+     - 1.28
      - pass
    * - ``test=random,seed=2``
-     - 7,997
-     - 0.17
+     - 7,809
+     - 1.31
      - pass
    * - ``test=same_address``
      - 5,524
-     - 0.11
+     - 0.83
      - pass
    * - ``test=workload``
      - 2,224
-     - 0.05
+     - 0.43
      - pass, ``lane_ops_per_cycle`` 8.00, ``latency_cycles`` 9
    * - ``test=reset_core``
-     - 7,426
-     - 0.15
-     - fails at the last snapshot case, see below
+     - 8,780
+     - 1.25
+     - pass
    * - ``test=reset_ring``
-     - 3,564
-     - 0.07
+     - 3,528
+     - 0.55
      - pass
    * - ``test=reset_both``
-     - 44,544
-     - 0.67
+     - 45,142
+     - 5.55
      - pass
    * - ``test=ring``
-     - 14,589
-     - 0.19
+     - 30,893
+     - 3.86
+     - pass
+   * - ``test=model_cases``
+     - 956
+     - 0.14
      - pass
 
-Every run that passes reports ``latency_cycles`` 9.
+Every run reports ``latency_cycles`` 9, and the ten runs take 22 s of
+wall time together at ``-O0``. The snapshot case at the end of ``reset_core`` now reads busy 1
+after the ``SNAP`` write and zeros in every counter after the core reset, as
+the specification requires.
+
+``scripts/sim_sizes.sh`` at 6 and 7 partitions (build at ``-O0``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partitions
+     - Run
+     - Cycles
+     - Result
+   * - 6
+     - ``test=directed``
+     - 8,690
+     - pass, 160 out-of-range responses checked
+   * - 6
+     - ``test=random,seed=1``
+     - 7,863
+     - pass
+   * - 7
+     - ``test=directed``
+     - 8,870
+     - pass, 160 out-of-range responses checked
+   * - 7
+     - ``test=random,seed=1``
+     - 7,809
+     - pass
+
+The sign-off coverage check (``signoff run signoff/atu_top.toml --only
+coverage``, which runs the nine runs other than ``model_cases``) reaches
+100 % of lines (524 of 524) and of branches (207 of 207) at 8 partitions,
+and its list of uncovered lines is empty.
 
 Open items
 ----------
 
-The last case of ``reset_core`` fails. A ``SNAP`` write reaches partition 3
-at 8,043.2 ns, a ``SNAP`` read of that node 20 ns later still reads busy 1,
-and ``rst_n`` falls 0.6 ns after that. ``CNT0`` of partition 3 then reads
-0x18 where the specification requires 0 for a snapshot in flight when the
-core reset starts. With the reset falling at the very edge where the writes
-reach their nodes, every node reads zeros.
+The ``write_edge_same_word`` and ``write_edge_half_row`` cases cannot catch
+an SRAM write moved to the rising edge. In a simulation without delays the
+read and the write on the same edge resolve write first, so the load five
+cycles behind sees the new row either way. With that fault put into a copy
+of the RTL, ``model_cases`` passes and ``same_address`` fails (a load of
+0x1FA3 returns a stale value). The FP hold of one cycle, a hazard table that
+ages only when a lane issues, no FP hold at all, ``lsu_req_ready`` high with
+two entries, and the W or WB1 bypass removed each make both ``model_cases``
+and ``same_address`` fail. The four-stage adder was not tried, because it
+needs a deeper adder in the RTL.
+
+The scan shift check in ``reset_both`` has not been run on a netlist with
+scan chains. After a shift, the bank pipeline registers hold whatever the
+chains left, and the SRAM write gates open again as soon as ``scan_en``
+falls. The synchronized core reset needs about 8 core cycles to reach the
+banks, so a pipeline register that the chains left holding a valid write
+can write one SRAM word before then. Whether that happens depends on the
+chain order and the data shifted in (``scan_in`` is 0 here), so a failure
+of this check on the final netlist may come from the design and not from
+the bench. The RTL and the synthesized netlist have no chains and keep
+running on the shift clocks, so they are not affected.
+
+A scan clock inverted at the ring clock multiplexer of one partition is not
+caught. It moves the phase of that partition's ring clock only while
+``scan_en`` is high, and the ring reset after the shift clears every ring
+register, so no port differs. A read clock gate whose enable is stuck high
+changes only power.
 
 The specification bounds a ``MODE`` transfer at 3 ring cycles plus 4 core
 cycles after the write, and also says that a write during a transfer goes in

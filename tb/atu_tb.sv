@@ -361,6 +361,7 @@ module atu_tb;
   longint beats_taken;
   longint responses_checked;
   longint responses_unchecked;
+  longint out_of_range_checked;
   int     latency_max;
   int     fp_issue [int];
   int     word_last_issue [int];
@@ -416,6 +417,7 @@ module atu_tb;
   localparam int CORE_FALL = 2;
   localparam int CORE_RESET = 3;
   localparam int CORE_WAIT = 4;
+  localparam int CORE_SCAN = 5;
 
   int      core_state;
   int      core_fall;
@@ -435,6 +437,13 @@ module atu_tb;
   realtime core_edge_before;
   realtime ring_edge;
 
+  // The scan sequence stops both functional clocks low, as the chip's test
+  // clock controller does while scan_en changes.
+  bit clk_stop;
+  bit clk_stopped;
+  bit ring_stop;
+  bit ring_stopped;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.1111;
@@ -443,6 +452,12 @@ module atu_tb;
     forever begin
       clk = ~clk;
       #(period_ns / 2.0);
+      if (!clk && clk_stop) begin
+        clk_stopped = 1'b1;
+        wait (!clk_stop);
+        clk_stopped = 1'b0;
+        #(period_ns / 2.0);
+      end
     end
   end
 
@@ -452,6 +467,12 @@ module atu_tb;
     forever begin
       ring_clk = ~ring_clk;
       #(RING_PERIOD / 2.0);
+      if (!ring_clk && ring_stop) begin
+        ring_stopped = 1'b1;
+        wait (!ring_stop);
+        ring_stopped = 1'b0;
+        #(RING_PERIOD / 2.0);
+      end
     end
   end
 
@@ -845,6 +866,8 @@ module atu_tb;
             fail($sformatf("lane %0d response in cycle %0d: %s @%04h data %08h cmp %08h issued in cycle %0d returned %08h, expected %s",
                            l, c, op_name(e.op), e.addr, e.data, e.cmp, e.issue, seen, set_text(e)));
           responses_checked++;
+          if (e.addr >= WORDS)
+            out_of_range_checked++;
           if (e.count > 1 && e.addr < WORDS && mem_serial[e.addr] == e.serial) begin
             mem_count[e.addr] = 1;
             mem_value[e.addr][0] = op_result(e.op, seen, e.data, e.cmp);
@@ -897,6 +920,15 @@ module atu_tb;
       clear_counters(p);
   endtask
 
+  // port log of the model cases
+  bit         offer_steady;
+  bit         port_log;
+  int         take_of [int];
+  bit [8:0]   acc_log [int];
+  bit [7:0]   rsp_valid_log [int];
+  bit [255:0] rsp_data_log [int];
+  bit         ready_log [int];
+
   // lane port drive
   task automatic drive_beat(beat_t b, bit valid);
     lsu_req_valid = valid;
@@ -948,10 +980,12 @@ module atu_tb;
       beat_q.push_back(b);
       beats_taken++;
       last_take = c;
+      if (port_log)
+        take_of[b.id] = c;
       return;
     end
     // A beat that is not taken may change, so offer a decoy half the time.
-    if (source_q.size() > 0 && chance(50))
+    if (source_q.size() > 0 && (offer_steady || chance(50)))
       drive_beat(source_q[0], 1'b1);
     else
       drive_beat(junk_beat(), !ready && chance(50));
@@ -976,6 +1010,10 @@ module atu_tb;
 
     if (core_state == CORE_NORMAL && core_fall_seen && c >= core_fall + 2)
       core_state = CORE_FALL;
+    if (core_state == CORE_SCAN && c >= core_fall + 4) begin
+      core_reset_cleanup();
+      core_state = CORE_RESET;
+    end
     if ((core_state == CORE_FALL || core_state == CORE_WAIT) && core_fall_seen && c >= core_fall + 4) begin
       if (core_state == CORE_FALL)
         core_reset_cleanup();
@@ -985,6 +1023,13 @@ module atu_tb;
       core_state = CORE_WAIT;
     if (core_state == CORE_BOOT && rst_n && c > core_rise)
       core_state = CORE_WAIT;
+
+    if (port_log) begin
+      acc_log[c] = {acc_valid, acc_valid ? acc_mask : 8'd0};
+      rsp_valid_log[c] = rsp_valid;
+      rsp_data_log[c] = rsp_data;
+      ready_log[c] = ready;
+    end
 
     case (core_state)
       CORE_NORMAL: begin
@@ -1066,6 +1111,7 @@ module atu_tb;
   bit           ring_dropped [int];
   bit           ring_fill;
   longint       ring_flits;
+  bit           ring_after_shift;
 
   function automatic bit [31:0] node_register(int node, int register, int at, output bit [31:0] high);
     bit [31:0] value;
@@ -1136,14 +1182,17 @@ module atu_tb;
           clear_counters(node);
         end
       end else if (f.register == 4'd2) begin
+        // Busy cannot clear before the request and its acknowledge have
+        // crossed, so a second write in the 4 ring cycles after the first
+        // finds busy set and is ignored, and the bound runs from the first.
         if (at - node_snap_at[node] <= 4) begin
-          node_snap_known[node] = 1'b0;
-        end else begin
-          node_snap_known[node] = next_snap_known[node];
-          for (int i = 0; i < 6; i++) begin
-            node_snap_low[node][i] = next_snap_low[node][i];
-            node_snap_high[node][i] = next_snap_high[node][i];
-          end
+          next_snap_known[node] = 1'b0;
+          return;
+        end
+        node_snap_known[node] = next_snap_known[node];
+        for (int i = 0; i < 6; i++) begin
+          node_snap_low[node][i] = next_snap_low[node][i];
+          node_snap_high[node][i] = next_snap_high[node][i];
         end
         next_snap_known[node] = 1'b0;
         node_snap_at[node] = at;
@@ -1215,8 +1264,14 @@ module atu_tb;
     out.data = ring_out_data;
     out.done = ring_out_done;
 
-    // output check
-    if (ring_fly.size() > 0 && ring_fly[0].sent + RING_LATENCY == r) begin
+    // After shift the ring holds whatever the chains left until the reset
+    // has reached ring_out, so nothing is checked before that.
+    if (ring_after_shift && r >= ring_fall + 4)
+      ring_after_shift = 1'b0;
+    if (ring_after_shift) begin
+      while (ring_fly.size() > 0 && ring_fly[0].sent + RING_LATENCY <= r)
+        void'(ring_fly.pop_front());
+    end else if (ring_fly.size() > 0 && ring_fly[0].sent + RING_LATENCY == r) begin
       rec = ring_fly.pop_front();
       out_cycle = r;
       must = 1'b1;
@@ -1291,7 +1346,7 @@ module atu_tb;
   always @(negedge ring_clk)
     ring_step();
 
-  // ring helpers
+  // ring requests
   task automatic ring_send(bit write, int node, int register, bit [31:0] data, int check, bit [31:0] low, bit [31:0] high,
                            output int id);
     ring_job_t job;
@@ -1397,7 +1452,7 @@ module atu_tb;
     ring_wait(id);
   endtask
 
-  // core-side helpers
+  // core-side beats and waits
   task automatic beat_begin();
     next_beat = junk_beat();
     next_beat.lanes = 8'd0;
@@ -1555,7 +1610,7 @@ module atu_tb;
       @(posedge clk);
   endtask
 
-  // address helpers
+  // addresses and operands
   function automatic int word_at(int bank, int row);
     return row * BANKS + bank;
   endfunction
@@ -1620,8 +1675,14 @@ module atu_tb;
     pool.push_back(word_at(5, 2) ^ 16);
     for (int i = 0; i < 20; i++)
       pool.push_back(rand_below(WORDS));
-    for (int i = 0; i < 10; i++)
-      pool.push_back(word_at(i % BANKS, rand_below(1024)));
+    for (int i = 0; i < BANKS; i++)
+      pool.push_back(word_at(i, rand_below(1024)));
+    if (WORDS < 16384) begin
+      pool.push_back(WORDS + 5);
+      pool.push_back(5);
+      pool.push_back(16383);
+      pool.push_back(16383 - WORDS);
+    end
   endtask
 
   function automatic int pool_word();
@@ -1694,7 +1755,7 @@ module atu_tb;
     for (int i = 0; i < beats; i++) begin
       beat_begin();
       for (int l = 0; l < 8; l++)
-        beat_lane(l, 4, word_at((2 * l + i) % BANKS, 1000 + i % 8), 1, 0);
+        beat_lane(l, 4, word_at((l * (BANKS / 8) + i) % BANKS, 1000 + i % 8), 1, 0);
       next_beat.watch = 1'b1;
       beat_end(0);
     end
@@ -1870,6 +1931,120 @@ module atu_tb;
     core_drain();
   endtask
 
+  // Row 0 of each bank after idle cycles in that bank. A bubble leaves row 0
+  // in the bank pipeline, so a bypass that ignores the valid bit forwards
+  // the bubble's value to exactly these ops.
+  task automatic directed_row_zero();
+    int ops [5];
+    int gaps [5];
+    ops = '{1, 0, 4, 2, 0};
+    for (int round = 0; round < 3; round++) begin
+      gaps = '{0, 1 + round, 2, 3 + round, 6};
+      for (int first = 0; first < BANKS; first += 8) begin
+        for (int step = 0; step < 5; step++) begin
+          beat_begin();
+          for (int l = 0; l < 8 && first + l < BANKS; l++)
+            if (step == 0 || (l + round) % 4 != 3)
+              beat_lane(l, ops[step], word_at(first + l, 0), rand32(), 0);
+          beat_end(gaps[step]);
+        end
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        beat_begin();
+        beat_lane(b % 8, 4, word_at(b, 0), 32'd1, 0);
+        beat_end(2 + round);
+        beat_begin();
+        beat_lane((b + 3) % 8, 0, word_at(b, 0), 0, 0);
+        beat_end(1 + round);
+      end
+    end
+    core_drain();
+  endtask
+
+  // CAS hit and miss, and FP adds whose rounding or sum carries into the
+  // next exponent, in every bank
+  task automatic directed_banks();
+    bit [31:0] value;
+    bit [31:0] a;
+    bit [31:0] b;
+    int        w;
+    int        exps [8];
+    exps = '{8'h1F, 8'h3F, 8'h5F, 8'h7F, 8'h9F, 8'hBF, 8'hDF, 8'hFD};
+    for (int k = 0; k < BANKS; k++) begin
+      for (int i = 0; i < 3; i++) begin
+        w = word_at(k, 330 + i);
+        value = (i == 0) ? 32'h0000_0000 : (i == 1) ? 32'hFFFF_FFFF : rand32();
+        store_word(w, value);
+        beat_begin();
+        beat_lane(i, 3, w, rand32(), value);
+        beat_end(0);
+        beat_begin();
+        beat_lane(i + 1, 3, w, rand32(), value ^ (32'd1 << rand_below(32)));
+        beat_end(0);
+        beat_begin();
+        beat_lane(i + 2, 0, w, 0, 0);
+        beat_end(0);
+      end
+      foreach (exps[e]) begin
+        a = {1'b0, 8'(exps[e]), 23'h7F_FFFF};
+        b = {1'b0, 8'(exps[e] - 24), 23'd0};
+        fp_case_at(k, 13, a | (32'(e % 2) << 31), b | (32'(e % 2) << 31));
+        fp_case_at(k, 13, {1'b0, 8'(exps[e]), 23'h40_0000}, {1'b0, 8'(exps[e]), 23'h40_0001});
+      end
+      for (int e = 0; e < 4; e++) begin
+        a = {1'b0, 5'(5'h07 + 8 * e - (e == 3 ? 2 : 0)), 10'h3FF};
+        b = {1'b0, 5'(5'h07 + 8 * e - (e == 3 ? 2 : 0) - 11), 10'h000};
+        fp_case_at(k, 14, {a[15:0], a[15:0]}, {b[15:0], b[15:0] | 16'h0001});
+      end
+    end
+    core_drain();
+  endtask
+
+  // FP hazard across beats: the lane to the FP word arrives one or two
+  // beats after the FP add, each beat taken in the next cycle. The word has
+  // address bit 4 set, and its SRAM-row partner (bit 4 clear) must not be
+  // held.
+  task automatic directed_fp_ahead();
+    int w;
+    int other;
+    for (int k = 0; k < 8; k++) begin
+      for (int ahead = 1; ahead <= 2; ahead++) begin
+        for (int partner = 0; partner < 2; partner++) begin
+          w = word_at((k + 5) % BANKS, 2 * (40 + k) + 1);
+          other = word_at((k + 9) % BANKS, 2 * (40 + k));
+          fill_words('{w, w ^ 16, other});
+          core_drain();
+          beat_begin();
+          beat_lane(k, (k % 2 == 0) ? 13 : 14, w, (k % 2 == 0) ? nice_float() : nice_half_pair(), 0);
+          beat_end(0);
+          if (ahead == 2) begin
+            beat_begin();
+            beat_lane((k + 1) % 8, 4, other, 1, 0);
+            beat_end(0);
+          end
+          beat_begin();
+          beat_lane((3 * k + 1 + partner) % 8, 4, partner ? w ^ 16 : w, 1, 0);
+          beat_end(0);
+        end
+      end
+    end
+    core_drain();
+  endtask
+
+  task automatic fp_case_at(int bank, int op, bit [31:0] a, bit [31:0] b);
+    int w;
+    w = word_at(bank, 340 + rand_below(100));
+    beat_begin();
+    beat_lane(0, 1, w, a, 0);
+    beat_end(0);
+    beat_begin();
+    beat_lane(1, op, w, b, 0);
+    beat_end(0);
+    beat_begin();
+    beat_lane(2, 0, w, 0, 0);
+    beat_end(0);
+  endtask
+
   task automatic fp_case(int op, bit [31:0] a, bit [31:0] b);
     int w;
     w = word_at(13, 200 + rand_below(100));
@@ -1905,18 +2080,94 @@ module atu_tb;
     core_wait(12);
   endtask
 
+  // Every out-of-range op is followed by loads of the in-range word that
+  // the row would alias to if its top bits were dropped (a - capacity, same
+  // bank), and a CAS compares against that word's value, so a stray read or
+  // write shows. The bypass into and out of an out-of-range op, the FP rule
+  // on full addresses and the bank rule are checked on the same pair.
   task automatic directed_out_of_range();
+    int        a;
+    int        alias_word;
+    bit [31:0] alias_value;
     if (WORDS >= 16384) begin
       $display("NOTE out-of-range ops: not applicable at %0d partitions, every 14-bit address is in range", PARTS);
       return;
     end
     for (int op = 0; op < 16; op++) begin
+      a = (op == 15) ? 16383 : WORDS + rand_below(16384 - WORDS);
+      alias_word = a - WORDS;
+      alias_value = rand32();
+      store_word(alias_word, alias_value);
+
+      // out-of-range op, then its alias at distances 1 to 5 and 8
       beat_begin();
-      beat_lane(op % 8, op, WORDS + rand_below(16384 - WORDS), rand32(), rand32());
+      beat_lane(op % 8, op, a, rand32(), alias_value);
       beat_lane((op + 1) % 8, op, 16383, rand32(), 0);
+      beat_end(0);
+      for (int d = 1; d <= 6; d++) begin
+        beat_begin();
+        beat_lane(d, 0, alias_word, 0, 0);
+        beat_end(d == 6 ? 2 : 0);
+      end
+
+      // in-range writes of the alias just ahead of the out-of-range op
+      for (int d = 1; d <= 5; d++) begin
+        beat_begin();
+        beat_lane(0, 2, alias_word, rand32(), 0);
+        beat_end(0);
+        beat_begin();
+        beat_lane(1, op, a, rand32(), rand32());
+        beat_end(d - 1);
+      end
+
+      // FP rule by full address, bank rule by a mod B
+      beat_begin();
+      beat_lane(2, 13, a, 32'h3F80_0000, 0);
+      beat_end(0);
+      beat_begin();
+      beat_lane(0, 4, alias_word, 1, 0);
+      beat_lane(3, op, a, rand32(), rand32());
+      beat_lane(4, 0, a + BANKS < 16384 ? a + BANKS : a - BANKS, 0, 0);
+      beat_end(0);
+      beat_begin();
+      beat_lane(5, 0, alias_word, 0, 0);
       beat_end(0);
     end
     core_drain();
+    $display("NOTE out-of-range ops: %0d responses checked at %0d partitions", out_of_range_checked, PARTS);
+    if (out_of_range_checked < 16 * 8)
+      fail($sformatf("only %0d out-of-range responses checked", out_of_range_checked));
+  endtask
+
+  task automatic store_word(int addr, bit [31:0] value);
+    beat_begin();
+    beat_lane(0, 1, addr, value, 0);
+    beat_end(0);
+  endtask
+
+  // scan groups of the interface specification at 6, 7 and 8 partitions
+  task automatic check_scan_groups();
+    int expect_group [8];
+    int members [4];
+    int seen;
+    case (PARTS)
+      6: expect_group = '{1, 2, 3, 1, 2, 3, -1, -1};
+      7: expect_group = '{0, 1, 2, 3, 0, 1, 2, -1};
+      default: expect_group = '{0, 1, 2, 3, 0, 1, 2, 3};
+    endcase
+    members = '{1, 0, 0, 0};
+    for (int p = 0; p < PARTS; p++) begin
+      seen = atu_pkg::part_group(p);
+      if (seen != expect_group[p])
+        fail($sformatf("atu_pkg::part_group(%0d) is %0d at %0d partitions, expected %0d", p, seen, PARTS, expect_group[p]));
+      if (seen >= 0 && seen < 4)
+        members[seen]++;
+    end
+    for (int g = 0; g < 4; g++)
+      if (members[g] == 0)
+        fail($sformatf("scan group %0d is empty at %0d partitions", g, PARTS));
+    $display("NOTE scan groups at %0d partitions: %0d, %0d, %0d and %0d members (top in group 0)", PARTS,
+             members[0], members[1], members[2], members[3]);
   endtask
 
   // FP vectors of the reference model
@@ -1936,18 +2187,30 @@ module atu_tb;
       fail($sformatf("no vectors read from %s", path));
     for (int i = 0; i < count; i++)
       check_fp_function(vector_mem[3 * i], vector_mem[3 * i + 1], vector_mem[3 * i + 2], half);
-    for (int i = 0; i < count; i += 8) begin
+
+    // Every vector goes through the adder of every bank. An EXCH loads the
+    // first operand and returns the sum that the word held before.
+    for (int pass = 0; pass < BANKS; pass++) begin
+      for (int i = 0; i < count; i += 8) begin
+        beat_begin();
+        for (int l = 0; l < 8 && i + l < count; l++)
+          beat_lane(l, 2, word_at((l + pass) % BANKS, 900 + (i / 8) % 64), vector_mem[3 * (i + l)], 0);
+        beat_end(0);
+        beat_begin();
+        for (int l = 0; l < 8 && i + l < count; l++)
+          beat_lane(l, half ? 14 : 13, word_at((l + pass) % BANKS, 900 + (i / 8) % 64), vector_mem[3 * (i + l) + 1], 0);
+        beat_end(0);
+      end
+      source_wait(8);
+    end
+    for (int r = 0; r < 64; r++) begin
       beat_begin();
-      for (int l = 0; l < 8 && i + l < count; l++)
-        beat_lane(l, 1, word_at(l, 900 + (i / 8) % 64), vector_mem[3 * (i + l)], 0);
+      for (int l = 0; l < 8; l++)
+        beat_lane(l, 0, word_at(l, 900 + r), 0, 0);
       beat_end(0);
       beat_begin();
-      for (int l = 0; l < 8 && i + l < count; l++)
-        beat_lane(l, half ? 14 : 13, word_at(l, 900 + (i / 8) % 64), vector_mem[3 * (i + l) + 1], 0);
-      beat_end(0);
-      beat_begin();
-      for (int l = 0; l < 8 && i + l < count; l++)
-        beat_lane(l, 0, word_at(l, 900 + (i / 8) % 64), 0, 0);
+      for (int l = 0; l < BANKS - 8; l++)
+        beat_lane(l, 0, word_at(l + 8, 900 + r), 0, 0);
       beat_end(0);
     end
     core_drain();
@@ -1955,12 +2218,321 @@ module atu_tb;
   endtask
 
   task automatic test_directed();
+    check_scan_groups();
     fp_function_cases();
     directed_ops();
+    directed_row_zero();
+    directed_banks();
+    directed_fp_ahead();
     directed_out_of_range();
     directed_limits();
     directed_vectors("tests/cases/fadd32.hex", 1'b0);
     directed_vectors("tests/cases/hadd.hex", 1'b1);
+  endtask
+
+  // Murphi counterexamples at the ports
+  // Each case replays a trace of the request-stage or bank-pipeline model
+  // with every accept report, response and ready level fixed in advance, in
+  // cycles counted from the handshake of the case's first beat. The cycles
+  // follow from the issue rules alone, so the cases hold at every partition
+  // count. The SRAM-row partner of word 0 is row 1 of bank 0 (0x0010 at 8
+  // partitions).
+  string      case_name;
+  int         case_first_id;
+  int         want_take [int];
+  bit [7:0]   want_acc [int];
+  bit [7:0]   want_rsp_valid [int];
+  bit [31:0]  want_rsp_value [int];
+  string      want_rsp_text [int];
+  bit         want_ready [int];
+
+  task automatic case_begin(string name, int limit, int words [$], bit [31:0] values [$]);
+    if (limit_effective(node_mode[TOP_NODE]) != limit) begin
+      set_mode(TOP_NODE, 32'h10 | 32'(limit));
+      ring_drain();
+      core_wait(12);
+    end
+    foreach (words[i])
+      store_word(words[i], values[i]);
+    core_drain();
+    case_name = name;
+    case_first_id = beat_serial + 1;
+    want_take.delete();
+    want_acc.delete();
+    want_rsp_valid.delete();
+    want_rsp_value.delete();
+    want_rsp_text.delete();
+    want_ready.delete();
+    take_of.delete();
+    acc_log.delete();
+    rsp_valid_log.delete();
+    rsp_data_log.delete();
+    ready_log.delete();
+    port_log = 1'b1;
+    offer_steady = 1'b1;
+  endtask
+
+  // one lane of one beat, offered after gap idle cycles
+  task automatic case_beat(int lane, int op, int addr, bit [31:0] data, int gap);
+    beat_begin();
+    if (lane >= 0)
+      beat_lane(lane, op, addr, data, 0);
+    beat_end(gap);
+  endtask
+
+  task automatic case_take(int beat, int rel);
+    want_take[beat] = rel;
+  endtask
+
+  task automatic case_report(int rel, bit [7:0] mask);
+    want_acc[rel] = mask;
+  endtask
+
+  task automatic case_response(int rel, int lane, bit [31:0] value, string what);
+    want_rsp_valid[rel] = want_rsp_valid.exists(rel) ? want_rsp_valid[rel] | 8'(1 << lane) : 8'(1 << lane);
+    want_rsp_value[8 * rel + lane] = value;
+    want_rsp_text[8 * rel + lane] = what;
+  endtask
+
+  task automatic case_ready(int first, int last, bit level);
+    for (int rel = first; rel <= last; rel++)
+      want_ready[rel] = level;
+  endtask
+
+  task automatic case_end(int span);
+    int        t0;
+    int        c;
+    bit [8:0]  seen_acc;
+    bit [8:0]  expect_acc;
+    bit [7:0]  seen_valid;
+    bit [7:0]  expect_valid;
+    bit [31:0] seen_value;
+    core_drain();
+    if (!take_of.exists(case_first_id))
+      fail($sformatf("model case %s: first beat never taken", case_name));
+    t0 = take_of[case_first_id];
+    while (cycle <= t0 + span + 1)
+      @(posedge clk);
+    port_log = 1'b0;
+    offer_steady = 1'b0;
+
+    foreach (want_take[i])
+      if (!take_of.exists(case_first_id + i) || take_of[case_first_id + i] - t0 != want_take[i])
+        fail($sformatf("model case %s: beat %0d taken in cycle %0d (handshake +%0d), expected +%0d", case_name, i,
+                       take_of.exists(case_first_id + i) ? take_of[case_first_id + i] : -1,
+                       take_of.exists(case_first_id + i) ? take_of[case_first_id + i] - t0 : -1, want_take[i]));
+
+    for (int rel = 0; rel <= span; rel++) begin
+      c = t0 + rel;
+      if (!acc_log.exists(c))
+        fail($sformatf("model case %s: cycle %0d not logged", case_name, c));
+
+      // accept report
+      seen_acc = acc_log[c];
+      expect_acc = want_acc.exists(rel) ? {1'b1, want_acc[rel]} : 9'd0;
+      if (seen_acc != expect_acc)
+        fail($sformatf("model case %s: cycle %0d (handshake +%0d) accept report valid %0d mask %08b, expected valid %0d mask %08b",
+                       case_name, c, rel, seen_acc[8], seen_acc[7:0], expect_acc[8], expect_acc[7:0]));
+
+      // responses
+      seen_valid = rsp_valid_log[c];
+      expect_valid = want_rsp_valid.exists(rel) ? want_rsp_valid[rel] : 8'd0;
+      for (int l = 0; l < 8; l++) begin
+        seen_value = rsp_data_log[c][32 * l +: 32];
+        if (seen_valid[l] != expect_valid[l])
+          fail($sformatf("model case %s: cycle %0d (handshake +%0d) lane %0d response valid %0d, expected %0d%s",
+                         case_name, c, rel, l, seen_valid[l], expect_valid[l],
+                         expect_valid[l] ? {" for ", want_rsp_text[8 * rel + l]} : ""));
+        if (expect_valid[l] && seen_value != want_rsp_value[8 * rel + l])
+          fail($sformatf("model case %s: cycle %0d (handshake +%0d) lane %0d %s returned %08h, expected %08h",
+                         case_name, c, rel, l, want_rsp_text[8 * rel + l], seen_value, want_rsp_value[8 * rel + l]));
+      end
+
+      // ready
+      if (want_ready.exists(rel) && ready_log[c] != want_ready[rel])
+        fail($sformatf("model case %s: cycle %0d (handshake +%0d) lsu_req_ready %0d, expected %0d",
+                       case_name, c, rel, ready_log[c], want_ready[rel]));
+    end
+    $display("NOTE model case %s: reports, responses and ready match over %0d cycles", case_name, span + 1);
+  endtask
+
+  task automatic test_model_cases();
+    int        partner;
+    bit [31:0] x;
+    bit [31:0] y;
+    bit [31:0] z;
+
+    partner = word_at(0, 1);
+    x = 32'h0000_0010;
+    y = 32'h5A5A_0000;
+    z = 32'hC3C3_0042;
+
+    // FP hold of one cycle: idle cycles and an empty beat count
+    case_begin("fp_hold_idle", 1, '{0}, '{32'h3F80_0000});
+    case_beat(1, 13, 0, 32'h3F80_0000, 0);
+    case_beat(-1, 0, 0, 0, 0);
+    case_beat(1, 4, 0, 32'd1, 0);
+    case_take(1, 1);
+    case_take(2, 2);
+    case_report(2, 8'h02);
+    case_report(3, 8'h00);
+    case_report(5, 8'h02);
+    case_response(9, 1, 32'h3F80_0000, "FADD @0000");
+    case_response(12, 1, 32'h4000_0000, "ADD @0000");
+    case_ready(0, 12, 1'b1);
+    case_end(15);
+
+    // hazard table ages in cycles that issue nothing
+    case_begin("hazard_ageing", 2, '{0, 1}, '{32'h3F80_0000, 32'h3F80_0000});
+    beat_begin();
+    beat_lane(0, 4, 1, 32'h0080_0000, 0);
+    beat_lane(1, 13, 0, 32'h3F80_0000, 0);
+    beat_end(0);
+    beat_begin();
+    beat_lane(0, 13, 1, 32'h3F80_0000, 0);
+    beat_lane(1, 4, 1, 32'd1, 0);
+    beat_end(0);
+    case_take(1, 1);
+    case_report(2, 8'h03);
+    case_report(3, 8'h01);
+    case_report(6, 8'h02);
+    case_response(9, 0, 32'h3F80_0000, "ADD @0001");
+    case_response(9, 1, 32'h3F80_0000, "FADD @0000");
+    case_response(10, 0, 32'h4000_0000, "FADD @0001");
+    case_response(13, 1, 32'h4040_0000, "ADD @0001");
+    case_ready(0, 13, 1'b1);
+    case_end(16);
+
+    // ready low while the queue holds two beats
+    case_begin("ready_two_entries", 1, '{0}, '{32'h3F80_0000});
+    beat_begin();
+    beat_lane(0, 13, 0, 32'h3F80_0000, 0);
+    beat_lane(1, 4, 0, 32'd1, 0);
+    beat_end(0);
+    case_beat(-1, 0, 0, 0, 0);
+    case_beat(-1, 0, 0, 0, 0);
+    case_take(1, 1);
+    case_take(2, 5);
+    case_report(2, 8'h01);
+    case_report(5, 8'h02);
+    case_report(6, 8'h00);
+    case_report(7, 8'h00);
+    case_response(9, 0, 32'h3F80_0000, "FADD @0000");
+    case_response(12, 1, 32'h4000_0000, "ADD @0000");
+    case_ready(0, 1, 1'b1);
+    case_ready(2, 4, 1'b0);
+    case_ready(5, 12, 1'b1);
+    case_end(15);
+
+    // W bypass: same word three cycles behind
+    case_begin("w_bypass", 8, '{0, partner}, '{x, y});
+    case_beat(0, 4, 0, 32'd3, 0);
+    case_beat(1, 0, partner, 0, 0);
+    case_beat(2, 0, partner, 0, 0);
+    case_beat(3, 0, 0, 0, 0);
+    for (int i = 1; i <= 3; i++)
+      case_take(i, i);
+    for (int i = 0; i < 4; i++)
+      case_report(2 + i, 8'(1 << i));
+    case_response(9, 0, x, "ADD @0000");
+    case_response(10, 1, y, "LOAD @partner");
+    case_response(11, 2, y, "LOAD @partner");
+    case_response(12, 3, x + 3, "LOAD @0000 at distance 3");
+    case_end(15);
+
+    // WB1 bypass: same word four cycles behind
+    case_begin("wb1_bypass", 8, '{0, partner}, '{x, y});
+    case_beat(0, 4, 0, 32'd3, 0);
+    for (int i = 1; i <= 3; i++)
+      case_beat(i, 0, partner, 0, 0);
+    case_beat(4, 0, 0, 0, 0);
+    for (int i = 1; i <= 4; i++)
+      case_take(i, i);
+    for (int i = 0; i < 5; i++)
+      case_report(2 + i, 8'(1 << i));
+    case_response(9, 0, x, "ADD @0000");
+    for (int i = 1; i <= 3; i++)
+      case_response(9 + i, i, y, "LOAD @partner");
+    case_response(13, 4, x + 3, "LOAD @0000 at distance 4");
+    case_end(16);
+
+    // rising-edge write: loads of the same word at distances 1 to 5
+    case_begin("write_edge_same_word", 8, '{0}, '{x});
+    case_beat(0, 4, 0, 32'd3, 0);
+    for (int i = 1; i <= 5; i++)
+      case_beat(i, 0, 0, 0, 0);
+    for (int i = 1; i <= 5; i++)
+      case_take(i, i);
+    for (int i = 0; i < 6; i++)
+      case_report(2 + i, 8'(1 << i));
+    case_response(9, 0, x, "ADD @0000");
+    for (int i = 1; i <= 5; i++)
+      case_response(9 + i, i, x + 3, $sformatf("LOAD @0000 at distance %0d", i));
+    case_end(17);
+
+    // rising-edge write: the other half of the row at distance 5 (DR-1)
+    case_begin("write_edge_half_row", 8, '{0, partner}, '{x, y});
+    case_beat(0, 4, 0, 32'd3, 0);
+    case_beat(1, 0, partner, 0, 4);
+    case_beat(2, 0, 0, 0, 0);
+    case_beat(3, 1, partner, z, 0);
+    case_beat(4, 0, 0, 0, 4);
+    case_beat(5, 0, partner, 0, 0);
+    case_take(1, 5);
+    case_take(2, 6);
+    case_take(3, 7);
+    case_take(4, 12);
+    case_take(5, 13);
+    case_report(2, 8'h01);
+    case_report(7, 8'h02);
+    case_report(8, 8'h04);
+    case_report(9, 8'h08);
+    case_report(14, 8'h10);
+    case_report(15, 8'h20);
+    case_response(9, 0, x, "ADD @0000");
+    case_response(14, 1, y, "LOAD @partner at distance 5 from the ADD");
+    case_response(15, 2, x + 3, "LOAD @0000 at distance 6");
+    case_response(16, 3, y, "STORE @partner");
+    case_response(21, 4, x + 3, "LOAD @0000 at distance 5 from the STORE");
+    case_response(22, 5, z, "LOAD @partner at distance 6");
+    case_end(25);
+
+    // FP hold removed: a read one cycle behind an FP add waits for the sum
+    case_begin("fp_read_distance_1", 8, '{0}, '{32'h3F80_0000});
+    case_beat(0, 13, 0, 32'h4000_0000, 0);
+    case_beat(2, 0, 0, 0, 0);
+    case_take(1, 1);
+    case_report(2, 8'h01);
+    case_report(5, 8'h04);
+    case_response(9, 0, 32'h3F80_0000, "FADD @0000");
+    case_response(12, 2, 32'h4040_0000, "LOAD @0000 held to distance 3");
+    case_end(15);
+
+    case_begin("hadd_read_distance_1", 8, '{0}, '{32'h3C00_3C00});
+    case_beat(6, 14, 0, 32'h3C00_BC00, 0);
+    case_beat(7, 0, 0, 0, 0);
+    case_take(1, 1);
+    case_report(2, 8'h40);
+    case_report(5, 8'h80);
+    case_response(9, 6, 32'h3C00_3C00, "HADD @0000");
+    case_response(12, 7, 32'h4000_0000, "LOAD @0000 held to distance 3");
+    case_end(15);
+
+    // four-stage adder: the same word three cycles behind an FP add
+    case_begin("fp_read_distance_3", 8, '{0, partner}, '{32'h3F80_0000, y});
+    case_beat(0, 13, 0, 32'h4000_0000, 0);
+    case_beat(1, 0, partner, 0, 0);
+    case_beat(2, 0, partner, 0, 0);
+    case_beat(3, 0, 0, 0, 0);
+    for (int i = 1; i <= 3; i++)
+      case_take(i, i);
+    for (int i = 0; i < 4; i++)
+      case_report(2 + i, 8'(1 << i));
+    case_response(9, 0, 32'h3F80_0000, "FADD @0000");
+    case_response(10, 1, y, "LOAD @partner");
+    case_response(11, 2, y, "LOAD @partner");
+    case_response(12, 3, 32'h4040_0000, "LOAD @0000 at distance 3");
+    case_end(15);
   endtask
 
   task automatic test_random();
@@ -2151,6 +2723,55 @@ module atu_tb;
                      writes, kind == 0 ? "core" : "ring", seen, want));
   endtask
 
+  // Two MODE writes pass the top node while the core is in reset. The ring
+  // sends MODE again after the reset, so the first beat after ready and the
+  // probes issue under the second value.
+  task automatic mode_during_core_reset(int first_limit, int second_limit);
+    int        seen;
+    bit [31:0] mode;
+    core_drain();
+    ring_drain();
+    @(posedge clk);
+    #0.1;
+    rst_n = 1'b0;
+    core_fall = cycle;
+    core_fall_time = $realtime;
+    core_fall_seen = 1'b1;
+    repeat (8)
+      @(posedge ring_clk);
+    set_mode(TOP_NODE, 32'h10 | 32'(first_limit));
+    ring_wait(ring_id);
+    repeat (6)
+      @(posedge ring_clk);
+    set_mode(TOP_NODE, 32'h10 | 32'(second_limit));
+    ring_wait(ring_id);
+    repeat (6)
+      @(posedge ring_clk);
+    @(posedge clk);
+    #0.1;
+    rst_n = 1'b1;
+    core_rise = cycle;
+    core_rise_time = $realtime;
+    core_fall_seen = 1'b0;
+
+    // first beat in the first cycle with ready high
+    beat_begin();
+    for (int l = 0; l < 8; l++)
+      beat_lane(l, 0, word_at((l * (BANKS / 8)) % BANKS, 1010), 0, 0);
+    next_beat.watch = 1'b1;
+    beat_end(0);
+    wait_ready();
+    core_drain();
+    if (watch_first_popcount != second_limit)
+      fail($sformatf("MODE limits %0d then %0d written in a core reset: the first beat issued %0d lanes", first_limit,
+                     second_limit, watch_first_popcount));
+    probe_limit(2, seen);
+    ring_read(TOP_NODE, 1, mode);
+    if (seen != second_limit || limit_effective(mode) != second_limit)
+      fail($sformatf("MODE limits %0d then %0d written in a core reset: MODE reads %08h, the lane port issues %0d lanes",
+                     first_limit, second_limit, mode, seen));
+  endtask
+
   task automatic test_reset_core();
     int         id;
     int         seen;
@@ -2169,6 +2790,13 @@ module atu_tb;
     for (int writes = 1; writes <= 3; writes++)
       for (int delay = 0; delay < 3; delay++)
         mode_writes_then(writes, 0, 2 * delay);
+    set_mode(TOP_NODE, 32'h18);
+    ring_drain();
+
+    // MODE written in a core reset
+    ring_fill = 1'b0;
+    mode_during_core_reset(2, 5);
+    mode_during_core_reset(6, 3);
     set_mode(TOP_NODE, 32'h18);
     ring_drain();
 
@@ -2293,6 +2921,149 @@ module atu_tb;
     core_drain();
   endtask
 
+  // scan shift
+  // Random requests and flits go in during the first part of the shift.
+  // The design may run them on the shift clocks, but the SRAMs are not
+  // clocked, so the idle tail lets the pipelines empty without a write.
+  task automatic scan_drive(bit active, int words [$]);
+    int op;
+    lsu_req_valid = active && chance(80);
+    lsu_req_lane = 8'(rand32());
+    for (int l = 0; l < 8; l++) begin
+      op = chance(60) ? 1 : random_op();
+      lsu_req_op[4 * l +: 4] = 4'(op);
+      lsu_req_addr[14 * l +: 14] = 14'(words[rand_below(words.size())]);
+      lsu_req_data[32 * l +: 32] = rand32();
+      lsu_req_cmp[32 * l +: 32] = rand32();
+    end
+    ring_in_valid = active && chance(70);
+    ring_in_write = chance(60);
+    ring_in_node = 4'(rand_below(10));
+    ring_in_reg = chance(80) ? 4'(1 + rand_below(2)) : 4'(rand32());
+    ring_in_data = rand32();
+    ring_in_done = chance(10);
+  endtask
+
+  task automatic scan_shift(int cycles, int quiet, int words [$]);
+    for (int k = 0; k < cycles; k++) begin
+      scan_clk_g0 = 1'b1;
+      scan_clk_g3 = 1'b0;
+      #1.25;
+      scan_clk_g1 = 1'b1;
+      #1.25;
+      scan_clk_g0 = 1'b0;
+      scan_clk_g2 = 1'b1;
+      #0.3;
+      scan_drive(k < cycles - quiet, words);
+      #0.95;
+      scan_clk_g1 = 1'b0;
+      scan_clk_g3 = 1'b1;
+      #1.25;
+      scan_clk_g2 = 1'b0;
+    end
+    #1.25;
+    scan_clk_g3 = 1'b0;
+  endtask
+
+  // Known words in every SRAM of every bank go through a shift with both
+  // functional clocks stopped, then both resets at the minimum lengths, and
+  // must hold their values. Nothing else is judged until the resets have
+  // acted, because the chains leave every flip-flop undefined.
+  task automatic scan_then_reset(int cycles);
+    int words [$];
+    int row;
+    int read_count;
+
+    ring_fill = 1'b0;
+    for (int b = 0; b < BANKS; b++)
+      for (int macro = 0; macro < 4; macro++) begin
+        row = 256 * macro + 2 * rand_below(128);
+        words.push_back(word_at(b, row));
+        words.push_back(word_at(b, row + 1));
+        words.push_back(word_at(b, 256 * macro + rand_below(256)));
+      end
+    fill_words(words);
+    core_drain();
+    ring_drain();
+    repeat (2)
+      @(posedge ring_clk);
+
+    // clocks stopped while scan_en changes
+    clk_stop = 1'b1;
+    ring_stop = 1'b1;
+    wait (clk_stopped && ring_stopped);
+    #1.0;
+    scan_en = 1'b1;
+    #1.0;
+    scan_shift(cycles, 60, words);
+    #1.0;
+    lsu_req_valid = 1'b0;
+    ring_in_valid = 1'b0;
+    scan_en = 1'b0;
+    #1.0;
+
+    // both resets, asserted before the clocks restart
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    core_fall = cycle;
+    core_fall_time = $realtime;
+    core_fall_seen = 1'b1;
+    core_state = CORE_SCAN;
+    ring_fall = ring_cycle;
+    ring_after_shift = 1'b1;
+    ring_q.delete();
+    for (int n = 0; n < 9; n++) begin
+      node_mode[n] = (n == TOP_NODE) ? 32'h18 : 32'h10;
+      node_snap_at[n] = -100;
+      node_snap_known[n] = 1'b1;
+      next_snap_known[n] = 1'b0;
+      for (int i = 0; i < 6; i++) begin
+        node_snap_low[n][i] = 0;
+        node_snap_high[n][i] = 0;
+      end
+    end
+    limit_push(8, $realtime, 1.0e12);
+    #1.0;
+    clk_stop = 1'b0;
+    ring_stop = 1'b0;
+    fork
+      begin
+        repeat (ring_reset_length())
+          @(posedge ring_clk);
+        #0.1;
+        ring_rst_n = 1'b1;
+        ring_rise = ring_cycle;
+        ring_rise_time = $realtime;
+        limit_by[limit_by.size() - 1] = $realtime + 7.0 * RING_PERIOD + 4.0 * period_ns;
+      end
+      begin
+        repeat (core_reset_length())
+          @(posedge clk);
+        #0.1;
+        rst_n = 1'b1;
+        core_rise = cycle;
+        core_rise_time = $realtime;
+        core_fall_seen = 1'b0;
+      end
+    join
+    wait_ready();
+
+    // every known word read back
+    read_count = 0;
+    for (int a = 0; a < WORDS; a += 8) begin
+      beat_begin();
+      for (int l = 0; l < 8; l++)
+        if (mem_count[a + l] > 0) begin
+          beat_lane(l, 0, a + l, 0, 0);
+          read_count++;
+        end
+      if (next_beat.lanes != 0)
+        beat_end(0);
+    end
+    core_drain();
+    $display("NOTE scan shift of %0d cycles: %0d known words read back after both resets", cycles, read_count);
+  endtask
+
   task automatic test_reset_both();
     int        seen;
     int        limit;
@@ -2346,6 +3117,9 @@ module atu_tb;
     end
     set_mode(TOP_NODE, 32'h18);
     ring_drain();
+
+    // shift, then both resets
+    scan_then_reset(400);
   endtask
 
   // Beats that never share the queue, integer writers only, and per bank
@@ -2395,6 +3169,70 @@ module atu_tb;
       beat_lane(rand_below(8), op, w, operand_for(op), rand32());
       beat_end(0);
     end
+  endtask
+
+  // Beats of four STORE and ADD pairs, one pair per bank, so that each
+  // beat takes two issue cycles, each ADD is forwarded and waits one cycle,
+  // and every counter has one reading. At 8 partitions 3,600 beats bring
+  // every count of the partitions and the top past 512 with bit 9 set.
+  task automatic counter_traffic_pairs(int beats);
+    int next_row [16];
+    int k;
+    int w;
+    for (int b = 0; b < 16; b++)
+      next_row[b] = 0;
+    for (int i = 0; i < beats; i++) begin
+      beat_begin();
+      for (int j = 0; j < 4; j++) begin
+        k = (4 * i + j) % BANKS;
+        w = word_at(k, 600 + next_row[k]);
+        next_row[k] = (next_row[k] + 1) % 40;
+        beat_lane(2 * j, 1, w, rand32(), 0);
+        beat_lane(2 * j + 1, 4, w, operand_for(4), 0);
+      end
+      beat_end(1);
+      if (i % 200 == 199)
+        source_wait(20);
+    end
+  endtask
+
+  task automatic check_counts_exact();
+    if (top_multi_low != top_multi_high || top_extra_low != top_extra_high || top_held_low != top_held_high)
+      fail($sformatf("exact counter phase: top counts have two readings (%0d-%0d, %0d-%0d, %0d-%0d)", top_multi_low,
+                     top_multi_high, top_extra_low, top_extra_high, top_held_low, top_held_high));
+    for (int k = 0; k < BANKS; k++)
+      if (bank_fwd_low[k] != bank_fwd_high[k] || bank_wait_low[k] != bank_wait_high[k])
+        fail($sformatf("exact counter phase: bank %0d counts have two readings (%0d-%0d, %0d-%0d)", k, bank_fwd_low[k],
+                       bank_fwd_high[k], bank_wait_low[k], bank_wait_high[k]));
+  endtask
+
+  // A second SNAP write 1 to 4 ring cycles after the first, then SNAP
+  // reads in every ring cycle and all counters.
+  task automatic snapshot_twice(int node, int distance);
+    int id;
+    expect_snapshot(node);
+    ring_send(1'b1, node, 2, rand32(), CHECK_MODEL, 0, 0, id);
+    for (int i = 1; i < distance; i++)
+      ring_send(1'b0, node, 2, 0, CHECK_MODEL, 0, 0, id);
+    ring_send(1'b1, node, 2, rand32(), CHECK_MODEL, 0, 0, id);
+    for (int i = 0; i < 6; i++)
+      ring_send(1'b0, node, 2, 0, CHECK_MODEL, 0, 0, id);
+    for (int register = 3; register <= 8; register++)
+      ring_send(1'b0, node, register, 0, CHECK_MODEL, 0, 0, id);
+    ring_wait(id);
+  endtask
+
+  task automatic counters_clear_all();
+    for (int n = 0; n < 9; n++)
+      if (node_present(n))
+        set_mode(n, (n == TOP_NODE) ? 32'h38 : 32'h30);
+    ring_drain();
+    core_wait(20);
+    for (int n = 0; n < 9; n++)
+      if (node_present(n))
+        set_mode(n, (n == TOP_NODE) ? 32'h18 : 32'h10);
+    ring_drain();
+    core_wait(20);
   endtask
 
   task automatic test_ring();
@@ -2495,6 +3333,23 @@ module atu_tb;
     random_beats(100, 10);
     core_drain();
     snapshot_all(1'b1);
+
+    // counts past 512, exact
+    ring_fill = 1'b0;
+    ring_drain();
+    counters_clear_all();
+    counter_traffic_pairs(3600);
+    core_drain();
+    check_counts_exact();
+    snapshot_all(1'b1);
+    $display("NOTE exact counts: top beats %0d, bank 0 ops %0d, forwarded %0d, waiting %0d", top_beats, bank_ops[0],
+             bank_fwd_low[0], bank_wait_low[0]);
+
+    // a second SNAP write while busy
+    for (int distance = 1; distance <= 4; distance++)
+      for (int n = 0; n < 9; n++)
+        if (node_present(n))
+          snapshot_twice(n, distance);
   endtask
 
   // run
@@ -2506,7 +3361,7 @@ module atu_tb;
       test_name = "directed";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    timeout_ns = (test_name == "reset_both") ? 2.0e5 : 6.0e4;
+    timeout_ns = (test_name == "reset_both") ? 2.0e5 : (test_name == "ring" || test_name == "directed") ? 1.0e5 : 6.0e4;
     rng = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0001_0000_01B3);
     void'(rand32());
 
@@ -2527,6 +3382,7 @@ module atu_tb;
     beats_taken = 0;
     responses_checked = 0;
     responses_unchecked = 0;
+    out_of_range_checked = 0;
     latency_max = -1;
     watch_first_popcount = 0;
     watch_beats = 0;
@@ -2558,6 +3414,11 @@ module atu_tb;
     ring_done_id = 0;
     ring_fill = 1'b0;
     ring_flits = 0;
+    ring_after_shift = 1'b0;
+    clk_stop = 1'b0;
+    ring_stop = 1'b0;
+    offer_steady = 1'b0;
+    port_log = 1'b0;
 
     // inputs
     rst_n = 1'b0;
@@ -2615,6 +3476,7 @@ module atu_tb;
       "reset_ring":   test_reset_ring();
       "reset_both":   test_reset_both();
       "ring":         test_ring();
+      "model_cases":  test_model_cases();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
