@@ -377,8 +377,8 @@ the specification requires.
      - pass
 
 The sign-off coverage check (``signoff run signoff/atu_top.toml --only
-coverage``, which runs the nine runs other than ``model_cases``) reaches
-100 % of lines (524 of 524) and of branches (207 of 207) at 8 partitions,
+coverage``, all ten runs, at the commit that added the mutant tests) reaches
+100 % of lines (522 of 522) and of branches (207 of 207) at 8 partitions,
 and its list of uncovered lines is empty.
 
 Open items
@@ -413,7 +413,16 @@ register, so no port differs. A read clock gate whose enable is stuck high
 changes only power.
 
 The specification bounds a ``MODE`` transfer at 3 ring cycles plus 4 core
-cycles after the write, and also says that a write during a transfer goes in
-the next one. Those cannot both hold, so the bench allows a write that
-arrives during a transfer 6 ring cycles plus 4 core cycles beyond the open
-transfer's own bound.
+cycles after the write when no transfer is open, and at 6 ring cycles plus 8
+core cycles when one is. The bench allows a write that arrives during a
+transfer 6 ring cycles plus 4 core cycles beyond the open transfer's own
+bound, which is up to 3 ring cycles looser than the specification. Tightening
+the check to the specification's bound is open.
+
+The partition's mutation draw leaves survivors that a better test could
+catch: the reset value of bank 0's E3 write bit inverted (storing row 0 of
+every bank before a core reset and reading it back afterwards should show
+it), a partition node that sends ``MODE`` while it sees the core in reset
+(the ``MODE`` writes during a core reset go only to the top node), and bank
+1's R1 valid bit not reset, which needs the cut window at a core reset worked
+out exactly. The draw still passes (26 of 30 and 18 of 20).
