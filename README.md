@@ -27,6 +27,8 @@ so only the function checks and early sign-off of the constraints have run.
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Lane ops a cycle | 8 | 8.00 | bench `workload` run |
+| Bench coverage | 90% of lines and branches | 100% (522 lines, 207 branches) | `signoff --only coverage`, commit a4da13b |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20; partition 26 of 30 and 18 of 20 | `signoff --only mutants`, commit a4da13b |
 | Response latency | at most 10 cycles | 9 | every bench run with uncontended ops |
 | Core clock, partition | 900 MHz at SS with OCV | -21.6 ps WNS after placement (ideal clocks) | run P4 |
 | Core clock, top | 900 MHz at SS with OCV | +123.1 ps WNS after placement, on a stand-in partition abstract (estimate) | run T2 |
