@@ -21,7 +21,7 @@ PART_RTL := $(addprefix rtl/,atu_pkg.sv atu_sync.sv atu_clk_gate.sv atu_clk_mux.
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: all synth-part floorplan-part place-part timing-part clock-part eco-part check-floorplan \
+.PHONY: all synth-part floorplan-part place-part timing-part clock-part route-part final-part eco-part check-floorplan \
   test-check-floorplan ci-flow model bench ci clean-part FORCE
 
 all: timing-part
@@ -33,12 +33,22 @@ define input_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# LVT cells at the slow corner in one Liberty file for ABC, which takes a
+# list of files as separate libraries and then finds no inverter
+SYNTH_KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MERGED_LIB := build/lib/merged_LVT_SS.lib
+$(MERGED_LIB): flow/atu_top/merge_lib.py
+	@mkdir -p $(@D)
+	$(PYTHON) $< $@ $(addprefix $(SYNTH_KIT_LIB)/,asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+	  asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+	  asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib)
+
 # synthesis
-$(PART_BUILD)/synth/inputs.md5: $(PART_RTL) syn/atu_part.tcl syn/abc_delay.script FORCE
+$(PART_BUILD)/synth/inputs.md5: $(PART_RTL) syn/atu_part.tcl syn/abc_delay.script $(MERGED_LIB) FORCE
 	$(call input_hash,$(THREADS))
 
 $(PART_BUILD)/synth/$(PART).v: $(PART_BUILD)/synth/inputs.md5
-	SYNTH_DIR=$(PART_BUILD)/synth SYNTH_PERIOD=1111 SYNTH_ABC_SCRIPT=syn/abc_delay.script \
+	SYNTH_DIR=$(PART_BUILD)/synth SYNTH_PERIOD=1111 SYNTH_ABC_SCRIPT=syn/abc_delay.script SYNTH_ABC_LIB=$(MERGED_LIB) \
 	  RTL_FILES="$(PART_RTL)" yosys -c syn/atu_part.tcl > $(PART_BUILD)/synth/yosys.log 2>&1 \
 	  || { tail -20 $(PART_BUILD)/synth/yosys.log; exit 1; }
 	@grep -E "cells$$|Chip area" $(PART_BUILD)/synth/stat.rpt
@@ -80,20 +90,6 @@ $(PART_BUILD)/timing/summary.rpt: $(PART_BUILD)/place/$(PART).odb flow/atu_part/
 
 timing-part: $(PART_BUILD)/timing/summary.rpt
 
-# views for the top: abstract LEF and one Liberty model a corner, each
-# corner in a session of its own
-PART_VIEWS := $(PART_BUILD)/place/$(PART).lef $(foreach corner,SS TT FF,$(PART_BUILD)/place/$(PART)_$(corner).lib)
-
-$(PART_VIEWS) &: $(PART_BUILD)/place/$(PART).odb flow/atu_part/views.tcl flow/atu_part/setup.tcl \
-  constraints/atu_part.func.sdc
-	@mkdir -p $(PART_BUILD)/views
-	for corner in SS TT FF; do \
-	  CORNER=$$corner $(OPENROAD) flow/atu_part/views.tcl > $(PART_BUILD)/views/$$corner.log 2>&1 \
-	    || { tail -20 $(PART_BUILD)/views/$$corner.log; exit 1; }; \
-	done
-
-views-part: $(PART_VIEWS)
-
 # placed picture for the documents
 $(PART_BUILD)/place/$(PART).png: $(PART_BUILD)/place/$(PART).odb scripts/layout_png.py scripts/check_floorplan.py
 	$(PYTHON_EXE) scripts/layout_png.py --def $(PART_BUILD)/place/$(PART).def \
@@ -101,13 +97,56 @@ $(PART_BUILD)/place/$(PART).png: $(PART_BUILD)/place/$(PART).odb scripts/layout_
 
 layout-part: $(PART_BUILD)/place/$(PART).png
 
-# clock tree and hold repair (the routing stage follows)
-$(PART_BUILD)/cts/$(PART).odb: $(PART_BUILD)/place/$(PART).odb flow/atu_part/clock.tcl
-	@mkdir -p $(@D)
-	$(OPENROAD) flow/atu_part/clock.tcl > $(PART_BUILD)/cts/openroad.log 2>&1 \
+# clock tree and hold repair, hold at both corners
+HOLD_CORNERS := SS FF
+$(PART_BUILD)/cts/inputs.md5: $(PART_BUILD)/place/$(PART).odb flow/atu_part/clock.tcl flow/atu_part/setup.tcl \
+  flow/lib/common.tcl constraints/atu_part.func.sdc FORCE
+	$(call input_hash,$(THREADS) $(HOLD_CORNERS))
+
+$(PART_BUILD)/cts/$(PART).odb: $(PART_BUILD)/cts/inputs.md5
+	FLOW_CORNERS="$(HOLD_CORNERS)" $(OPENROAD) flow/atu_part/clock.tcl > $(PART_BUILD)/cts/openroad.log 2>&1 \
 	  || { tail -20 $(PART_BUILD)/cts/openroad.log; exit 1; }
 
 clock-part: $(PART_BUILD)/cts/$(PART).odb
+
+# global and detailed routing, fill
+$(PART_BUILD)/route/inputs.md5: $(PART_BUILD)/cts/$(PART).odb flow/atu_part/route.tcl flow/atu_part/setup.tcl \
+  flow/lib/common.tcl constraints/atu_part.func.sdc constraints/atu_part.shift.sdc FORCE
+	$(call input_hash,$(THREADS) $(HOLD_CORNERS))
+
+$(PART_BUILD)/route/$(PART).odb: $(PART_BUILD)/route/inputs.md5
+	for step in shift global detail; do \
+	  FLOW_CORNERS="$(HOLD_CORNERS)" ROUTE_STEP=$$step $(OPENROAD) flow/atu_part/route.tcl > $(PART_BUILD)/route/$$step.log 2>&1 \
+	    || { tail -20 $(PART_BUILD)/route/$$step.log; exit 1; }; \
+	done
+
+route-part: $(PART_BUILD)/route/$(PART).odb
+
+# final database, netlist, abstract, parasitics and GDS
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+KIT_GDS := $(FLOW_HOME)/platforms/asap7/gds
+PART_FINAL := $(PART_BUILD)/final
+
+$(PART_FINAL)/$(PART).odb: $(PART_BUILD)/route/$(PART).odb flow/atu_part/final.tcl
+	@mkdir -p $(@D)
+	$(OPENROAD) flow/atu_part/final.tcl > $(@D)/openroad.log 2>&1 \
+	  || { tail -20 $(@D)/openroad.log; exit 1; }
+
+$(PART_FINAL)/$(PART).gds: $(PART_FINAL)/$(PART).odb scripts/write_gds.py
+	klayout -zz -r scripts/write_gds.py -rd def_path=$(PART_FINAL)/$(PART).def -rd top=$(PART) -rd out=$@ \
+	  -rd lefs="$(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/fakeregfile_128x64.lef" \
+	  -rd gds="$(KIT_GDS)/asap7sc7p5t_28_L_220121a.gds $(KIT_GDS)/asap7sc7p5t_28_SL_220121a.gds" \
+	  -rd empty="fakeregfile_128x64" > $(PART_FINAL)/gds.log 2>&1 || { tail -20 $(PART_FINAL)/gds.log; exit 1; }
+
+# Liberty models for the top, one corner a session
+PART_LIBS := $(foreach corner,SS TT FF,$(PART_FINAL)/$(PART)_$(corner).lib)
+
+$(PART_FINAL)/$(PART)_%.lib: $(PART_FINAL)/$(PART).odb flow/atu_part/views.tcl constraints/atu_part.func.sdc
+	CORNER=$* $(OPENROAD) flow/atu_part/views.tcl > $(PART_FINAL)/views_$*.log 2>&1 \
+	  || { tail -20 $(PART_FINAL)/views_$*.log; exit 1; }
+
+final-part: $(PART_FINAL)/$(PART).gds $(PART_LIBS)
 
 # timing round with SLVT freed
 eco-part: $(PART_BUILD)/place/$(PART).odb flow/atu_part/eco.tcl
@@ -153,6 +192,31 @@ ci:
 	$(MAKE) synth-top
 	signoff run signoff/atu_top.toml --early build/atu_top/synth/atu_top.v -j $(THREADS) --out build/signoff/ci_top_early
 
+# Full sign-off from this checkout: both levels to GDS, the command on each
+# configuration, then the project's own scripts. Every step runs even when
+# one before it fails, so that every miss is known; the target fails if any
+# did. The top's run reads the partition's from build/signoff/atu_part.
+SIGNOFF_RUNS := signoff-part signoff-top
+OWN_CHECKS := check-floorplan check-cells-part check-cells-top check-top-floorplan check-sram-power-part
+.PHONY: signoff signoff-layout signoff-runs own-checks $(SIGNOFF_RUNS)
+
+signoff:
+	$(MAKE) signoff-layout
+	$(MAKE) -k signoff-runs own-checks
+
+signoff-layout: final-part
+	$(MAKE) final-top
+
+signoff-runs: $(SIGNOFF_RUNS)
+
+signoff-part:
+	signoff run signoff/atu_part.toml -j $(THREADS) --record
+
+signoff-top: signoff-part
+	signoff run signoff/atu_top.toml -j $(THREADS) --record
+
+own-checks: $(OWN_CHECKS)
+
 clean-part:
 	rm -rf $(PART_BUILD)/synth $(PART_BUILD)/floorplan $(PART_BUILD)/place $(PART_BUILD)/timing \
 	  $(PART_BUILD)/cts $(PART_BUILD)/eco $(PART_BUILD)/ci
@@ -160,3 +224,4 @@ clean-part:
 FORCE:
 
 -include flow/atu_top/top.mk
+include scripts/checks.mk

@@ -46,3 +46,10 @@ set_output_delay {*}[at_mean_arrival scan_clk] -min 0 $functional_outputs
 
 # The clock muxes pass scan_clk, so the functional clocks are held low.
 set_case_analysis 0 [get_ports {clk ring_clk}]
+
+# SRAM clocks
+# Each SRAM clock gate is enabled by its port's access ANDed with the
+# inverted scan_en (atu_sram), so its output stays low through a shift. The
+# timer passes a clock through a gate whose enable is only held by case
+# analysis, so the gated clocks are held low here.
+set_case_analysis 0 [get_pins {*.u_read_gate.u_icg/GCLK *.u_write_gate.u_icg/GCLK}]

@@ -4,23 +4,13 @@ source /opt/signoff/sdc.tcl
 # clocks
 create_clock -name clk -period 1111 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
-
-# The group shift clocks are stopped in this mode, but the partitions' chain
-# pins and the chain ports are kept clocked by them as in shift.
-create_clock -name scan_clk_g0 -period 5000 -waveform {0 2500} [get_ports scan_clk_g0]
-create_clock -name scan_clk_g1 -period 5000 -waveform {1250 3750} [get_ports scan_clk_g1]
-create_clock -name scan_clk_g2 -period 5000 -waveform {2500 5000} [get_ports scan_clk_g2]
-create_clock -name scan_clk_g3 -period 5000 -waveform {3750 6250} [get_ports scan_clk_g3]
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Functional mode: both top clock muxes pass their functional clock, so the
-# top's own flops never see a group clock.
+# Functional mode: both top clock muxes pass their functional clock and the
+# group shift clocks are stopped.
 set_case_analysis 0 [get_ports scan_en]
-
-# The timer still passes scan_clk_g0 through the AND-OR clock muxes with
-# their select held low, so the stopped shift input of each mux is cut.
-set_disable_timing -from B1 -to Y [get_cells {u_clk_mux_core.u_ao u_clk_mux_ring.u_ao}]
+set_case_analysis 0 [get_ports {scan_clk_g0 scan_clk_g1 scan_clk_g2 scan_clk_g3}]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -72,23 +62,8 @@ set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
-# scan chains
-# Chains 2g and 2g+1 run through the partitions of group g; chains 8 and 9
-# are the top's own, in group 0.
-foreach {group chains} {0 {0 1 8 9} 1 {2 3} 2 {4 5} 3 {6 7}} {
-  set inputs {}
-  set outputs {}
-  foreach chain $chains {
-    lappend inputs [get_ports "scan_in\[$chain\]"]
-    lappend outputs [get_ports "scan_out\[$chain\]"]
-  }
-  set_input_delay {*}[at_mean_arrival scan_clk_g$group] -max 2000 $inputs
-  set_input_delay {*}[at_mean_arrival scan_clk_g$group] -min 0 $inputs
-  set_output_delay {*}[at_mean_arrival scan_clk_g$group] -max 2000 $outputs
-  set_output_delay {*}[at_mean_arrival scan_clk_g$group] -min 0 $outputs
-}
-
-# With scan_en low the top's flops load D and ignore SI, so the ends of the
-# top's chains carry no functional path between clk and scan_clk_g0.
-set_false_path -from [get_ports {scan_in[8] scan_in[9]}]
-set_false_path -to [get_ports {scan_out[8] scan_out[9]}]
+# scan chain ends
+# With scan_en low every scan flop, the top's and the partitions', loads D
+# and ignores SI, so the chain ports carry no functional path.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]

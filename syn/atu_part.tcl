@@ -54,10 +54,6 @@ puts $handle "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $handle "set_load 3.9"
 close $handle
 
-set abc_libs {}
-foreach lib $cell_libs {
-  lappend abc_libs -liberty $lib
-}
 # Yosys fills {D} only in its own scripts, so the delay target goes in here.
 set handle [open $::env(SYNTH_ABC_SCRIPT)]
 set abc_script [string map [list "{D}" $::env(SYNTH_PERIOD)] [read $handle]]
@@ -65,7 +61,9 @@ close $handle
 set handle [open $out_dir/abc.script w]
 puts -nonewline $handle $abc_script
 close $handle
-abc -script $out_dir/abc.script {*}$abc_libs {*}$dont_use_args -constr $constr
+# ABC gets the cells as one merged library: given the list of files it
+# finds no inverter and silently drops the one on the SRAM write clock.
+abc -script $out_dir/abc.script -liberty $::env(SYNTH_ABC_LIB) {*}$dont_use_args -constr $constr
 
 splitnets
 opt_clean -purge

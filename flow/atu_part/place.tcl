@@ -176,9 +176,14 @@ if {$stop eq "global"} {
   exit
 }
 
+# port buffers
+# Each port meets a buffer of its own, so the top sees one known pin load
+# and drive whatever logic lies behind it.
+buffer_ports
+
 # electrical repair and legalization
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose

@@ -13,18 +13,30 @@ set flow_lefs [list \
   $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $kit/lef/fakeregfile_128x64.lef]
-# Every stage times the slow corner; the timing views name theirs.
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-set flow_libs {}
-foreach vt {LVT SLVT} {
-  lappend flow_libs \
-    $kit/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-    $kit/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
-    $kit/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
-    $kit/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
-    $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+# Every stage times the slow corner, the clock and routing stages add the
+# fast one for hold (FLOW_CORNERS), and a timing view names its own (CORNER).
+if {[info exists ::env(CORNER)]} {
+  set flow_corners $::env(CORNER)
+} elseif {[info exists ::env(FLOW_CORNERS)]} {
+  set flow_corners $::env(FLOW_CORNERS)
+} else {
+  set flow_corners SS
 }
-lappend flow_libs $kit/lib/NLDM/fakeregfile_128x64.lib
+set corner [lindex $flow_corners 0]
+foreach flow_corner $flow_corners {
+  set libs {}
+  foreach vt {LVT SLVT} {
+    lappend libs \
+      $kit/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${flow_corner}_nldm_220122.lib.gz \
+      $kit/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${flow_corner}_nldm_211120.lib.gz \
+      $kit/lib/NLDM/asap7sc7p5t_AO_${vt}_${flow_corner}_nldm_211120.lib.gz \
+      $kit/lib/NLDM/asap7sc7p5t_OA_${vt}_${flow_corner}_nldm_211120.lib.gz \
+      $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${flow_corner}_nldm_220123.lib
+  }
+  # the register file has a typical view only
+  lappend libs $kit/lib/NLDM/fakeregfile_128x64.lib
+  dict set flow_corner_libs $flow_corner $libs
+}
 
 # constraints
 set func_sdc constraints/atu_part.func.sdc

@@ -12,9 +12,10 @@ set_wire_rc -clock -layer M5
 
 # trees
 # The partitions' clk pins join the core tree as sinks; the tree builder
-# balances them against the top's own flops from the south-edge root.
+# balances them against the top's own flops from the south-edge root,
+# taking each partition's own insertion delay from its timing model.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable
+  -sink_clustering_enable -apply_ndr none
 repair_clock_nets
 detailed_placement
 
@@ -22,6 +23,7 @@ detailed_placement
 # is read again once the tree exists.
 set ::clock_tree_built 1
 flow_read_sdc $func_sdc
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -hold -hold_margin 10
 detailed_placement

@@ -6,6 +6,11 @@ source $flow_dir/scan.tcl
 flow_load floorplan
 flow_read_sdc $func_sdc
 top_parasitics
+
+# The resizer leaves nets under case analysis alone, so scan_en and the group
+# shift clocks are freed until electrical repair has buffered their nets.
+set shift_controls [get_ports {scan_en scan_clk_g0 scan_clk_g1 scan_clk_g2 scan_clk_g3}]
+unset_case_analysis $shift_controls
 set_routing_layers -signal $min_layer-$max_layer
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* ICG* SDFL* DFFASRHQN*}
 
@@ -19,11 +24,15 @@ global_placement -timing_driven -density $::env(TOP_DENSITY)
 # scan chains 8 and 9 of the top's own flops, stitched by location
 top_scan_stitch {scan_in[8] scan_out[8] scan_in[9] scan_out[9]}
 
+# Each port meets a buffer of its own.
+buffer_ports
+
 # electrical repair
 estimate_parasitics -placement
 report_design_area
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 report_design_area
+set_case_analysis 0 $shift_controls
 
 # detailed placement
 # Cells that global placement leaves over a partition may need more than

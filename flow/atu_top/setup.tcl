@@ -12,24 +12,33 @@ set flow_lefs [list \
   $kit/lef/asap7_tech_1x_201209.lef \
   $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
-set flow_libs {}
-foreach vt {LVT SLVT} {
-  lappend flow_libs \
-    $kit/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-    $kit/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-    $kit/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-    $kit/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
-    $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-}
 
-# partition abstract
-# The partition's own views once it has been placed, else the stand-in.
+# Every stage times the slow corner, the clock and routing stages add the
+# fast one for hold (FLOW_CORNERS). The partition's own views once it has
+# been routed, else the stand-in, which has one model for every corner.
+if {[info exists ::env(FLOW_CORNERS)]} {
+  set flow_corners $::env(FLOW_CORNERS)
+} else {
+  set flow_corners SS
+}
 set part_view $::env(TOP_PART_VIEW)
 lappend flow_lefs $part_view/atu_part.lef
-if {[file exists $part_view/atu_part_SS.lib]} {
-  lappend flow_libs $part_view/atu_part_SS.lib
-} else {
-  lappend flow_libs $part_view/atu_part.lib
+foreach flow_corner $flow_corners {
+  set libs {}
+  foreach vt {LVT SLVT} {
+    lappend libs \
+      $kit/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${flow_corner}_nldm_220122.lib.gz \
+      $kit/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${flow_corner}_nldm_211120.lib.gz \
+      $kit/lib/NLDM/asap7sc7p5t_AO_${vt}_${flow_corner}_nldm_211120.lib.gz \
+      $kit/lib/NLDM/asap7sc7p5t_OA_${vt}_${flow_corner}_nldm_211120.lib.gz \
+      $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${flow_corner}_nldm_220123.lib
+  }
+  if {[file exists $part_view/atu_part_$flow_corner.lib]} {
+    lappend libs $part_view/atu_part_$flow_corner.lib
+  } else {
+    lappend libs $part_view/atu_part.lib
+  }
+  dict set flow_corner_libs $flow_corner $libs
 }
 
 # constraints

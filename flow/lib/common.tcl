@@ -1,6 +1,6 @@
 # Procs shared by the partition and top flows
 
-# kit and macro views, slow corner
+# kit and macro views of the corners in flow_corners
 proc flow_read_views {} {
   foreach lef $::flow_lefs {
     read_lef $lef
@@ -9,8 +9,17 @@ proc flow_read_views {} {
 }
 
 proc flow_read_libs {} {
-  foreach lib $::flow_libs {
-    read_liberty $lib
+  if {[llength $::flow_corners] == 1} {
+    foreach lib [dict get $::flow_corner_libs $::flow_corners] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$::flow_corners
+  foreach corner $::flow_corners {
+    foreach lib [dict get $::flow_corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
