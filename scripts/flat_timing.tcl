@@ -1,0 +1,217 @@
+# Flat timing of atu_top with every partition copy linked as logic, one corner and mode a session
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set out_dir $::env(FLAT_OUT)
+set top_netlist $::env(FLAT_TOP_NETLIST)
+set part_netlist $::env(FLAT_PART_NETLIST)
+set top_spef $::env(FLAT_TOP_SPEF)
+set part_spef $::env(FLAT_PART_SPEF)
+set max_unannotated $::env(FLAT_MAX_UNANNOTATED)
+set debug [expr {[info exists ::env(FLAT_DEBUG)] && $::env(FLAT_DEBUG) eq "1"}]
+set label ${mode}_$corner
+file mkdir $out_dir
+
+proc fail {message} {
+  puts "FLAT FAIL $::label: $message"
+  exit 1
+}
+
+# Any warning or error while a step runs stops the session.
+proc run_clean {what script} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel #0 $script} message]
+  set log [sta::redirect_string_end]
+  puts -nonewline $log
+  if {$failed} {
+    fail "$what: $message"
+  }
+  set bad {}
+  foreach line [split $log "\n"] {
+    if {[regexp -nocase {warning|error|not found|no match} $line]} {
+      lappend bad $line
+    }
+  }
+  if {[llength $bad]} {
+    fail "$what: [llength $bad] warnings or errors\n[join [lrange $bad 0 19] \n]"
+  }
+}
+
+# inputs
+# The kit set of the partition flow at this corner. The register file has
+# one Liberty view only, which serves every corner.
+set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set libs {}
+foreach vt {LVT SLVT} {
+  lappend libs \
+    $kit/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+    $kit/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+    $kit/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+    $kit/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+    $kit/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+lappend libs $kit/fakeregfile_128x64.lib
+set sdc constraints/atu_top.$mode.sdc
+
+set inputs [concat $libs [list $top_netlist $part_netlist $sdc]]
+if {!$debug} {
+  lappend inputs $top_spef $part_spef
+}
+foreach file $inputs {
+  if {![file isfile $file]} {
+    fail "missing input $file"
+  }
+}
+
+# cells and netlists
+# The kit's Liberty files warn about timing groups on output pins, so only
+# an error stops the session here.
+foreach lib $libs {
+  if {[catch {read_liberty $lib} message]} {
+    fail "read_liberty $lib: $message"
+  }
+}
+
+# Taps and other physical cells have no Liberty view. A cell that has none
+# and whose instances connect nothing is linked as an empty module.
+set physical {}
+foreach netlist [list $top_netlist $part_netlist] {
+  set handle [open $netlist]
+  foreach {line master} [regexp -all -inline -line {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+\S+\s*\(\s*\)\s*;} [read $handle]] {
+    if {[lsearch -exact $physical $master] < 0 && [llength [get_lib_cells -quiet */$master]] == 0} {
+      lappend physical $master
+    }
+  }
+  close $handle
+}
+if {[llength $physical]} {
+  set handle [open $out_dir/physical_cells.v w]
+  foreach master $physical {
+    puts $handle "module $master ();\nendmodule"
+  }
+  close $handle
+  puts "empty modules for [join $physical {, }]"
+  run_clean "read_verilog physical_cells.v" [list read_verilog $out_dir/physical_cells.v]
+}
+
+# The partition netlist comes last, so its module replaces any stub of
+# atu_part in the top's netlist.
+run_clean "read_verilog $top_netlist" [list read_verilog $top_netlist]
+run_clean "read_verilog $part_netlist" [list read_verilog $part_netlist]
+run_clean "link_design" {link_design -no_black_boxes atu_top}
+
+# partition copies, each linked to the partition netlist
+set handle [open rtl/atu_pkg.sv]
+regexp {ATU_PARTITIONS\s*=\s*(\d+)} [read $handle] -> partitions
+close $handle
+set parts {}
+foreach cell [get_cells *] {
+  if {[get_property $cell ref_name] eq "atu_part"} {
+    lappend parts [get_full_name $cell]
+  }
+}
+if {[llength $parts] != $partitions} {
+  fail "[llength $parts] instances of atu_part in $top_netlist, expected $partitions"
+}
+foreach part $parts {
+  set inside [llength [get_cells -quiet [list $part/*]]]
+  if {$inside == 0} {
+    fail "$part has no cells: the partition netlist is not linked into it"
+  }
+}
+puts "partition copies: [join $parts {, }]"
+puts "instances: [llength [get_cells -hierarchical *]]"
+
+# parasitics, the top's own and the partition's once for each copy
+proc read_top_parasitics {} {
+  if {$::top_spef ne ""} {
+    run_clean "read_spef $::top_spef" [list read_spef $::top_spef]
+  }
+}
+
+read_top_parasitics
+if {$part_spef ne ""} {
+  foreach part $parts {
+    run_clean "read_spef -path $part" [list read_spef -path $part $part_spef]
+  }
+}
+
+# The SDC measures port budgets from the mean clock arrival, so the clocks
+# must be propagated as it is read. Its set_load on the ports is timed
+# wrongly until the top's parasitics are read again, so we read them twice.
+set ::clock_tree_built 1
+run_clean "read_sdc $sdc" [list read_sdc $sdc]
+set_propagated_clock [all_clocks]
+read_top_parasitics
+
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+puts -nonewline $annotation
+report_parasitic_annotation -report_unannotated > $out_dir/annotation.rpt
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  fail "report_parasitic_annotation gave no driver counts"
+}
+puts "FIGURE flat_unannotated_drivers_$label [expr {$unannotated + $partial}]"
+if {!$debug && $unannotated + $partial > $max_unannotated} {
+  fail "$unannotated unannotated and $partial partially annotated drivers, at most $max_unannotated allowed"
+}
+
+# reports
+check_setup -verbose > $out_dir/check_setup.rpt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew capacitance fanout input_pin} -digits 1 > $out_dir/setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+  -fields {slew capacitance fanout input_pin} -digits 1 > $out_dir/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
+
+# worst slack of each path group, by its capturing clock
+proc group_slacks {delay} {
+  set worst {}
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] {
+    set clock [get_property $path endpoint_clock]
+    set name [expr {$clock eq "" ? "unclocked" : [get_name $clock]}]
+    set slack [get_property $path slack]
+    if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
+      dict set worst $name $slack
+    }
+  }
+  return $worst
+}
+
+set setup [group_slacks max]
+set hold [group_slacks min]
+puts [format "%-12s %12s %12s" clock "setup ps" "hold ps"]
+foreach name [lsort -unique [concat [dict keys $setup] [dict keys $hold]]] {
+  set values {}
+  foreach table [list $setup $hold] {
+    lappend values [expr {[dict exists $table $name] ? [format %.1f [dict get $table $name]] : "-"}]
+  }
+  puts [format "%-12s %12s %12s" $name {*}$values]
+  foreach kind {setup hold} value $values {
+    if {$value ne "-"} {
+      puts "FIGURE flat_${kind}_slack_ps_${label}_$name $value"
+    }
+  }
+}
+
+set setup_wns [sta::worst_slack_cmd max]
+set hold_wns [sta::worst_slack_cmd min]
+puts "FIGURE flat_setup_slack_ps_$label [format %.1f [sta::time_sta_ui $setup_wns]]"
+puts "FIGURE flat_hold_slack_ps_$label [format %.1f [sta::time_sta_ui $hold_wns]]"
+puts "FIGURE flat_setup_tns_ps_$label [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+puts "FIGURE flat_hold_tns_ps_$label [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]"
+
+# worst paths
+report_checks -path_delay max -group_path_count 3 -format end -digits 1
+report_checks -path_delay min -group_path_count 3 -format end -digits 1
+
+if {$debug} {
+  puts "FLAT DEBUG $label: placement netlists without full parasitics, the slack is no timing result"
+  exit 0
+}
+if {$setup_wns < 0 || $hold_wns < 0} {
+  fail "setup WNS [format %.1f [sta::time_sta_ui $setup_wns]] ps, hold WNS [format %.1f [sta::time_sta_ui $hold_wns]] ps"
+}
+puts "FLAT PASS $label"
+exit 0

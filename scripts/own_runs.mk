@@ -1,0 +1,65 @@
+# Four-state reset runs and flat timing, included by the root Makefile
+
+.PHONY: xprop-rtl xprop-netlist flat-timing test-xprop test-flat-timing
+
+# four-state reset runs
+# XPROP_TOP_NETLIST = rtl keeps the top as RTL around the partition netlist.
+XPROP_TOP_NETLIST ?= build/atu_top/final/atu_top.v
+XPROP_PART_NETLIST ?= build/atu_part/final/atu_part.v
+XPROP_TOP_ARGS = $(if $(filter rtl,$(XPROP_TOP_NETLIST)),--top-rtl,--top-netlist $(XPROP_TOP_NETLIST))
+
+xprop-rtl:
+	scripts/xprop_run.sh rtl --out build/xprop/rtl
+
+xprop-netlist:
+	scripts/xprop_run.sh netlist $(XPROP_TOP_ARGS) --part-netlist $(XPROP_PART_NETLIST) --out build/xprop/netlist
+
+# Each mutant drops the reset of one control register and must fail with
+# X on an output.
+XPROP_BAD_CASES ?= queue_reset:rtl/atu_req.sv counter_reset:rtl/atu_ring_node.sv
+
+test-xprop:
+	@for case in $(XPROP_BAD_CASES); do \
+	  name=$${case%%:*}; file=$${case#*:}; log=build/xprop/bad_$$name.log; \
+	  mkdir -p build/xprop; \
+	  if scripts/xprop_run.sh rtl --mutate $$file tests/cases/bad_xprop_$$name.sed \
+	    --out build/xprop/bad_$$name > $$log 2>&1; then \
+	    echo "xprop_run.sh passed the bad case $$name"; exit 1; \
+	  elif ! grep -q "^XPROP ERROR" $$log; then \
+	    tail -5 $$log; echo "xprop_run.sh failed on $$name without an X report"; exit 1; \
+	  else \
+	    echo "xprop_run.sh rejected $$name as it should:"; grep -m 2 "^XPROP ERROR" $$log; \
+	  fi; \
+	done
+
+# flat timing from both levels' sign-off runs
+FLAT_TOP_OUT ?= build/signoff/atu_top
+FLAT_PART_OUT ?= build/signoff/atu_part
+FLAT_CORNERS ?= SS FF
+FLAT_MODES ?= func shift
+FLAT_MAX_UNANNOTATED ?= 10
+
+flat-timing:
+	scripts/flat_timing.sh --top-out $(FLAT_TOP_OUT) --part-out $(FLAT_PART_OUT) --corners "$(FLAT_CORNERS)" \
+	  --modes "$(FLAT_MODES)" --max-unannotated $(FLAT_MAX_UNANNOTATED) --out build/flat
+
+# A top that does not link and a missing partition SPEF must both fail.
+test-flat-timing:
+	@rm -rf build/flat/bad_unlinked build/flat/bad_missing
+	@for level in top part; do \
+	  dir=build/flat/bad_unlinked/atu_$$level; mkdir -p $$dir/layout $$dir/parasitics; \
+	  cp tests/cases/bad_flat_unlinked_$$level.v $$dir/layout/final.v; touch $$dir/parasitics/SS.spef; \
+	done
+	@cp -r build/flat/bad_unlinked build/flat/bad_missing
+	@rm build/flat/bad_missing/atu_part/parasitics/SS.spef
+	@for case in unlinked:link_design missing:"missing input"; do \
+	  name=$${case%%:*}; reason=$${case#*:}; dir=build/flat/bad_$$name; \
+	  if scripts/flat_timing.sh --top-out $$dir/atu_top --part-out $$dir/atu_part --corners SS --modes func \
+	    --out $$dir/run > $$dir/run.log 2>&1; then \
+	    echo "flat_timing.sh passed the bad case $$name"; exit 1; \
+	  elif ! grep -q "^FLAT FAIL func_SS: $$reason" $$dir/run.log; then \
+	    tail -5 $$dir/run.log; echo "flat_timing.sh failed on $$name for another reason"; exit 1; \
+	  else \
+	    echo "flat_timing.sh rejected $$name as it should:"; grep -m 1 "^FLAT FAIL func_SS" $$dir/run.log; \
+	  fi; \
+	done
