@@ -11,7 +11,7 @@ PART_BUILD := build/$(PART)
 export BUILD_DIR = $(PART_BUILD)
 
 # partition outline: core rows and aspect, port region width (um)
-CORE_ROWS ?= 277
+CORE_ROWS ?= 281
 CORE_ASPECT ?= 1.40
 PORT_REGION ?= 14.6
 export CORE_ROWS CORE_ASPECT PORT_REGION
@@ -182,12 +182,14 @@ bench:
 	signoff run signoff/atu_top.toml --only bench -j $(THREADS) --out build/signoff/bench_top
 
 # the landing checks: function of both levels, the partition through global
-# placement with its floorplan checks, and early sign-off of both levels
-CI_CHECKS ?= lock,design,bench,mutants
+# placement with its floorplan checks, the four-state run, the own checks on
+# their bad cases, and early sign-off of both levels
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 ci:
 	signoff run signoff/atu_part.toml --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/ci_part
 	signoff run signoff/atu_top.toml --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/ci_top
 	$(MAKE) ci-flow
+	$(MAKE) xprop-rtl test-xprop test-flat-timing test-own-checks
 	signoff run signoff/atu_part.toml --early $(PART_BUILD)/ci/$(PART).odb -j $(THREADS) --out build/signoff/ci_part_early
 	$(MAKE) synth-top
 	signoff run signoff/atu_top.toml --early build/atu_top/synth/atu_top.v -j $(THREADS) --out build/signoff/ci_top_early
@@ -197,7 +199,8 @@ ci:
 # one before it fails, so that every miss is known; the target fails if any
 # did. The top's run reads the partition's from build/signoff/atu_part.
 SIGNOFF_RUNS := signoff-part signoff-top
-OWN_CHECKS := check-floorplan check-cells-part check-cells-top check-top-floorplan check-sram-power-part
+OWN_CHECKS := check-floorplan check-cells-part check-cells-top check-top-floorplan check-sram-power-part \
+  xprop-rtl xprop-netlist flat-timing
 .PHONY: signoff signoff-layout signoff-runs own-checks $(SIGNOFF_RUNS)
 
 signoff:
@@ -225,3 +228,4 @@ FORCE:
 
 -include flow/atu_top/top.mk
 include scripts/checks.mk
+include scripts/own_runs.mk

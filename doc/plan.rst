@@ -184,9 +184,11 @@ Size and partition count
 ------------------------
 
 ``ATU_PARTITIONS`` was set after the first synthesis of both levels, to come
-nearest the requirement's 188,000 placed cells. Yosys mapped a partition to
-11,358 cells (2,172 flip-flops and 8 SRAMs) and the top's own logic to 26,348
-cells. Placement of the partition (run P4) gave 12,086 cells, taps included.
+nearest the requirement's 188,000 placed cells. Yosys maps a partition to
+13,479 cells (2,172 flip-flops and 8 SRAMs) and the top's own logic to 26,149
+cells. The first count, 11,358 cells a partition, came from a synthesis that
+lost its inverters (run P5 in the run records), and the choice below holds
+for both counts.
 
 .. list-table::
    :header-rows: 1
@@ -195,20 +197,20 @@ cells. Placement of the partition (run P4) gave 12,086 cells, taps included.
      - Cells after synthesis
      - SRAMs
    * - 8
-     - 8 x 11,358 + 26,348 = 117,212
+     - 8 x 13,479 + 26,149 = 133,981
      - 64
    * - 7
-     - 7 x 11,358 + 26,348 = 105,854
+     - 7 x 13,479 + 26,149 = 120,502
      - 56
    * - 6
-     - 6 x 11,358 + 26,348 = 94,496
+     - 6 x 13,479 + 26,149 = 107,023
      - 48
 
 Every setting lands below 188,000, and 8 is nearest, so the unit has 8
 partitions, 16 banks and 64 SRAMs, the largest the architecture accepts. The
 estimate of 21,000 cells a partition assumed about 2,300 um2 of logic; the
-built partition has 1,965 um2 of standard cells after placement, so the unit is smaller than
-estimated. No logic was added to reach a size.
+placed partition has about 2,100 um2 of standard cells, so the unit is smaller
+than estimated. No logic was added to reach a size.
 
 Partition floorplan
 -------------------
@@ -223,16 +225,17 @@ it gets taps. The port region (input and output registers, ring node,
 counters and clock multiplexers) runs along the east edge, and every signal
 pin is on that edge on M4.
 
-The outline is derived from the placed area. Run P4 has 4,166 um2 of cells,
-taps and SRAMs (the SRAMs alone 2,201 um2 by their Liberty area). At 53% that
-needs 7,860 um2 of core. With 0.27 um rows and aspect 1.40, 277 rows give a
-core of 105.14 by 74.79 um (7,863 um2, 53.0%) inside a die of 106.22 by
-75.87 um, with 0.54 um between die and core so the edge rails keep their vias.
-The space left between the upper and lower SRAMs is 74.79 - 2 x 33.6 =
-7.6 um, less than the 9 um first planned because the logic is smaller than
-estimated. That corridor carries the far bank's buses to the port region on
-M2 and M4. Across the width, the four SRAM columns take 33.4 um and the port
-region 14.6 um, leaving about 28.5 um for each bank channel.
+The outline is derived from the placed area. Placement from the corrected
+synthesis (run P6) has 4,282 um2 of cells, taps and SRAMs (the SRAMs alone
+2,201 um2 by their Liberty area). At 53% that needs 8,080 um2 of core. With
+0.27 um rows and aspect 1.40, 281 rows give a core of 106.65 by 75.87 um
+(8,092 um2) inside a die of 107.73 by 76.95 um, with 0.54 um between die and
+core so the edge rails keep their vias. The space left between the upper and
+lower SRAMs is 75.87 - 2 x 33.6 = 8.7 um, a little less than the 9 um first
+planned because the logic is smaller than estimated. That corridor carries
+the far bank's buses to the port region on M2 and M4. Across the width, the
+four SRAM columns take 33.4 um and the port region 14.7 um, leaving about
+29.3 um for each bank channel.
 
 M6 is blocked over the middle third of the height (the cluster's L1 fill bus
 crosses there), so the power straps on M5 and M6 and every M6 wire stay out of

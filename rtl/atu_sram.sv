@@ -30,7 +30,13 @@ module atu_sram (
 
   // Writes land on the falling edge of clk, half a cycle after the row,
   // data and mask leave their register, so both setup and hold get half a cycle.
-  assign clk_inverted = ~clk;
+  // The inverter is a kit cell of its own in every wrapper: synthesis would
+  // merge plain inverters into one net across all SRAMs, which the tree
+  // builder leaves unbuffered.
+  INVx2_ASAP7_75t_L u_clk_inverter (
+    .A(clk),
+    .Y(clk_inverted)
+  );
 
   atu_clk_gate u_write_gate (
     .clk(clk_inverted),

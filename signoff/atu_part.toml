@@ -55,3 +55,26 @@ input_ns = [0.02, 1.5]
 output_ns = [0.0, 1.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# crossings between clk and ring_clk, all in the ring node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.mode_req_q", "u_ring_node.mode_ack_q", "u_ring_node.snap_req_q", "u_ring_node.snap_ack_q"]
+reason = "toggle request and acknowledge of the mode copy and the counter snapshot, each into a two-flop atu_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_node.core_rst_q", "u_ring_node.ring_rst_q"]
+reason = "each side's synchronous reset, registered and passed to the other side through a two-flop atu_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.snap_hold_q"]
+to = ["u_ring_node.shadow_q"]
+reason = "counter snapshot held from the request toggle until the acknowledge; the ring side loads it after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.mode_xfer_q"]
+to = ["mode"]
+reason = "mode bits held from the request toggle until the acknowledge; the core side loads them after the synchronized request"

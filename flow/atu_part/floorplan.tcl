@@ -127,7 +127,11 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 3 -min_distance_in_tracks
 
 # power grid
 # M1/M2 rails, M5 and M6 straps, supply pins on M6 for the top to reach from
-# M7. The SRAMs' M4 supply bars are tied to the M5 straps over them.
+# M7. The SRAMs' M4 supply bars are tied to the M5 straps over them. No M6
+# strap enters the fill-bus band, so the M5 straps alone carry the band's
+# current from the straps above and below it. At 0.12 um every 2.16 um they
+# dropped 0.81% on VSS against the partition's 0.8%; at 0.216 um every
+# 2.88 um they conduct a third more on a smaller share of M5's tracks.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -135,7 +139,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.88 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -178,8 +178,15 @@ if {$stop eq "global"} {
 
 # port buffers
 # Each port meets a buffer of its own, so the top sees one known pin load
-# and drive whatever logic lies behind it.
+# and drive whatever logic lies behind it. buffer_ports skips scan_clk,
+# which the functional SDC holds low, so that one is placed by hand, with
+# the clock muxes it feeds freed for the moment.
 buffer_ports
+set clock_muxes [get_cells {u_clk_mux_*}]
+unset_dont_touch $clock_muxes
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins -of_objects [get_nets scan_clk] -filter "direction == input"] \
+  -buffer_name scan_clk_buffer -net_name scan_clk_buffered
+set_dont_touch $clock_muxes
 
 # electrical repair and legalization
 estimate_parasitics -placement
