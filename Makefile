@@ -200,7 +200,8 @@ ci:
 # did. The top's run reads the partition's from build/signoff/atu_part.
 SIGNOFF_RUNS := signoff-part signoff-top
 OWN_CHECKS := check-floorplan check-cells-part check-cells-top check-top-floorplan check-sram-power-part \
-  xprop-rtl xprop-netlist flat-timing
+  xprop-rtl xprop-netlist flat-timing scan-sim-part scan-sim-top test-scan-sim test-own-checks test-xprop \
+  test-flat-timing
 .PHONY: signoff signoff-layout signoff-runs own-checks $(SIGNOFF_RUNS)
 
 signoff:
@@ -229,3 +230,4 @@ FORCE:
 -include flow/atu_top/top.mk
 include scripts/checks.mk
 include scripts/own_runs.mk
+include scripts/scan_sim.mk
