@@ -82,6 +82,7 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",
+      "+test=shift",
       "+test=ring",
       "+test=model_cases"
     ]

@@ -68,6 +68,7 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",
+      "+test=shift",
       "+test=ring",
       "+test=model_cases"
     ]

@@ -7,7 +7,9 @@ interface specification. Nothing in the design is read. ``clk`` runs at
 ``+period_ns`` (1.1111 ns by default), ``ring_clk`` at 10 ns with a start
 offset of 3.217 ns, so the two clocks never line up. The scan clocks,
 ``scan_en`` and ``scan_in`` are held at 0, except in the shift at the end
-of ``reset_both`` (see below).
+of ``reset_both`` and in the ``shift`` run (see Scan shift). The checkers
+start after time 0, because a clock that a gate simulation starts high
+falls at time 0, before any input is driven.
 
 Build and run it from the project root::
 
@@ -167,6 +169,12 @@ Runs
        issue limit seen at the lane port. It ends with a scan shift (see
        below).
      - Both resets, minimum reset lengths, scan shift, DR-3
+   * - ``+test=shift``
+     - A chain test in shift mode with the functional inputs idle: a flush
+       of zeros, then ``0101..`` through every chain, then both resets,
+       300 random beats with ring traffic and a snapshot of every node (see
+       Chain test and shift power).
+     - Scan shift, shift-mode power, both resets after a shift
    * - ``+test=ring``
      - ``ID``, ``MODE`` and unused registers of all 16 node numbers
        (missing nodes leave ``done`` low), writes to read-only registers,
@@ -268,6 +276,91 @@ cycles after the restart), because on a netlist with scan chains every
 flip-flop then holds shifted data. After ``lsu_req_ready`` rises every word
 with a known value is loaded and must return what it held before the shift.
 
+Chain test and shift power
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``shift`` run enters shift mode the same way, with the lane and ring
+inputs idle, and runs 5,600 cycles of the four group clocks. Each
+``scan_in[c]`` is launched 1 ns after the rising edge of its group's clock
+(group ``c/2`` for chains 0 to 7, group 0 for chains 8 and 9), and
+``scan_out[c]`` is sampled just before the next rising edge of the same
+clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group cycles
+     - ``scan_in``
+     - Purpose
+   * - 0 to 2,599
+     - 0
+     - flush, after which every chain output is steady
+   * - 2,600 to 5,199
+     - ``0101..``
+     - fill, in which each chain output starts to alternate
+   * - 5,200 to 5,599
+     - ``0101..``
+     - power window, printed as ``FIGURE shift_window_from_ns`` and
+       ``FIGURE shift_window_to_ns``
+
+Every stage of a chain inverts, so a steady input gives a steady output and
+an alternating input an alternating one, whatever the chain's polarity. The
+first 1 of the pattern reaches ``scan_out`` of a chain of L flip-flops at the
+pattern's edge L + 1, so the output first changes in pattern cycle L + 1 and
+must change in every cycle after that. The bench prints the length of every
+chain it sees at the ports, and fails if an output that has started to
+alternate stops, if a chain is longer than 2,600 flip-flops (the window
+would then open before the chain is full), or if an output neither follows
+the pattern nor stays low. An output that stays low through the whole shift
+belongs to a port that the model under test ties, as the RTL and the
+synthesized netlists tie every ``scan_out``, and gets a note.
+
+The chains are well inside the limit. A partition chain has 1,086
+flip-flops in the placed partition, so a top chain through two partitions
+has 2,172, and the top's 4,354 flip-flops give chains 8 and 9 about 2,177
+each. With a behavioural chain of those lengths put into a copy of the RTL,
+the run printed exactly these lengths and passed. It failed as it should
+with partition chains of 1,400 (top chains of 2,800) and with
+``scan_out[9]`` stuck at 1.
+
+In the window every chain is full, so every flip-flop toggles in every
+cycle, which is the heaviest shift load. The shift variants of the two
+configurations take power and IR from this window. Each includes the
+configuration of its level and adds only its name and ``[power]``, so files,
+limits and every other setting stay the same:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Name
+     - Power mode and run
+   * - ``signoff/atu_top.toml``
+     - ``atu_top``
+     - func, ``test=workload`` (the default)
+   * - ``signoff/atu_top_shift.toml``
+     - ``atu_top-shift``
+     - shift, ``test=shift``, window only
+   * - ``signoff/atu_part.toml``
+     - ``atu_part``
+     - func, ``test=workload`` (the default)
+   * - ``signoff/atu_part_shift.toml``
+     - ``atu_part-shift``
+     - shift, ``test=shift``, window only
+
+They run like the others, for example
+``signoff run signoff/atu_top_shift.toml``. In a variant the figure
+``bench_cycles`` comes from the ``shift`` run, because ``[power] workload``
+also names the bench's workload run.
+
+After the window the clocks stop, ``scan_en`` falls and both resets are
+asserted and held for the minimum lengths, as in ``reset_both``. Nothing is
+stored before this shift and no word is read back after it, because the
+chains may leave a valid write in a bank pipeline that reaches its SRAM
+before the synchronized reset does (see Open items). The 300 beats that
+follow start from unknown words, and the snapshot must read the counts of
+that traffic alone.
+
 Out-of-range addresses
 ----------------------
 
@@ -293,9 +386,11 @@ summary line for each run and fails on a failed build or run.
 Results
 -------
 
-Measured with Verilator 5.046 on the full design with 16 banks, one build of
-the bench at ``-O0`` and four runs at a time, so the wall times are upper
-bounds.
+Measured by the sign-off bench check (``signoff run signoff/atu_top.toml
+--only bench``) on the full design with 16 banks: Verilator 5.046, the
+check's own build of the bench, three runs at a time. The cycles are core
+cycles. The ``shift`` run adds 5,600 group cycles (28 us) with the core clock
+stopped.
 
 .. list-table::
    :header-rows: 1
@@ -306,49 +401,54 @@ bounds.
      - Result
    * - ``test=directed``
      - 38,438
-     - 6.84
+     - 0.89
      - pass
    * - ``test=random,seed=1``
      - 7,719
-     - 1.28
+     - 0.20
      - pass
    * - ``test=random,seed=2``
      - 7,809
-     - 1.31
+     - 0.15
      - pass
    * - ``test=same_address``
      - 5,524
-     - 0.83
+     - 0.09
      - pass
    * - ``test=workload``
      - 2,224
-     - 0.43
+     - 0.04
      - pass, ``lane_ops_per_cycle`` 8.00, ``latency_cycles`` 9
    * - ``test=reset_core``
      - 8,780
-     - 1.25
+     - 0.14
      - pass
    * - ``test=reset_ring``
      - 3,528
-     - 0.55
+     - 0.06
      - pass
    * - ``test=reset_both``
      - 45,142
-     - 5.55
+     - 0.68
      - pass
+   * - ``test=shift``
+     - 1,815
+     - 0.25
+     - pass, no chain at the ports of the RTL
    * - ``test=ring``
      - 30,893
-     - 3.86
+     - 0.63
      - pass
    * - ``test=model_cases``
      - 956
-     - 0.14
+     - 0.01
      - pass
 
-Every run reports ``latency_cycles`` 9, and the ten runs take 22 s of
-wall time together at ``-O0``. The snapshot case at the end of ``reset_core`` now reads busy 1
-after the ``SNAP`` write and zeros in every counter after the core reset, as
-the specification requires.
+Every run reports ``latency_cycles`` 9. The eleven runs take 3.1 s of wall
+time together, and the whole bench check 137 s, most of it the build. The
+snapshot case at the end of ``reset_core`` reads busy 1 after the ``SNAP``
+write and zeros in every counter after the core reset, as the specification
+requires.
 
 ``scripts/sim_sizes.sh`` at 6 and 7 partitions (build at ``-O0``):
 
@@ -376,10 +476,76 @@ the specification requires.
      - 7,809
      - pass
 
-The sign-off coverage check (``signoff run signoff/atu_top.toml --only
-coverage``, all ten runs, at the commit that added the mutant tests) reaches
-100 % of lines (522 of 522) and of branches (207 of 207) at 8 partitions,
-and its list of uncovered lines is empty.
+CI runs the sign-off coverage check on both levels (``coverage`` in
+``CI_CHECKS`` of the Makefile), at the bar of 90 % of lines and of branches.
+No code is excluded. With all eleven runs at 8 partitions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Check time (s)
+   * - ``atu_top``
+     - 100 % (522 of 522)
+     - 100 % (207 of 207)
+     - 142
+   * - ``atu_part``
+     - 100 % (332 of 332)
+     - 100 % (172 of 172)
+     - 152
+
+Both lists of uncovered lines are empty. The mutation draw after the
+``shift`` run was added is unchanged, and every run passes with no mutant on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+     - Check time (s)
+   * - ``atu_top``
+     - 28 of 30
+     - 19 of 20
+     - 412
+   * - ``atu_part``
+     - 26 of 30
+     - 18 of 20
+     - 204
+
+Gate simulation
+---------------
+
+The sign-off gate simulation of the partition puts the partition's netlist
+in all eight copies, with the top as RTL, so chains 0 to 7 are real there.
+It drives ``scan_en`` from the bench: the ``[[inserted]]`` entry that holds
+``scan_en`` at 0 applies to the equivalence checks and not to these
+simulations, nor to the power check's. On the final partition of run P7,
+``signoff run signoff/atu_part_shift.toml --only gatesim`` passed all eleven
+runs on the synthesized and the final netlist from all four starts (345 s),
+and the ``shift`` run saw 8 chains of 2,172 flip-flops from every start.
+
+The partition's shift variant on the same database
+(``--only power,ir``) took the ``shift`` run on the final netlist and
+counted activity from 26,255.2 to 28,255.2 ns, the printed window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``atu_part-shift``
+   * - Annotated pins
+     - 100 % of 54,880
+   * - Power (TT)
+     - 5.02 mW (clock 0.55, sequential 1.45, combinational 1.99, macros 1.04)
+   * - Static drop, VDD and VSS
+     - 0.213 % and 0.214 % (limit 0.8 %)
+
+The functional power of run P7 is 19.47 mW, so the functional workload
+remains the heavier load of the partition. The SRAMs are not clocked in
+shift, and their power is only what their Liberty states.
 
 Open items
 ----------
@@ -395,8 +561,8 @@ two entries, and the W or WB1 bypass removed each make both ``model_cases``
 and ``same_address`` fail. The four-stage adder was not tried, because it
 needs a deeper adder in the RTL.
 
-The scan shift check in ``reset_both`` has not been run on a netlist with
-scan chains. After a shift, the bank pipeline registers hold whatever the
+The scan shift check in ``reset_both`` passed on the final partition in the
+gate simulation above, but has not been run on the top's netlists. After a shift, the bank pipeline registers hold whatever the
 chains left, and the SRAM write gates open again as soon as ``scan_en``
 falls. The synchronized core reset needs about 8 core cycles to reach the
 banks, so a pipeline register that the chains left holding a valid write
@@ -404,7 +570,16 @@ can write one SRAM word before then. Whether that happens depends on the
 chain order and the data shifted in (``scan_in`` is 0 here), so a failure
 of this check on the final netlist may come from the design and not from
 the bench. The RTL and the synthesized netlist have no chains and keep
-running on the shift clocks, so they are not affected.
+running on the shift clocks, so they are not affected. The ``shift`` run
+avoids the question by storing nothing before its shift.
+
+The top has no final netlist yet, so the ``shift`` run has not seen chains
+8 and 9 (the top's gate simulation has the partitions as RTL, so only those
+two are real there), and the top's shift power and IR are not measured. The top
+counts each partition copy with the power of the partition's own run. The
+sign-off documentation does not say which run that is for ``atu_top-shift``,
+so it may take the partition's functional power, and this could not be tried
+before the partition has final views.
 
 A scan clock inverted at the ring clock multiplexer of one partition is not
 caught. It moves the phase of that partition's ring clock only while
@@ -425,4 +600,7 @@ every bank before a core reset and reading it back afterwards should show
 it), a partition node that sends ``MODE`` while it sees the core in reset
 (the ``MODE`` writes during a core reset go only to the top node), and bank
 1's R1 valid bit not reset, which needs the cut window at a core reset worked
-out exactly. The draw still passes (26 of 30 and 18 of 20).
+out exactly. The draw still passes (26 of 30 and 18 of 20). The ``shift``
+run cannot catch the core clock multiplexer of a partition passing ``clk``
+while ``scan_en`` is high, because ``clk`` is stopped low through every
+shift, as the specification requires.

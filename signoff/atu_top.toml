@@ -1,4 +1,4 @@
-include = "signoff/atu_top.limits.toml"
+include = ["signoff/atu_top.limits.toml", "signoff/atu_top.bumps.toml"]
 design = "design.json"
 patience = 8
 
@@ -39,13 +39,16 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
-# scan ports against their group clock (interface: Scan)
+# scan ports against their group clock in shift (interface: Scan); in func
+# the chain ports carry no functional path
 [[timing.port]]
 name = "scan_in*"
+modes = ["shift"]
 input_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = "scan_out*"
+modes = ["shift"]
 output_ns = [0.0, 2.0]
 
 # functional ports in shift are timed against the shift clocks
@@ -61,9 +64,25 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# the group clocks also time the partitions' chain pins in func
-[[timing.clock]]
-name = "scan_clk_g*"
-modes = ["func"]
-period_ns = 5.0
-uncertainty_ns = [0.008, 0.033]
+# crossings between clk and ring_clk, all in the top's ring node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.mode_req_q", "u_ring_node.mode_ack_q", "u_ring_node.snap_req_q", "u_ring_node.snap_ack_q"]
+reason = "toggle request and acknowledge of the mode copy and the counter snapshot, each into a two-flop atu_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_node.core_rst_q", "u_ring_node.ring_rst_q"]
+reason = "each side's synchronous reset, registered and passed to the other side through a two-flop atu_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.snap_hold_q"]
+to = ["u_ring_node.shadow_q"]
+reason = "counter snapshot held from the request toggle until the acknowledge; the ring side loads it after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.mode_xfer_q"]
+to = ["u_ring_node.mode"]
+reason = "mode bits held from the request toggle until the acknowledge; the core side loads them after the synchronized request"

@@ -1069,8 +1069,11 @@ module atu_tb;
     drive_source(c, ready && core_state == CORE_NORMAL || ready && core_state == CORE_FALL);
   endtask
 
+  // A clock that starts high in a gate simulation falls at time 0, before
+  // any input is driven, so the checkers start after that.
   always @(negedge clk)
-    core_step();
+    if ($realtime > 0)
+      core_step();
 
   // ring
   typedef struct {
@@ -1344,7 +1347,8 @@ module atu_tb;
   endtask
 
   always @(negedge ring_clk)
-    ring_step();
+    if ($realtime > 0)
+      ring_step();
 
   // ring requests
   task automatic ring_send(bit write, int node, int register, bit [31:0] data, int check, bit [31:0] low, bit [31:0] high,
@@ -2988,21 +2992,45 @@ module atu_tb;
     repeat (2)
       @(posedge ring_clk);
 
-    // clocks stopped while scan_en changes
+    scan_enter();
+    scan_shift(cycles, 60, words);
+    scan_leave();
+    wait_ready();
+
+    // every known word read back
+    read_count = 0;
+    for (int a = 0; a < WORDS; a += 8) begin
+      beat_begin();
+      for (int l = 0; l < 8; l++)
+        if (mem_count[a + l] > 0) begin
+          beat_lane(l, 0, a + l, 0, 0);
+          read_count++;
+        end
+      if (next_beat.lanes != 0)
+        beat_end(0);
+    end
+    core_drain();
+    $display("NOTE scan shift of %0d cycles: %0d known words read back after both resets", cycles, read_count);
+  endtask
+
+  // clocks stopped while scan_en changes
+  task automatic scan_enter();
     clk_stop = 1'b1;
     ring_stop = 1'b1;
     wait (clk_stopped && ring_stopped);
     #1.0;
     scan_en = 1'b1;
     #1.0;
-    scan_shift(cycles, 60, words);
+  endtask
+
+  // back to functional mode with both resets, asserted before the clocks
+  // restart and held for the minimum lengths
+  task automatic scan_leave();
     #1.0;
     lsu_req_valid = 1'b0;
     ring_in_valid = 1'b0;
     scan_en = 1'b0;
     #1.0;
-
-    // both resets, asserted before the clocks restart
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     core_fall = cycle;
@@ -3046,22 +3074,145 @@ module atu_tb;
         core_fall_seen = 1'b0;
       end
     join
-    wait_ready();
+  endtask
 
-    // every known word read back
-    read_count = 0;
-    for (int a = 0; a < WORDS; a += 8) begin
-      beat_begin();
-      for (int l = 0; l < 8; l++)
-        if (mem_count[a + l] > 0) begin
-          beat_lane(l, 0, a + l, 0, 0);
-          read_count++;
-        end
-      if (next_beat.lanes != 0)
-        beat_end(0);
+  // chain test
+  // A flush of zeros leaves every chain output steady. The 0101.. pattern
+  // that follows moves a chain's output only once its first 1 has passed
+  // every stage, which gives the chain's length, and from then on every
+  // flip-flop of the chain toggles in every cycle. The power window is the
+  // last SHIFT_WINDOW cycles, so chains of up to SHIFT_FLUSH flip-flops are
+  // full by then. A port that the model under test ties low has no chain.
+  localparam int CHAINS = 10;
+  localparam int SHIFT_FLUSH = 2600;
+  localparam int SHIFT_WINDOW = 400;
+
+  bit chain_level [CHAINS];
+  int chain_settled [CHAINS];
+  int chain_moved [CHAINS];
+  int chain_stalled [CHAINS];
+
+  function automatic int chain_group(int chain);
+    return (chain < 8) ? chain / 2 : 0;
+  endfunction
+
+  task automatic group_clock(int group, bit level);
+    case (group)
+      0: scan_clk_g0 = level;
+      1: scan_clk_g1 = level;
+      2: scan_clk_g2 = level;
+      default: scan_clk_g3 = level;
+    endcase
+  endtask
+
+  // scan_out of a group's chains after its shift edge k
+  task automatic chain_sample(int group, int k);
+    bit level;
+    for (int c = 0; c < CHAINS; c++) begin
+      if (chain_group(c) != group)
+        continue;
+      level = scan_out[c];
+      if (k == 0) begin
+        chain_level[c] = level;
+        chain_settled[c] = 0;
+        chain_moved[c] = -1;
+        chain_stalled[c] = -1;
+        continue;
+      end
+      if (k < SHIFT_FLUSH) begin
+        if (level != chain_level[c])
+          chain_settled[c] = k;
+      end else if (level != chain_level[c]) begin
+        if (chain_moved[c] < 0)
+          chain_moved[c] = k - SHIFT_FLUSH;
+      end else if (chain_moved[c] >= 0 && chain_stalled[c] < 0) begin
+        chain_stalled[c] = k - SHIFT_FLUSH;
+      end
+      chain_level[c] = level;
     end
+  endtask
+
+  // Group g rises at quarter g of each 5 ns cycle and falls half a cycle
+  // later. scan_in is launched 1 ns after its group's edge, and scan_out is
+  // sampled just before the group's next edge.
+  task automatic chain_shift();
+    int cycles;
+    int pattern;
+    cycles = 2 * SHIFT_FLUSH + SHIFT_WINDOW;
+    for (int k = 0; k < cycles; k++)
+      for (int g = 0; g < 4; g++) begin
+        if (k > 0)
+          chain_sample(g, k - 1);
+        if (k == 2 * SHIFT_FLUSH && g == 0)
+          $display("FIGURE shift_window_from_ns %0.3f", $realtime);
+        group_clock(g, 1'b1);
+        group_clock((g + 2) % 4, 1'b0);
+        #1.0;
+        pattern = (k < SHIFT_FLUSH) ? 0 : (k - SHIFT_FLUSH) % 2;
+        for (int c = 0; c < CHAINS; c++)
+          if (chain_group(c) == g)
+            scan_in[c] = 1'(pattern);
+        #0.25;
+      end
+    $display("FIGURE shift_window_to_ns %0.3f", $realtime);
+    for (int g = 0; g < 4; g++) begin
+      chain_sample(g, cycles - 1);
+      group_clock((g + 2) % 4, 1'b0);
+      #1.25;
+    end
+    scan_in = '0;
+  endtask
+
+  task automatic chain_check();
+    int length;
+    int chains;
+    int longest;
+    chains = 0;
+    longest = 0;
+    for (int c = 0; c < CHAINS; c++) begin
+      length = chain_moved[c] - 1;
+      if (chain_moved[c] < 0) begin
+        if (chain_level[c] || chain_settled[c] > 0)
+          fail($sformatf("scan_out[%0d] ignores the 0101.. pattern on scan_in[%0d] (level %0d, last change in flush cycle %0d)",
+                         c, c, chain_level[c], chain_settled[c]));
+        $display("NOTE scan_out[%0d] is tied low, no chain in this model", c);
+        continue;
+      end
+      if (chain_stalled[c] >= 0)
+        fail($sformatf("scan_out[%0d] stopped alternating in pattern cycle %0d, %0d cycles after it started", c,
+                       chain_stalled[c], chain_stalled[c] - chain_moved[c]));
+      if (length > SHIFT_FLUSH || chain_settled[c] >= length)
+        fail($sformatf("chain %0d is longer than the flush of %0d cycles (output still changing in flush cycle %0d, pattern after %0d)",
+                       c, SHIFT_FLUSH, chain_settled[c], chain_moved[c]));
+      $display("NOTE chain %0d: %0d flip-flops from scan_in[%0d] to scan_out[%0d]", c, length, c, c);
+      chains++;
+      if (length > longest)
+        longest = length;
+    end
+    $display("NOTE scan chains seen at the ports: %0d, longest %0d flip-flops", chains, longest);
+  endtask
+
+  // Shift with the functional inputs idle, then both resets and traffic.
+  // Nothing is stored before the shift, because the chains may leave a
+  // write in a bank pipeline that reaches its SRAM before the reset does.
+  task automatic test_shift();
+    ring_drain();
+    repeat (2)
+      @(posedge ring_clk);
+    scan_enter();
+    chain_shift();
+    scan_leave();
+    wait_ready();
+    chain_check();
+
+    build_pool();
+    fill_words(pool);
+    ring_fill = 1'b1;
+    random_beats(300, 10);
     core_drain();
-    $display("NOTE scan shift of %0d cycles: %0d known words read back after both resets", cycles, read_count);
+    ring_fill = 1'b0;
+    ring_drain();
+    snapshot_all(1'b1);
   endtask
 
   task automatic test_reset_both();
@@ -3475,6 +3626,7 @@ module atu_tb;
       "reset_core":   test_reset_core();
       "reset_ring":   test_reset_ring();
       "reset_both":   test_reset_both();
+      "shift":        test_shift();
       "ring":         test_ring();
       "model_cases":  test_model_cases();
       default:        fail($sformatf("unknown test %s", test_name));
