@@ -39,16 +39,16 @@ check-cells-top:
 	$(CHECKS_PYTHON) scripts/check_cells.py --def $(CHECKS_TOP_DEF) $(CHECKS_CELLS_ARGS)
 
 # The func run is read from the folder given, the shift run from the same
-# name with _shift added.
+# name with -shift added, the variant configuration's own folder.
 check-sram-power-part:
 	@status=0; for mode in $(CHECKS_POWER_MODES); do \
-	  run=$(CHECKS_POWER_PART_RUN)$$([ $$mode = func ] || echo _$$mode); \
+	  run=$(CHECKS_POWER_PART_RUN)$$([ $$mode = func ] || echo -$$mode); \
 	  $(CHECKS_PYTHON) scripts/check_sram_power.py --run $$run --mode $$mode --config signoff/atu_part.toml || status=1; \
 	done; exit $$status
 
 check-sram-power-top:
 	@status=0; for mode in $(CHECKS_POWER_MODES); do \
-	  run=$(CHECKS_POWER_TOP_RUN)$$([ $$mode = func ] || echo _$$mode); \
+	  run=$(CHECKS_POWER_TOP_RUN)$$([ $$mode = func ] || echo -$$mode); \
 	  $(CHECKS_PYTHON) scripts/check_sram_power.py --run $$run --mode $$mode --config signoff/atu_top.toml || status=1; \
 	done; exit $$status
 
