@@ -64,6 +64,11 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # scan chain ends
 # With scan_en low every scan flop, the top's and the partitions', loads D
-# and ignores SI, so the chain ports carry no functional path.
+# and ignores SI, so the chain ports carry no functional path. They keep the
+# lane budget against clk so that each port is constrained.
+set_input_delay {*}[at_mean_arrival clk] -max 450 [get_ports scan_in*]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_in*]
+set_output_delay {*}[at_mean_arrival clk] -max 450 [get_ports scan_out*]
+set_output_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_out*]
 set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
