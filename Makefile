@@ -198,7 +198,7 @@ ci:
 # configuration, then the project's own scripts. Every step runs even when
 # one before it fails, so that every miss is known; the target fails if any
 # did. The top's run reads the partition's from build/signoff/atu_part.
-SIGNOFF_RUNS := signoff-part signoff-top
+SIGNOFF_RUNS := signoff-part signoff-part-shift signoff-top signoff-top-shift
 OWN_CHECKS := check-floorplan check-cells-part check-cells-top check-top-floorplan check-sram-power-part \
   xprop-rtl xprop-netlist flat-timing scan-sim-part scan-sim-top test-scan-sim test-own-checks test-xprop \
   test-flat-timing
@@ -216,8 +216,14 @@ signoff-runs: $(SIGNOFF_RUNS)
 signoff-part:
 	signoff run signoff/atu_part.toml -j $(THREADS) --record
 
-signoff-top: signoff-part
+signoff-part-shift:
+	signoff run signoff/atu_part_shift.toml -j $(THREADS) --record
+
+signoff-top:
 	signoff run signoff/atu_top.toml -j $(THREADS) --record
+
+signoff-top-shift:
+	signoff run signoff/atu_top_shift.toml -j $(THREADS) --record
 
 own-checks: $(OWN_CHECKS)
 

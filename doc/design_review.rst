@@ -34,7 +34,7 @@ and passes; the status column says where it stands.
      - Each SRAM port clock has its own ICG, enabled by that port's access.
      - Sign-off power at each level in both modes, SRAM instance power
        against 2.5 mW times the access rate.
-     - open: no power run yet
+     - open: the partition passes in func (4.36 mW at 1.80 accesses a cycle, 3.1% under 2.5 mW an access, ``make check-sram-power-part``, run P7) and its shift run has no SRAM access; the top's SRAMs sit in the partitions, whose power the top takes from the partition's run
    * - DR-3
      - With toggle handshakes, an even number of mode writes and then a reset
        of one side leave core and ring disagreeing.
@@ -53,7 +53,7 @@ and passes; the status column says where it stands.
      - serious at 6
      - Group table in ``atu_pkg`` with four non-empty groups at every setting.
      - Scan shift simulation of the final netlists; elaboration at 6, 7 and 8.
-     - open: the group table is checked at 6, 7 and 8 by ``directed`` (``scripts/sim_sizes.sh``); no scan shift simulation yet
+     - open: the group table is checked at 6, 7 and 8 by ``directed`` (``scripts/sim_sizes.sh``); the scan shift simulation passes on the final partition (2 chains of 1,086) and on the placed top with the final partition (8 chains of 2,172 in four staggered groups, the top's own 2,290 and 2,289); not yet on the final top
    * - DR-5
      - The core reset reaches level-3 partitions four cycles after the top, so
        an op issued shortly before the reset still writes while its response
@@ -78,7 +78,7 @@ and passes; the status column says where it stands.
        gates, which clock no flip-flop. Every control flip-flop resets
        synchronously.
      - Four-state Icarus run from an all-X start.
-     - open: the four-state run is not written yet
+     - open: ``make xprop-rtl`` passes on the RTL and with the placed partition netlist; not yet on the final netlists of both levels
    * - DR-8
      - A fourth FP stage needs five bypass sources and a three-cycle hold.
      - minor
@@ -92,14 +92,14 @@ and passes; the status column says where it stands.
      - Falling-edge write port; SRAM read clocks on the register tree;
        hold-buffer budget by source.
      - Hold-buffer area script at every placement and routing run.
-     - open: no clock tree yet
+     - open: the partition uses 3.28% of its cell area for hold buffers over both modes (751 buffers, run P7, ``make check-cells-part``); the top is not yet routed
    * - DR-10
      - At 24,000 cells a partition the sizing rule picks 7 partitions, for
        which the 8-partition floorplan does not hold.
      - minor
      - Floorplan, groups and chains derive from ``ATU_PARTITIONS``.
      - Floorplan script at the chosen setting.
-     - closed: 8 partitions (64 SRAMs) chosen after synthesis; floorplan run P4
+     - closed: 8 partitions (64 SRAMs) chosen after synthesis; floorplan runs P4 and P7
    * - DR-11
      - An IR workload that sweeps addresses loads each partition at half and
        each SRAM at a quarter access a cycle; strided code can put two adds a
@@ -110,7 +110,7 @@ and passes; the status column says where it stands.
        the eight banks of partitions 0 to 3, one SRAM a bank, rotating over
        four rows.
      - Bench run ``workload``; sign-off power and IR at both levels.
-     - open: the ``workload`` run exists; no power or IR run yet
+     - open: the partition passes power and IR with the ``workload`` run (19.47 mW, 0.64% drop against its 0.8%, run P7); the top's run is not yet made
    * - DR-12
      - A counter read on a ring without back-pressure cannot wait for data
        that must first cross from the core clock.
@@ -127,4 +127,4 @@ and passes; the status column says where it stands.
      - The interface document gives each scan port's group clock edge and a
        2.0 ns budget; the top's shift SDC uses the same edges.
      - Shift-mode timing at the top; scan shift simulation.
-     - open: the interface and the top's shift SDC state the edges; no scan shift simulation yet
+     - open: the scan shift simulation launches each chain on its group clock and passes on the placed top; shift-mode timing of the final top is not yet run

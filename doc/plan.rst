@@ -262,11 +262,16 @@ configuration, not by the specification's locked limits.
 Top floorplan
 -------------
 
-The top has a vertical spine of 40 um in the middle, four partitions stacked
+The top has a vertical spine of 64 um in the middle, four partitions stacked
 on each side (west in N, east mirrored MY so both spine edges face the
 spine), plain channels of 5 um between partitions, and a south band of 20 um
-across the full width. With the partition of run P4 that gives a die of about
-253 by 340 um. The request stage sits at the south end of the spine, the core
+across the full width. With the partition of run P7 that gives a die of
+279.5 by 338.6 um. The partitions close M1 to M6 over their area, so every
+vertical top wire (the request broadcast, the bank response buses, the
+response crossbar and the ring stages, about 1,300 wires at the south end)
+runs in the spine on M3, M5 and M7. A spine of 40 um, as first planned,
+overflowed global routing by 53,000 track crossings (run T3); at 64 um it
+routes with none. The request stage sits at the south end of the spine, the core
 clock pin at the south edge centre, and the ring ports on the west edge in the
 south band. The top-side port registers of each partition are fenced into a
 strip 6 um wide along that partition's spine edge. The M6 band of every

@@ -3,9 +3,13 @@ Runs
 
 One row for each run that decided something. Timing is at SS (0.63 V,
 100 C) with 5% derates, 10% on the SRAM's typical-only view, 33 ps setup and
-8 ps hold uncertainty, ideal clocks and placement parasitics. Hold is the
-worst hold slack. Overflow and DRC are not given before global routing.
-Area is the standard-cell area (taps included, SRAMs excluded).
+8 ps hold uncertainty. Up to P4 and T2 the clocks are ideal and the
+parasitics are placement estimates; from P5 the tree is built and the
+figures are the flow's own after extraction. Hold is the worst hold slack.
+Overflow and DRC are not given before global routing. Area is the
+standard-cell area (taps included, SRAMs excluded) unless the row says
+otherwise. P1 to P4 were synthesized by an ABC run that lost inverters (see
+run P5), so their netlists were not equal to the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -80,3 +84,33 @@ Area is the standard-cell area (taps included, SRAMs excluded).
      - not routed
      - 69,354 with partitions (81% of the spine and band rows)
      - :doc:`top_placement`
+   * - P5
+     - partition
+     - routed, sign-off run
+     - +19.3 (sign-off: -45.5)
+     - 0
+     - +9.5 (sign-off: -95.4)
+     - 0
+     - 0
+     - 2,034
+     - :doc:`partition_route`
+   * - P6
+     - partition
+     - routed, sign-off run, merged Liberty for ABC
+     - +30.8
+     - 0
+     - +15.7
+     - 0
+     - 0
+     - 2,140
+     - :doc:`partition_route`
+   * - P7
+     - partition
+     - routed at 281 rows, SIGNOFF PASS in func and shift
+     - +22.0 (sign-off: +22.0)
+     - 0
+     - +14.3 (sign-off: +1.8)
+     - 0
+     - 0
+     - 2,143
+     - :doc:`partition_route`

@@ -21,10 +21,9 @@ proc route_load {stage sdc} {
 
   # The spine's M2 and M3 carry the crossbars' pin access; the partitions
   # are open to the top on M7 only, and M6 stays out of the fill-bus bands.
-  set_global_routing_layer_adjustment M2 0.4
-  set_global_routing_layer_adjustment M3 0.3
-  set_global_routing_layer_adjustment M4-$::max_layer 0.15
-  set_macro_extension 2
+  set_global_routing_layer_adjustment M2 0.25
+  set_global_routing_layer_adjustment M3 0.2
+  set_global_routing_layer_adjustment M4-$::max_layer 0.1
   global_route -guide_file $::out_dir/route.guide -congestion_report_file $::out_dir/congestion_$::step.rpt \
     -congestion_iterations 100 -verbose
   estimate_parasitics -global_routing
@@ -39,15 +38,13 @@ proc route_summary {name} {
 }
 
 if {$step eq "shift"} {
-  # Shift hold first: with the core clock stopped the repair can't see the
-  # functional paths, and the functional repair that follows wins back what
-  # it costs them.
+  # Shift hold is reported here and not repaired: on this database the
+  # repair ran for over 30 minutes on one thread without finishing (run T5),
+  # so the misses stand in the sign-off run until the chain inputs and the
+  # ring-to-core links get a structural fix.
   route_load clock $shift_sdc
   route_summary shift_before
-  repair_timing -hold -hold_margin 10
-  detailed_placement -max_displacement $displacement
-  check_placement -verbose
-  global_connect
+  flow_report $out_dir shift_hold {report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1}
   flow_save global_shift
 } elseif {$step eq "global"} {
   route_load global_shift $func_sdc

@@ -30,6 +30,23 @@ proc top_scan_stitch {chains} {
       lappend keyed [list $inst $row $key]
     }
     set ordered [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
+
+    # In shift both clock muxes pass scan_clk_g0, but the ring tree is much
+    # shorter than the core tree, so a link from a ring flop into a core
+    # flop is a hold path of about the difference. Core flops therefore come
+    # first and ring flops last in every chain: the one link between them
+    # runs from the late tree to the early one.
+    set core {}
+    set ring {}
+    foreach entry $ordered {
+      set clock_net [[[lindex $entry 0] findITerm CLK] getNet]
+      if {$clock_net ne "NULL" && [$clock_net getName] eq "clk_ring"} {
+        lappend ring $entry
+      } else {
+        lappend core $entry
+      }
+    }
+    set ordered [concat $core $ring]
     if {[string match *sync_meta_q* [[lindex $ordered end 0] getName]]} {
       set ordered [linsert [lrange $ordered 0 end-1] end-1 [lindex $ordered end]]
     }
@@ -59,6 +76,6 @@ proc top_scan_stitch {chains} {
       $port disconnect
     }
     $port connect $previous
-    puts "scan: chain $scan_in -> $scan_out, [llength $ordered] flops, ends at [$last getName]"
+    puts "scan: chain $scan_in -> $scan_out, [llength $ordered] flops ([llength $ring] on the ring clock), ends at [$last getName]"
   }
 }

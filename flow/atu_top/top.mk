@@ -8,7 +8,7 @@ TOP_OPENROAD := taskset -c $(TOP_CPUS) openroad -exit -no_init -threads $(TOP_TH
 TOP_YOSYS := taskset -c $(TOP_CPUS) yosys
 
 # floorplan: spine, south band and channel targets (um); fence width beside each partition
-TOP_SPINE ?= 40
+TOP_SPINE ?= 64
 TOP_SOUTH_BAND ?= 20
 TOP_CHANNEL ?= 5
 TOP_FENCE ?= 6

@@ -1,0 +1,88 @@
+Top routing
+===========
+
+These runs took ``atu_top`` from placement on the routed partition's own views
+(run P7: abstract, and a Liberty model for each corner written in a session
+of its own) through the clock trees and routing. Each row T3 onwards of the
+runs table is one of them.
+
+T3: first global route at a 40 um spine
+---------------------------------------
+
+The top placed at +103.5 ps with ideal clocks. The first global route
+stopped with a crash inside the router's obstruction adjustments::
+
+   grt::GlobalRouter::adjustTransitionLayers(...)
+   grt::GlobalRouter::computeObstructionsAdjustments()
+   Segmentation fault
+
+It ran once ``set_macro_extension`` was left out, and then showed that the
+spine could not carry the top's vertical wiring::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M3              659995        338330           51.26%             1 /  6 / 34394
+   M5              574533        254290           44.26%             1 /  6 / 13101
+   M7              366058        127371           34.80%             0 /  6 / 3706
+   Total          3011236       1050139           34.87%            14 / 22 / 53092
+
+Almost all of the overflow was vertical, from the south band up to the
+level-2 partitions, and most of it on the bank response buses (``rsp_data``,
+9,872), the response crossbar's lane data (6,310), the request crossbar's
+bank data and compare buses (4,976 and 3,787) and the ring stages (4,693).
+The partitions close M1 to M6 over their area, so every vertical top wire
+runs in the spine or on M7 above it. With the layer adjustments of the
+partition (0.4 on M2, 0.3 on M3) the spine kept about 1,700 usable vertical
+tracks for about 1,300 bus wires plus the local wiring of 30,000 cells.
+
+Fix: the spine is 64 um wide (die 279.5 by 338.6 um), and the top's global
+route reserves 0.25 on M2, 0.2 on M3 and 0.1 above. Placement then met
++113.1 ps at 74% of the die, and global routing had no overflow::
+
+   Total          4561097        978823           21.46%             0 /  0 /  0
+
+T4: clock trees and shift-mode hold
+-----------------------------------
+
+The tree builder took the partitions' own insertion delay from their
+models (``min_clock_tree_path`` 230 ps, ``max_clock_tree_path`` 263 ps) and
+reached their ``clk`` pins at about 232 ps, while the top's own flip-flops
+reached up to 606 ps. Setup after the tree read +44.5 ps; the functional
+hold repair inserted 2,942 buffers.
+
+In shift mode 211 endpoints missed hold before repair, in two groups::
+
+   -344.1  scan_in[] -> gen_part[].u_part/scan_in[]
+   -170.8  stage_data[]$_DFF_P_/QN -> req_lane[]$_SDFF_PP1_/SI
+   -169.1  u_ring_node.shadow_q[]$_SDFFE_PP0P_/QN -> u_ring_node.count_q[]$_SDFFE_PP0P_/SI
+
+The first are the eight chain inputs of the west partitions, whose
+flip-flops capture about 250 ps after the partition's ``scan_clk`` pin while
+the tester may change ``scan_in`` at the group clock edge. The others are
+chain links from flip-flops on the ring tree into flip-flops on the core
+tree: in shift both clock muxes pass ``scan_clk_g0``, and the ring tree is
+about 200 ps shorter. The hold repair worked on these for over 30 minutes on
+one thread and was stopped.
+
+Fix: the top's chains now take the core-clock flip-flops first and the
+ring-clock flip-flops last, so the single link between the trees runs from
+the late tree to the early one, which is safe for hold. The chain inputs are
+left to hold repair.
+
+T5: chains ordered by clock tree, shift hold left open
+------------------------------------------------------
+
+With the chains ordered, 119 endpoints missed hold in shift mode before
+repair, in three groups (worst first, with their count)::
+
+   -344.1   6  scan_in[] -> gen_part[].u_part/scan_in[]
+   -135.8   1  u_ring_node.ring_rst_q$_DFF_P_/QN -> u_ring_node.u_sync_ring_rst.sync_meta_q$_DFF_P_/D
+   -126.0   6  u_ring_node.mode_xfer_q[]$_DFFE_PP_/QN -> mode[]$_SDFFE_PN1P_/D
+   -119.9   2  u_ring_node.mode_req_q / snap_req_q -> their synchronizers' first stage
+    -15.9 ...  short paths inside the core tree's own skew
+
+The ring-to-core links left are the clock crossings themselves. In shift
+mode both clocks are ``scan_clk_g0`` and every flip-flop loads SI, but the
+timer still checks hold at D. The hold repair again ran for over 30 minutes
+on one thread without finishing and was stopped. The top's routing now
+reports shift-mode hold without repairing it, and the misses stand in the
+sign-off run of this pass.
