@@ -57,3 +57,6 @@ set_input_delay {*}[at_mean_arrival scan_clk_g0] -min 0 $functional_inputs
 set functional_outputs [get_ports {lsu_req_ready lsu_acc_* lsu_rsp_* ring_out_*}]
 set_output_delay {*}[at_mean_arrival scan_clk_g0] -max 2000 $functional_outputs
 set_output_delay {*}[at_mean_arrival scan_clk_g0] -min 0 $functional_outputs
+
+# The chip's test clock controller stops the functional clocks in shift.
+set_case_analysis 0 [get_ports {clk ring_clk}]
