@@ -114,3 +114,33 @@ run P5), so their netlists were not equal to the RTL.
      - 0
      - 2,143
      - :doc:`partition_route`
+   * - T3
+     - top
+     - global route at a 40 um spine, partition views of P7
+     - +103.5 (placement)
+     - 0
+     - not read
+     - 53,092
+     - not routed
+     - not read
+     - :doc:`top_route`
+   * - T4
+     - top
+     - clock tree, 64 um spine
+     - +44.5
+     - 0
+     - +10.0 (func); -344.1 (shift)
+     - 0
+     - not routed
+     - 70,950 with partitions (74% of the die)
+     - :doc:`top_route`
+   * - T5
+     - top
+     - chains ordered by tree; global route and repair; detailed route
+     - +18.2 (global route)
+     - 0
+     - +4.5 (func); -344.1 (shift, not repaired)
+     - 0
+     - 159 router violations after 13 of 64 iterations, still running
+     - not read
+     - :doc:`top_route`

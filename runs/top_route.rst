@@ -86,3 +86,22 @@ timer still checks hold at D. The hold repair again ran for over 30 minutes
 on one thread without finishing and was stopped. The top's routing now
 reports shift-mode hold without repairing it, and the misses stand in the
 sign-off run of this pass.
+
+Global routing of T5 had no overflow. The functional repair at global route
+left +18.2 ps of setup and +4.5 ps of hold (SS and FF), after 98 more hold
+buffers. ``make check-cells-top`` on the clock-tree database counts 2,692 hold
+buffers, 196.3 um2 or 4.07% of the top's standard-cell area, and no SLVT
+cell; ``make check-top-floorplan`` passes (spine 64.0 um, plain channels
+5.0 um, lane ports south, ring ports west, mirrored east column). The scan
+shift simulation of the placed top with the final partition passes every
+chain (8 of 2,172 flip-flops, 2,290 and 2,289).
+
+Detailed routing took 6 to 7 minutes an iteration at first on 8 threads::
+
+   [INFO DRT-0199]   Number of violations = 29978.
+   [INFO DRT-0199]   Number of violations = 11333.
+   ...
+   [INFO DRT-0199]   Number of violations = 159.
+
+and still had 159 violations after 13 of its 64 iterations when this record
+was written, so the top has no final database, GDS or sign-off run yet.

@@ -10,52 +10,62 @@ hardened partitions, and a top with the request stage, both crossbars and a
 register ring. It is built in ASAP7 for 900 MHz at SS (0.63 V, 100 C) with
 staggered-clock scan.
 
-![Placed partition](runs/atu_part_place.png)
+![Routed partition](runs/atu_part_route.png)
 
-The partition after placement (run P4): bank 1 in orange, bank 0 in blue, the
-port region along the spine edge on the right, and the M6 fill-bus band shaded.
+The routed partition (run P7): the two bank channels between their SRAM
+columns, the port region along the spine edge on the right, and the M6
+fill-bus band in the middle third, where no partition strap or wire runs.
 
 The design has 8 partitions, so 16 banks and 64 SRAMs (doc/plan.rst, Size and
 partition count).
 
-**Status: not signed off.** Both levels are synthesized and placed at full
-size. Clock trees, routing, GDS and the full `signoff` run are not done yet,
-so only the function checks and early sign-off of the constraints have run.
+**Status: not signed off.** The partition is routed to GDS and passes the
+full `signoff` run in both modes (run P7). The top is placed on the
+partition's own views, its clock trees are built and it is globally routed
+without overflow at +18.2 ps; its detailed routing had not converged when
+this pass ended (run T5), so the top has no GDS and no `signoff` run yet, and
+shift-mode hold at the top is reported but not repaired.
 
 ## Targets and results
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Lane ops a cycle | 8 | 8.00 | bench `workload` run |
-| Bench coverage | 90% of lines and branches | 100% (522 lines, 207 branches) | `signoff --only coverage`, commit a4da13b |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 28 of 30 and 19 of 20; partition 26 of 30 and 18 of 20 | `signoff --only mutants`, commit a4da13b |
 | Response latency | at most 10 cycles | 9 | every bench run with uncontended ops |
-| Core clock, partition | 900 MHz at SS with OCV | -21.6 ps WNS after placement (ideal clocks) | run P4 |
-| Core clock, top | 900 MHz at SS with OCV | +123.1 ps WNS after placement, on a stand-in partition abstract (estimate) | run T2 |
-| Partition outline | 53%, aspect 1.4:1 | 53.0%, 1.400 (106.22 x 75.87 um) | run P4 |
-| Channels between partitions | at most 10 um | 5.0 um | top floorplan, run T2 |
-| SLVT share | at most 32% of cells | 0% at both levels | runs P4, T2 |
-| Hold buffers | under 8% of cell area | not measured (no clock tree yet) | |
-| Static IR drop | 0.8% partition, 1.6% top | not run | |
-| Setup and hold, both modes, SS and FF | met | not run (no routed layout) | |
-| DRC and LVS | clean | not run | |
+| Bench coverage | 90% of lines and branches | 100% (522 lines, 207 branches; partition 332 and 172) | `signoff --only coverage`, in CI |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20; partition 26 of 30 and 18 of 20 | `signoff --only mutants`, in CI |
+| Partition sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS in both configurations | run P7 |
+| Partition setup and hold, SS and FF, both modes | met | setup +22.0 ps, hold +1.8 ps (worst of both modes and corners) | run P7 |
+| Partition outline | 53%, aspect 1.4:1 | 53.1% after placement, 1.400 (107.73 x 76.95 um) | run P7 |
+| Partition static IR drop | 0.8% (share of the 3% at 1.25x load) | 0.64% in func, 0.21% in shift | run P7 |
+| Partition power, func and shift | | 19.47 mW (FP32 workload), 5.02 mW (shift) | run P7 |
+| SRAM power | within 5% of 2.5 mW an access | 4.36 mW at 1.80 accesses a cycle (3.1% under) | `make check-sram-power-part`, run P7 |
+| SLVT share | at most 32% of cells | 0% in the partition (run P7) and in the globally routed top (run T5) | `make check-cells-part check-cells-top` |
+| Hold buffers | under 8% of cell area, both modes | partition 3.28% (751 buffers, run P7); top 4.07% after its clock tree (2,692 buffers, run T5), before routing and without shift repair | `make check-cells-part check-cells-top` |
+| Top setup and hold, SS and FF, both modes | met | global route: setup +18.2 ps, func hold +4.5 ps at SS and FF; shift hold -344.1 ps, not repaired | run T5 (flow figures, not sign-off) |
+| Channels between partitions | at most 10 um | 5.0 um | `make check-top-floorplan` |
+| Top static IR drop | 1.6% | not run | |
+| DRC and LVS | clean | partition clean; top not yet routed | run P7 |
+| Scan shift through every chain | every chain flushes | partition 2 x 1,086 flops (final netlist); placed top with the final partition: 8 x 2,172, 2,290 and 2,289 | `make scan-sim-part scan-sim-top` |
+| Four-state run after reset | no control output unknown | passes on the RTL, and with the placed partition inside a synthesized top; not yet on the final netlists | `make xprop-rtl xprop-netlist` |
 
 Figures come from the runs listed in `runs/runs.rst`, made at the commit that
-carries them.
+carries them; sign-off figures per run are in `runs/signoff.csv`. Paths that
+touch the SRAM are estimates, since its timing view is typical only.
 
 ## Layout of the repository
 
 | Path | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `atu_pkg` sets `ATU_PARTITIONS` |
-| `tb/` | the top testbench (`atu_tb`) and simulation models of the kit cells it needs |
+| `tb/` | the top testbench (`atu_tb`), the scan shift and four-state benches, and simulation models of the kit cells they need |
 | `model/` | Python reference model, FP test vector generator, Murphi models |
 | `constraints/` | SDC for each level and mode |
 | `syn/`, `flow/` | Yosys synthesis and the Tcl flow: shared procedures in `flow/lib`, one folder for each level |
-| `scripts/` | floorplan and scan checks, layout pictures, runs at other partition counts |
-| `signoff/` | sign-off configurations; the `*.limits.toml` files are the specification's limits |
+| `scripts/` | own checks (floorplan, cells, SRAM power, top floorplan), scan shift and four-state runs, flat timing, GDS and pictures |
+| `signoff/` | sign-off configurations, the shift-mode variants, the bump feed points, and `pending` |
 | `doc/` | plan, interface, design review, testbench and models |
-| `runs/` | run table and records |
+| `runs/` | run table, records and `signoff.csv` |
 
 ## Tools
 
@@ -70,22 +80,34 @@ The test command, which CI runs:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` on both levels, the
-partition's flow from synthesis through global placement with its floorplan
-checks (`make ci-flow`), and `signoff run --early` on the placed partition and
-on the synthesized top.
+It runs `signoff run --only lock,design,bench,mutants,coverage` on both
+levels, the partition's flow from synthesis through global placement with
+its floorplan checks (`make ci-flow`), the four-state run on the RTL, the own
+checks against their bad cases, and `signoff run --early` on the placed
+partition and on the synthesized top.
 
-Other targets: `make synth-part floorplan-part place-part timing-part`,
-`make views-part` (the partition's abstract and timing views),
-`make synth-top floorplan-top place-top timing-top`, `make bench`,
-`make model` (the Murphi models, outside CI) and `scripts/sim_sizes.sh` (the
-bench at 6 and 7 partitions). Build outputs go to `build/`.
+`make signoff` builds both levels from this checkout to GDS, runs `signoff
+run` on `signoff/atu_part.toml`, `signoff/atu_part_shift.toml`,
+`signoff/atu_top.toml` and `signoff/atu_top_shift.toml`, and then the own
+checks: floorplan and cell targets, SRAM power, scan shift simulation through
+every chain, the four-state run on the final netlists and flat timing of the
+whole hierarchy at SS and FF in both modes. It takes a few hours.
+
+Stage targets: `make synth-part floorplan-part place-part clock-part
+route-part final-part` and `make synth-top floorplan-top place-top clock-top
+route-top final-top`; `make bench`, `make model` (the Murphi models, outside
+CI) and `scripts/sim_sizes.sh` (the bench at 6 and 7 partitions). Build
+outputs go to `build/`.
 
 ## Open items
 
-- Clock trees, routing, GDS and the full sign-off of both levels.
-- Top-level timing with the partition's own views: the views written from
-  the placed partition carry its unbuilt clock network and must be written
-  again after its clock tree.
-- Scan shift simulation, four-state reset simulation, hold-buffer, SRAM power
-  and flat timing scripts.
+`signoff/pending` lists every check that still fails, with its figure and
+cause. Beyond it:
+
+- The top's detailed routing, GDS, and the `signoff` runs of `atu_top` and
+  `atu_top-shift`, which have not been made yet.
+- Shift-mode hold at the top: the chain inputs of the west partitions
+  (-344 ps) and the ring-to-core crossings timed at D in shift (-136 ps)
+  need a structural fix; the hold repair did not finish on them (run T5).
+- Flat timing over the hierarchy and the four-state run on the final
+  netlists wait for the routed top.
