@@ -105,3 +105,11 @@ Detailed routing took 6 to 7 minutes an iteration at first on 8 threads::
 
 and still had 159 violations after 13 of its 64 iterations when this record
 was written, so the top has no final database, GDS or sign-off run yet.
+
+.. image:: atu_top_clock.png
+   :width: 500
+
+The top after its clock tree (run T5), streamed with the partition's GDS:
+the eight partitions in two columns, the east column mirrored, the 64 um
+spine between them and the 20 um south band, with the top's M1 and M2 rails
+in the spine and band rows.
