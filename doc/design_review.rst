@@ -78,7 +78,7 @@ and passes; the status column says where it stands.
        gates, which clock no flip-flop. Every control flip-flop resets
        synchronously.
      - Four-state Icarus run from an all-X start.
-     - open: ``make xprop-rtl`` passes on the RTL and with the placed partition netlist; not yet on the final netlists of both levels
+     - open: ``make xprop-rtl`` passes on the RTL, and ``make xprop-netlist`` on the placed top with the final partition netlist; not yet on the final top
    * - DR-8
      - A fourth FP stage needs five bypass sources and a three-cycle hold.
      - minor

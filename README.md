@@ -47,7 +47,7 @@ shift-mode hold at the top is reported but not repaired.
 | Top static IR drop | 1.6% | not run | |
 | DRC and LVS | clean | partition clean; top not yet routed | run P7 |
 | Scan shift through every chain | every chain flushes | partition 2 x 1,086 flops (final netlist); placed top with the final partition: 8 x 2,172, 2,290 and 2,289 | `make scan-sim-part scan-sim-top` |
-| Four-state run after reset | no control output unknown | passes on the RTL, and with the placed partition inside a synthesized top; not yet on the final netlists | `make xprop-rtl xprop-netlist` |
+| Four-state run after reset | no control output unknown | passes on the RTL and on the placed top with the final partition netlist (no X on a control output, 180 responses, 81 ring reads); not yet on the final top | `make xprop-rtl xprop-netlist` |
 
 Figures come from the runs listed in `runs/runs.rst`, made at the commit that
 carries them; sign-off figures per run are in `runs/signoff.csv`. Paths that
