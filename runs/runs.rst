@@ -141,6 +141,6 @@ run P5), so their netlists were not equal to the RTL.
      - 0
      - +4.5 (func); -344.1 (shift, not repaired)
      - 0
-     - 159 router violations after 13 of 64 iterations, still running
+     - 684 router violations at iteration 17 of 64 (151 at iteration 15), not converged
      - not read
      - :doc:`top_route`

@@ -103,8 +103,11 @@ Detailed routing took 6 to 7 minutes an iteration at first on 8 threads::
    ...
    [INFO DRT-0199]   Number of violations = 159.
 
-and still had 159 violations after 13 of its 64 iterations when this record
-was written, so the top has no final database, GDS or sign-off run yet.
+and fell to 151 by iteration 15, then rose again to 684 at iteration 17 as
+the router widened its rip-up. It had not converged when this pass ended,
+so the top has no final database, GDS or sign-off run yet. The next pass
+judges the top's routability at global route with more margin on M2 and M3
+in the spine before it starts detailed routing again.
 
 .. image:: atu_top_clock.png
    :width: 500
