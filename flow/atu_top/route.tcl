@@ -162,7 +162,9 @@ if {$step eq "shift"} {
   route_load global $func_sdc
   route_summary global_after
 
-  detailed_route -output_drc $out_dir/drc.rpt -output_maze $out_dir/maze.log -droute_end_iter 30 -verbose 1
+  # Iterations past 25 take under four minutes each, and the stubborn-tile
+  # pass at 28 took T7 from 45 to 16 violations, so the router gets ten more.
+  detailed_route -output_drc $out_dir/drc.rpt -output_maze $out_dir/maze.log -droute_end_iter 40 -verbose 1
   # The routed database is kept before fill: in run T7 the fill step stopped
   # (DPL-0050, no SLVT filler named for the few SLVT cells that repair had
   # used) and two and a half hours of routing were lost with it.
