@@ -86,3 +86,29 @@ scheme = "qualified"
 from = ["u_ring_node.mode_xfer_q"]
 to = ["mode"]
 reason = "mode bits held from the request toggle until the acknowledge; the core side loads them after the synchronized request"
+
+# asynchronous resets at the top's ports
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.sync_meta_q"]
+reason = "core reset port into the two-flop atu_reset_sync of clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.sync_meta_q"]
+reason = "ring reset port into the two-flop atu_reset_sync of ring_clk"
+
+# scan chain ends, which carry data only in shift
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["gen_part[*].u_part.scan_in"]
+reason = "chain inputs wired straight to the partitions' chains; a partition's flip-flops load them only with scan_en high, and the shift constraints time them against each group's clock"
+
+[[crossing]]
+scheme = "other"
+from = ["stage_data[9]"]
+to = ["scan_out"]
+reason = "last register of the top's chain 9 (ring clock) to its scan_out port, which carries data only with scan_en high; the functional constraints take scan_out out of timing"

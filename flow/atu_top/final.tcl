@@ -1,7 +1,7 @@
-# atu_top final database, netlist and parasitics from the routed database
+# atu_top final database, netlist and parasitics from the repaired routing
 source [file dirname [info script]]/setup.tcl
 
-flow_load route
+flow_load eco
 set out_dir $build_dir/final
 file mkdir $out_dir
 

@@ -238,6 +238,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name partitions -macro -cells atu_part -voltage_domains CORE
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
 pdngen
+puts "grid: [llength [top_edge_rail_vias]] via shapes added on the south edge rail"
 
 # pins
 # Lane ports, clocks, resets and scan on the south edge, with clk near its

@@ -85,6 +85,98 @@ proc top_south_strap_spans {} {
   return [lsort -real -index 0 $spans]
 }
 
+# pdngen leaves out every via on the bottom row's VSS rail, which the die's
+# south edge runs along, so that row's cells reach no strap (signoff grid
+# check on the globally routed top of run T7: 417 pins cut off). The M1-M2
+# vias and each strap's M2-M5 stack are copied from the net's next rail up.
+# Returns the boxes added, in database units.
+proc top_edge_rail_vias {} {
+  set block [ord::get_db_block]
+  set added {}
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set rails {}
+    set straps {}
+    set shapes {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        lappend shapes $box
+        if {[$box isVia]} {
+          continue
+        }
+        set layer [[$box getTechLayer] getName]
+        if {$layer eq "M2"} {
+          lappend rails [expr {([$box yMin] + [$box yMax]) / 2}]
+        } elseif {$layer eq "M5" && [$box yMin] <= 0} {
+          lappend straps $box
+        }
+      }
+    }
+    set rails [lsort -integer -unique $rails]
+    if {[llength $rails] < 2 || [lindex $rails 0] > 0} {
+      continue
+    }
+    set edge [lindex $rails 0]
+    set template [lindex $rails 1]
+    set shift [expr {$edge - $template}]
+    set present 0
+    set rail_vias {}
+    foreach box $shapes {
+      if {![$box isVia] || [[[$box getBlockVia] getBottomLayer] getName] ne "M1"} {
+        continue
+      }
+      set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$middle == $edge} {
+        set present 1
+      } elseif {$middle == $template} {
+        lappend rail_vias $box
+      }
+    }
+    if {!$present && [llength $rail_vias]} {
+      set swire [odb::dbSWire_create $net ROUTED]
+      foreach box $rail_vias {
+        set origin [$box getViaXY]
+        odb::dbSBox_create $swire [$box getBlockVia] [lindex $origin 0] [expr {[lindex $origin 1] + $shift}] [$box getWireShapeType]
+        lappend added [list [$box xMin] [expr {[$box yMin] + $shift}] [$box xMax] [expr {[$box yMax] + $shift}]]
+      }
+    }
+    foreach strap $straps {
+      set centre [expr {([$strap xMin] + [$strap xMax]) / 2}]
+      set stack {}
+      set present 0
+      foreach box $shapes {
+        if {$box eq $strap || ([$box xMin] + [$box xMax]) / 2 != $centre} {
+          continue
+        }
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+          continue
+        }
+        set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$middle == $edge} {
+          set present 1
+        } elseif {$middle == $template} {
+          lappend stack $box
+        }
+      }
+      if {$present || [llength $stack] == 0} {
+        continue
+      }
+      set swire [odb::dbSWire_create $net ROUTED]
+      foreach box $stack {
+        if {[$box isVia]} {
+          set origin [$box getViaXY]
+          odb::dbSBox_create $swire [$box getBlockVia] [lindex $origin 0] [expr {[lindex $origin 1] + $shift}] [$box getWireShapeType]
+        } else {
+          odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [expr {[$box yMin] + $shift}] \
+            [$box xMax] [expr {[$box yMax] + $shift}] [$box getWireShapeType]
+        }
+        lappend added [list [$box xMin] [expr {[$box yMin] + $shift}] [$box xMax] [expr {[$box yMax] + $shift}]]
+      }
+    }
+  }
+  return $added
+}
+
 # Pin placement with the straps' spans left out, in the floorplan and again
 # after the first global placement.
 proc top_place_pins {} {

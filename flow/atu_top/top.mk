@@ -26,7 +26,7 @@ export TOP_PART_VIEW
 
 TOP_ENV := TOP_BUILD_DIR=$(TOP_BUILD)
 
-.PHONY: bumps-top synth-top floorplan-top place-top timing-top picture-top clock-top route-top final-top clean-top
+.PHONY: bumps-top synth-top floorplan-top place-top timing-top picture-top clock-top route-top eco-top final-top clean-top
 
 $(TOP_BUILD)/standin/atu_part.lef: flow/atu_top/part_standin.py
 	@mkdir -p $(@D)
@@ -117,8 +117,17 @@ $(TOP_BUILD)/route/$(TOP).odb: $(TOP_BUILD)/route/inputs.md5
 
 route-top: $(TOP_BUILD)/route/$(TOP).odb
 
+# route repair: the detailed router's last violations routed again
+$(TOP_BUILD)/eco/$(TOP).odb: $(TOP_BUILD)/route/$(TOP).odb flow/atu_top/eco.tcl
+	@mkdir -p $(@D)
+	$(TOP_ENV) $(TOP_OPENROAD) flow/atu_top/eco.tcl > $(@D)/openroad.log 2>&1 \
+	  || { tail -20 $(@D)/openroad.log; exit 1; }
+	@grep "^route repair:" $(@D)/openroad.log
+
+eco-top: $(TOP_BUILD)/eco/$(TOP).odb
+
 # final database, parasitics and GDS with the partitions' own
-$(TOP_BUILD)/final/$(TOP).odb: $(TOP_BUILD)/route/$(TOP).odb flow/atu_top/final.tcl
+$(TOP_BUILD)/final/$(TOP).odb: $(TOP_BUILD)/eco/$(TOP).odb flow/atu_top/final.tcl
 	@mkdir -p $(@D)
 	$(TOP_ENV) $(TOP_OPENROAD) flow/atu_top/final.tcl > $(@D)/openroad.log 2>&1 \
 	  || { tail -20 $(@D)/openroad.log; exit 1; }
@@ -135,4 +144,4 @@ final-top: $(TOP_BUILD)/final/$(TOP).gds
 
 clean-top:
 	rm -rf $(TOP_BUILD)/synth $(TOP_BUILD)/floorplan $(TOP_BUILD)/place $(TOP_BUILD)/timing \
-	  $(TOP_BUILD)/clock $(TOP_BUILD)/global $(TOP_BUILD)/route $(TOP_BUILD)/final
+	  $(TOP_BUILD)/clock $(TOP_BUILD)/global $(TOP_BUILD)/route $(TOP_BUILD)/eco $(TOP_BUILD)/final
