@@ -53,7 +53,7 @@ and passes; the status column says where it stands.
      - serious at 6
      - Group table in ``atu_pkg`` with four non-empty groups at every setting.
      - Scan shift simulation of the final netlists; elaboration at 6, 7 and 8.
-     - open: the group table is checked at 6, 7 and 8 by ``directed`` (``scripts/sim_sizes.sh``); the scan shift simulation passes on the final partition (2 chains of 1,086) and on the placed top with the final partition (8 chains of 2,172 in four staggered groups, the top's own 2,290 and 2,289); passes again on the globally routed top of run T7 with its shift delay chains; not yet on the final top
+     - open: the group table is checked at 6, 7 and 8 by ``directed`` (``scripts/sim_sizes.sh``); the scan shift simulation passes on the final partition (2 chains of 1,086) and on the placed top with the final partition (8 chains of 2,172 in four staggered groups, the top's own 2,290 and 2,289); passes again on the globally routed top of run T7 and on the final top of run T8 with its shift delay chains, four staggered groups. It stays open until the top signs off
    * - DR-5
      - The core reset reaches level-3 partitions four cycles after the top, so
        an op issued shortly before the reset still writes while its response
@@ -78,7 +78,7 @@ and passes; the status column says where it stands.
        gates, which clock no flip-flop. Every control flip-flop resets
        synchronously.
      - Four-state Icarus run from an all-X start.
-     - open: ``make xprop-rtl`` passes on the RTL, and ``make xprop-netlist`` on the placed top (run T5) and the globally routed top (run T7) with the final partition netlist; not yet on the final top
+     - open: ``make xprop-rtl`` passes on the RTL, and ``make xprop-netlist`` on the placed top (run T5) the globally routed top (run T7) and the final top (run T8) with the final partition netlist. It stays open until the top signs off
    * - DR-8
      - A fourth FP stage needs five bypass sources and a three-cycle hold.
      - minor
@@ -92,7 +92,7 @@ and passes; the status column says where it stands.
      - Falling-edge write port; SRAM read clocks on the register tree;
        hold-buffer budget by source.
      - Hold-buffer area script at every placement and routing run.
-     - open: the partition uses 3.28% of its cell area for hold buffers over both modes (751 buffers, run P7, ``make check-cells-part``); the globally routed top uses 7.41% over both modes (5,084 buffers, 1,966 of them shift delay chains, run T7), under 8% but close; the top's final layout is not yet made
+     - open: the partition uses 3.28% of its cell area for hold buffers over both modes (751 buffers, run P7, ``make check-cells-part``); the final top uses 7.41% over both modes (5,084 buffers, 1,966 of them shift delay chains, run T8), under 8% but close, and its timing ECO may add more
    * - DR-10
      - At 24,000 cells a partition the sizing rule picks 7 partitions, for
        which the 8-partition floorplan does not hold.
@@ -110,7 +110,7 @@ and passes; the status column says where it stands.
        the eight banks of partitions 0 to 3, one SRAM a bank, rotating over
        four rows.
      - Bench run ``workload``; sign-off power and IR at both levels.
-     - open: the partition passes power and IR with the ``workload`` run (19.47 mW, 0.64% drop against its 0.8%, run P7); the top's run is not yet made
+     - open: the partition passes power and IR with the ``workload`` run (19.47 mW, 0.64% drop against its 0.8%, run P7); the top passes power and IR in func and shift (run T8)
    * - DR-12
      - A counter read on a ring without back-pressure cannot wait for data
        that must first cross from the core clock.
@@ -127,4 +127,4 @@ and passes; the status column says where it stands.
      - The interface document gives each scan port's group clock edge and a
        2.0 ns budget; the top's shift SDC uses the same edges.
      - Shift-mode timing at the top; scan shift simulation.
-     - open: the scan shift simulation launches each chain on its group clock and passes on the placed and the globally routed top; shift-mode hold at the top's global route is +4.7 ps after delay chains on the chain inputs (run T7); the final top's sign-off timing is not yet run
+     - open: the scan shift simulation launches each chain on its group clock and passes on the placed and the globally routed top; shift-mode hold at the top's global route is +4.7 ps after delay chains on the chain inputs (run T7); in the final top's sign-off one chain input misses by 24.5 ps at FF (scan_in[7] to gen_part[3].u_part/scan_in[1], run T8)

@@ -164,4 +164,13 @@ run P5), so their netlists were not equal to the RTL.
      - 12 router violations when the router ended (iteration 21); fill then stopped (DPL-0050) and the database was lost
      - 5,016 (globally routed top)
      - :doc:`top_route`
-
+   * - T8
+     - top
+     - T7's databases to global route; detailed route with 40 iterations at most; route repair (south-edge VSS vias, 72 nets rerouted); final, GDS and both top sign-off runs
+     - -35.0 (sign-off, func SS)
+     - -273.8
+     - -24.5 (shift FF, one endpoint); func met
+     - 0
+     - 0 router violations (iteration 39), 0 after route repair
+     - 5,016
+     - :doc:`top_route`

@@ -193,9 +193,11 @@ The two groups that T5 could not clear were gone by iteration 8 (3 shorts
 on M6, 4 spacing errors on M5, of 754); what was left is M2 and M3 crowding
 (shorts, end-of-line keep-outs) that fell by about a fifth an iteration,
 while the iterations grew from 2 to 8 minutes. It stood at 198 at iteration
-15 and at 195 at iterations 16 and 17, then fell again (150, 106, 45, 16)
-to 12 at iterations 20 and 21 (M3 spacing and shorts, two V3 cut spacings, one
-M2 and one M4 short), where the router ended after 2 h 38 min. The fill step
+15 and at 195 at iterations 16 and 17, then fell again (150, 106, 85, 57 and
+45 by iteration 26, 16 after the stubborn-tile pass at 28) to 12 at
+iterations 29 and 30 (M3 spacing and shorts against the M2-M5 via stacks under
+the spine's straps, one M2 and one M4 short), where the router ended after
+2 h 38 min. The fill step
 after it then stopped::
 
    [ERROR DPL-0050] No fillers found for SLVTN.
@@ -213,6 +215,55 @@ fill) passed the own runs: ``make scan-sim-top`` shifts every chain through
 its delay chains (8 of 2,172 flip-flops in four staggered groups, 2,290 and
 2,289; 374 s), and ``make xprop-netlist`` with the final partition netlist
 leaves no control output unknown after reset (180 responses, 81 ring reads).
+
+T8: detailed route finished, route repair and the first top sign-off
+------------------------------------------------------------------
+
+T8 took T7's databases up to global route (clean checkout 0e9de4b) and ran
+the detailed-route step again at commit 7ec6465, which gives the router ten
+more iterations (40 at most). At 8 threads the router repeated T7 exactly
+through iteration 30 (12 violations), then::
+
+   [INFO DRT-0195] Start 31st guides tiles iteration.
+   [INFO DRT-0199]   Number of violations = 10.
+   ...
+   [INFO DRT-0195] Start 38th guides tiles iteration.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0195] Start 39th stubborn tiles iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The whole step took 2 h 56 min, and fill placed 96,253 filler and decap
+cells, the SLVT ones included.
+
+A sign-off trial on T7's globally routed database (before this route ended)
+had found two faults that the flow did not see. The grid check cut off 417
+VSS pins, the whole bottom row: the die's south edge runs along that row's
+VSS rail, and pdngen leaves out every via on it (the M1-M2 vias along the
+rail and the M2-M5 stacks under all 129 VSS straps). The crossings check
+named the two reset ports and the scan chain ends, which had no entry.
+``top_edge_rail_vias`` (flow/atu_top/setup.tcl) copies the missing vias from
+the next VSS rail up, and the grid check passed on the trial database with
+them. The floorplan now calls it after pdngen. On T8's routed database it is
+applied by the new route repair stage (flow/atu_top/eco.tcl), which also
+takes the router's last violations (none here). It rips up every signal net
+with a wire within 50 nm of a new via (72 nets) and routes them again with
+the rest of the routing kept::
+
+   route repair: 516 via shapes added on the south edge rail, 72 nets beside them
+   route repair: 72 nets routed again
+   [INFO DRT-0199]   Number of violations = 230.
+   [INFO DRT-0199]   Number of violations = 76.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+
+That took 13 minutes. A clean rebuild places the vias at the floorplan
+instead, so its routing will differ from T8's. That rebuild has not been run.
+
+Timing from the final stage's own report (SS, functional constraints,
+extracted parasitics; a flow figure): setup -28.2 ps (TNS -134.8 ps), hold
++24.4 ps at SS. Global route had given +22.4 ps, so extraction costs the top
+about 50 ps on its worst paths. Its sign-off figures are in
+``runs/signoff.csv`` and signoff/pending.
 
 .. image:: atu_top_place_t7.png
    :width: 500

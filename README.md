@@ -21,13 +21,15 @@ partition count).
 
 **Status: not signed off; RTL frozen.** The partition, rebuilt from a clean
 checkout, passes the full `signoff` run in both modes (run T7's rebuild of
-P7). The top is placed, clocked, shift-hold repaired and globally routed
-without overflow at +22.4 ps (run T7); its detailed routing was converging
-down to 12 router violations, but its fill step then stopped on a missing
-SLVT filler and the routed database was lost (run T7), so the top has no GDS and no `signoff` run yet. The RTL is
-frozen from this pass (doc/plan.rst, RTL freeze), declared at commit
-009331b with the RTL as last changed at aea89fc: no run of the pass called for
-an RTL change.
+P7). The top is routed with no router violation and has its first full
+`signoff` runs in both modes (run T8). Grid, routing, LVS, IR, power,
+clocks, crossings, equivalence and the bench on the final netlist pass, and
+three checks miss. Setup misses by 35.0 ps in func at SS (35 endpoints), one
+scan chain input misses shift hold by 24.5 ps at FF, and 211 pins exceed the
+slew limit. These want a timing ECO on the routed database, which is not
+written yet (signoff/pending). The RTL is frozen from this pass
+(doc/plan.rst, RTL freeze), declared at commit 009331b with the RTL as last
+changed at aea89fc. No run since then has called for an RTL change.
 
 ## Targets and results
 
@@ -43,14 +45,14 @@ an RTL change.
 | Partition static IR drop | 0.8% (share of the 3% at 1.25x load) | 0.64% in func, 0.21% in shift | run P7 |
 | Partition power, func and shift | | 19.47 mW (FP32 workload), 5.02 mW (shift) | run P7 |
 | SRAM power | within 5% of 2.5 mW an access | 4.36 mW at 1.80 accesses a cycle (3.1% under) | `make check-sram-power-part`, run P7 |
-| SLVT share | at most 32% of cells | 0% in the partition (run P7); 4 SLVT buffers in the globally routed top (run T7) | `make check-cells-part check-cells-top` |
-| Hold buffers | under 8% of cell area, both modes | partition 3.28% (751 buffers, run P7); top 7.41% over both modes after global route (5,084 buffers, 1,966 of them the shift delay chains, run T7) | `make check-cells-part check-cells-top` |
-| Top setup and hold, SS and FF, both modes | met | global route: setup +22.4 ps, func hold +5.8 ps at SS and FF; shift hold +4.7 ps after the delay chains (-271.1 ps before) | run T7 (flow figures, not sign-off) |
+| SLVT share | at most 32% of cells | 0% in the partition (run P7); 0.40% in the final top (146 of 36,604 cells) | `make check-cells-part check-cells-top` |
+| Hold buffers | under 8% of cell area, both modes | partition 3.28% (751 buffers, run P7); final top 7.41% over both modes (5,084 buffers, 1,966 of them the shift delay chains, run T8) | `make check-cells-part check-cells-top` |
+| Top setup and hold, SS and FF, both modes | met | sign-off: setup -35.0 ps in func at SS (35 of 10,852 endpoints, TNS -273.8 ps); shift hold -24.5 ps at FF on one chain input, every other hold met | run T8 (`signoff`, timed with the partition's Liberty views) |
 | Channels between partitions | at most 10 um | 5.0 um | `make check-top-floorplan` |
-| Top static IR drop | 1.6% | not run | |
-| DRC and LVS | clean | partition clean (runs P7, T7); top detailed route ended at 12 router violations; its database was lost when fill stopped (run T7) | |
-| Scan shift through every chain | every chain flushes | partition 2 x 1,086 flops (final netlist); globally routed top of run T7 with its delay chains and the final partition: 8 x 2,172, 2,290 and 2,289 | `make scan-sim-part scan-sim-top` |
-| Four-state run after reset | no control output unknown | passes on the RTL and on the placed top with the final partition netlist (no X on a control output, 180 responses, 81 ring reads); not yet on the final top | `make xprop-rtl xprop-netlist` |
+| Top static IR drop | 1.6% | within the limit in func and shift (`signoff` ir passes in both configurations) | run T8 |
+| DRC and LVS | clean | partition clean (runs P7, T7); top LVS passes in both configurations, router 0 violations, DRC see signoff/pending | run T8 |
+| Scan shift through every chain | every chain flushes | partition 2 x 1,086 flops (final netlist); final top with the final partition, four staggered groups: 8 x 2,172, 2,290 and 2,289 | `make scan-sim-part scan-sim-top`, run T8 |
+| Four-state run after reset | no control output unknown | passes on the RTL and on the final top with the final partition netlist (no X on a control output, 180 responses, 81 ring reads) | `make xprop-rtl xprop-netlist`, run T8 |
 
 Figures come from the runs listed in `runs/runs.rst`, made at the commit that
 carries them; sign-off figures per run are in `runs/signoff.csv`. Paths that
@@ -98,7 +100,7 @@ whole hierarchy at SS and FF in both modes. It takes a few hours.
 
 Stage targets: `make synth-part floorplan-part place-part clock-part
 route-part final-part` and `make synth-top floorplan-top place-top clock-top
-route-top final-top`; `make bench`, `make model` (the Murphi models, outside
+route-top eco-top final-top` (`eco-top` is the top's route repair); `make bench`, `make model` (the Murphi models, outside
 CI) and `scripts/sim_sizes.sh` (the bench at 6 and 7 partitions). Build
 outputs go to `build/`.
 
@@ -107,9 +109,15 @@ outputs go to `build/`.
 `signoff/pending` lists every check that still fails or has not run, with
 its figure and cause. Beyond it:
 
-- The top's detailed routing, GDS, and the `signoff` runs of `atu_top` and
-  `atu_top-shift`, which wait on it; then flat timing, the four-state run and
-  the scan simulation on the final top netlist.
+- The top's timing ECO on the routed database (setup, one shift hold
+  endpoint and slew, run T8), and a clean rebuild of the top with the
+  south-edge rail vias placed at the floorplan rather than by route repair.
+- Flat timing of the whole hierarchy did not give a figure on run T8: its
+  annotation gate counted the clock tree's dummy loads (2,144 `clkload`
+  cells with no load on their outputs) and the nets that cross into a
+  partition (2,343, each half annotated from its own level's SPEF) as
+  unannotated, and failed. The gate must tell these apart before the run
+  can pass.
 - The top's hold buffers take 7.41% of its cell area over both modes, close
   to the 8% target: the top's tree reached its own flip-flops at up to
   606 ps against about 232 ps at the partitions' pins (run T5), and the shift
