@@ -265,6 +265,14 @@ extracted parasitics; a flow figure): setup -28.2 ps (TNS -134.8 ps), hold
 about 50 ps on its worst paths. Its sign-off figures are in
 ``runs/signoff.csv`` and signoff/pending.
 
+.. image:: atu_top_route_t8.png
+   :width: 500
+
+The routed top of run T8 as streamed to GDS with the partitions
+(``scripts/gds_png.py``): the spine's logic and its M2 to M7 wiring between
+the two columns, the south band along the bottom, and the gaps in the
+partitions' wiring where each one's M6 fill-bus band runs.
+
 .. image:: atu_top_place_t7.png
    :width: 500
 
