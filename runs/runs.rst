@@ -171,6 +171,6 @@ run P5), so their netlists were not equal to the RTL.
      - -273.8
      - -24.5 (shift FF, one endpoint); func met
      - 0
-     - 0 router violations (iteration 39), 0 after route repair
+     - 0 router violations (iteration 39), 0 after route repair; sign-off DRC: 3,770 M4.W.3, 2 M5.S.1
      - 5,016
      - :doc:`top_route`

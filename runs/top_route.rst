@@ -259,6 +259,23 @@ the rest of the routing kept::
 That took 13 minutes. A clean rebuild places the vias at the floorplan
 instead, so its routing will differ from T8's. That rebuild has not been run.
 
+Both top ``signoff`` runs (``runs/signoff.csv``) pass grid, routing, LVS,
+IR (func 0.75% on VDD, shift 0.46% on VSS, against 1.6%), power (60.4 mW in
+func, 51.5 mW in shift), clocks, crossings, equivalence and the bench on the
+final netlist. They miss on::
+
+   fail setup/func/SS: -0.03504 ns (at least 0), lsu_req_valid to u_req.entry_data_q[269]$_DFFE_PP_/D; 35 of 10852 endpoints miss
+   fail hold/shift/FF: -0.024466 ns (at least 0), scan_in[7] to gen_part[3].u_part/scan_in[1]; 1 of 10860 endpoints miss
+   fail slew/func/SS: 211 pins over; worst u_clk_mux_core.u_ao/B1 0.5008 ns (at most 0.32)
+   fail rule/M4.W.3: 3770 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+   fail rule/M5.S.1: 2 of 'Min. horizontal spacing between M5 : 24nm' at (140.04, 0.04) in atu_top
+
+The flow repairs timing and slew only at global route, with estimated
+parasitics, and the routed top has no repair of its own yet. The M5 spacing
+is at the clk pin. At the first M4 marker the top has only its M6-M7 vias to
+the partition's straps, so those markers are likely the partition's own
+shapes in windows that its run did not sample. That is not yet checked.
+
 Timing from the final stage's own report (SS, functional constraints,
 extracted parasitics; a flow figure): setup -28.2 ps (TNS -134.8 ps), hold
 +24.4 ps at SS. Global route had given +22.4 ps, so extraction costs the top

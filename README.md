@@ -24,10 +24,11 @@ checkout, passes the full `signoff` run in both modes (run T7's rebuild of
 P7). The top is routed with no router violation and has its first full
 `signoff` runs in both modes (run T8). Grid, routing, LVS, IR, power,
 clocks, crossings, equivalence and the bench on the final netlist pass, and
-three checks miss. Setup misses by 35.0 ps in func at SS (35 endpoints), one
-scan chain input misses shift hold by 24.5 ps at FF, and 211 pins exceed the
-slew limit. These want a timing ECO on the routed database, which is not
-written yet (signoff/pending). The RTL is frozen from this pass
+four checks miss. Setup misses by 35.0 ps in func at SS (35 endpoints), one
+scan chain input misses shift hold by 24.5 ps at FF, 211 pins exceed the
+slew limit, and the DRC deck finds two rules that stock blocks do not break
+(M4.W.3 and M5.S.1). The timing misses want an ECO on the routed database,
+which is not written yet (signoff/pending). The RTL is frozen from this pass
 (doc/plan.rst, RTL freeze), declared at commit 009331b with the RTL as last
 changed at aea89fc. No run since then has called for an RTL change.
 
@@ -49,8 +50,8 @@ changed at aea89fc. No run since then has called for an RTL change.
 | Hold buffers | under 8% of cell area, both modes | partition 3.28% (751 buffers, run P7); final top 7.41% over both modes (5,084 buffers, 1,966 of them the shift delay chains, run T8) | `make check-cells-part check-cells-top` |
 | Top setup and hold, SS and FF, both modes | met | sign-off: setup -35.0 ps in func at SS (35 of 10,852 endpoints, TNS -273.8 ps); shift hold -24.5 ps at FF on one chain input, every other hold met | run T8 (`signoff`, timed with the partition's Liberty views) |
 | Channels between partitions | at most 10 um | 5.0 um | `make check-top-floorplan` |
-| Top static IR drop | 1.6% | within the limit in func and shift (`signoff` ir passes in both configurations) | run T8 |
-| DRC and LVS | clean | partition clean (runs P7, T7); top LVS passes in both configurations, router 0 violations, DRC see signoff/pending | run T8 |
+| Top static IR drop | 1.6% | func 0.75% (VDD) and 0.74% (VSS); shift 0.43% and 0.46% | run T8 (`signoff` ir) |
+| DRC and LVS | clean | partition clean (runs P7, T7); top LVS passes in both configurations; top DRC misses on two rules that stock blocks do not break (3,770 M4.W.3 markers, 2 M5.S.1 at the clk pin) | run T8 |
 | Scan shift through every chain | every chain flushes | partition 2 x 1,086 flops (final netlist); final top with the final partition, four staggered groups: 8 x 2,172, 2,290 and 2,289 | `make scan-sim-part scan-sim-top`, run T8 |
 | Four-state run after reset | no control output unknown | passes on the RTL and on the final top with the final partition netlist (no X on a control output, 180 responses, 81 ring reads) | `make xprop-rtl xprop-netlist`, run T8 |
 
