@@ -49,12 +49,20 @@ set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] 5000
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # functional ports
-# With scan_en high the top's flops load SI, and both muxes clock them from
-# scan_clk_g0. The functional ports keep a loose bound against that clock.
+# With scan_en high every scan flop loads SI and ignores D, and the
+# load-store pipe and the ring's neighbours shift as well, so the functional
+# ports carry no path in shift. The kit's scan flop still times D through
+# its unconditioned hold arc, so 945 of the 1,067 pins behind run T8's
+# shift delay chains were D pins, where the chains cost functional setup.
 set functional_inputs [get_ports {lsu_req_valid lsu_req_lane* lsu_req_op* lsu_req_addr* lsu_req_data* lsu_req_cmp* ring_in_*}]
+set functional_outputs [get_ports {lsu_req_ready lsu_acc_* lsu_rsp_* ring_out_*}]
+set_false_path -from $functional_inputs
+set_false_path -to $functional_outputs
+
+# The ports keep a loose bound against scan_clk_g0 so that each one is
+# constrained, as the chain ports do in functional mode.
 set_input_delay {*}[at_mean_arrival scan_clk_g0] -max 2000 $functional_inputs
 set_input_delay {*}[at_mean_arrival scan_clk_g0] -min 0 $functional_inputs
-set functional_outputs [get_ports {lsu_req_ready lsu_acc_* lsu_rsp_* ring_out_*}]
 set_output_delay {*}[at_mean_arrival scan_clk_g0] -max 2000 $functional_outputs
 set_output_delay {*}[at_mean_arrival scan_clk_g0] -min 0 $functional_outputs
 

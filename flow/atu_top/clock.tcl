@@ -19,6 +19,38 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
 repair_clock_nets
 detailed_placement
 
+# partition clock pins
+# Every clock pin of a partition gets an x12 driver beside it, and a net
+# whose driver is a buffer under x12 gets one at its driver as well. The
+# trees and the scan clocks' port buffers reached the pins over long wires
+# with 270 to 470 ps of slew at SS after extraction (run T8), which the
+# partition's model turns into later capture and longer hold. On T7's
+# placement this gained 19 ps of setup at global route (run T9).
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set count 0
+foreach inst [get_cells -filter "ref_name == atu_part" *] {
+  foreach name {clk ring_clk scan_clk} {
+    set pin [get_pins [get_full_name $inst]/$name]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] == 1
+        && [regexp {^BUFx(\d+)} [get_property [get_cells -of_objects $driver] ref_name] -> strength]
+        && $strength < 12} {
+      lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets -of_objects $driver] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name part_clock_buffer$count -net_name part_clock_net$count
+      incr count
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name part_clock_buffer$count -net_name part_clock_net$count
+    incr count
+  }
+}
+puts "partition clock buffers: $count"
+detailed_placement
+
 # Port budgets count from the mean arrival of the built tree, so the SDC
 # is read again once the tree exists.
 set ::clock_tree_built 1

@@ -21,7 +21,11 @@ TOP_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('des
   rtl/fakeregfile_128x64.sv
 
 # partition views: the routed partition's own once written, else a stand-in
-TOP_PART_VIEW ?= $(if $(wildcard $(PART_BUILD)/final/atu_part_SS.lib),$(PART_BUILD)/final,$(TOP_BUILD)/standin)
+# The choice is made again in every make and never taken from the
+# environment: make signoff writes the partition's views in one make and
+# lays out the top in the next, and an inherited choice had laid out the
+# top of runs T10 and T11 against the stand-in.
+TOP_PART_VIEW := $(if $(wildcard $(PART_BUILD)/final/atu_part_SS.lib),$(PART_BUILD)/final,$(TOP_BUILD)/standin)
 export TOP_PART_VIEW
 
 TOP_ENV := TOP_BUILD_DIR=$(TOP_BUILD)
