@@ -152,6 +152,13 @@ The modes are ``func`` (``scan_en`` = 0, also the capture mode) and ``shift``
 by ``scan_en``: the core and ring clocks of a partition are both replaced by its
 group's shift clock, and the top's by ``scan_clk_g0``.
 
+In shift every scan flip-flop loads SI, so the top's shift constraints make
+the functional ports false paths and keep only a loose bound on them. The
+kit's scan flip-flop has a hold check on D with no condition on scan enable,
+and without these false paths the timer asks for hold buffers on D pins that
+shift never samples, on the same paths that set the lane ports' setup in
+``func``. The functional constraints treat the chain ports the same way.
+
 Crossings between ``clk`` and ``ring_clk`` are only in ``atu_ring_node``. Mode
 bits cross from ring to core, and counter snapshots from core to ring, by
 two-phase (toggle) request and acknowledge handshakes with held data. Each side

@@ -186,11 +186,21 @@ run P5), so their netlists were not equal to the RTL.
      - :doc:`top_route`
    * - T10
      - both
-     - clean checkout 755a428, ``make signoff``: partition to GDS and both sign-off runs (SIGNOFF PASS); top through global route into detailed route, unfinished when recorded
+     - clean checkout 755a428, ``make signoff``: partition to GDS and both sign-off runs (SIGNOFF PASS); top through global route into detailed route, stopped at iteration 17. The top was laid out against the partition's stand-in views (found in T11), so its top figures do not describe the design
      - partition +22.0 (sign-off); top +37.6 (global route)
      - 0
      - partition +1.8 (sign-off); top -32.6 (global route estimate at the detail step's start)
      - 0 (top)
-     - partition clean; top 1,641 router violations after 16 of at most 40 iterations when recorded
+     - partition clean; top 1,633 router violations after 17 of at most 40 iterations when stopped
      - partition 2,143
+     - :doc:`top_route`
+   * - T11
+     - top
+     - clean checkout 9815012, ``make signoff``, stopped in the top's routing once its shift step showed the stand-in's pin timing; then a probe of the fixed flow (shift-mode false paths on the functional ports, partition clock pin buffers) on T8's placement through global route
+     - -4.8 (probe, global route)
+     - -28.3 (probe)
+     - +6.7 (probe, func); shift chains 574 buffers on 173 endpoints (T8: 1,966 on 1,065)
+     - 0 (probe)
+     - not routed
+     - not read
      - :doc:`top_route`

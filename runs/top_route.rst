@@ -441,9 +441,75 @@ T8's (violations after each of the first 16 iterations)::
    T10: 37728 16662 15099 5693 4244 3643 3342 3175 2924 2726 2218 1904 1854 1792 1663 1641
    T8:  35763 15383 15073 4128 2122 1514 1150 1000  823  754  572  531  430  324  209  198
 
-It had not finished when this record was written, so the rebuild's top
-sign-off is still to come; the cause of the slower convergence is not
-known yet.
+The session stopped it in iteration 17 (1,633 violations).
+
+The cause was found in the next run. T10's top was laid out against the
+partition's stand-in views, not the routed partition's own. The make that
+``make signoff`` starts for the top inherited ``TOP_PART_VIEW`` from the
+first make, which had chosen the stand-in before the partition's views
+existed, and ``?=`` kept it. Its floorplan log shows the stand-in's LEF::
+
+   [INFO ODB-0227] LEF file: build/atu_top/standin/atu_part.lef, created 1 library cells
+
+The stand-in is 106.6 x 76.1 um against the routed partition's
+107.7 x 77.0 um, with its own pins and a pin timing of its own, so T10's
+top figures above (the shift chains, +37.6 and -32.6 ps, the routing) say
+nothing about the design. T7 and T8 read the routed partition's views.
+
+T11: the same fault, stopped
+----------------------------
+
+T11 was ``make signoff`` in a clean clone of 9815012. Its shift step showed
+a hold time of 12.0 ps at ``gen_part[1].u_part/scan_in[0]`` where the
+routed partition's SS view gives 236.6 ps, which led to the fault above.
+The run was stopped during the top's routing. ``flow/atu_top/top.mk`` now
+chooses the views with ``:=`` in every make and never from the
+environment; with a stale ``TOP_PART_VIEW=build/atu_top/standin`` in the
+environment and the partition's views present, make now picks
+``build/atu_part/final``.
+
+Two changes went into the next run with the fix.
+
+* Shift-mode false paths from the functional inputs and to the functional
+  outputs. With scan_en high every scan flop loads SI, but the kit's
+  SDFHx1 has a hold arc on D with no condition, so the timer checks D in
+  shift too. Of the 1,067 pins that T8's shift delay chains drive, 945 are
+  D pins, 906 of them on the request stage's entry data and compare
+  registers, which load from the lane request ports. T8's worst setup path
+  (-35.0 ps, ``lsu_req_valid`` to ``u_req.entry_data_q[269]``) carried
+  three hold buffers at that D pin (88 ps), two of them shift chain
+  buffers. The functional constraints already treat the chain ports the same
+  way with scan_en low.
+* The x12 drivers at the partitions' clock pins from run T9, now in
+  ``flow/atu_top/clock.tcl``. Their only cost in T9 was the growth of the
+  shift chains on those D pins.
+
+Both were tried first on T8's placement, with the routed partition's
+views, through global route (25 clock pin buffers). The shift step needed
+574 chain buffers on 173 endpoints, where T8 needed 1,966 on 1,065, and
+none of them is on an entry register's D pin behind ``lsu_req_valid``
+any more. Global route had no overflow. The fresh estimate at the detail
+step's start gave setup -4.8 ps (10 endpoints, TNS -28.3 ps), hold
++6.7 ps and 3 slew violators (``u_clk_mux_core.u_ao/B1`` at 370 ps and
+two of the new buffers' inputs on the scan clock nets), where T8 had
++22.4 and +5.8 ps.
+
+The worst paths are now all from ``lsu_req_valid`` into the entry
+registers' load enables, with no hold buffer on them::
+
+   450.0  993.8 ^ input external delay          (mean arrival 543.8 ps)
+    88.1 1169.1 v _34841_/Y (OR3x2_ASAP7_75t_L)
+    70.2 1443.8 v load_slew14094/Y (BUFx8_ASAP7_75t_L)
+    86.0 1529.8 v _36027_/Y (AO21x1_ASAP7_75t_L)
+   465.7 1576.7   clock network delay (propagated, capture)
+    -4.8   slack (VIOLATED)
+
+The enable fans out to over 500 registers through four buffer levels, and
+those registers are clocked 78 ps before the mean arrival that the port
+budget counts from. The probe's setup is worse than T8's at the same
+stage although the hold buffers are gone from these paths. It also carries
+the scan enable slew repair at global route, and we have not separated the
+share of each change.
 
 .. image:: atu_top_route_t8.png
    :width: 500
