@@ -196,10 +196,10 @@ run P5), so their netlists were not equal to the RTL.
      - :doc:`top_route`
    * - T11
      - top
-     - clean checkout 9815012, ``make signoff``, stopped in the top's routing once its shift step showed the stand-in's pin timing; then a probe of the fixed flow (shift-mode false paths on the functional ports, partition clock pin buffers) on T8's placement through global route
-     - -4.8 (probe, global route)
-     - -28.3 (probe)
-     - +6.7 (probe, func); shift chains 574 buffers on 173 endpoints (T8: 1,966 on 1,065)
+     - clean checkout 9815012, ``make signoff``, stopped in the top's routing once its shift step showed the stand-in's pin timing; then probes of the fixed flow (shift-mode false paths on the functional ports, partition clock pin buffers; the second also with the scan clock nets repaired) on T8's placement through global route
+     - -4.8 (probe, global route); +5.5 (second probe, with the scan clock repair)
+     - -28.3 (probe); 0 (second probe)
+     - +6.7 (probe, func); shift chains 574 buffers on 173 endpoints (T8: 1,966 on 1,065); second probe +6.8, 470 on 170
      - 0 (probe)
      - not routed
      - not read

@@ -511,6 +511,41 @@ stage although the hold buffers are gone from these paths. It also carries
 the scan enable slew repair at global route, and we have not separated the
 share of each change.
 
+The remaining mux slew comes from ``scan_clk_g0``: one BUFx16f at the port
+drives both clock muxes' scan inputs and two partition clock buffers up to
+250 um away, and no repair sees the net, since the functional SDC holds the
+port at 0 and the shift SDC makes it a clock. A second probe, again from
+T8's placement, repaired the four scan clock nets at the clock step with
+the case taken off (4 buffers on 3 nets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe on T8's placement
+     - Shift chain buffers
+     - Setup (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Slew violators
+   * - fixed flow
+     - 574 on 173 endpoints
+     - -4.8
+     - -28.3
+     - +6.7
+     - 3 (mux scan input 370 ps)
+   * - and scan clock repair
+     - 470 on 170 endpoints
+     - +5.5
+     - 0
+     - +6.8
+     - 19 (none on a clock; 17 on return crossbar nets from partition pins, up to 446 ps)
+
+The scan clock repair went into ``flow/atu_top/clock.tcl`` after run T12
+had started, so T12 does not carry it. The new slew violators sit on nets
+that the change did not touch. The change is kept for its cause, the mux
+slew; one pair of probes does not show that the 10 ps of setup between
+them comes from it.
+
 .. image:: atu_top_route_t8.png
    :width: 500
 

@@ -51,6 +51,18 @@ foreach inst [get_cells -filter "ref_name == atu_part" *] {
 puts "partition clock buffers: $count"
 detailed_placement
 
+# scan clocks
+# Each group clock runs from one port buffer to sinks up to 250 um away,
+# which left the core clock mux's scan input at 370 ps of slew at global
+# route (run T11). The functional SDC holds these ports at 0, so the resizer
+# only sees their nets with the case taken off.
+set scan_clocks [get_ports {scan_clk_g0 scan_clk_g1 scan_clk_g2 scan_clk_g3}]
+unset_case_analysis $scan_clocks
+estimate_parasitics -placement
+repair_design -slew_margin 30 -cap_margin 20
+set_case_analysis 0 $scan_clocks
+detailed_placement
+
 # Port budgets count from the mean arrival of the built tree, so the SDC
 # is read again once the tree exists.
 set ::clock_tree_built 1
