@@ -109,6 +109,6 @@ reason = "chain inputs wired straight to the partitions' chains; a partition's f
 
 [[crossing]]
 scheme = "other"
-from = ["stage_data[9]"]
+from = ["stage_data"]
 to = ["scan_out"]
-reason = "last register of the top's chain 9 (ring clock) to its scan_out port, which carries data only with scan_en high; the functional constraints take scan_out out of timing"
+reason = "last register of the top's ring-clock chain to its scan_out port; the chain is stitched by placement, so which ring stage register ends it changes from run to run (stage_data[9] in T8, stage_data[2] in T12); the port carries data only with scan_en high, and the functional constraints take scan_out out of timing"

@@ -1267,8 +1267,9 @@ module atu_tb;
     out.data = ring_out_data;
     out.done = ring_out_done;
 
-    // After shift the ring holds whatever the chains left until the reset
-    // has reached ring_out, so nothing is checked before that.
+    // After shift, and at power-on, the ring holds whatever the chains or
+    // the start left until the reset has reached ring_out, so nothing is
+    // checked before that.
     if (ring_after_shift && r >= ring_fall + 4)
       ring_after_shift = 1'b0;
     if (ring_after_shift) begin
@@ -3565,7 +3566,9 @@ module atu_tb;
     ring_done_id = 0;
     ring_fill = 1'b0;
     ring_flits = 0;
-    ring_after_shift = 1'b0;
+    // At power-on the ring holds an unknown state until the reset reaches
+    // ring_out, as it does after shift.
+    ring_after_shift = 1'b1;
     clk_stop = 1'b0;
     ring_stop = 1'b0;
     offer_steady = 1'b0;
