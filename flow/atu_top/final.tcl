@@ -1,7 +1,7 @@
-# atu_top final database, netlist and parasitics from the repaired routing
+# atu_top final database, netlist and parasitics after the timing ECO
 source [file dirname [info script]]/setup.tcl
 
-flow_load eco
+flow_load tune
 set out_dir $build_dir/final
 file mkdir $out_dir
 

@@ -30,7 +30,7 @@ export TOP_PART_VIEW
 
 TOP_ENV := TOP_BUILD_DIR=$(TOP_BUILD)
 
-.PHONY: bumps-top synth-top floorplan-top place-top timing-top picture-top clock-top route-top eco-top final-top clean-top
+.PHONY: bumps-top synth-top floorplan-top place-top timing-top picture-top clock-top route-top eco-top tune-top final-top clean-top
 
 $(TOP_BUILD)/standin/atu_part.lef: flow/atu_top/part_standin.py
 	@mkdir -p $(@D)
@@ -130,8 +130,17 @@ $(TOP_BUILD)/eco/$(TOP).odb: $(TOP_BUILD)/route/$(TOP).odb flow/atu_top/eco.tcl
 
 eco-top: $(TOP_BUILD)/eco/$(TOP).odb
 
+# timing ECO: repair against the extracted parasitics, changed nets rerouted
+$(TOP_BUILD)/tune/$(TOP).odb: $(TOP_BUILD)/eco/$(TOP).odb flow/atu_top/tune.tcl flow/atu_top/extract.tcl
+	@mkdir -p $(@D)
+	$(TOP_ENV) FLOW_CORNERS="$(HOLD_CORNERS)" $(TOP_OPENROAD) flow/atu_top/tune.tcl > $(@D)/openroad.log 2>&1 \
+	  || { tail -20 $(@D)/openroad.log; exit 1; }
+	@grep "^tune:" $(@D)/openroad.log
+
+tune-top: $(TOP_BUILD)/tune/$(TOP).odb
+
 # final database, parasitics and GDS with the partitions' own
-$(TOP_BUILD)/final/$(TOP).odb: $(TOP_BUILD)/eco/$(TOP).odb flow/atu_top/final.tcl flow/atu_top/extract.tcl
+$(TOP_BUILD)/final/$(TOP).odb: $(TOP_BUILD)/tune/$(TOP).odb flow/atu_top/final.tcl flow/atu_top/extract.tcl
 	@mkdir -p $(@D)
 	$(TOP_ENV) $(TOP_OPENROAD) flow/atu_top/final.tcl > $(@D)/openroad.log 2>&1 \
 	  || { tail -20 $(@D)/openroad.log; exit 1; }
@@ -148,4 +157,4 @@ final-top: $(TOP_BUILD)/final/$(TOP).gds
 
 clean-top:
 	rm -rf $(TOP_BUILD)/synth $(TOP_BUILD)/floorplan $(TOP_BUILD)/place $(TOP_BUILD)/timing \
-	  $(TOP_BUILD)/clock $(TOP_BUILD)/global $(TOP_BUILD)/route $(TOP_BUILD)/eco $(TOP_BUILD)/final
+	  $(TOP_BUILD)/clock $(TOP_BUILD)/global $(TOP_BUILD)/route $(TOP_BUILD)/eco $(TOP_BUILD)/tune $(TOP_BUILD)/final

@@ -1,0 +1,125 @@
+# atu_top timing ECO on the repaired routing: repair against the extracted
+# parasitics, then only the changed nets routed again
+source [file dirname [info script]]/setup.tcl
+
+set out_dir $build_dir/tune
+file mkdir $out_dir
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* ICG* SDFL* DFFASRHQN* *_ASAP7_75t_SL}
+
+flow_load eco
+top_parasitics
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+
+# The fillers go and the global router follows the netlist from here on,
+# before any parasitics are set: the other way round the resizer stopped
+# on EST-0104.
+remove_fillers
+global_route -start_incremental
+
+# Extraction runs in a session of its own (see extract.tcl). Nets that the
+# repair changes get the placement estimate, every other net keeps the
+# extracted parasitics.
+set ::env(TOP_EXTRACT_STAGE) eco
+set ::env(TOP_EXTRACT_SPEF) $out_dir/before.spef
+exec openroad -exit -no_init -threads $::env(TOP_THREADS) $flow_dir/extract.tcl > $out_dir/extract.log 2>@1
+estimate_parasitics -placement
+foreach corner $flow_corners {
+  read_spef -corner $corner $out_dir/before.spef
+}
+
+# The SDC sets the port budgets from the mean clock arrival as it is read,
+# so it comes after the parasitics, as in sign-off.
+set ::clock_tree_built 1
+flow_read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+
+proc tune_summary {name} {
+  top_report $::out_dir $name {
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+  }
+}
+tune_summary before
+
+# instances and their nets before the repair
+set before {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+proc signal_net {net} {
+  return [expr {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}}]
+}
+
+# repair
+# Few endpoints miss after routing, so the repair is kept small and the
+# legalizer may move a cell by a few rows at most, to keep the rerouted
+# nets few.
+repair_timing -setup -setup_margin 5 -max_passes 10
+repair_timing -hold -hold_margin 5
+detailed_placement -max_displacement {200 40}
+check_placement -verbose
+tune_summary repaired
+
+# Every net of a new, resized or moved cell loses its wires.
+set dirty {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[signal_net $net]} {
+      dict set dirty [$net getName] $net
+    }
+  }
+}
+dict for {name net} $dirty {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "tune: [dict size $dirty] nets to route again"
+global_route -end_incremental
+
+# The router computes pin access only for the nets without wires, and can
+# stop with DRT-1231 when it later rips up an untouched net beside a
+# violation (run T9). That net then loses its wires too and the router
+# starts again.
+for {set attempt 0} {$attempt < 6} {incr attempt} {
+  if {![catch {detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter 20 -verbose 1} message]} {
+    break
+  }
+  if {![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    error "tune: router stopped: $message"
+  }
+  set split [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "tune: instance $inst_name from the router's message is not in the database"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+  puts "tune: DRT-1231 at $pin_name, net [$net getName] routed again"
+  global_route -start_incremental
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  global_route -end_incremental
+}
+if {$attempt == 6} {
+  error "tune: router stopped six times on pins without access"
+}
+
+filler_placement {FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_L FILLER*_ASAP7_75t_SL DECAP*_ASAP7_75t_SL}
+global_connect
+check_placement
+flow_save tune
