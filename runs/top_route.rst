@@ -546,6 +546,81 @@ that the change did not touch. The change is kept for its cause, the mux
 slew; one pair of probes does not show that the 10 ps of setup between
 them comes from it.
 
+T12: make signoff from a clean checkout, and a timing ECO
+---------------------------------------------------------
+
+T12 ran ``make signoff`` in a clean clone of 372b0fe, which chooses the
+partition's views in the top's own make and carries the shift-mode false
+paths and the partition clock pin buffers. The floorplan log now reads the
+routed partition's LEF::
+
+   [INFO ODB-0227] LEF file: build/atu_part/final/atu_part.lef, created 1 library cells
+
+The partition came out as in P7 and passes both sign-off runs (setup
++22.0 ps, hold +1.8 ps). The top's shift step needed 572 chain buffers on
+172 endpoints, global route had no overflow, and the detail step's estimate
+was +9.3 ps setup and +5.1 ps hold. Detailed routing reached 0 violations at
+iteration 31 in 58 minutes, where T8 took 2 h 56 min::
+
+   T12: 34451 15273 14473 3142 1186 666 497 334 228 198 137 51 44 37 28 23
+   T8:  35763 15383 15073 4128 2122 1514 1150 1000  823  754  572  531  430  324  209  198
+
+Route repair found nothing to do. The final stage read -28.88 ps, as
+sign-off did. Both top sign-off runs failed::
+
+   OPEN  slack   fail setup/func/SS: -0.028875 ns, lsu_req_addr[36] to u_req.entry_ahead2_word_q[16]$_DFFE_PP_/D; 10 of 10852 endpoints miss
+                 fail hold/func/FF: -0.004426 ns, req_data[471]$_DFF_P_/QN to req_cmp[473]$_DFF_P_/SI; 5 of 10843 endpoints miss
+   OPEN  electrical  fail slew/func/SS: 45 pins over; worst part_clock_buffer2310863/A 0.3877 ns
+   FAIL  crossings   fail unlisted/func: stage_data[2] (ring_clk) to scan_out[8] (clk)
+   FAIL  gatesim     fail final/test=directed: fails from seed3: ring_out carries valid 1 ... with nothing sent
+   OPEN  drc         fail rule/M4.W.3: 3770; fail rule/M5.S.1: 2 at (140.04, 0.04)
+
+Two of these were faults of our own files and are mended.
+
+* crossings: the top's ring-clock chain is stitched by placement, and its
+  last register was ``stage_data[2]`` here against ``stage_data[9]`` in T8.
+  The entry now names the ring stage registers as a whole.
+* gatesim: from the third random start the final netlist put a flit on
+  ``ring_out`` in ring cycle 2 of the power-on reset. The ring reset reaches
+  the mask on ``ring_out_valid`` through a two-flop synchronizer and the
+  top's reset register, so the output is unknown for three ring cycles, as
+  the interface says. The bench judged it from cycle 2; it now waits at
+  power-on as it already did after shift. The synthesized netlist passed
+  from the same start only because its random state differed.
+
+With both mended, ``signoff run --only gatesim,crossings,bench`` on T12's
+outputs passes (22 of 22 gatesim runs, 10 of 10 crossing items).
+
+Timing ECO
+~~~~~~~~~~
+
+The remaining slack misses are few and small, so a timing ECO stage now
+follows route repair (``flow/atu_top/tune.tcl``): it repairs against the
+extracted parasitics, with the SDC read after them, keeps the legalizer to
+a few rows, and routes again only the nets of new, resized or moved cells.
+If the router stops with DRT-1231 on an untouched net, as in T9, that net
+loses its wires too and the router starts again. On T12's routed top the
+first version repaired 10 setup and 5 hold endpoints, rerouted 16 nets, and
+the router went from 58 violations to 0 without stopping. The final stage
+then read +12.08 ps setup and +19.31 ps hold at SS.
+
+Sign-off of that top, in both configurations, passes every slack item and
+fails only because the pending rows for slack now cover nothing::
+
+   FAIL  slack   30 of 31 items passed
+         fail pending/*: nothing fails under the pending row atu_top:slack: remove the row
+
+Slew stayed at 45 pins over at SS (14 at TT and FF): the two partition
+scan clock buffers' inputs at up to 388 ps, a shift chain buffer, and logic
+inputs on long nets at up to 354 ps. The ECO stage therefore also repairs
+slew, with the scan controls' case taken off for that pass.
+
+.. image:: atu_top_route_t12.png
+   :width: 500
+
+The routed top of run T12 after its timing ECO, streamed to GDS with the
+partitions (``scripts/gds_png.py``).
+
 .. image:: atu_top_route_t8.png
    :width: 500
 

@@ -19,24 +19,23 @@ fill-bus band in the middle third, where no partition strap or wire runs.
 The design has 8 partitions, so 16 banks and 64 SRAMs (doc/plan.rst, Size and
 partition count).
 
-**Status: not signed off; RTL frozen.** The partition passes the full
-`signoff` run in both modes, again from a clean checkout by `make signoff`
-(run T10, with run P7's setup +22.0 ps and hold +1.8 ps). The top's latest
-sign-off is run T8's. Grid, routing, LVS, IR, power, clocks, crossings,
-equivalence and the bench on the final netlist pass there, and four checks
-miss. Setup misses by 35.0 ps in func at SS (35 endpoints), one scan chain
-input misses shift hold by 24.5 ps at FF, 211 pins exceed the slew limit,
-and the DRC deck finds M5.S.1 at the clk pin and M4.W.3 at the SRAMs' pins,
-the latter a fault of the command (signoff/pending). Flat timing of the
-whole hierarchy now gives figures (run T8): setup -6.0 ps in func at SS, and
-shift hold misses of up to 31.0 ps that the partition's timing model hides.
-A timing ECO on the routed top stopped in the router (run T9). The global
-route step now repairs the scan enable tree's slew, which the resizer had
-skipped as a constant; that change has been run through global route only. The
-top's clean rebuild (run T10) was still in detailed routing when this
-record was written. The RTL is frozen from this pass (doc/plan.rst, RTL
-freeze), declared at commit 009331b with the RTL as last changed at
-aea89fc. No run since then has called for an RTL change.
+**Status: not signed off; RTL frozen.** The latest clean-checkout `make
+signoff` (run T12, commit 372b0fe) built both levels to GDS and ran every
+check and own script. The partition passes sign-off in both modes (setup
++22.0 ps, hold +1.8 ps). The top's two runs failed on slack (setup -28.9 ps
+in func at SS on 10 endpoints, hold -4.4 ps at FF on 5 chain links), slew
+(45 pins at SS), DRC (M4.W.3 at the SRAMs' pins, a fault of the command, and
+M5.S.1 at the clk pin), and on two faults of our own files, the bench's
+power-on check of `ring_out` and a scan-end crossing entry. Both are mended
+and pass on T12's outputs. A timing ECO stage now follows route repair; on
+T12's routed top it closed setup and hold in both sign-off configurations
+(run T12, ECO), which leaves slew, M5.S.1, the tool's M4.W.3 and the flat
+timing's shift hold misses. The ECO stage and the scan clock repair at the
+clock stage have not yet been through a clean `make signoff`. Runs T10 and
+T11 had laid out the top against the partition's stand-in views, a make
+fault now fixed (runs/top_route.rst). The RTL is frozen from this pass
+(doc/plan.rst, RTL freeze), declared at commit 009331b with the RTL as last
+changed at aea89fc. No run since then has called for an RTL change.
 
 ## Targets and results
 
@@ -46,22 +45,22 @@ aea89fc. No run since then has called for an RTL change.
 | Response latency | at most 10 cycles | 9 | every bench run with uncontended ops |
 | Bench coverage | 90% of lines and branches | 100% (522 lines, 207 branches; partition 332 and 172) | `signoff --only coverage`, in CI |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20; partition 26 of 30 and 18 of 20 | `signoff --only mutants`, in CI |
-| Partition sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS in both configurations | run P7; again from a clean checkout (runs T7, T10) |
-| Partition setup and hold, SS and FF, both modes | met | setup +22.0 ps, hold +1.8 ps (worst of both modes and corners); +21.3 and +2.1 ps in T7's clean rebuild, +22.0 and +1.8 ps in T10's | runs P7, T7, T10 |
+| Partition sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS in both configurations | run P7; again from a clean checkout (runs T7, T10, T12) |
+| Partition setup and hold, SS and FF, both modes | met | setup +22.0 ps, hold +1.8 ps (worst of both modes and corners); the same in T10's and T12's clean rebuilds | runs P7, T10, T12 |
 | Partition outline | 53%, aspect 1.4:1 | 53.1% after placement, 1.400 (107.73 x 76.95 um) | run P7 |
 | Partition static IR drop | 0.8% (share of the 3% at 1.25x load) | 0.64% in func, 0.21% in shift | run P7 |
 | Partition power, func and shift | | 19.47 mW (FP32 workload), 5.02 mW (shift) | run P7 |
 | SRAM power | within 5% of 2.5 mW an access | 4.36 mW at 1.80 accesses a cycle (3.1% under) | `make check-sram-power-part`, run P7 |
-| SLVT share | at most 32% of cells | 0% in the partition (run P7); 0.40% in the final top (146 of 36,604 cells) | `make check-cells-part check-cells-top` |
-| Hold buffers | under 8% of cell area, both modes | partition 3.28% (751 buffers, run P7); final top 7.41% over both modes (5,084 buffers, 1,966 of them the shift delay chains, run T8) | `make check-cells-part check-cells-top` |
-| Top setup and hold, SS and FF, both modes | met | sign-off: setup -35.0 ps in func at SS (35 of 10,852 endpoints, TNS -273.8 ps); shift hold -24.5 ps at FF on one chain input, every other hold met | run T8 (`signoff`, timed with the partition's Liberty views) |
-| Flat timing of the hierarchy, SS and FF, both modes | met | func SS setup -6.0 ps, hold +13.8 ps; func FF met; shift hold -23.9 ps at SS and -31.0 ps at FF (ring links into `gen_part[0].u_part`) | run T8 outputs, `make flat-timing` (stitched SPEF) |
+| SLVT share | at most 32% of cells | 0% in the partition (run P7); 0.39% in the final top (137 of 35,079 cells) | `make check-cells-part check-cells-top`, run T12 with the ECO |
+| Hold buffers | under 8% of cell area, both modes | partition 3.28% (751 buffers, run P7); final top 5.44% over both modes (3,469 buffers, 572 of them shift delay chains) | `make check-cells-part check-cells-top`, run T12 with the ECO |
+| Top setup and hold, SS and FF, both modes | met | met in both configurations after the timing ECO (final stage +12.1 ps setup, +19.3 ps hold at SS); before it setup -28.9 ps in func at SS (10 endpoints) and hold -4.4 ps at FF (5 chain links) | run T12 (`signoff`, timed with the partition's Liberty views) |
+| Flat timing of the hierarchy, SS and FF, both modes | met | before the ECO: func SS setup -14.0 ps, hold +12.7 ps; func FF hold -4.4 ps; shift hold -6.9 ps at SS and -9.3 ps at FF, on D pins inside `gen_part[4].u_part` that shift does not sample | run T12, `make flat-timing` (stitched SPEF) |
 | Skew at port registers | `signoff` clocks bounds (55.6 ps on clk) | partition: clk 11.7 ps over 245 port registers (mean insertion 266 ps at SS), ring 1.7 ps, scan 119 ps; top: clk 24.8 ps over 1,972 (537 ps), ring 2.7 ps, scan_clk_g0 175 ps | runs T10 (partition), T8 (top), `signoff` clocks |
 | Channels between partitions | at most 10 um | 5.0 um | `make check-top-floorplan` |
-| Top static IR drop | 1.6% | func 0.75% (VDD) and 0.74% (VSS); shift 0.43% and 0.46% | run T8 (`signoff` ir) |
-| DRC and LVS | clean | partition clean (runs P7, T7, T10); top LVS passes in both configurations; top DRC misses on M5.S.1 (2 markers at the clk pin) and M4.W.3 (3,770 markers, all on the grid's vias onto the SRAM pins, a fault of the command; `make check-sram-pin-vias` stands in and passes) | run T8 |
-| Scan shift through every chain | every chain flushes | partition 2 x 1,086 flops (final netlist); final top with the final partition, four staggered groups: 8 x 2,172, 2,290 and 2,289 | `make scan-sim-part scan-sim-top`, run T8 |
-| Four-state run after reset | no control output unknown | passes on the RTL and on the final top with the final partition netlist (no X on a control output, 180 responses, 81 ring reads) | `make xprop-rtl xprop-netlist`, run T8 |
+| Top static IR drop | 1.6% | func 0.74%, shift 0.46% (worst rail) | run T12 (`signoff` ir) |
+| DRC and LVS | clean | partition clean (runs P7, T7, T10, T12); top LVS passes in both configurations; top DRC misses on M5.S.1 (2 markers at the clk pin) and M4.W.3 (3,770 markers, all on the grid's vias onto the SRAM pins, a fault of the command; `make check-sram-pin-vias` stands in and passes) | runs T8, T12 |
+| Scan shift through every chain | every chain flushes | partition 2 x 1,086 flops (final netlist); final top with the final partition, four staggered groups: 8 x 2,172, 2,290 and 2,289 | `make scan-sim-part scan-sim-top`, runs T8, T12 |
+| Four-state run after reset | no control output unknown | passes on the RTL and on the final top with the final partition netlist (no X on a control output, 180 responses, 81 ring reads) | `make xprop-rtl xprop-netlist`, runs T8, T12 |
 
 Figures come from the runs listed in `runs/runs.rst`, made at the commit that
 carries them; sign-off figures per run are in `runs/signoff.csv`. Paths that
@@ -109,7 +108,7 @@ whole hierarchy at SS and FF in both modes. It takes a few hours.
 
 Stage targets: `make synth-part floorplan-part place-part clock-part
 route-part final-part` and `make synth-top floorplan-top place-top clock-top
-route-top eco-top final-top` (`eco-top` is the top's route repair); `make bench`, `make model` (the Murphi models, outside
+route-top eco-top tune-top final-top` (`eco-top` is the top's route repair, `tune-top` its timing ECO); `make bench`, `make model` (the Murphi models, outside
 CI) and `scripts/sim_sizes.sh` (the bench at 6 and 7 partitions). Build
 outputs go to `build/`.
 
@@ -118,36 +117,29 @@ outputs go to `build/`.
 `signoff/pending` lists every check that still fails or has not run, with
 its figure and cause. Beyond it:
 
-- The top's timing. A repair of the routed top stopped in the router
-  (DRT-1231 on a pin of an untouched net, run T9), and a 60 ps setup margin
-  at global route gained nothing there (+21.4 ps against T8's +22.4 ps),
-  against the 57 ps that extraction cost T8's worst paths.
-- The partitions' clock pins see 270 to 470 ps of slew at SS behind long
-  wires and the BUFx2 port buffer of `scan_clk_g0` (run T8). A buffer
-  beside each pin fixes that, but the shift delay chains on the lane
-  request ports' paths into the request stage grew by over 1,000 buffers
-  and the hold buffers reached 8.19% of cell area (run T9), so it is not in
-  the flow yet.
-- The clean rebuild of the top (run T10, with the south-edge rail vias at
-  the floorplan) converged more slowly in detailed routing than T8 (1,641
-  violations after 16 iterations against T8's 198) and had not finished when this
-  record was written.
-- Flat timing of the whole hierarchy (run T8, each partition copy's SPEF
-  stitched into the top's) misses where sign-off, which times the
-  partitions by their Liberty models, does not look: shift hold -23.9 ps at
-  SS and -31.0 ps at FF on the ring links from the top into
-  `gen_part[0].u_part`, whose `scan_clk` pin sees 468 ps of slew behind the
-  BUFx2 input buffer of `scan_clk_g0`. Its func setup at SS is -6.0 ps.
+- The timing ECO stage (`flow/atu_top/tune.tcl`) and the scan clock repair
+  at the clock stage were run on T12's databases only, by hand, and not yet
+  by a clean `make signoff`. The ECO's second version, which also repairs
+  slew, reroutes over a hundred nets where the first rerouted 16.
+- Slew: 45 pins over the limit at SS after extraction (run T12), the
+  partitions' scan clock buffer inputs at up to 388 ps and logic inputs on
+  long nets at up to 354 ps.
+- Flat timing of the whole hierarchy (run T12, each partition copy's SPEF
+  stitched into the top's) misses shift hold by 6.9 ps at SS and 9.3 ps at
+  FF on the request registers' paths into `gen_part[4].u_part`'s bank
+  registers. They end on D pins, which shift does not sample, but the flat
+  run times them through the kit's unconditioned hold arc; the top's own
+  constraints cannot name pins inside the partition.
+- The lane request ports' setup is the top's critical timing: the load
+  enable of over 500 entry registers fans out from `lsu_req_valid` through
+  four buffer levels, against registers clocked about 78 ps before the mean
+  arrival that the port budget counts from (runs T11, T12).
 - The top's DRC finds M4.W.3 at the grid's vias onto the SRAMs' 96 nm M4
   supply pins. The partition's own sign-off run draws its black-box SRAMs as
   their pins and passes on the same shapes, but the top's run does not draw
   the SRAMs nested in the partition, so the via shapes stand alone there. This
-  is listed as a fault of the command, and `make check-sram-pin-vias` (every
-  one of the 2,112 vias lies on an SRAM pin) stands in for it.
-- The top's hold buffers take 7.41% of its cell area over both modes, close
-  to the 8% target: the top's tree reached its own flip-flops at up to
-  606 ps against about 232 ps at the partitions' pins (run T5), and the shift
-  delay chains add 1,966 buffers.
-- The partition rebuilt from a clean checkout in run T7 came out 0.7 ps of
-  setup apart from run P7, and T10's rebuild gives P7's slacks again; the
-  cause of the difference is not known.
+  is listed as a fault of the command (again in run T12), and `make
+  check-sram-pin-vias` (every one of the 2,112 vias lies on an SRAM pin)
+  stands in for it.
+- M5.S.1 at the clk pin (runs T8, T12), a 12 nm notch between the pin and
+  the router's access via.
