@@ -207,9 +207,9 @@ run P5), so their netlists were not equal to the RTL.
    * - T12
      - both
      - clean checkout 372b0fe, ``make signoff``: both levels to GDS, all four sign-off runs and the own scripts (partition SIGNOFF PASS; top FAIL on slack, slew, DRC, gatesim and crossings, the last two faults of the bench and a crossing entry, mended after); then the timing ECO stage by hand on the routed top and both top sign-off runs again
-     - partition +22.0 (sign-off); top -28.9 (sign-off, func SS), +12.1 after the ECO (final stage), slack items all pass
+     - partition +22.0 (sign-off); top -28.9 (sign-off, func SS), +12.1 after the ECO (sign-off)
      - top -161.9; 0 after the ECO
-     - partition +1.8; top -4.4 (FF, 5 chain links), met after the ECO; shift chains 572 buffers on 172 endpoints
+     - partition +1.8; top -4.4 (FF, 5 chain links), +1.8 after the ECO (sign-off); shift chains 572 buffers on 172 endpoints
      - 0
      - 0 router violations (iteration 31, 58 min); ECO reroute 0; sign-off DRC: 3,770 M4.W.3 (tool), 2 M5.S.1
      - partition 2,143; top 4,923 (hold buffers 5.44% of it after the ECO)

@@ -604,16 +604,41 @@ first version repaired 10 setup and 5 hold endpoints, rerouted 16 nets, and
 the router went from 58 violations to 0 without stopping. The final stage
 then read +12.08 ps setup and +19.31 ps hold at SS.
 
-Sign-off of that top, in both configurations, passes every slack item and
-fails only because the pending rows for slack now cover nothing::
+Sign-off of that top, in both configurations, passes every slack item
+(setup +12.1 ps, hold +1.8 ps, worst of both modes and corners), gatesim
+and crossings, and fails on slack only because the pending rows for slack
+then covered nothing (they are removed)::
 
    FAIL  slack   30 of 31 items passed
          fail pending/*: nothing fails under the pending row atu_top:slack: remove the row
 
+With the rows removed, ``signoff run --only slack,electrical`` on the same
+outputs gives::
+
+   PASS  slack        30 of 30 items passed
+   figures: period_ns=1.111 setup_slack_ns=0.012081 hold_slack_ns=0.001831
+
+Flat timing on the ECO's outputs meets func at SS (setup +22.0 ps, hold
++12.7 ps) and FF (hold +6.2 ps; before the ECO -14.0 ps setup at SS and
+-4.4 ps hold at FF). Shift hold still misses by 6.9 ps at SS and 9.3 ps at
+FF, from the top's request registers into ``gen_part[4].u_part``'s bank
+registers. Those paths end on D pins, which shift does not sample, and
+the flat run times them through the kit's unconditioned hold arc; the
+top's own shift constraints cannot name pins inside the partition, and the
+partition's sign-off passes with its own.
+
 Slew stayed at 45 pins over at SS (14 at TT and FF): the two partition
 scan clock buffers' inputs at up to 388 ps, a shift chain buffer, and logic
-inputs on long nets at up to 354 ps. The ECO stage therefore also repairs
-slew, with the scan controls' case taken off for that pass.
+inputs on long nets at up to 354 ps. A second version of the ECO also
+repaired slew, with the scan controls' case taken off for that pass. It
+found 25 slew violations, inserted 19 buffers and left 106 nets to route
+again, and the router converged slowly around the new buffers::
+
+   7290 2063 1612 772 485 421 262 214 163 149
+
+It was stopped after ten iterations, and the stage keeps to timing. Slew
+stays open; the scan clock repair at the clock step (already in the flow,
+not in T12) takes the two scan clock buffer inputs out of the list.
 
 .. image:: atu_top_route_t12.png
    :width: 500

@@ -53,8 +53,8 @@ changed at aea89fc. No run since then has called for an RTL change.
 | SRAM power | within 5% of 2.5 mW an access | 4.36 mW at 1.80 accesses a cycle (3.1% under) | `make check-sram-power-part`, run P7 |
 | SLVT share | at most 32% of cells | 0% in the partition (run P7); 0.39% in the final top (137 of 35,079 cells) | `make check-cells-part check-cells-top`, run T12 with the ECO |
 | Hold buffers | under 8% of cell area, both modes | partition 3.28% (751 buffers, run P7); final top 5.44% over both modes (3,469 buffers, 572 of them shift delay chains) | `make check-cells-part check-cells-top`, run T12 with the ECO |
-| Top setup and hold, SS and FF, both modes | met | met in both configurations after the timing ECO (final stage +12.1 ps setup, +19.3 ps hold at SS); before it setup -28.9 ps in func at SS (10 endpoints) and hold -4.4 ps at FF (5 chain links) | run T12 (`signoff`, timed with the partition's Liberty views) |
-| Flat timing of the hierarchy, SS and FF, both modes | met | before the ECO: func SS setup -14.0 ps, hold +12.7 ps; func FF hold -4.4 ps; shift hold -6.9 ps at SS and -9.3 ps at FF, on D pins inside `gen_part[4].u_part` that shift does not sample | run T12, `make flat-timing` (stitched SPEF) |
+| Top setup and hold, SS and FF, both modes | met | met in both configurations after the timing ECO: setup +12.1 ps, hold +1.8 ps (worst of both modes and corners); before it setup -28.9 ps in func at SS (10 endpoints) and hold -4.4 ps at FF (5 chain links) | run T12 (`signoff`, timed with the partition's Liberty views) |
+| Flat timing of the hierarchy, SS and FF, both modes | met | func met (SS setup +22.0 ps, hold +12.7 ps; FF hold +6.2 ps); shift hold -6.9 ps at SS and -9.3 ps at FF, on D pins inside `gen_part[4].u_part` that shift does not sample | run T12 after the ECO, `make flat-timing` (stitched SPEF) |
 | Skew at port registers | `signoff` clocks bounds (55.6 ps on clk) | partition: clk 11.7 ps over 245 port registers (mean insertion 266 ps at SS), ring 1.7 ps, scan 119 ps; top: clk 24.8 ps over 1,972 (537 ps), ring 2.7 ps, scan_clk_g0 175 ps | runs T10 (partition), T8 (top), `signoff` clocks |
 | Channels between partitions | at most 10 um | 5.0 um | `make check-top-floorplan` |
 | Top static IR drop | 1.6% | func 0.74%, shift 0.46% (worst rail) | run T12 (`signoff` ir) |
@@ -119,13 +119,14 @@ its figure and cause. Beyond it:
 
 - The timing ECO stage (`flow/atu_top/tune.tcl`) and the scan clock repair
   at the clock stage were run on T12's databases only, by hand, and not yet
-  by a clean `make signoff`. The ECO's second version, which also repairs
-  slew, reroutes over a hundred nets where the first rerouted 16.
+  by a clean `make signoff`. A version of the ECO that also repaired slew
+  rerouted 106 nets where the timing repair alone rerouted 16, and its
+  router still had 149 violations after ten iterations, so it was stopped.
 - Slew: 45 pins over the limit at SS after extraction (run T12), the
   partitions' scan clock buffer inputs at up to 388 ps and logic inputs on
   long nets at up to 354 ps.
-- Flat timing of the whole hierarchy (run T12, each partition copy's SPEF
-  stitched into the top's) misses shift hold by 6.9 ps at SS and 9.3 ps at
+- Flat timing of the whole hierarchy (run T12 after the ECO, each partition
+  copy's SPEF stitched into the top's) meets func timing and misses shift hold by 6.9 ps at SS and 9.3 ps at
   FF on the request registers' paths into `gen_part[4].u_part`'s bank
   registers. They end on D pins, which shift does not sample, but the flat
   run times them through the kit's unconditioned hold arc; the top's own
