@@ -217,7 +217,7 @@ its delay chains (8 of 2,172 flip-flops in four staggered groups, 2,290 and
 leaves no control output unknown after reset (180 responses, 81 ring reads).
 
 T8: detailed route finished, route repair and the first top sign-off
-------------------------------------------------------------------
+--------------------------------------------------------------------
 
 T8 took T7's databases up to global route (clean checkout 0e9de4b) and ran
 the detailed-route step again at commit 7ec6465, which gives the router ten
