@@ -426,7 +426,7 @@ are a 12 nm notch between the clk pin and the M5 of the router's access
 via on the same net beside it.
 
 T10: make signoff from a clean checkout
---------------------------------------
+---------------------------------------
 
 T10 ran ``make signoff`` in a clean clone of 755a428 with ``build/`` empty.
 The partition was rebuilt to GDS and both its sign-off runs pass, with run
