@@ -29,7 +29,7 @@ M5.S.1 at the clk pin), and on two faults of our own files, the bench's
 power-on check of `ring_out` and a scan-end crossing entry. Both are mended
 and pass on T12's outputs. A timing ECO stage now follows route repair; on
 T12's routed top it closed setup and hold in both sign-off configurations
-(run T12, ECO), which leaves slew, M5.S.1, the tool's M4.W.3 and the flat
+(setup +12.1 ps, hold +1.8 ps), which leaves slew, M5.S.1, the tool's M4.W.3 and the flat
 timing's shift hold misses. The ECO stage and the scan clock repair at the
 clock stage have not yet been through a clean `make signoff`. Runs T10 and
 T11 had laid out the top against the partition's stand-in views, a make
