@@ -250,8 +250,12 @@ set half_width [expr {$die_width / 2}]
 set strap_spans [top_south_strap_spans]
 puts "pins: [llength $strap_spans] M5 straps at the south edge left out"
 # clk on the M5 track nearest the centre that is clear of every strap
+# The tracks lie 12 nm off the 48 nm grid. A pin between two tracks got
+# the router's access via half over its edge, which left a 12 nm notch
+# (M5.S.1 in runs T8 and T12).
 set m5_pitch 0.048
-set clk_x [expr {round($half_width / $m5_pitch) * $m5_pitch}]
+set m5_offset 0.012
+set clk_x [expr {$m5_offset + round(($half_width - $m5_offset) / $m5_pitch) * $m5_pitch}]
 for {set step 0} {$step < 100} {incr step} {
   set clear 1
   foreach span $strap_spans {
