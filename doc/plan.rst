@@ -159,6 +159,13 @@ and without these false paths the timer asks for hold buffers on D pins that
 shift never samples, on the same paths that set the lane ports' setup in
 ``func``. The functional constraints treat the chain ports the same way.
 
+The flat timing run of the whole hierarchy sees the partitions' registers
+behind those ports, where the top's constraints cannot name them. There, in
+shift, the D pin of every scan flip-flop is a false endpoint. The script first
+checks that the case analysis on ``scan_en`` holds each flop's SE at 1, since
+with SE at 1 the kit's next-state function no longer depends on D, and it
+stops on any flop where it does not.
+
 Crossings between ``clk`` and ``ring_clk`` are only in ``atu_ring_node``. Mode
 bits cross from ring to core, and counter snapshots from core to ring, by
 two-phase (toggle) request and acknowledge handshakes with held data. Each side

@@ -121,6 +121,33 @@ foreach part $parts {
 puts "partition copies: [join $parts {, }]"
 puts "instances: [llength [get_cells -hierarchical *]]"
 
+# shift: scan flops' D pins
+# With SE at 1 the kit's scan flop loads SI alone (its next state is !SI),
+# but it times D through a hold arc without a condition. In shift, the D
+# pin of each scan flop whose SE the scan_en case analysis holds at 1 is
+# made a false endpoint, as the top's shift constraints do for its
+# functional ports. A scan flop whose SE is not held at 1 stops the run.
+set shift_d_pins {}
+if {$mode eq "shift"} {
+  run_clean "set_case_analysis on scan_en" {set_case_analysis 1 [get_ports scan_en]}
+  set free {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {
+    set name [get_full_name $cell]
+    if {[sta::pin_sim_logic_value [get_pins $name/SE]] eq "1"} {
+      lappend shift_d_pins [get_pins $name/D]
+    } else {
+      lappend free $name
+    }
+  }
+  if {[llength $free]} {
+    fail "[llength $free] scan flops with SE not held at 1 in shift: [join [lrange $free 0 9] {, }]"
+  }
+  if {[llength $shift_d_pins] == 0} {
+    fail "no scan flops found"
+  }
+  puts "shift: [llength $shift_d_pins] scan flop D pins are false endpoints"
+}
+
 # parasitics: the top's and the partition's for each copy, stitched into
 # one flat SPEF. STA keeps one parasitic network a net and times a net that
 # crosses into a partition from the top's part alone, so read one level at a
@@ -198,6 +225,9 @@ if {!$debug && [llength $missing] > $max_unannotated} {
 set ::clock_tree_built 1
 run_clean "read_sdc $sdc" [list read_sdc $sdc]
 set_propagated_clock [all_clocks]
+if {[llength $shift_d_pins]} {
+  run_clean "set_false_path on scan flop D pins" {set_false_path -to $::shift_d_pins}
+}
 read_parasitics
 
 # reports

@@ -44,9 +44,10 @@ flat-timing:
 	  --modes "$(FLAT_MODES)" --max-unannotated $(FLAT_MAX_UNANNOTATED) --out build/flat
 
 # A top that does not link, a missing partition SPEF and a partition SPEF
-# without one of its nets must each fail.
+# without one of its nets must each fail, and so must a shift run in which
+# one scan flop's SE is not held by scan_en.
 test-flat-timing:
-	@rm -rf build/flat/bad_unlinked build/flat/bad_missing build/flat/bad_unannotated
+	@rm -rf build/flat/bad_unlinked build/flat/bad_missing build/flat/bad_unannotated build/flat/bad_shift_enable
 	@for level in top part; do \
 	  dir=build/flat/bad_unlinked/atu_$$level; mkdir -p $$dir/layout $$dir/parasitics; \
 	  cp tests/cases/bad_flat_unlinked_$$level.v $$dir/layout/final.v; touch $$dir/parasitics/SS.spef; \
@@ -67,3 +68,17 @@ test-flat-timing:
 	    echo "flat_timing.sh rejected $$name as it should:"; grep -m 1 "^FLAT FAIL func_SS" $$dir/run.log; \
 	  fi; \
 	done
+	@dir=build/flat/bad_shift_enable; \
+	for level in top part; do \
+	  mkdir -p $$dir/atu_$$level/layout $$dir/atu_$$level/parasitics; \
+	  cp tests/cases/bad_flat_shift_enable_$$level.v $$dir/atu_$$level/layout/final.v; \
+	  touch $$dir/atu_$$level/parasitics/SS.spef; \
+	done; \
+	if scripts/flat_timing.sh --top-out $$dir/atu_top --part-out $$dir/atu_part --corners SS --modes shift \
+	  --max-unannotated 0 --out $$dir/run > $$dir/run.log 2>&1; then \
+	  echo "flat_timing.sh passed the bad case shift_enable"; exit 1; \
+	elif ! grep -q "^FLAT FAIL shift_SS: 1 scan flops with SE not held at 1 in shift: gen_part.3..u_part/u_flop$$" $$dir/run.log; then \
+	  tail -5 $$dir/run.log; echo "flat_timing.sh failed on shift_enable for another reason"; exit 1; \
+	else \
+	  echo "flat_timing.sh rejected shift_enable as it should:"; grep -m 1 "^FLAT FAIL shift_SS" $$dir/run.log; \
+	fi
