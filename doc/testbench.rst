@@ -154,8 +154,12 @@ Runs
        two ``MODE`` writes that pass the top node while the core is in reset
        (the first beat after ``lsu_req_ready`` rises, the probes and the
        ``MODE`` read back must all show the second), and snapshots in flight
-       across a core reset.
-     - Core reset alone, DR-3, DR-5
+       across a core reset. Then a core reset with every bank idle, after
+       which both halves of row 0 of every bank must read back as stored,
+       and 27 core resets during which every partition's ``MODE`` goes from
+       counting off to counting on (see Mutants).
+     - Core reset alone, SRAM contents and partition counters across a core
+       reset, DR-3, DR-5
    * - ``+test=reset_ring``
      - Ring resets of the minimum length in mid-traffic, flits offered
        during the reset, and one to three ``MODE`` writes followed by a ring
@@ -387,8 +391,9 @@ Results
 -------
 
 Measured by the sign-off bench check (``signoff run signoff/atu_top.toml
---only bench``) on the full design with 16 banks: Verilator 5.046, the
-check's own build of the bench, three runs at a time. The cycles are core
+--only bench,mutants,coverage -j 4``) on the full design with 16 banks:
+Verilator 5.046, the check's own build of the bench, with the coverage and
+mutants checks running beside it. The cycles are core
 cycles. The ``shift`` run adds 5,600 group cycles (28 us) with the core clock
 stopped.
 
@@ -401,27 +406,27 @@ stopped.
      - Result
    * - ``test=directed``
      - 38,438
-     - 0.89
+     - 1.21
      - pass
    * - ``test=random,seed=1``
      - 7,719
-     - 0.20
+     - 0.26
      - pass
    * - ``test=random,seed=2``
      - 7,809
-     - 0.15
+     - 0.13
      - pass
    * - ``test=same_address``
      - 5,524
-     - 0.09
+     - 0.16
      - pass
    * - ``test=workload``
      - 2,224
-     - 0.04
+     - 0.07
      - pass, ``lane_ops_per_cycle`` 8.00, ``latency_cycles`` 9
    * - ``test=reset_core``
-     - 8,780
-     - 0.14
+     - 34,032
+     - 0.55
      - pass
    * - ``test=reset_ring``
      - 3,528
@@ -429,23 +434,24 @@ stopped.
      - pass
    * - ``test=reset_both``
      - 45,142
-     - 0.68
+     - 0.69
      - pass
    * - ``test=shift``
      - 1,815
-     - 0.25
+     - 0.18
      - pass, no chain at the ports of the RTL
    * - ``test=ring``
      - 30,893
-     - 0.63
+     - 0.44
      - pass
    * - ``test=model_cases``
      - 956
-     - 0.01
+     - 0.02
      - pass
 
-Every run reports ``latency_cycles`` 9. The eleven runs take 3.1 s of wall
-time together, and the whole bench check 137 s, most of it the build. The
+Every run reports ``latency_cycles`` 9. The eleven runs take 3.8 s of wall
+time together (the check's ``rtl_simulation_s`` is 3.6 s, against its budget
+of 40 s), and the whole bench check 401 s, most of it the build. The
 snapshot case at the end of ``reset_core`` reads busy 1 after the ``SNAP``
 write and zeros in every counter after the core reset, as the specification
 requires.
@@ -490,14 +496,18 @@ No code is excluded. With all eleven runs at 8 partitions:
    * - ``atu_top``
      - 100 % (522 of 522)
      - 100 % (207 of 207)
-     - 142
+     - 402
    * - ``atu_part``
      - 100 % (332 of 332)
      - 100 % (172 of 172)
-     - 152
+     - 427
 
-Both lists of uncovered lines are empty. The mutation draw after the
-``shift`` run was added is unchanged, and every run passes with no mutant on:
+Both lists of uncovered lines are empty. The check times are from runs with
+``--only bench,mutants,coverage -j 4``, in which the three checks build at
+the same time. The mutation draw is the default one of sign-off 1.6d, and
+every run passes with no mutant on. With the row 0 and ``MODE`` checks in
+``reset_core`` the partition's draw went from 26 of 30 and 18 of 20 to the
+figures below (see Mutants), and the top's is unchanged:
 
 .. list-table::
    :header-rows: 1
@@ -509,11 +519,104 @@ Both lists of uncovered lines are empty. The mutation draw after the
    * - ``atu_top``
      - 28 of 30
      - 19 of 20
-     - 412
+     - 609
    * - ``atu_part``
-     - 26 of 30
-     - 18 of 20
-     - 204
+     - 28 of 30
+     - 19 of 20
+     - 493
+
+Mutants
+-------
+
+The sign-off's mutants check draws 30 mutants over all modules and 20 in
+control logic at each level. In the partition's draw the partition copy
+under test is ``gen_part[0]``, so its ring node is node 0 and its banks are
+banks 0 and 1. Three survivors of that draw are caught by ``reset_core``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant (partition draw)
+     - What changes at the ports
+     - Caught by
+   * - 18, reset value of bank 0's ``e3_write`` inverted
+       (``rtl/atu_bank.sv:231``)
+     - The bank's idle pipeline writes its own row 0 when a core reset ends,
+       so word 0x0000 reads 0 afterwards.
+     - The row 0 read-back after the core reset with the banks idle.
+   * - 16, ``mode_pending_q`` never cleared by a launch
+       (``rtl/atu_ring_node.sv:153``)
+     - The node sends ``MODE`` over and over. A transfer sent just before
+       the node sees a core reset is taken by the core after the reset, so
+       the ``MODE`` from before the reset applies for a ring cycle or two.
+     - The sweep of 27 core resets: with counting off before the reset,
+       the first op of bank 0 and of bank 1 after ``lsu_req_ready`` rises
+       is not counted.
+   * - 91, a launch no longer held off by ``core_rst_seen``
+       (``rtl/atu_ring_node.sv:142``)
+     - The node sends ``MODE`` while it sees the core in reset, and the core
+       takes that old copy when the reset ends.
+     - As mutant 16.
+
+The sweep relies on this reading of the specification. After a core reset
+the core side of a node may run on the reset value of ``MODE`` until the
+copy that the node sends again has landed, but never on a ``MODE`` from
+before the reset, because the node sends its ``MODE`` again after the reset.
+Both the reset value and the new ``MODE`` count, so every op must be counted.
+The copy of partition 0 lands after ``lsu_req_ready`` rises only when a
+ring edge falls between the top's and the partition's end of reset, which
+is two core cycles apart. With the mutants put into a copy of the RTL by
+hand, 4 of the 27 resets show mutant 16 and 6 show mutant 91, each time as
+a count one short in bank 0 and in bank 1.
+
+These survivors remain, because no port behaviour that the specification
+defines differs:
+
+- Partition 2, ``mode_idle`` stuck at 1 (``rtl/atu_ring_node.sv:141``). The
+  node may start a transfer before the acknowledge of the last one is back.
+  Outside a core reset the core takes every transfer within 3 core cycles,
+  well inside one ring cycle, so no transfer is overtaken and a ``MODE``
+  write made during an open transfer only lands one or two ring cycles
+  sooner. The specification bounds the landing time from above only. Two
+  transfers sent while the core is in reset cancel each other, and the copy
+  sent again after the reset carries the current ``MODE``, as without the
+  mutant.
+- Partition 105, bank 1's ``r1_valid`` not reset (``rtl/atu_bank.sv:70``).
+  In the first cycle of a core reset R1 then takes the valid bit of R0, but
+  E1 is reset in the next cycle and drops the op. Only a core reset of a
+  single cycle at the partition would let the op through, and the minimum
+  of 48 core cycles at ``rst_n`` reaches the partition through the top's
+  synchronizer and the spine with about the same length.
+- Partition 9, ``scan_en_n`` stuck at 1 at pin A2 of partition 0's core
+  clock multiplexer (``rtl/atu_clk_mux.sv:17``). The core clock becomes
+  ``clk`` OR ``scan_clk`` while ``scan_en`` is high and is unchanged in
+  functional mode and in capture. The bench holds ``clk`` low through every
+  shift, and then nothing differs. If ``clk`` ran during a shift, only the
+  core flip-flops of partition 0 would see extra edges. The RTL has no
+  chains (every ``scan_out`` is tied low until placement stitches them),
+  the SRAMs are not clocked while ``scan_en`` is high, and every flip-flop
+  is undefined after a shift until both resets clear it.
+- Top 8, ``scan_clk`` inverted at pin B1 of partition 0's ring clock
+  multiplexer (``rtl/atu_clk_mux.sv:17``). Partition 0's ring flip-flops run
+  on the falling edge of ``scan_clk_g0`` while ``scan_en`` is high, and get
+  one more edge as ``scan_en`` rises with the shift clock low. For the
+  reasons of mutant 9 no port differs, and the ring reset after the shift
+  clears every ring register.
+- Top 14, the enable of the read clock gate of ``gen_part[1]``'s bank 0
+  SRAM 2 stuck at 1 (``rtl/atu_clk_gate.sv:9``). The macro's own read enable
+  still selects the cycles that read, so in functional mode the read port
+  is unchanged. While ``scan_en`` is high the macro is now clocked and may
+  read, which changes only its read data. A bank uses read data only in the
+  cycle after the read of its own op, so no output sees the extra read. The
+  mutant costs power only.
+- Top 93, ``r0_read`` stuck at 1 in the read enable of ``gen_part[1]``'s
+  bank 0 SRAM 1 (``rtl/atu_bank.sv:57``). SRAM 1 is read in every cycle in
+  which R0 holds row bits [9:8] of 1, valid or not. The request crossbar
+  gives an idle bank row 0, so at 8 partitions an extra read only follows a
+  reset or a shift, and as with mutant 14 no output uses its data.
+
+In the same copy of the RTL all eleven runs passed with each of these six,
+and with none.
 
 Gate simulation
 ---------------
@@ -581,26 +684,9 @@ sign-off documentation does not say which run that is for ``atu_top-shift``,
 so it may take the partition's functional power, and this could not be tried
 before the partition has final views.
 
-A scan clock inverted at the ring clock multiplexer of one partition is not
-caught. It moves the phase of that partition's ring clock only while
-``scan_en`` is high, and the ring reset after the shift clears every ring
-register, so no port differs. A read clock gate whose enable is stuck high
-changes only power.
-
 The specification bounds a ``MODE`` transfer at 3 ring cycles plus 4 core
 cycles after the write when no transfer is open, and at 6 ring cycles plus 8
 core cycles when one is. The bench allows a write that arrives during a
 transfer 6 ring cycles plus 4 core cycles beyond the open transfer's own
 bound, which is up to 3 ring cycles looser than the specification. Tightening
 the check to the specification's bound is open.
-
-The partition's mutation draw leaves survivors that a better test could
-catch: the reset value of bank 0's E3 write bit inverted (storing row 0 of
-every bank before a core reset and reading it back afterwards should show
-it), a partition node that sends ``MODE`` while it sees the core in reset
-(the ``MODE`` writes during a core reset go only to the top node), and bank
-1's R1 valid bit not reset, which needs the cut window at a core reset worked
-out exactly. The draw still passes (26 of 30 and 18 of 20). The ``shift``
-run cannot catch the core clock multiplexer of a partition passing ``clk``
-while ``scan_en`` is high, because ``clk`` is stopped low through every
-shift, as the specification requires.

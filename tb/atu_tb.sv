@@ -2844,6 +2844,105 @@ module atu_tb;
 
     // core reset a ring cycle into a snapshot of the farthest west node
     snapshot_late_reset(PARTS >= 4 ? 3 : PARTS - 1);
+
+    // SRAM contents through a core reset with the banks idle
+    core_reset_idle_banks();
+
+    // counter enable of the partitions through a core reset
+    for (int skew = 0; skew < 3; skew++)
+      for (int phase = 0; phase < 9; phase++)
+        mode_across_core_reset(skew, phase);
+  endtask
+
+  // An idle bank pipeline carries row 0, so a write that leaks out of a
+  // core reset lands there. Both halves of row 0 of every bank are read
+  // back after the reset.
+  task automatic core_reset_idle_banks();
+    int words [$];
+    ring_fill = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      words.push_back(word_at(b, 0));
+      words.push_back(word_at(b, 1));
+    end
+    foreach (words[i])
+      store_word(words[i], rand32() | 32'h0000_0100);
+    core_drain();
+    core_wait(20);
+    core_reset_pulse(core_reset_length());
+    wait_ready();
+    for (int i = 0; i < words.size(); i += 8) begin
+      beat_begin();
+      for (int l = 0; l < 8 && i + l < words.size(); l++)
+        beat_lane(l, 0, words[i + l], 0, 0);
+      beat_end(0);
+    end
+    core_drain();
+  endtask
+
+  // Partitions count nothing before the core reset and are set to count
+  // while it is seen everywhere. After it a partition may run on the reset
+  // value or the new MODE, both of which count, but never on the old one,
+  // so every op from the first beat on must be counted. Only some phases
+  // of rst_n against ring_clk leave a partition without its copy when
+  // lsu_req_ready rises, hence the sweep.
+  task automatic mode_across_core_reset(int skew, int phase);
+    int id;
+    int row;
+
+    ring_fill = 1'b0;
+    core_drain();
+    ring_drain();
+    for (int p = 0; p < PARTS; p++)
+      set_mode(p, 32'h00);
+    ring_drain();
+    core_wait(20);
+
+    // reset, with the new MODE written while it is seen everywhere
+    repeat (skew)
+      @(posedge ring_clk);
+    @(posedge clk);
+    #0.1;
+    rst_n = 1'b0;
+    core_fall = cycle;
+    core_fall_time = $realtime;
+    core_fall_seen = 1'b1;
+    repeat (8)
+      @(posedge ring_clk);
+    for (int p = 0; p < PARTS; p++)
+      set_mode(p, 32'h10);
+    ring_wait(ring_id);
+    @(posedge ring_clk);
+    core_wait(phase);
+    @(posedge clk);
+    #0.1;
+    rst_n = 1'b1;
+    core_rise = cycle;
+    core_rise_time = $realtime;
+    core_fall_seen = 1'b0;
+
+    // two lanes on the banks of partition 0 in every beat
+    for (int i = 0; i < 24; i++) begin
+      row = 700 + (24 * phase + i) % 300;
+      beat_begin();
+      for (int l = 0; l < 8; l++)
+        beat_lane(l, 1, word_at((l < 2) ? l : 2 + (l - 2 + 6 * i) % (BANKS - 2), row), rand32(), 0);
+      beat_end(0);
+    end
+    wait_ready();
+    core_drain();
+
+    // ops counts of every partition
+    for (int p = 0; p < PARTS; p++) begin
+      expect_snapshot(p);
+      ring_write(p, 2, rand32());
+    end
+    for (int i = 0; i < 6; i++)
+      ring_send(1'b0, TOP_NODE, 2, 0, CHECK_MODEL, 0, 0, id);
+    for (int p = 0; p < PARTS; p++) begin
+      ring_send(1'b0, p, 3, 0, CHECK_MODEL, 0, 0, id);
+      ring_send(1'b0, p, 6, 0, CHECK_MODEL, 0, 0, id);
+    end
+    ring_wait(id);
   endtask
 
   // The core reset falls just after a SNAP read passes the node two ring

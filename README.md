@@ -44,7 +44,7 @@ changed at aea89fc. No run since then has called for an RTL change.
 | Lane ops a cycle | 8 | 8.00 | bench `workload` run |
 | Response latency | at most 10 cycles | 9 | every bench run with uncontended ops |
 | Bench coverage | 90% of lines and branches | 100% (522 lines, 207 branches; partition 332 and 172) | `signoff --only coverage`, in CI |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20; partition 26 of 30 and 18 of 20 | `signoff --only mutants`, in CI |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20; partition 28 of 30 and 19 of 20 (the six survivors left are explained in doc/testbench.rst, Mutants) | `signoff --only mutants`, in CI |
 | Partition sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS in both configurations | run P7; again from a clean checkout (runs T7, T10, T12) |
 | Partition setup and hold, SS and FF, both modes | met | setup +22.0 ps, hold +1.8 ps (worst of both modes and corners); the same in T10's and T12's clean rebuilds | runs P7, T10, T12 |
 | Partition outline | 53%, aspect 1.4:1 | 53.1% after placement, 1.400 (107.73 x 76.95 um) | run P7 |
