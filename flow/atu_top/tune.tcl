@@ -88,13 +88,17 @@ global_route -end_incremental
 
 # The router computes pin access only for the nets without wires, and can
 # stop with DRT-1231 when it later rips up an untouched net beside a
-# violation (run T9). That net then loses its wires too and the router
-# starts again.
+# violation (runs T9 and T13). That net then loses its wires too and the
+# router starts again. The pin's name is only in the router's log, which is
+# captured for it, since the error itself carries no more than its number.
 for {set attempt 0} {$attempt < 6} {incr attempt} {
-  if {![catch {detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter 20 -verbose 1} message]} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter 20 -verbose 1} message]
+  set router_log [utl::teeStringEnd]
+  if {!$failed} {
     break
   }
-  if {![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+  if {![regexp {Pin (\S+) does not have access point} $router_log -> pin_name]} {
     error "tune: router stopped: $message"
   }
   set split [string last / $pin_name]
