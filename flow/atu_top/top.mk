@@ -131,11 +131,19 @@ $(TOP_BUILD)/eco/$(TOP).odb: $(TOP_BUILD)/route/$(TOP).odb flow/atu_top/eco.tcl
 eco-top: $(TOP_BUILD)/eco/$(TOP).odb
 
 # timing ECO: repair against the extracted parasitics, changed nets rerouted
+# A stop on a pin without access names its net in access_nets.txt, and the
+# stage starts again with that net unrouted too.
 $(TOP_BUILD)/tune/$(TOP).odb: $(TOP_BUILD)/eco/$(TOP).odb flow/atu_top/tune.tcl flow/atu_top/extract.tcl
 	@mkdir -p $(@D)
-	$(TOP_ENV) FLOW_CORNERS="$(HOLD_CORNERS)" $(TOP_OPENROAD) flow/atu_top/tune.tcl > $(@D)/openroad.log 2>&1 \
-	  || { tail -20 $(@D)/openroad.log; exit 1; }
-	@grep "^tune:" $(@D)/openroad.log
+	@rm -f $(@D)/access_nets.txt $(@D)/attempt*.log
+	@for attempt in 1 2 3 4 5 6; do \
+	  echo "$(TOP_ENV) FLOW_CORNERS=\"$(HOLD_CORNERS)\" $(TOP_OPENROAD) flow/atu_top/tune.tcl (attempt $$attempt)"; \
+	  $(TOP_ENV) FLOW_CORNERS="$(HOLD_CORNERS)" $(TOP_OPENROAD) flow/atu_top/tune.tcl > $(@D)/openroad.log 2>&1 && break; \
+	  grep -q "^tune: DRT-1231" $(@D)/openroad.log || { tail -20 $(@D)/openroad.log; exit 1; }; \
+	  cp $(@D)/openroad.log $(@D)/attempt$$attempt.log; \
+	  [ $$attempt -lt 6 ] || { echo "tune: the router stopped six times on pins without access"; exit 1; }; \
+	done
+	@{ cat $(@D)/attempt*.log 2>/dev/null; cat $(@D)/openroad.log; } | grep "^tune:"
 
 tune-top: $(TOP_BUILD)/tune/$(TOP).odb
 

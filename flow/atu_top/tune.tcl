@@ -77,6 +77,20 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
+# A net whose pin the router found without access in an earlier attempt
+# of this stage (see below) loses its wires too.
+set access_file $out_dir/access_nets.txt
+if {[file exists $access_file]} {
+  set handle [open $access_file]
+  foreach name [split [string trim [read $handle]] "\n"] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      error "tune: net $name of $access_file is not in the database"
+    }
+    dict set dirty $name $net
+  }
+  close $handle
+}
 dict for {name net} $dirty {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -88,16 +102,15 @@ global_route -end_incremental
 
 # The router computes pin access only for the nets without wires, and can
 # stop with DRT-1231 when it later rips up an untouched net beside a
-# violation (runs T9 and T13). That net then loses its wires too and the
-# router starts again. The pin's name is only in the router's log, which is
-# captured for it, since the error itself carries no more than its number.
-for {set attempt 0} {$attempt < 6} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter 20 -verbose 1} message]
-  set router_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
+# violation (runs T9 and T13). That net is written to the access file and
+# the stage stops, to be run again from the start by make. Started again
+# in the same session, the router routed every net anew (35,142 violations
+# at its first iteration in run T13). The pin's name is only in the
+# router's log, which is captured for it.
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter 20 -verbose 1} message]
+set router_log [utl::teeStringEnd]
+if {$failed} {
   if {![regexp {Pin (\S+) does not have access point} $router_log -> pin_name]} {
     error "tune: router stopped: $message"
   }
@@ -111,16 +124,11 @@ for {set attempt 0} {$attempt < 6} {incr attempt} {
     error "tune: instance $inst_name from the router's message is not in the database"
   }
   set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-  puts "tune: DRT-1231 at $pin_name, net [$net getName] routed again"
-  global_route -start_incremental
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  global_route -end_incremental
-}
-if {$attempt == 6} {
-  error "tune: router stopped six times on pins without access"
+  set handle [open $access_file a]
+  puts $handle [$net getName]
+  close $handle
+  puts "tune: DRT-1231 at $pin_name, net [$net getName] to be routed again from the start"
+  exit 3
 }
 
 filler_placement {FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_L FILLER*_ASAP7_75t_SL DECAP*_ASAP7_75t_SL}
