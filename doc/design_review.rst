@@ -53,7 +53,7 @@ and passes; the status column says where it stands.
      - serious at 6
      - Group table in ``atu_pkg`` with four non-empty groups at every setting.
      - Scan shift simulation of the final netlists; elaboration at 6, 7 and 8.
-     - open: the group table is checked at 6, 7 and 8 by ``directed`` (``scripts/sim_sizes.sh``); the scan shift simulation passes on the final partition (2 chains of 1,086) and on the placed top with the final partition (8 chains of 2,172 in four staggered groups, the top's own 2,290 and 2,289); passes again on the globally routed top of run T7 and on the final tops of runs T8 and T12 with their shift delay chains, four staggered groups. It stays open until the top signs off
+     - open: the group table is checked at 6, 7 and 8 by ``directed`` (``scripts/sim_sizes.sh``); the scan shift simulation passes on the final partition (2 chains of 1,086) and on the placed top with the final partition (8 chains of 2,172 in four staggered groups, the top's own 2,290 and 2,289); passes again on the globally routed top of run T7 and on the final tops of runs T8, T12 and T14 with their shift delay chains, four staggered groups. It stays open until the top signs off
    * - DR-5
      - The core reset reaches level-3 partitions four cycles after the top, so
        an op issued shortly before the reset still writes while its response
@@ -92,7 +92,7 @@ and passes; the status column says where it stands.
      - Falling-edge write port; SRAM read clocks on the register tree;
        hold-buffer budget by source.
      - Hold-buffer area script at every placement and routing run.
-     - open: the partition uses 3.28% of its cell area for hold buffers over both modes (751 buffers, run P7, ``make check-cells-part``); the final top uses 5.44% over both modes after its timing ECO (3,469 buffers, 572 of them shift delay chains, run T12), down from 7.41% in T8 once the shift constraints stopped asking for hold on D pins
+     - open: the partition uses 3.28% of its cell area for hold buffers over both modes (751 buffers, run P7, ``make check-cells-part``); the final top uses 5.26% over both modes after its timing ECO (3,372 buffers, 475 of them shift delay chains, run T14; 5.44% in T12), down from 7.41% in T8 once the shift constraints stopped asking for hold on D pins
    * - DR-10
      - At 24,000 cells a partition the sizing rule picks 7 partitions, for
        which the 8-partition floorplan does not hold.

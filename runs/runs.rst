@@ -214,4 +214,23 @@ run P5), so their netlists were not equal to the RTL.
      - 0 router violations (iteration 31, 58 min); ECO reroute 0; sign-off DRC: 3,770 M4.W.3 (tool), 2 M5.S.1
      - partition 2,143; top 4,923 (hold buffers 5.44% of it after the ECO)
      - :doc:`top_route`
-
+   * - T13
+     - both
+     - clean checkout e4717a9, ``make signoff``: partition to GDS and both sign-off runs (SIGNOFF PASS); top routed, then the timing ECO stopped on DRT-1231, whose pin it could not read, so every top sign-off item failed on the missing final database; the ECO, fixed (659804a), then ran by make on the routed top through final and GDS, not signed off
+     - partition +22.0 (sign-off); top +7.7 (final stage, after the ECO)
+     - 0
+     - partition +1.8; top +15.4 (final stage, SS); shift chains 458 buffers on 157 endpoints
+     - 0
+     - partition clean; top 0 router violations (iteration 22, 73 min on shared cores); ECO reroute 0 after one restart on DRT-1231
+     - partition 2,143
+     - :doc:`top_route`
+   * - T14
+     - top
+     - the top again from the floorplan at 89d6e83 (clk pin on an M5 track) on T13's partition; ECO script of 659804a; both top sign-off runs and the own scripts at e678a1d
+     - +9.2 (sign-off, func SS)
+     - 0
+     - func +5.9 (FF); shift -28.6 (FF, 6 endpoints, sign-off); flat timing met in both modes; shift chains 475 buffers on 174 endpoints
+     - 0
+     - router 1 short after 40 iterations (111 min on shared cores), 0 after route repair; ECO reroute 0; sign-off DRC: 3,770 M4.W.3 (tool), no M5.S.1
+     - 4,931 (hold buffers 5.26%)
+     - :doc:`top_route`

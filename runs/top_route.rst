@@ -640,6 +640,147 @@ It was stopped after ten iterations, and the stage keeps to timing. Slew
 stays open; the scan clock repair at the clock step (already in the flow,
 not in T12) takes the two scan clock buffer inputs out of the list.
 
+T13 and T14: the ECO stage in make, the clk pin and slew trials
+---------------------------------------------------------------
+
+T13 ran ``make signoff`` in a clean clone of e4717a9. The partition came
+out as in T12 and passes both sign-off runs again (setup +22.0 ps, hold
++1.8 ps). The top's shift step needed 458 chain buffers on 157 endpoints,
+and detailed routing reached 0 violations at iteration 22 in 73 minutes,
+on cores shared with other runs::
+
+   T13: 34555 16066 14708 2971 1477 913 536 432 343 326 87 53 37 37 13 13 1 1 1 1 1 0
+
+The timing ECO then stopped with DRT-1231 five minutes into its router, on
+the scan enable pin of a request register next to a rerouted net. The
+stage was meant to reroute that net and start the router again, but the
+Tcl error carries only the message number, so the pin name was never
+found and the make failed. Every top sign-off item then failed on the
+missing final database, and flat timing and the four-state netlist run on
+the missing netlists. The pin is now read from the router's captured log.
+Restarted in the same session, though, the router routed every net anew
+(35,142 violations at its first iteration), so that version was stopped.
+The stage now writes the net to ``access_nets.txt`` and stops, and make
+starts it again with that net unrouted too. On T13's routed top::
+
+   tune: 38 nets to route again
+   tune: DRT-1231 at req_data\[316\]$_DFF_P_/SE, net net2957 to be routed again from the start
+   tune: 39 nets to route again
+
+The second attempt routed clean, and the whole stage took 17 minutes. It
+repaired 14 setup and 9 hold endpoints (-29.7 ps and -8.0 ps before, at
+the flow's own extraction), and the final stage read +7.7 ps setup and
++15.4 ps hold at SS. T13's top was not signed off, since T14 carries the
+same flow with the clk pin moved.
+
+T14 laid out the top again from the floorplan at 89d6e83, on T13's
+partition (its final database, views and sign-off runs copied), and ran
+both top sign-off runs and the own scripts at e678a1d. The ECO's script
+came from 659804a, and its router did not stop. The clk pin now sits on an M5
+track. In T8 and T12 it lay between two tracks, and a neighbouring net's
+M4-M5 via on the next track west stood 12 nm from it (M5.S.1). Shift
+chains took 475 buffers on 174 endpoints. Detailed routing took 111
+minutes on shared cores and ended its 40 iterations on one M2 short, which
+route repair cleared (23 nets rerouted)::
+
+   T14: 35022 15269 14173 3774 1582 915 640 512 474 442 323 238 214 175 148 99 ... 1
+
+The ECO found 3 setup and 7 hold endpoints (-28.3 ps, -8.2 ps), rerouted 25
+nets without a stop, and the final stage read +9.2 ps setup and +19.4 ps
+hold at SS.
+
+Both top sign-off runs of T14 pass every item but three::
+
+   FAIL  slack   fail hold/shift/SS: -0.012037 ns, scan_in[6] to gen_part[3].u_part/scan_in[0]; 1 of 10850 endpoints miss
+                 fail hold/shift/FF: -0.028609 ns, scan_in[6] to gen_part[3].u_part/scan_in[0]; 6 of 10850 endpoints miss
+   OPEN  electrical  fail slew/func/SS: 31 pins over; worst place8715/A 0.4741 ns
+   FAIL  drc     fail pending/rule/M5.S.1: nothing fails under the pending row: remove the row
+                 fail rule/M4.W.3: 3770 (the command's fault, as before)
+
+Setup is +9.2 ps (func SS) and functional hold +5.9 ps (FF). The clk pin's
+M5.S.1 is gone, and the deck's windows over the pin were among those run.
+Flat timing of the whole hierarchy now passes in both modes: func at SS
++15.9 ps setup and +21.2 ps hold, +2.6 ps hold at FF, and shift +26.1 ps
+hold at SS and +5.9 ps at FF, with 21,955 scan flops' D pins false in
+shift. Every other own script passes (cells: SLVT 0.40%, hold buffers
+5.26%; scan shift 8 x 2,172, 2,290 and 2,289 flops; four-state run;
+channels 5.0 um; the SRAM pin vias).
+
+The shift hold misses are new. The chain input ``scan_in[6]`` reaches
+partition 3's chain through 19 delay chain buffers, which the shift step
+added until the placement estimate met hold, and the ring stage registers
+reach partition 0's ``ring_in_data`` with one or two. The partition's view
+asks 138 ps of hold on ``scan_in`` at FF. The timing ECO repairs hold in
+func only, so nothing caught them after routing. Flat timing, which times
+the partition's own registers, meets the same paths.
+
+A shift-mode session for the ECO stage was tried on T14's routed top by
+hand. It reads the shift constraints against the extracted parasitics
+(hold -28.6 ps, as sign-off), inserted 32 hold buffers (+5.3 ps by the same
+extraction) and rerouted their nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Legalization
+     - Nets rerouted
+     - Router violations by iteration
+   * - free, within 200 by 40 um
+     - 212
+     - 760 85 37 16 5 5 2 ... 2 after 20 iterations
+   * - unchanged cells locked (32 cells moved, 4.9 um at most)
+     - 64
+     - 49 15 15 2 2 1 ... 1 after 20 iterations (an M6 short against an obstruction)
+
+The final stage then read +9.4 ps setup and +4.6 ps hold in func at SS,
+and ``signoff run --only slack`` on the shift configuration of that top
+passes all 30 items (setup +9.2 ps, hold +5.4 ps). Neither version routed
+clean, so the session is not in the flow yet, and shift hold stays open.
+Route repair after it, as after detailed routing, is the next step.
+
+
+Slew trials
+~~~~~~~~~~~
+
+T12's 45 pins over the slew limit lie on eight nets: the scan clock net
+to two partitions' clock pins (repaired at the clock step since a5dde11,
+and not touched here), a shift delay chain link, five logic nets of 16 to
+33 loads spanning 56 to 95 um, and one AND3 output on an 86 um wire. The
+global route's estimate put the far loads well under their extracted
+slew, for example 180 to 191 ps against 334 to 345 ps on the 32 loads of
+``net7879``. The global step's ``repair_design`` with a 30% margin also
+left 243 load pins over 224 ps by its own estimate. Two slew repairs in
+the ECO stage were tried on T12's routed top. In both, every unchanged
+cell was locked while the new ones were legalized, which kept the moved
+cells to 25 (4.5 um at most):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slew repair in the ECO
+     - Change
+     - Nets rerouted
+     - Router violations by iteration
+   * - ``repair_design``, margin 10%
+     - 19 buffers on 25 nets; the two largest nets still over the limit
+     - 49
+     - 1929 174 81 68 61 52 43 43 30 30, then 13 minutes an iteration; stopped
+   * - loads over 90% of the limit split onto a buffer at their centre
+     - 7 buffers, clock nets left out
+     - 26
+     - 1117 304 256 132 53 45 45 13 13 13 13; stopped
+
+Neither converged in the time the stage has, so neither is in the flow.
+Slew stays open. The likely fix is earlier, where the router is still free
+to place the wires: splitting such nets at the global step on a margin
+that covers the estimate's error.
+
+.. image:: atu_top_route_t14.png
+   :width: 500
+
+The routed top of run T14 after its timing ECO, streamed to GDS with the
+partitions (``scripts/gds_png.py``).
+
 .. image:: atu_top_route_t12.png
    :width: 500
 

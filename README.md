@@ -20,20 +20,19 @@ The design has 8 partitions, so 16 banks and 64 SRAMs (doc/plan.rst, Size and
 partition count).
 
 **Status: not signed off; RTL frozen.** The latest clean-checkout `make
-signoff` (run T12, commit 372b0fe) built both levels to GDS and ran every
-check and own script. The partition passes sign-off in both modes (setup
-+22.0 ps, hold +1.8 ps). The top's two runs failed on slack (setup -28.9 ps
-in func at SS on 10 endpoints, hold -4.4 ps at FF on 5 chain links), slew
-(45 pins at SS), DRC (M4.W.3 at the SRAMs' pins, a fault of the command, and
-M5.S.1 at the clk pin), and on two faults of our own files, the bench's
-power-on check of `ring_out` and a scan-end crossing entry. Both are mended
-and pass on T12's outputs. A timing ECO stage now follows route repair; on
-T12's routed top it closed setup and hold in both sign-off configurations
-(setup +12.1 ps, hold +1.8 ps), which leaves slew, M5.S.1, the tool's M4.W.3 and the flat
-timing's shift hold misses. The ECO stage and the scan clock repair at the
-clock stage have not yet been through a clean `make signoff`. Runs T10 and
-T11 had laid out the top against the partition's stand-in views, a make
-fault now fixed (runs/top_route.rst). The RTL is frozen from this pass
+signoff` (run T13, commit e4717a9) built the partition to GDS, which passes
+sign-off in both modes (setup +22.0 ps, hold +1.8 ps). Its top stopped in
+the timing ECO on a router stop that the stage could not read, a fault now
+fixed. Run T14 laid out the top again on T13's partition with the clk pin
+on an M5 track and ran both top sign-off runs and every own script at
+e678a1d. They pass every item but three. Shift hold misses by up to
+28.6 ps at FF on a chain input of one partition and the ring inputs of
+another, slew is over the limit on 31 pins, and DRC keeps the command's M4.W.3 at
+the SRAMs' pins. Setup is +9.2 ps and functional hold +5.9 ps, M5.S.1 is
+gone, and flat timing of the whole hierarchy now meets both modes. A
+shift-mode session of the ECO stage, tried on T14's routed top by hand,
+passes sign-off's slack items but left one router violation, so it is not
+in the flow yet (runs/top_route.rst). The RTL is frozen from this pass
 (doc/plan.rst, RTL freeze), declared at commit 009331b with the RTL as last
 changed at aea89fc. No run since then has called for an RTL change.
 
@@ -45,22 +44,22 @@ changed at aea89fc. No run since then has called for an RTL change.
 | Response latency | at most 10 cycles | 9 | every bench run with uncontended ops |
 | Bench coverage | 90% of lines and branches | 100% (522 lines, 207 branches; partition 332 and 172) | `signoff --only coverage`, in CI |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20; partition 28 of 30 and 19 of 20 (the six survivors left are explained in doc/testbench.rst, Mutants) | `signoff --only mutants`, in CI |
-| Partition sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS in both configurations | run P7; again from a clean checkout (runs T7, T10, T12) |
-| Partition setup and hold, SS and FF, both modes | met | setup +22.0 ps, hold +1.8 ps (worst of both modes and corners); the same in T10's and T12's clean rebuilds | runs P7, T10, T12 |
+| Partition sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS in both configurations | run P7; again from a clean checkout (runs T7, T10, T12, T13) |
+| Partition setup and hold, SS and FF, both modes | met | setup +22.0 ps, hold +1.8 ps (worst of both modes and corners); the same in each clean rebuild | runs P7, T10, T12, T13 |
 | Partition outline | 53%, aspect 1.4:1 | 53.1% after placement, 1.400 (107.73 x 76.95 um) | run P7 |
 | Partition static IR drop | 0.8% (share of the 3% at 1.25x load) | 0.64% in func, 0.21% in shift | run P7 |
 | Partition power, func and shift | | 19.47 mW (FP32 workload), 5.02 mW (shift) | run P7 |
 | SRAM power | within 5% of 2.5 mW an access | 4.36 mW at 1.80 accesses a cycle (3.1% under) | `make check-sram-power-part`, run P7 |
-| SLVT share | at most 32% of cells | 0% in the partition (run P7); 0.39% in the final top (137 of 35,079 cells) | `make check-cells-part check-cells-top`, run T12 with the ECO |
-| Hold buffers | under 8% of cell area, both modes | partition 3.28% (751 buffers, run P7); final top 5.44% over both modes (3,469 buffers, 572 of them shift delay chains) | `make check-cells-part check-cells-top`, run T12 with the ECO |
-| Top setup and hold, SS and FF, both modes | met | met in both configurations after the timing ECO: setup +12.1 ps, hold +1.8 ps (worst of both modes and corners); before it setup -28.9 ps in func at SS (10 endpoints) and hold -4.4 ps at FF (5 chain links) | run T12 (`signoff`, timed with the partition's Liberty views) |
-| Flat timing of the hierarchy, SS and FF, both modes | met | func met (SS setup +22.0 ps, hold +12.7 ps; FF hold +6.2 ps); shift hold -6.9 ps at SS and -9.3 ps at FF, on D pins inside `gen_part[4].u_part` that shift does not sample | run T12 after the ECO, `make flat-timing` (stitched SPEF) |
+| SLVT share | at most 32% of cells | 0% in the partition (run P7); 0.40% in the final top (140 of 35,043 cells) | `make check-cells-part check-cells-top`, run T14 |
+| Hold buffers | under 8% of cell area, both modes | partition 3.28% (751 buffers, run P7); final top 5.26% over both modes (3,372 buffers, 475 of them shift delay chains) | `make check-cells-part check-cells-top`, run T14 |
+| Top setup and hold, SS and FF, both modes | met | setup +9.2 ps (func SS), func hold +5.9 ps (FF); shift hold -12.0 ps at SS and -28.6 ps at FF (6 endpoints, a chain input and ring inputs into partitions) | run T14 (`signoff`, timed with the partition's Liberty views) |
+| Flat timing of the hierarchy, SS and FF, both modes | met | met: func SS setup +15.9 ps, hold +21.2 ps, FF hold +2.6 ps; shift hold +26.1 ps at SS and +5.9 ps at FF, with scan flops' D pins false once their SE is seen held at 1 | run T14, `make flat-timing` (stitched SPEF) |
 | Skew at port registers | `signoff` clocks bounds (55.6 ps on clk) | partition: clk 11.7 ps over 245 port registers (mean insertion 266 ps at SS), ring 1.7 ps, scan 119 ps; top: clk 24.8 ps over 1,972 (537 ps), ring 2.7 ps, scan_clk_g0 175 ps | runs T10 (partition), T8 (top), `signoff` clocks |
 | Channels between partitions | at most 10 um | 5.0 um | `make check-top-floorplan` |
-| Top static IR drop | 1.6% | func 0.74%, shift 0.46% (worst rail) | run T12 (`signoff` ir) |
-| DRC and LVS | clean | partition clean (runs P7, T7, T10, T12); top LVS passes in both configurations; top DRC misses on M5.S.1 (2 markers at the clk pin) and M4.W.3 (3,770 markers, all on the grid's vias onto the SRAM pins, a fault of the command; `make check-sram-pin-vias` stands in and passes) | runs T8, T12 |
-| Scan shift through every chain | every chain flushes | partition 2 x 1,086 flops (final netlist); final top with the final partition, four staggered groups: 8 x 2,172, 2,290 and 2,289 | `make scan-sim-part scan-sim-top`, runs T8, T12 |
-| Four-state run after reset | no control output unknown | passes on the RTL and on the final top with the final partition netlist (no X on a control output, 180 responses, 81 ring reads) | `make xprop-rtl xprop-netlist`, runs T8, T12 |
+| Top static IR drop | 1.6% | func 0.75%, shift 0.46% (worst rail) | run T14 (`signoff` ir) |
+| DRC and LVS | clean | partition clean (runs P7, T7, T10, T12, T13); top LVS passes in both configurations; top DRC misses only on M4.W.3 (3,770 markers, all on the grid's vias onto the SRAM pins, a fault of the command; `make check-sram-pin-vias` stands in and passes); M5.S.1 at the clk pin is gone since the pin sits on a track (the deck's windows over it were run) | runs T8, T12, T14 |
+| Scan shift through every chain | every chain flushes | partition 2 x 1,086 flops (final netlist); final top with the final partition, four staggered groups: 8 x 2,172, 2,290 and 2,289 | `make scan-sim-part scan-sim-top`, runs T8, T12, T14 |
+| Four-state run after reset | no control output unknown | passes on the RTL and on the final top with the final partition netlist (no X on a control output, 180 responses, 81 ring reads) | `make xprop-rtl xprop-netlist`, runs T8, T12, T14 |
 
 Figures come from the runs listed in `runs/runs.rst`, made at the commit that
 carries them; sign-off figures per run are in `runs/signoff.csv`. Paths that
@@ -117,20 +116,17 @@ outputs go to `build/`.
 `signoff/pending` lists every check that still fails or has not run, with
 its figure and cause. Beyond it:
 
-- The timing ECO stage (`flow/atu_top/tune.tcl`) and the scan clock repair
-  at the clock stage were run on T12's databases only, by hand, and not yet
-  by a clean `make signoff`. A version of the ECO that also repaired slew
-  rerouted 106 nets where the timing repair alone rerouted 16, and its
-  router still had 149 violations after ten iterations, so it was stopped.
-- Slew: 45 pins over the limit at SS after extraction (run T12), the
-  partitions' scan clock buffer inputs at up to 388 ps and logic inputs on
-  long nets at up to 354 ps.
-- Flat timing of the whole hierarchy (run T12 after the ECO, each partition
-  copy's SPEF stitched into the top's) meets func timing and misses shift hold by 6.9 ps at SS and 9.3 ps at
-  FF on the request registers' paths into `gen_part[4].u_part`'s bank
-  registers. They end on D pins, which shift does not sample, but the flat
-  run times them through the kit's unconditioned hold arc; the top's own
-  constraints cannot name pins inside the partition.
+- Shift hold at the top: -28.6 ps at FF on 6 endpoints (run T14), which
+  the timing ECO, repairing func only, does not see. A shift-mode session
+  of the ECO with every unchanged cell locked was tried on T14's routed top
+  by hand: 32 hold buffers, `signoff run --only slack` passes (hold
+  +5.4 ps), but the router ended on one M6 short, so it is not in the flow.
+- Slew: 31 pins over the limit at SS after extraction (run T14), logic
+  inputs on long nets of many loads at up to 474 ps and scan enable pins at
+  up to 351 ps. The global route's estimate puts such far loads up to 80%
+  under their extracted slew. Two slew repairs in the ECO stage were tried
+  on T12's routed top and stopped with 30 and 13 router violations left;
+  the fix belongs before detailed routing.
 - The lane request ports' setup is the top's critical timing: the load
   enable of over 500 entry registers fans out from `lsu_req_valid` through
   four buffer levels, against registers clocked about 78 ps before the mean
@@ -139,8 +135,6 @@ its figure and cause. Beyond it:
   supply pins. The partition's own sign-off run draws its black-box SRAMs as
   their pins and passes on the same shapes, but the top's run does not draw
   the SRAMs nested in the partition, so the via shapes stand alone there. This
-  is listed as a fault of the command (again in run T12), and `make
-  check-sram-pin-vias` (every one of the 2,112 vias lies on an SRAM pin)
-  stands in for it.
-- M5.S.1 at the clk pin (runs T8, T12), a 12 nm notch between the pin and
-  the router's access via.
+  is listed as a fault of the command (again in runs T12 and T14 with
+  signoff 1.6d), and `make check-sram-pin-vias` (every one of the 2,112 vias
+  lies on an SRAM pin) stands in for it.
