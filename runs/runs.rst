@@ -226,7 +226,7 @@ run P5), so their netlists were not equal to the RTL.
      - :doc:`top_route`
    * - T14
      - top
-     - the top again from the floorplan at 89d6e83 (clk pin on an M5 track) on T13's partition; ECO script of 659804a; both top sign-off runs and the own scripts at e678a1d
+     - the top again from the floorplan at 89d6e83 (clk pin on an M5 track) on T13's partition; ECO, both top sign-off runs and the own scripts at 659804a
      - +9.2 (sign-off, func SS)
      - 0
      - func +5.9 (FF); shift -28.6 (FF, 6 endpoints, sign-off); flat timing met in both modes; shift chains 475 buffers on 174 endpoints

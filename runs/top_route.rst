@@ -675,10 +675,10 @@ same flow with the clk pin moved.
 
 T14 laid out the top again from the floorplan at 89d6e83, on T13's
 partition (its final database, views and sign-off runs copied), and ran
-both top sign-off runs and the own scripts at e678a1d. The ECO's script
-came from 659804a, and its router did not stop. The clk pin now sits on an M5
-track. In T8 and T12 it lay between two tracks, and a neighbouring net's
-M4-M5 via on the next track west stood 12 nm from it (M5.S.1). Shift
+its ECO script, both top sign-off runs and the own scripts at 659804a. The
+ECO's router did not stop. The clk pin now sits on an M5 track. In T8 and
+T12 it lay between two tracks, and a neighbouring net's M4-M5 via on the
+next track west stood 12 nm from it (M5.S.1). Shift
 chains took 475 buffers on 174 endpoints. Detailed routing took 111
 minutes on shared cores and ended its 40 iterations on one M2 short, which
 route repair cleared (23 nets rerouted)::

@@ -25,7 +25,7 @@ sign-off in both modes (setup +22.0 ps, hold +1.8 ps). Its top stopped in
 the timing ECO on a router stop that the stage could not read, a fault now
 fixed. Run T14 laid out the top again on T13's partition with the clk pin
 on an M5 track and ran both top sign-off runs and every own script at
-e678a1d. They pass every item but three. Shift hold misses by up to
+659804a. They pass every item but three. Shift hold misses by up to
 28.6 ps at FF on a chain input of one partition and the ring inputs of
 another, slew is over the limit on 31 pins, and DRC keeps the command's M4.W.3 at
 the SRAMs' pins. Setup is +9.2 ps and functional hold +5.9 ps, M5.S.1 is
