@@ -34,3 +34,16 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.033]
+
+# outline, fixed at RTL freeze: 53% utilization at aspect 1.4:1
+# (107.73 x 76.95 um, 281 rows), within about one row either way
+[[goal]]
+figure = "die_area_um2"
+min = 8200
+max = 8380
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.38
+max = 1.42
