@@ -298,6 +298,32 @@ of the M5 straps that reach the die edge. The top routes to M7; M8 and M9 carry
 power from bumps at a 50 um pitch, VSS offset by 25 um, fed to the IR check at
 the points of each 16 um pad on the M9 straps.
 
+Power and IR load
+-----------------
+
+The specification asks for the static drop at 1.25 times the power of each
+mode's heaviest load, shared out as 0.8% to a partition and 1.6% to the top.
+In func the heaviest load is eight conflict-free FP32 adds a cycle. A bank
+takes at most one op a cycle, so a partition is at its heaviest with an add
+in each of its two banks every cycle. The bench's ``workload`` run gives
+exactly that to the banks of partitions 0 to 3 (eight lanes over banks 0 to
+7, one SRAM a bank, rotating over four rows), and the partition's sign-off
+takes its power from partition 0 in that run (19.47 mW in run P7).
+
+At the top, ``signoff`` charges every copy of ``atu_part`` with the power of
+the partition's own run, so all eight partitions draw the loaded partition's
+power at once. The top's own cells take their power from the same workload
+run. That load bounds every legal one. The grid is a linear resistive
+network fed at the bumps, and the drop at any node is a sum of the sink
+currents, each weighted by a transfer resistance that is never negative. A
+larger current at any sink therefore never lowers the drop anywhere. Any
+legal placement of eight adds a cycle loads each partition at most as
+heavily as two adds a cycle, which is what every copy draws in the run. The
+workload's own grouping (partitions 0 to 3, the west column), the four
+northern partitions (2, 3, 6 and 7, farthest from the request stage) and any
+other grouping are all covered. In shift every chain shifts in every partition at once,
+which is already the heaviest shift load.
+
 RTL freeze
 ----------
 

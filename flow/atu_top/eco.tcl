@@ -1,8 +1,11 @@
-# atu_top route repair on the routed database
+# atu_top route repair of one stage's database (TOP_REPAIR_FROM, by
+# default the routed one) into another (TOP_REPAIR_TO, by default eco)
 source [file dirname [info script]]/setup.tcl
 
-flow_load route
-set out_dir $build_dir/eco
+set from_stage [expr {[info exists ::env(TOP_REPAIR_FROM)] ? $::env(TOP_REPAIR_FROM) : "route"}]
+set to_stage [expr {[info exists ::env(TOP_REPAIR_TO)] ? $::env(TOP_REPAIR_TO) : "eco"}]
+flow_load $from_stage
+set out_dir $build_dir/$to_stage
 file mkdir $out_dir
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -80,7 +83,7 @@ puts "route repair: [llength $edge_boxes] via shapes added on the south edge rai
 
 set boxes {}
 set unrepairable 0
-set report [open $build_dir/route/drc.rpt]
+set report [open $build_dir/$from_stage/drc.rpt]
 foreach line [split [read $report] "\n"] {
   if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
     set found 0
@@ -141,4 +144,4 @@ if {[dict size $nets] > 0} {
   close [open $out_dir/drc.rpt w]
 }
 
-flow_save eco
+flow_save $to_stage

@@ -154,11 +154,21 @@ if {$step eq "shift"} {
   # scan_en is a constant in both modes' SDC, so the resizer left its tree
   # alone and the scan enable pins saw up to 456 ps of slew at SS after
   # extraction (run T8). Its slew is repaired with the case taken off for
-  # this pass, with wider margins for what extraction adds.
+  # these passes.
+  # Extraction reads far loads slower than this estimate: on run T14's top,
+  # extracted over estimated slew was 1.32 at the median and 1.49 at the
+  # 90th percentile for pins between 250 and 300 ps, and 1.64 above 300 ps
+  # (runs/top_route.rst). The 40% margin keeps a 1.6 ratio under the 320 ps
+  # limit. Setup repair then undid some of it (pins read 402 ps at this
+  # estimate on T14's database, on a net whose flop drives seven loads), so
+  # electrical repair runs again after it.
   unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin 30 -cap_margin 20
+  repair_design -slew_margin 40 -cap_margin 20
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 5 -max_passes 20
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 40 -cap_margin 20
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing -hold -hold_margin 10
   detailed_placement -max_displacement $displacement
   check_placement -verbose

@@ -130,20 +130,35 @@ $(TOP_BUILD)/eco/$(TOP).odb: $(TOP_BUILD)/route/$(TOP).odb flow/atu_top/eco.tcl
 
 eco-top: $(TOP_BUILD)/eco/$(TOP).odb
 
-# timing ECO: repair against the extracted parasitics, changed nets rerouted
+# timing ECO: a functional and then a shift session, each repairing against
+# the extracted parasitics with only the changed nets routed again, and
+# route repair of the router's last violations, up to three rounds.
 # A stop on a pin without access names its net in access_nets.txt, and the
-# stage starts again with that net unrouted too.
-$(TOP_BUILD)/tune/$(TOP).odb: $(TOP_BUILD)/eco/$(TOP).odb flow/atu_top/tune.tcl flow/atu_top/extract.tcl
-	@mkdir -p $(@D)
-	@rm -f $(@D)/access_nets.txt $(@D)/attempt*.log
-	@for attempt in 1 2 3 4 5 6; do \
-	  echo "$(TOP_ENV) FLOW_CORNERS=\"$(HOLD_CORNERS)\" $(TOP_OPENROAD) flow/atu_top/tune.tcl (attempt $$attempt)"; \
-	  $(TOP_ENV) FLOW_CORNERS="$(HOLD_CORNERS)" $(TOP_OPENROAD) flow/atu_top/tune.tcl > $(@D)/openroad.log 2>&1 && break; \
-	  grep -q "^tune: DRT-1231" $(@D)/openroad.log || { tail -20 $(@D)/openroad.log; exit 1; }; \
-	  cp $(@D)/openroad.log $(@D)/attempt$$attempt.log; \
-	  [ $$attempt -lt 6 ] || { echo "tune: the router stopped six times on pins without access"; exit 1; }; \
+# session starts again with that net unrouted too.
+TUNE_MODES := func shift
+$(TOP_BUILD)/tune/$(TOP).odb: $(TOP_BUILD)/eco/$(TOP).odb flow/atu_top/tune.tcl flow/atu_top/extract.tcl \
+  flow/atu_top/eco.tcl constraints/atu_top.func.sdc constraints/atu_top.shift.sdc
+	@for mode in $(TUNE_MODES); do \
+	  dir=$(TOP_BUILD)/tune_$$mode; mkdir -p $$dir; rm -f $$dir/access_nets.txt $$dir/attempt*.log; \
+	  for attempt in 1 2 3 4 5 6; do \
+	    echo "$(TOP_ENV) TOP_TUNE_MODE=$$mode FLOW_CORNERS=\"$(HOLD_CORNERS)\" $(TOP_OPENROAD) flow/atu_top/tune.tcl (attempt $$attempt)"; \
+	    $(TOP_ENV) TOP_TUNE_MODE=$$mode FLOW_CORNERS="$(HOLD_CORNERS)" $(TOP_OPENROAD) flow/atu_top/tune.tcl > $$dir/openroad.log 2>&1 && break; \
+	    grep -q "^tune: DRT-1231" $$dir/openroad.log || { tail -20 $$dir/openroad.log; exit 1; }; \
+	    cp $$dir/openroad.log $$dir/attempt$$attempt.log; \
+	    [ $$attempt -lt 6 ] || { echo "tune: the router stopped six times on pins without access"; exit 1; }; \
+	  done; \
+	  { cat $$dir/attempt*.log 2>/dev/null; cat $$dir/openroad.log; } | grep "^tune:"; \
 	done
-	@{ cat $(@D)/attempt*.log 2>/dev/null; cat $(@D)/openroad.log; } | grep "^tune:"
+	@mkdir -p $(@D); from=tune_shift; \
+	for round in 1 2 3; do \
+	  $(TOP_ENV) TOP_REPAIR_FROM=$$from TOP_REPAIR_TO=tune $(TOP_OPENROAD) flow/atu_top/eco.tcl > $(@D)/repair$$round.log 2>&1 \
+	    || { tail -20 $(@D)/repair$$round.log; exit 1; }; \
+	  grep "^route repair:" $(@D)/repair$$round.log; \
+	  left=$$(grep -c "bbox =" $(@D)/drc.rpt); \
+	  echo "tune: route repair round $$round leaves $$left router violations"; \
+	  [ $$left -gt 0 ] || break; \
+	  from=tune; \
+	done
 
 tune-top: $(TOP_BUILD)/tune/$(TOP).odb
 
@@ -165,4 +180,5 @@ final-top: $(TOP_BUILD)/final/$(TOP).gds
 
 clean-top:
 	rm -rf $(TOP_BUILD)/synth $(TOP_BUILD)/floorplan $(TOP_BUILD)/place $(TOP_BUILD)/timing \
-	  $(TOP_BUILD)/clock $(TOP_BUILD)/global $(TOP_BUILD)/route $(TOP_BUILD)/eco $(TOP_BUILD)/tune $(TOP_BUILD)/final
+	  $(TOP_BUILD)/clock $(TOP_BUILD)/global $(TOP_BUILD)/route $(TOP_BUILD)/eco $(TOP_BUILD)/tune_func \
+	  $(TOP_BUILD)/tune_shift $(TOP_BUILD)/tune $(TOP_BUILD)/final

@@ -1,12 +1,16 @@
-# atu_top timing ECO on the repaired routing: repair against the extracted
-# parasitics, then only the changed nets routed again
+# atu_top timing ECO on the repaired routing, one mode a session
+# (TOP_TUNE_MODE): repair against the extracted parasitics, then only the
+# changed nets routed again. The functional session repairs setup and hold
+# on the route-repaired database, the shift session hold on its result.
 source [file dirname [info script]]/setup.tcl
 
-set out_dir $build_dir/tune
+set mode $::env(TOP_TUNE_MODE)
+set from_stage [dict get {func eco shift tune_func} $mode]
+set out_dir $build_dir/tune_$mode
 file mkdir $out_dir
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* ICG* SDFL* DFFASRHQN* *_ASAP7_75t_SL}
 
-flow_load eco
+flow_load $from_stage
 top_parasitics
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
@@ -19,7 +23,7 @@ global_route -start_incremental
 # Extraction runs in a session of its own (see extract.tcl). Nets that the
 # repair changes get the placement estimate, every other net keeps the
 # extracted parasitics.
-set ::env(TOP_EXTRACT_STAGE) eco
+set ::env(TOP_EXTRACT_STAGE) $from_stage
 set ::env(TOP_EXTRACT_SPEF) $out_dir/before.spef
 exec openroad -exit -no_init -threads $::env(TOP_THREADS) $flow_dir/extract.tcl > $out_dir/extract.log 2>@1
 estimate_parasitics -placement
@@ -30,7 +34,7 @@ foreach corner $flow_corners {
 # The SDC sets the port budgets from the mean clock arrival as it is read,
 # so it comes after the parasitics, as in sign-off.
 set ::clock_tree_built 1
-flow_read_sdc $func_sdc
+flow_read_sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
 set_propagated_clock [all_clocks]
 
 proc tune_summary {name} {
@@ -44,8 +48,10 @@ tune_summary before
 
 # instances and their nets before the repair
 set before {}
+set status {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  dict set status [$inst getName] [$inst getPlacementStatus]
 }
 
 proc signal_net {net} {
@@ -56,9 +62,31 @@ proc signal_net {net} {
 # Few endpoints miss after routing, so the repair is kept small and the
 # legalizer may move a cell by a few rows at most, to keep the rerouted
 # nets few.
-repair_timing -setup -setup_margin 5 -max_passes 10
-repair_timing -hold -hold_margin 5
-detailed_placement -max_displacement {200 40}
+if {$mode eq "func"} {
+  repair_timing -setup -setup_margin 5 -max_passes 10
+  repair_timing -hold -hold_margin 5
+  detailed_placement -max_displacement {200 40}
+} else {
+  # The shift misses are a few chain and ring inputs of partitions (run
+  # T14), repaired on a database whose functional timing is already met.
+  # Every cell that the repair left alone is locked while the new buffers
+  # are legalized: freely legalized, a trial on T14 moved cells on 212 nets
+  # and the router ended on two violations.
+  repair_timing -hold -hold_margin 5
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement -max_displacement {200 40}
+  dict for {name placement} $status {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus $placement
+    }
+  }
+}
 check_placement -verbose
 tune_summary repaired
 
@@ -134,4 +162,4 @@ if {$failed} {
 filler_placement {FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_L FILLER*_ASAP7_75t_SL DECAP*_ASAP7_75t_SL}
 global_connect
 check_placement
-flow_save tune
+flow_save tune_$mode
