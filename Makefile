@@ -189,7 +189,7 @@ ci:
 	signoff run signoff/atu_part.toml --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/ci_part
 	signoff run signoff/atu_top.toml --only $(CI_CHECKS) -j $(THREADS) --out build/signoff/ci_top
 	$(MAKE) ci-flow
-	$(MAKE) xprop-rtl test-xprop test-flat-timing test-own-checks
+	$(MAKE) xprop-rtl test-xprop test-flat-timing test-own-checks test-ir-map
 	signoff run signoff/atu_part.toml --early $(PART_BUILD)/ci/$(PART).odb -j $(THREADS) --out build/signoff/ci_part_early
 	$(MAKE) synth-top
 	signoff run signoff/atu_top.toml --early build/atu_top/synth/atu_top.v -j $(THREADS) --out build/signoff/ci_top_early
@@ -212,6 +212,8 @@ signoff:
 	$(MAKE) -k -j 2 final-top signoff-part-runs || status=1; \
 	$(MAKE) -k -j 2 signoff-top signoff-top-shift || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) test-handoff || status=1; \
 	exit $$status
 
 signoff-layout: final-part
@@ -252,3 +254,5 @@ FORCE:
 include scripts/checks.mk
 include scripts/own_runs.mk
 include scripts/scan_sim.mk
+include scripts/integration.mk
+include scripts/handoff.mk

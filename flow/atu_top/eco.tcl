@@ -128,6 +128,7 @@ puts "route repair: [dict size $nets] nets routed again"
 if {[dict size $nets] > 0} {
   set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
   remove_fillers
+  top_route_adjustments
   global_route -start_incremental
   dict for {name net} $nets {
     set wire [$net getWire]

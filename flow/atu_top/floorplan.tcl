@@ -235,8 +235,21 @@ add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Over each column of partitions a second M7 pair sits midway between the
+# top's pairs. Sign-off's IR check draws each partition's whole current at
+# one point, and with the top's M7 pitch alone the drop there read 1.66% on
+# VDD and 1.77% on VSS at the partitions' func power (limit 1.6%). In a
+# trial on run T14's layout with M7 at half the pitch everywhere, VDD read
+# 1.19%. The spine keeps the full pitch for its vertical wires.
 define_pdn_grid -name partitions -macro -cells atu_part -voltage_domains CORE
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
+set pair_count [expr {int(($part_width - 1.1) / 5.44) + 1}]
+foreach edge [list 0.0 [expr {$part_width + $spine}]] {
+  set first [expr {1.0 + 2.72 + 5.44 * ceil(($edge - 3.72) / 5.44)}]
+  add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 5.44 -offset $first \
+    -number_of_straps $pair_count
+}
 pdngen
 puts "grid: [llength [top_edge_rail_vias]] via shapes added on the south edge rail"
 

@@ -22,6 +22,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* ICG* SDFL* 
 # a smaller step bound (-max_phi_coef 1.03 for the stock 1.05), as the tool
 # advises, converged (run T6).
 global_placement -skip_io -density $::env(TOP_DENSITY)
+top_scan_enable_tree scan_en
 top_place_pins
 global_placement -timing_driven -density $::env(TOP_DENSITY) -max_phi_coef 1.03
 

@@ -79,3 +79,52 @@ proc top_scan_stitch {chains} {
     puts "scan: chain $scan_in -> $scan_out, [llength $ordered] flops ([llength $ring] on the ring clock), ends at [$last getName]"
   }
 }
+
+# scan_en tree
+# The resizer gave scan_en a chain of large buffers, each driving loads
+# spread along the spine, and the far enable pins saw up to 351 ps of slew
+# after extraction (run T14). The tree is built here from the port down,
+# once the first placement has put the flops in place. The enable pins are
+# cut by halves along the longer side into regions of at most 24 pins and
+# 30 um, each driven by its own buffer, and the buffers of each level are
+# grouped again by eight until the port drives at most eight.
+proc top_enable_regions {sinks max_count max_span} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $max_count && $width + $height <= $max_span} {
+    return [list $sinks]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [top_enable_regions [lrange $sorted 0 [expr {$half - 1}]] $max_count $max_span] \
+    [top_enable_regions [lrange $sorted $half end] $max_count $max_span]]
+}
+
+proc top_scan_enable_tree {port} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set trunk [get_nets [[[[ord::get_db_block] findBTerm $port] getNet] getName]]
+  set level 0
+  set settings {{BUFx4f_ASAP7_75t_L 24 30} {BUFx12f_ASAP7_75t_L 8 100000}}
+  while {[llength [set loads [get_pins -of_objects $trunk -filter "direction==input"]]] > 8} {
+    lassign [lindex $settings [expr {min($level, 1)}]] cell max_count max_span
+    set sinks {}
+    foreach pin $loads {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      lappend sinks [list $pin $x $y]
+    }
+    set regions [top_enable_regions $sinks $max_count [expr {$max_span * $dbu}]]
+    set index 0
+    foreach region $regions {
+      set x [expr {[::tcl::mathop::+ {*}[lmap sink $region {lindex $sink 1}]] / double([llength $region]) / $dbu}]
+      set y [expr {[::tcl::mathop::+ {*}[lmap sink $region {lindex $sink 2}]] / double([llength $region]) / $dbu}]
+      insert_buffer -buffer_cell $cell -load_pins [lmap sink $region {lindex $sink 0}] -location [list $x $y] \
+        -buffer_name scan_en_tree${level}_$index -net_name scan_en_tree${level}_net$index
+      incr index
+    }
+    puts "scan_en tree: level $level, [llength $loads] loads in $index regions on $cell"
+    incr level
+  }
+}

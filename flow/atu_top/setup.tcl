@@ -186,3 +186,55 @@ proc top_place_pins {} {
   }
   place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks -corner_avoidance 1 {*}$excludes
 }
+
+# A wire that changes between M5 and M7 needs an M6 landing, which the
+# fill-bus bands forbid. The global router counts no via against a layer's
+# room, so it put such changes in the spine's band rows, and detailed routing
+# was left with about 90 shorts against the band (run T5). M7 gets no room
+# over the spine in the band rows (one micron more on every side): wires there
+# run on M3 and M5, or on M7 over the partitions.
+proc spine_band_adjustments {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set west_edge 0
+  set east_edge [[$block getDieArea] xMax]
+  set middle [expr {$east_edge / 2}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "atu_part"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] <= $middle} {
+      set west_edge [expr {max($west_edge, [$box xMax])}]
+    } else {
+      set east_edge [expr {min($east_edge, [$box xMin])}]
+    }
+  }
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "M6"} {
+      continue
+    }
+    set y_low [expr {max(0, [$box yMin] - $dbu)}]
+    set y_high [expr {[$box yMax] + $dbu}]
+    set_global_routing_region_adjustment \
+      [list [expr {double($west_edge - $dbu) / $dbu}] [expr {double($y_low) / $dbu}] \
+        [expr {double($east_edge + $dbu) / $dbu}] [expr {double($y_high) / $dbu}]] \
+      -layer M7 -adjustment 1.0
+    puts [format "spine band: M7 closed over x %.2f-%.2f, y %.2f-%.2f" \
+      [expr {double($west_edge - $dbu) / $dbu}] [expr {double($east_edge + $dbu) / $dbu}] \
+      [expr {double($y_low) / $dbu}] [expr {double($y_high) / $dbu}]]
+  }
+}
+
+# The spine's M2 and M3 carry the crossbars' pin access; the partitions
+# are open to the top on M7 only, and M6 stays out of the fill-bus bands.
+# The ECO stages route incrementally with the same room. Without it, the
+# shift session of the timing ECO ended on an M6 short against the band in
+# the spine on run T14's database.
+proc top_route_adjustments {} {
+  set_global_routing_layer_adjustment M2 0.25
+  set_global_routing_layer_adjustment M3 0.2
+  set_global_routing_layer_adjustment M4-$::max_layer 0.1
+  spine_band_adjustments
+}

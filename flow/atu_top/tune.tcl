@@ -18,6 +18,7 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 # before any parasitics are set: the other way round the resizer stopped
 # on EST-0104.
 remove_fillers
+top_route_adjustments
 global_route -start_incremental
 
 # Extraction runs in a session of its own (see extract.tcl). Nets that the

@@ -1,0 +1,946 @@
+Arrowtown-ATU integration notes
+===============================
+
+Arrowtown-ATU reaches the chip as one hard block, ``atu_top``, of 279.45 by
+343.17 um in ASAP7. The block holds eight copies of the hardened partition
+``atu_part`` in two columns of four, a spine of 64 um between the columns and
+a band of 20 um along the south edge. The spine carries the request broadcast,
+both crossbars and the register ring, and the request stage sits at its south
+end. The block runs at 900 MHz at SS (0.63 V, 100 C) and is signed off in
+functional and scan shift modes.
+
+Each figure below names the run that made it. The partition's figures come
+from run T13, a clean ``make signoff`` at commit e4717a9, and the top's from
+run T14, laid out from the floorplan at 89d6e83 on T13's partition and signed
+off at 659804a (the run table, rows T13 and T14). The partition passes
+sign-off in both modes. The top misses on three items, which are listed
+under `Not signed off`_ with their causes.
+
+Placement and outline
+---------------------
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Item
+     - Partition (run T13)
+     - Top (run T14)
+   * - Die
+     - 107.73 by 76.95 um
+     - 279.45 by 343.17 um
+   * - Core
+     - 106.65 by 75.87 um
+     - the whole die
+   * - Placed cells
+     - 15,747
+     - 35,043
+   * - Standard-cell area, taps included, SRAMs and partitions excluded
+     - 2,143.0 um2
+     - 4,931.3 um2
+   * - Floorplan
+     - two banks side by side, four SRAM columns, port region along the east
+       (spine) edge
+     - spine 63.99 um, channels 5.034 um, south band 20.016 um, north margin
+       0.252 um
+
+The partitions are placed as below in the top's final database. The west
+column keeps the partition's orientation, with its spine edge east, and
+the east column is mirrored so that both spine edges face the spine.
+Partition ``p`` sits at level ``p mod 4``, counted from the south.
+
+.. list-table:: Partition placement (run T14)
+   :header-rows: 1
+
+   * - Instance
+     - Column
+     - Level
+     - Origin (um)
+     - Orientation
+   * - ``gen_part[0].u_part``
+     - west
+     - 0
+     - 0, 20.016
+     - R0
+   * - ``gen_part[1].u_part``
+     - west
+     - 1
+     - 0, 102.000
+     - R0
+   * - ``gen_part[2].u_part``
+     - west
+     - 2
+     - 0, 183.984
+     - R0
+   * - ``gen_part[3].u_part``
+     - west
+     - 3
+     - 0, 265.968
+     - R0
+   * - ``gen_part[4].u_part`` to ``gen_part[7].u_part``
+     - east
+     - 0 to 3
+     - 171.720, same heights as the west column
+     - MY
+
+The cluster's L1 fill bus crosses the unit on M6. Each partition keeps M6
+free over the middle third of its height, and the top continues each of these
+bands across the whole die. The chip can run the fill bus from west to east
+over the block at the four heights below, where the block keeps M6 free.
+
+.. list-table:: M6 bands left to the fill bus (run T14)
+   :header-rows: 1
+
+   * - Level
+     - y from (um)
+     - y to (um)
+   * - 0
+     - 45.666
+     - 71.316
+   * - 1
+     - 127.650
+     - 153.300
+   * - 2
+     - 209.634
+     - 235.284
+   * - 3
+     - 291.618
+     - 317.268
+
+The lane ports are on the south edge, and their budgets assume the
+load-store pipe just beside that edge. The response budget is larger because
+the register-file writeback lies across the cluster. The ring ports are on the
+west edge within the south band, beside the top's ring node.
+
+Pins
+~~~~
+
+The flow's pin placer chooses the positions inside the edge ranges that the
+floorplan sets. Positions can move from run to run, while the edges and
+layers stay fixed. The south pins are 24 by 84 nm on M5, placed clear of the
+M5 straps that reach the die edge, and the west pins are 84 by 24 nm on M4.
+
+.. list-table:: Top ports (run T14, final DEF)
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position along the edge (um)
+   * - ``lsu_req_valid``, ``lsu_req_ready``
+     - south
+     - M5
+     - x 94.04 to 94.14
+   * - ``lsu_req_op``
+     - south
+     - M5
+     - x 92.70 to 97.98
+   * - ``lsu_req_addr``
+     - south
+     - M5
+     - x 117.47 to 136.19
+   * - ``lsu_req_lane``, ``lsu_req_data``, ``lsu_req_cmp``
+     - south
+     - M5
+     - x 98.08 to 175.93
+   * - ``lsu_acc_valid``, ``lsu_acc_mask``
+     - south
+     - M5
+     - x 147.80 to 155.58
+   * - ``lsu_rsp_valid``, ``lsu_rsp_data``
+     - south
+     - M5
+     - x 175.07 to 207.90
+   * - ``clk``
+     - south
+     - M5
+     - x 140.076, on an M5 track, 0.5 um tall
+   * - ``rst_n``
+     - south
+     - M5
+     - x 200.60
+   * - ``scan_en``, ``scan_clk_g0`` to ``scan_clk_g3``
+     - south
+     - M5
+     - x 93.56 to 93.95
+   * - ``scan_in[0]`` to ``scan_in[7]``
+     - south
+     - M5
+     - x 92.80 to 93.47
+   * - ``scan_in[8]``, ``scan_in[9]``
+     - south
+     - M5
+     - x 2.08 and 2.17
+   * - ``scan_out[0]`` to ``scan_out[7]``
+     - south
+     - M5
+     - x 194.36 to 207.04
+   * - ``scan_out[8]``, ``scan_out[9]``
+     - south
+     - M5
+     - x 117.37 and 117.28
+   * - ``ring_in_*``, ``ring_out_*``
+     - west
+     - M4
+     - y 10.72 to 18.97
+   * - ``ring_clk``, ``ring_rst_n``
+     - west
+     - M4
+     - y 10.62 and 14.84
+   * - ``VDD``, ``VSS``
+     - top face
+     - M9
+     - 28 vertical straps a rail, 1.6 um wide at a 10 um pitch
+
+A partition has all its signal pins on its spine edge on M4 and its supply
+pins on M6, 12 straps a rail, none of them in the fill-bus band.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+.. list-table:: Layer use
+   :header-rows: 1
+
+   * - Layer
+     - Partition
+     - Top
+   * - M1
+     - rails
+     - rails in the top's rows
+   * - M2
+     - rails and signals
+     - rails in the top's rows, signals
+   * - M3, M4
+     - signals, pins on M4
+     - signals, ring pins on M4
+   * - M5
+     - straps and signals
+     - straps (0.12 um wide, 2.16 um pitch), signals, south pins
+   * - M6
+     - straps, signals and supply pins outside the fill-bus band
+     - straps and signals outside the bands, the vias onto the partitions'
+       M6 pins
+   * - M7
+     - not used
+     - signals (the top's highest signal layer), straps (0.544 um wide,
+       5.44 um pitch)
+   * - M8, M9
+     - not used
+     - power only, straps 1.6 um wide at a 10 um pitch a rail
+
+The bumps sit on a 50 um grid for each rail, VDD from (25, 25) um and VSS
+25 um east of it, which puts 42 VDD and 35 VSS bumps over the die. A 16 um
+pad covers two M9 straps of its rail. The sign-off IR run feeds each rail at
+points one micron apart along those straps inside each pad, 1,344 points on
+VDD and 1,120 on VSS (run T14 floorplan log).
+
+Clocks and modes
+----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Port (SDC clock)
+     - Period
+     - Rising edge in the period
+     - Mode
+     - Clocks
+   * - ``clk``
+     - 1,111 ps (900 MHz)
+     - 0 ns
+     - func and capture
+     - the core registers, banks and SRAM ports
+   * - ``ring_clk``
+     - 10,000 ps (100 MHz), asynchronous to ``clk``
+     - 0 ns
+     - func and capture
+     - the ring nodes
+   * - ``scan_clk_g0``
+     - 5,000 ps (200 MHz), high for half the period
+     - 0 ns
+     - shift
+     - the top's flip-flops, partitions 0 and 4
+   * - ``scan_clk_g1``
+     - 5,000 ps
+     - 1.25 ns
+     - shift
+     - partitions 1 and 5
+   * - ``scan_clk_g2``
+     - 5,000 ps
+     - 2.5 ns
+     - shift
+     - partitions 2 and 6
+   * - ``scan_clk_g3``
+     - 5,000 ps
+     - 3.75 ns
+     - shift
+     - partitions 3 and 7
+
+The port budgets count from the mean arrival of the clock at the block's
+registers, which the sign-off runs measure at each corner. The ports of the
+group clocks 1 to 3, which reach no register of the top, count from the
+clock edge at the pin.
+
+.. list-table:: Clock arrival at the top's port registers (run T14)
+   :header-rows: 1
+
+   * - Clock
+     - Mean arrival SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Skew at SS over the port registers
+   * - ``clk``
+     - 504.3
+     - 383.4
+     - 316.3
+     - 30.1 ps over 1,972 registers (limit 55.6 ps)
+   * - ``ring_clk``
+     - 380.1
+     - 304.7
+     - 262.1
+     - 3.8 ps over 52 registers
+   * - ``scan_clk_g0``
+     - 399.6
+     - 316.9
+     - 269.0
+     - 187.5 ps over 4 registers (limit 250 ps)
+
+.. list-table:: Port budgets outside the block
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Against
+     - Max (ps)
+     - Min (ps)
+   * - ``lsu_req_*`` inputs
+     - func
+     - ``clk``
+     - 450
+     - 0
+   * - ``lsu_req_ready``, ``lsu_acc_*``
+     - func
+     - ``clk``
+     - 450
+     - 0
+   * - ``lsu_rsp_*``
+     - func
+     - ``clk``
+     - 550
+     - 0
+   * - ``ring_in_*``, ``ring_out_*``
+     - func
+     - ``ring_clk``
+     - 4,000
+     - 0
+   * - ``scan_in[c]``, ``scan_out[c]``
+     - shift
+     - the group clock of chain ``c``
+     - 2,000
+     - 0
+   * - ``rst_n``, ``ring_rst_n``
+     - both
+     - asynchronous
+     - 1,111 in func and 5,000 in shift to the first synchronizer flip-flop
+     - no hold check
+
+All inputs are driven through a ``BUFx4_ASAP7_75t_L`` and all outputs
+drive 4 fF in the sign-off runs. In shift the functional ports are false
+paths, and in func the scan ports are, because in each mode no flip-flop
+behind them samples them. Each keeps a loose bound in the mode where it is
+false, only so that no port is left unconstrained.
+
+Scan edges
+~~~~~~~~~~
+
+The chip launches ``scan_in[c]`` on a rising edge of the group clock of
+chain ``c`` and samples ``scan_out[c]`` on the next rising edge of the same
+clock, with the 2.0 ns budgets above. The first flip-flop of a chain therefore
+captures the bit launched one group period earlier. A chip that drove all
+chains on one edge would load the staggered groups one bit apart. The tester
+connection must use the group edges of the chain map under `Scan`_.
+
+Changing modes
+~~~~~~~~~~~~~~
+
+The modes are func (``scan_en`` low, also the capture mode) and shift
+(``scan_en`` high). Each clock multiplexer that ``scan_en`` selects is an
+AO22 cell with an inverter on the select, not a glitch-free multiplexer, and
+the timing of each mode holds ``scan_en`` at a constant. The test clock
+controller must therefore hold the following:
+
+- In shift, ``clk`` and ``ring_clk`` are held low and only the group clocks
+  run.
+- In func and capture, the four group clocks are held low.
+- At the change from shift to capture and again from capture to shift, all
+  clocks (``clk``, ``ring_clk`` and the four group clocks) are stopped low
+  before ``scan_en`` changes, and no clock starts again until ``scan_en``
+  has settled at the SE pins of the flip-flops, at the clock multiplexers and
+  at the SRAM clock gates.
+
+``scan_en`` is a static signal. All four constraint sets hold it by case
+analysis. No run times a path from it, and none gives a settling time for
+it. The chip must allow for its slowest pin, and note that sign-off finds
+scan enable pins of request registers with slews up to 0.351 ns at SS
+(run T14), over the 0.32 ns limit. While ``scan_en`` is high the SRAM port
+clocks are held off, so the SRAM contents are kept through shift.
+
+Timing results
+--------------
+
+Each sign-off configuration times both modes at SS, TT and FF with 5%
+derates, 33 ps setup and 8 ps hold uncertainty, and the func and shift
+configurations of a level report the same slack. The top is timed with the
+partition's Liberty views. Slack is the worst over the register
+endpoints, and a positive worst slack means no violating endpoint and no
+negative slack in total.
+
+.. list-table:: Sign-off slack by level, mode and corner
+   :header-rows: 1
+
+   * - Level (run)
+     - Mode
+     - Corner
+     - Setup WNS (ps)
+     - Setup TNS (ps), violating endpoints
+     - Hold WNS (ps)
+     - Hold TNS (ps), violating endpoints
+   * - partition (T13)
+     - func
+     - SS
+     - +22.0
+     - 0, 0
+     - +15.5
+     - 0, 0
+   * - partition (T13)
+     - func
+     - TT
+     - +236.7
+     - 0, 0
+     - +13.8
+     - 0, 0
+   * - partition (T13)
+     - func
+     - FF
+     - +274.3
+     - 0, 0
+     - +8.4
+     - 0, 0
+   * - partition (T13)
+     - shift
+     - SS
+     - +2,828.1
+     - 0, 0
+     - +1.8
+     - 0, 0
+   * - partition (T13)
+     - shift
+     - TT
+     - +3,017.3
+     - 0, 0
+     - +5.4
+     - 0, 0
+   * - partition (T13)
+     - shift
+     - FF
+     - +3,120.7
+     - 0, 0
+     - +2.5
+     - 0, 0
+   * - top (T14)
+     - func
+     - SS
+     - +9.2
+     - 0, 0
+     - +19.4
+     - 0, 0
+   * - top (T14)
+     - func
+     - TT
+     - +173.6
+     - 0, 0
+     - +14.0
+     - 0, 0
+   * - top (T14)
+     - func
+     - FF
+     - +238.7
+     - 0, 0
+     - +5.9
+     - 0, 0
+   * - top (T14)
+     - shift
+     - SS
+     - +96.2
+     - 0, 0
+     - -12.0
+     - -12.0, 1
+   * - top (T14)
+     - shift
+     - TT
+     - +395.1
+     - 0, 0
+     - -18.4
+     - -18.4, 1
+   * - top (T14)
+     - shift
+     - FF
+     - +556.8
+     - 0, 0
+     - -28.6
+     - -33.2, 6
+
+The top's worst setup path runs from ``lsu_req_addr[23]`` into the request
+stage's entry registers. The shift hold misses are ``scan_in[6]`` into
+``gen_part[3].u_part/scan_in[0]`` at all three corners and, at FF only, five
+ring stage registers into ``gen_part[0].u_part/ring_in_data`` (-0.2 to
+-1.7 ps).
+The ``scan_in[6]`` path is timed against a hold requirement of 0 at the
+chip's side. A chip that launches ``scan_in[6]`` later than the
+``scan_clk_g3`` edge by more than the miss would meet it. The five ring
+paths lie inside the block.
+
+Flat timing
+~~~~~~~~~~~
+
+``make flat-timing`` times the whole hierarchy in one OpenSTA session, with
+the partitions' netlists and parasitics stitched into the top's, at SS and FF.
+It was not run at TT. In shift it treats the D pins of the 21,955 scan
+flip-flops as false endpoints after checking that the case analysis holds
+their SE pins at 1. All drivers were annotated with parasitics.
+
+.. list-table:: Flat timing of the hierarchy (run T14 top with the T13 partition)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - TNS setup and hold (ps)
+     - Result
+   * - func
+     - SS
+     - +15.9
+     - +21.2
+     - 0 and 0
+     - pass
+   * - func
+     - FF
+     - +249.0
+     - +2.6
+     - 0 and 0
+     - pass
+   * - shift
+     - SS
+     - +1,978.4
+     - +26.1
+     - 0 and 0
+     - pass
+   * - shift
+     - FF
+     - +2,380.8
+     - +5.9
+     - 0 and 0
+     - pass
+
+Flat timing meets the paths that miss shift hold in the top's sign-off,
+because it times the registers inside the partition behind ``scan_in`` and
+``ring_in_data`` instead of the hold that the partition's Liberty view asks
+at those pins.
+
+IR drop
+-------
+
+The sign-off IR run is static. It takes the power of its configuration's
+workload at the typical corner, and the drop and its percentage are at the
+typical supply of 0.70 V. No IR run at SS (0.63 V) exists. Each level holds a
+share of the 3% budget. That budget applies at 1.25 times the load, and the
+shares at the load add up to 2.4%. The partition is fed at its M6 pins, the
+top at its bump points. The top's runs count each partition as one load at
+its centre, at the 5.021 mW of the partition's shift run in both modes
+(sign-off's note on the power check), not at its func power.
+
+.. list-table:: Static drop by level, mode and rail
+   :header-rows: 1
+
+   * - Level (run)
+     - Mode and load (TT)
+     - VDD worst
+     - VSS worst
+     - Share of the 3%
+   * - partition (T13)
+     - func, ``test=workload``, 19.47 mW
+     - 4.04 mV (0.58%)
+     - 4.50 mV (0.64%)
+     - 0.8%
+   * - partition (T13)
+     - shift, ``test=shift``, 5.02 mW
+     - 1.49 mV (0.21%)
+     - 1.50 mV (0.21%)
+     - 0.8%
+   * - top (T14)
+     - func, ``test=workload``, 60.13 mW
+     - 5.22 mV (0.75%)
+     - 5.06 mV (0.72%)
+     - 1.6%
+   * - top (T14)
+     - shift, ``test=shift``, 51.27 mW
+     - 3.00 mV (0.43%)
+     - 3.20 mV (0.46%)
+     - 1.6%
+
+The func workload is eight conflict-free FP32 adds a cycle in the banks of
+partitions 0 to 3 (design review, DR-11). The shift load is the last 400
+cycles of the alternating pattern with all chains full, from 26,255.2 to
+28,255.2 ns of the shift bench. Stacked, the worst rails of both levels take
+1.39% in func and 0.67% in shift of the 2.4%.
+
+The maps below are the worst rail of each level and mode. They are drawn by
+``scripts/ir_map.py`` from the sign-off outputs (``make ir-maps`` for all
+eight, ``make ir-maps-doc`` to copy these four into this folder), and each one
+names its run in its title. The colour scale is in mV, grey marks places
+without a supply pin, and the red circle is the worst pin.
+
+.. image:: ir_atu_part_func_VSS.png
+   :width: 560
+
+The partition's VSS in func (run T13). The grey columns are the SRAMs, whose
+load the IR run puts at one point each. The drop peaks in the middle third,
+where the fill-bus band keeps the M5 and M6 straps out, and is worst at a
+clock buffer in the west bank's channel.
+
+.. image:: ir_atu_part_shift_VSS.png
+   :width: 560
+
+The partition's VSS in shift (run T13), with the same shape at a third of the
+drop.
+
+.. image:: ir_atu_top_func_VDD.png
+   :width: 500
+
+The top's VDD in func (run T14). Each partition shows as one square at its
+centre. The worst drop lies in the spine at level 0, inside that level's
+fill-bus band.
+
+.. image:: ir_atu_top_shift_VSS.png
+   :width: 500
+
+The top's VSS in shift (run T14). Here the partitions' loads dominate, and
+the worst point is the centre of ``gen_part[6].u_part``.
+
+Power
+-----
+
+Power is the sign-off figure at TT with the activity of the workload on the
+final netlist. Glitch power is not counted.
+
+.. list-table:: Power by level and mode
+   :header-rows: 1
+
+   * - Level (run)
+     - Mode, workload
+     - Total (mW)
+     - Macros (mW)
+     - Clock network (mW)
+     - Leakage (mW)
+   * - partition (T13)
+     - func, ``test=workload``
+     - 19.47
+     - 9.76, the 8 SRAMs
+     - 2.24
+     - 1.05
+   * - partition (T13)
+     - shift, ``test=shift``
+     - 5.02
+     - 1.04, the 8 SRAMs
+     - 0.55
+     - 1.05
+   * - top (T14)
+     - func, ``test=workload``
+     - 60.13
+     - 40.17, the 8 partitions at 5.021 each
+     - 4.44
+     - 0.05
+   * - top (T14)
+     - shift, ``test=shift``
+     - 51.27
+     - 40.17, the 8 partitions at 5.021 each
+     - 1.03
+     - 0.05
+
+The top's totals hold the partitions at their shift power in both modes, so
+the top's func total is not the unit's func power. No output gives the unit's
+func power with the partitions at their func power.
+
+Because the SRAMs sit in the partitions, their power is checked on the
+partition's run by ``make check-sram-power-part``, against 2.5 mW an access
+within 5%. The workload uses one SRAM a bank.
+
+.. list-table:: SRAM power in the partition's func run (run T13)
+   :header-rows: 1
+
+   * - Instance
+     - Accesses a cycle
+     - Power (mW)
+     - 2.5 mW an access (mW)
+     - Difference
+   * - ``u_bank0.u_sram0.u_mem``
+     - 1.802
+     - 4.364
+     - 4.505
+     - 3.1% under
+   * - ``u_bank1.u_sram0.u_mem``
+     - 1.802
+     - 4.364
+     - 4.505
+     - 3.1% under
+   * - the other six
+     - 0
+     - 0
+     - 0
+     - none
+
+Each macro also leaks 0.129 mW, which the check lists and does not judge. In
+the shift run no SRAM port clock pulses, and the eight macros draw 0.005 mW
+between them.
+
+Scan
+----
+
+Ten chains run through the block. Chain ``2g+k`` enters at ``scan_in[2g+k]``,
+passes chain ``k`` of the west and then the east partition of group ``g``, and
+leaves at ``scan_out[2g+k]``. Chains 8 and 9 are the top's own, in group 0.
+
+.. list-table:: Chain map (final netlists, run T14 top with the T13 partition)
+   :header-rows: 1
+
+   * - Chain
+     - Group, clock, rising edge
+     - Path
+     - Flip-flops
+     - Polarity
+   * - 0, 1
+     - 0, ``scan_clk_g0``, 0 ns
+     - ``gen_part[0]`` then ``gen_part[4]``, chain 0 or 1 of each
+     - 2,172 each
+     - non-inverting
+   * - 2, 3
+     - 1, ``scan_clk_g1``, 1.25 ns
+     - ``gen_part[1]`` then ``gen_part[5]``
+     - 2,172 each
+     - non-inverting
+   * - 4, 5
+     - 2, ``scan_clk_g2``, 2.5 ns
+     - ``gen_part[2]`` then ``gen_part[6]``
+     - 2,172 each
+     - non-inverting
+   * - 6, 7
+     - 3, ``scan_clk_g3``, 3.75 ns
+     - ``gen_part[3]`` then ``gen_part[7]``
+     - 2,172 each
+     - non-inverting
+   * - 8
+     - 0, ``scan_clk_g0``, 0 ns
+     - the top's flip-flops
+     - 2,290
+     - non-inverting
+   * - 9
+     - 0, ``scan_clk_g0``, 0 ns
+     - the top's flip-flops
+     - 2,289
+     - inverting
+
+Chain 9 inverts, so its ``scan_out`` carries the complement of the bit
+shifted in. A partition's chains hold 1,086 flip-flops each. The chains are
+stitched by placement. Which flip-flops they pass, and the polarity of the
+top's chains, can change in a later layout.
+
+``make scan-sim-top`` shifts all ten chains of the final netlists in a
+Verilator bench, with each chain driven one budget after its group edge and
+strobed one budget before the next, all four groups staggered as on the
+tester. It
+fills each chain with zeros, marks its length with a single one, and then
+checks that each bit comes out as sent. All chains passed (run T14)::
+
+   chain 6: 2172 flops (netlist 2172), non-inverting (netlist non-inverting), 11257 of 11257 bits out as sent: pass
+   chain 7: 2172 flops (netlist 2172), non-inverting (netlist non-inverting), 11257 of 11257 bits out as sent: pass
+   chain 9: 2289 flops (netlist 2289), inverting (netlist inverting), 11608 of 11608 bits out as sent: pass
+   chain 8: 2290 flops (netlist 2290), non-inverting (netlist non-inverting), 11611 of 11611 bits out as sent: pass
+   bench: pass
+
+``make scan-sim-part`` passes the partition's two chains of 1,086 the same
+way (T13's partition netlist, in run T14).
+
+Resets
+------
+
+Both resets are asynchronous at the block's pins and synchronized inside,
+and all flip-flops reset synchronously. The interface document gives the
+rules the chip must keep, the minimum lengths of ``rst_n`` and ``ring_rst_n``
+in its section Minimum reset lengths and what each reset does to requests,
+responses and the ring in its section Resets in operation.
+
+What rests on estimates
+-----------------------
+
+- The kit's register file (``fakeregfile_128x64``) has only a typical timing
+  view. The constraints derate its delays by 10% at all corners, and
+  sign-off marks the paths that touch it as estimates.
+- The register file's power is only what its Liberty view states, since no
+  ``power.macro_mw`` is set. The partition's power and IR drop are estimates
+  for that reason, and ``make check-sram-power-part`` holds the figure to
+  2.5 mW an access.
+- The top's power and IR runs count each partition at the 5.021 mW of the
+  partition's shift run, in func as well as in shift.
+- The SPEF of each level is the same file at SS, TT and FF, since one set of
+  RC rules serves all corners.
+
+Not signed off
+--------------
+
+Both top configurations end in FAIL (run T14). Each open item below is a row
+of ``signoff/pending``, except the last.
+
+.. list-table:: Open items of the top (run T14)
+   :header-rows: 1
+
+   * - Item
+     - Configurations
+     - Figure
+     - Cause
+     - Stand-in or next step
+   * - DRC rule M4.W.3
+     - ``atu_top``, ``atu_top-shift``
+     - 3,770 markers, each inside the outline of one of the 64 SRAMs
+     - The M4 shapes of the grid's vias onto the SRAMs' 96 nm supply pins.
+       The command sets aside markers inside a black box's pins only for
+       macros placed in the level's own drawing, and the SRAMs sit in the
+       partition's GDS, so at the top the via shapes stand alone.
+       The partition's sign-off run passes on the same shapes.
+     - ``make check-sram-pin-vias`` stands in. All 2,112 vias onto the 8
+       SRAMs of the partition lie on their M4 pins (pass, run T13 partition).
+   * - Slack, hold in shift
+     - ``atu_top``, ``atu_top-shift``
+     - -12.0 ps at SS, -18.4 ps at TT, -28.6 ps at FF (6 endpoints)
+     - The shift step's delay chains met these paths by the placement
+       estimate, and the timing ECO repairs func only.
+     - A shift-mode session of the ECO stage passes these items on T14's
+       routed top but left one router violation, so it is not in the flow.
+       Flat timing meets the same paths.
+   * - Slew
+     - ``atu_top``, ``atu_top-shift``
+     - 31 pins over 0.32 ns at SS, 22 at TT, 24 at FF, worst
+       ``place8715/A`` at 0.474 ns
+     - Logic inputs on long nets of many loads and scan enable pins of
+       request registers, whose far loads the global route estimates up to
+       80% under their extracted slew.
+     - Two slew repairs in the ECO stage stopped with router violations left.
+       The fix belongs before detailed routing.
+   * - DRC pending row M5.S.1
+     - ``atu_top``, ``atu_top-shift``
+     - nothing failed under the row
+     - The clk pin now sits on an M5 track, and the rule no longer fails.
+     - The row has been removed from ``signoff/pending`` since run T14.
+
+Views handed over
+-----------------
+
+The repository has no ``make handoff`` target and no manifest yet. The views
+are collected from where ``make signoff`` leaves them. The top's LEF
+abstract and its Liberty views are not written by the flow, and no output
+holds them. Both GDS files hold the SRAMs as empty cells, because the kit
+ships no layout for the register file.
+
+.. list-table:: Views and where the build leaves them
+   :header-rows: 1
+
+   * - View
+     - Level
+     - Place
+   * - LEF abstract
+     - partition
+     - ``build/atu_part/final/atu_part.lef``
+   * - Liberty, SS, TT and FF
+     - partition
+     - ``build/atu_part/final/atu_part_SS.lib``, ``_TT.lib``, ``_FF.lib``
+   * - GDS
+     - partition
+     - ``build/atu_part/final/atu_part.gds``
+   * - Netlist, with and without supply pins
+     - partition
+     - ``build/atu_part/final/atu_part.v``, ``atu_part_pg.v``
+   * - SPEF, SS, TT and FF
+     - partition
+     - ``build/signoff/atu_part/parasitics/SS.spef``, ``TT.spef``,
+       ``FF.spef``
+   * - Netlist, with and without supply pins
+     - top
+     - ``build/atu_top/final/atu_top.v``, ``atu_top_pg.v``
+   * - GDS, with the partitions
+     - top
+     - ``build/atu_top/final/atu_top.gds``
+   * - LEF abstract
+     - top
+     - not built
+   * - Liberty, SS, TT and FF
+     - top
+     - not built
+   * - SPEF, SS, TT and FF
+     - top
+     - ``build/signoff/atu_top/parasitics/SS.spef``, ``TT.spef``,
+       ``FF.spef``
+   * - Stitched flat SPEF
+     - top with partitions
+     - ``build/flat/MODE_CORNER/flat.spef``, written by ``make flat-timing``
+       at SS and FF
+   * - SDC, func and shift
+     - top
+     - ``constraints/atu_top.func.sdc``, ``constraints/atu_top.shift.sdc``
+
+Partition count
+---------------
+
+The RTL elaborates at 6, 7 and 8 partitions (``ATU_PARTITIONS`` in
+``atu_pkg``), and the testbench passes at 6 and 7 (``scripts/sim_sizes.sh``).
+The layout scripts support 8 partitions only. ``flow/atu_top/floorplan.tcl``
+places partitions 0 to 3 in the west column and 4 to 7 in the east, and stops
+with an error at any other count. The block delivered is the one with 8
+partitions, 16 banks and 64 SRAMs.
+
+Where the figures come from
+---------------------------
+
+A later run replaces these figures. Each one is read again from the same
+place in that run's ``build/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figures
+     - Place under ``build/``
+   * - Outline, cells, slack, power, IR worst drop, clock arrival and skew,
+       slew, DRC
+     - ``signoff/atu_part/report.json``, ``signoff/atu_part-shift/report.json``,
+       ``signoff/atu_top/report.json``, ``signoff/atu_top-shift/report.json``
+       (figures and check items)
+   * - Violating hold endpoints of the top
+     - ``signoff/atu_top/timing/shift/CORNER/sta.tsv`` (slack rows)
+   * - Spine, channels, south band, bump feed points
+     - ``atu_top/floorplan/openroad.log``
+   * - Partition placement, M6 bands, top pins
+     - ``atu_top/final/atu_top.def``
+   * - Partition pins
+     - ``atu_part/final/atu_part.lef``
+   * - IR supply voltage and maps
+     - ``signoff/*/ir/VDD.log``, ``VDD.voltage.csv``, ``VSS.voltage.csv``,
+       drawn into ``integration/ir`` by ``make ir-maps``
+   * - Flat timing
+     - ``flat/MODE_CORNER/sta.log`` (FIGURE lines)
+   * - Chain map and scan shift simulation
+     - ``scan_sim/top/sim.log``, ``scan_sim/top/chains.txt``,
+       ``scan_sim/part/sim.log``
+   * - SRAM power
+     - output of ``make check-sram-power-part``, which reads
+       ``signoff/atu_part/power`` and ``signoff/atu_part-shift/power``
+   * - SRAM pin vias
+     - output of ``make check-sram-pin-vias``, which reads
+       ``atu_part/final/atu_part.def``

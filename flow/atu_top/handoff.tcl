@@ -1,0 +1,36 @@
+# atu_top hand-off views from the final database: the abstract
+# (HANDOFF_VIEW lef) or the Liberty model of one corner (HANDOFF_VIEW model,
+# the corner in FLOW_CORNERS) into HANDOFF_DIR
+source [file dirname [info script]]/setup.tcl
+
+set view $::env(HANDOFF_VIEW)
+set out_dir $::env(HANDOFF_DIR)
+file mkdir $out_dir
+
+if {$view eq "lef"} {
+  read_db $build_dir/final/$design.odb
+  write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
+  exit 0
+}
+
+# One corner a session, because with several loaded every model gets the
+# slow corner's clock-to-output (see the partition's views).
+set corner [lindex $flow_corners 0]
+flow_load final
+read_spef $::env(HANDOFF_SPEF)
+
+# The SDC drives every input, clocks too, and write_timing_model would count
+# the clock ports' driver into every arc. Its set_driving_cell is given the
+# ports without the clocks, as the partition's SDC does for its views.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {
+  set data_ports [all_inputs -no_clocks]
+  set ports [lmap port [lindex $args end] {expr {$port in $data_ports ? $port : [continue]}}]
+  sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
+}
+
+set ::clock_tree_built 1
+flow_read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib

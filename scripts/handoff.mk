@@ -1,0 +1,183 @@
+# Hand-off views for chip integration, included by the root Makefile
+
+HANDOFF_DIR := build/handoff
+HANDOFF_SIGNOFF := build/signoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_RUN ?= unnamed
+HANDOFF_CPUS ?= 0-2
+HANDOFF_JOBS ?= 3
+
+# Port slack bound of the models against sign-off, in ps and in % of the
+# late clock arrival at sign-off's reference register. write_timing_model
+# sets the derates aside, so a model's setup and hold margins are nominal
+# while sign-off derates the clock latency and the path inside by 5% each.
+HANDOFF_BOUND_PS ?= 10
+HANDOFF_BOUND_PCT ?= 10
+
+HANDOFF_PART := $(HANDOFF_DIR)/$(PART)
+HANDOFF_TOP := $(HANDOFF_DIR)/$(TOP)
+HANDOFF_CHECKS := $(HANDOFF_DIR)/checks
+HANDOFF_LOGS := $(HANDOFF_DIR)/logs
+HANDOFF_OPENROAD := taskset -c $(HANDOFF_CPUS) openroad -exit -no_init -threads 1
+HANDOFF_STA := taskset -c $(HANDOFF_CPUS) sta -no_init -no_splash -exit
+
+HANDOFF_PART_VIEWS := $(addprefix $(HANDOFF_PART)/$(PART),.lef .gds .v _pg.v \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+HANDOFF_TOP_VIEWS := $(addprefix $(HANDOFF_TOP)/$(TOP),.lef .gds .v _pg.v .func.sdc .shift.sdc \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef _flat_$(corner).spef))
+HANDOFF_TIMING := $(foreach level,$(PART) $(TOP),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(HANDOFF_CHECKS)/$(level)_$(corner).model.tsv $(HANDOFF_CHECKS)/$(level)_$(corner).reference.tsv))
+
+# make signoff's outputs, read by the recipes below. No rule names them as
+# prerequisites, because make would then remake the partition's models
+# (their SDC is newer in a fresh checkout) in a build that other runs share.
+HANDOFF_INPUTS := $(addprefix $(PART_FINAL)/$(PART),.lef .gds .v _pg.v .odb $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)) \
+  $(addprefix $(TOP_BUILD)/final/$(TOP),.odb .gds .v _pg.v) \
+  $(foreach level,$(PART) $(TOP),$(HANDOFF_SIGNOFF)/$(level)/report.json \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/$(level)/parasitics/$(corner).spef \
+      $(HANDOFF_SIGNOFF)/$(level)/timing/func/$(corner)/sta.tsv)) \
+  $(HANDOFF_SIGNOFF)/$(TOP)-shift/report.json
+
+.PHONY: handoff handoff-inputs handoff-views handoff-manifest check-handoff test-handoff
+
+# tool session with log and wall time
+define handoff_session
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	@start=$$(date +%s); \
+	$(1) > $(HANDOFF_LOGS)/$(notdir $@).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$(notdir $@).log; exit 1; }; \
+	echo "$(notdir $@) $$(( $$(date +%s) - start )) s" | tee -a $(HANDOFF_LOGS)/times.txt
+endef
+
+# views afresh, manifest, checks
+handoff:
+	rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_LOGS)
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory handoff-inputs && \
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-views && \
+	$(MAKE) --no-print-directory handoff-manifest && \
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) check-handoff || status=1; \
+	echo "handoff $$(( $$(date +%s) - start )) s in all" | tee -a $(HANDOFF_LOGS)/times.txt; \
+	exit $$status
+
+handoff-inputs:
+	@missing="$(strip $(foreach file,$(HANDOFF_INPUTS),$(if $(wildcard $(file)),,$(file))))"; \
+	if [ -n "$$missing" ]; then echo "handoff: missing inputs from make signoff:"; \
+	  for file in $$missing; do echo "  $$file"; done; exit 1; fi
+
+handoff-views: $(HANDOFF_PART_VIEWS) $(HANDOFF_TOP_VIEWS)
+
+handoff-manifest:
+	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --levels $(PART) $(TOP) --run "$(HANDOFF_RUN)" \
+	  --out $(HANDOFF_DIR)/manifest.txt
+
+# partition views as the flow wrote them, parasitics as sign-off extracted them
+$(HANDOFF_PART)/$(PART)_%.spef:
+	@mkdir -p $(@D)
+	cp $(HANDOFF_SIGNOFF)/$(PART)/parasitics/$*.spef $@
+
+$(HANDOFF_PART)/%:
+	@mkdir -p $(@D)
+	cp $(PART_FINAL)/$* $@
+
+# top views
+$(HANDOFF_TOP)/$(TOP).%.sdc:
+	@mkdir -p $(@D)
+	cp constraints/$(TOP).$*.sdc $@
+
+$(HANDOFF_TOP)/$(TOP)_%.spef:
+	@mkdir -p $(@D)
+	cp $(HANDOFF_SIGNOFF)/$(TOP)/parasitics/$*.spef $@
+
+$(HANDOFF_TOP)/$(TOP).lef: flow/atu_top/handoff.tcl
+	$(call handoff_session,$(TOP_ENV) TOP_THREADS=1 HANDOFF_VIEW=lef HANDOFF_DIR=$(@D) \
+	  $(HANDOFF_OPENROAD) flow/atu_top/handoff.tcl)
+
+# one corner a session, the partition by the models the top's sign-off read
+$(HANDOFF_TOP)/$(TOP)_%.lib: flow/atu_top/handoff.tcl
+	$(call handoff_session,$(TOP_ENV) TOP_THREADS=1 TOP_PART_VIEW=$(PART_FINAL) FLOW_CORNERS=$* HANDOFF_VIEW=model \
+	  HANDOFF_DIR=$(@D) HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/$(TOP)/parasitics/$*.spef $(HANDOFF_OPENROAD) flow/atu_top/handoff.tcl)
+
+# the top's parasitics and the partition's, once for each copy
+$(HANDOFF_TOP)/$(TOP)_flat_%.spef: scripts/stitch_spef.py
+	$(call handoff_session,taskset -c $(HANDOFF_CPUS) $(PYTHON) scripts/stitch_spef.py \
+	  --top $(HANDOFF_SIGNOFF)/$(TOP)/parasitics/$*.spef --part $(HANDOFF_SIGNOFF)/$(PART)/parasitics/$*.spef \
+	  --instances "$$(sed -n 's/^ *$(PART) \\\([^ ]*\) .*/\1/p' $(TOP_BUILD)/final/$(TOP).v)" --out $@)
+
+$(HANDOFF_TOP)/%:
+	@mkdir -p $(@D)
+	cp $(TOP_BUILD)/final/$* $@
+
+# checks: the models alone, and the clock arrival that sign-off's port
+# budgets count from, on each level's final database
+$(HANDOFF_CHECKS)/$(PART)_%.model.tsv: $(HANDOFF_PART)/$(PART)_%.lib scripts/handoff_model.tcl
+	$(call handoff_session,HANDOFF_LIB=$< HANDOFF_CELL=$(PART) HANDOFF_CORNER=$* \
+	  HANDOFF_SDC=constraints/$(PART).func.sdc HANDOFF_OUT=$@ $(HANDOFF_STA) scripts/handoff_model.tcl)
+
+$(HANDOFF_CHECKS)/$(TOP)_%.model.tsv: $(HANDOFF_TOP)/$(TOP)_%.lib scripts/handoff_model.tcl
+	$(call handoff_session,HANDOFF_LIB=$< HANDOFF_CELL=$(TOP) HANDOFF_CORNER=$* \
+	  HANDOFF_SDC=constraints/$(TOP).func.sdc HANDOFF_OUT=$@ $(HANDOFF_STA) scripts/handoff_model.tcl)
+
+$(HANDOFF_CHECKS)/$(PART)_%.reference.tsv: scripts/handoff_reference.tcl
+	$(call handoff_session,THREADS=1 CORNER=$* HANDOFF_LEVEL=$(PART) HANDOFF_OUT=$@ \
+	  HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/$(PART)/parasitics/$*.spef \
+	  HANDOFF_SIGNOFF_TSV=$(HANDOFF_SIGNOFF)/$(PART)/timing/func/$*/sta.tsv $(HANDOFF_OPENROAD) scripts/handoff_reference.tcl)
+
+$(HANDOFF_CHECKS)/$(TOP)_%.reference.tsv: scripts/handoff_reference.tcl
+	$(call handoff_session,$(TOP_ENV) TOP_THREADS=1 TOP_PART_VIEW=$(PART_FINAL) FLOW_CORNERS=$* HANDOFF_LEVEL=$(TOP) \
+	  HANDOFF_OUT=$@ HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/$(TOP)/parasitics/$*.spef \
+	  HANDOFF_SIGNOFF_TSV=$(HANDOFF_SIGNOFF)/$(TOP)/timing/func/$*/sta.tsv $(HANDOFF_OPENROAD) scripts/handoff_reference.tcl)
+
+# The partition's views must be those the top's sign-off read, and each
+# model's worst port slacks those of its level's sign-off.
+HANDOFF_VIEWS_ARGS = --config signoff/atu_top.toml --macro $(PART) \
+  --file $(HANDOFF_PART)/$(PART).gds=$(PART_FINAL)/$(PART).gds --file $(HANDOFF_TOP)/$(TOP).gds=$(TOP_BUILD)/final/$(TOP).gds \
+  --file $(HANDOFF_TOP)/$(TOP).func.sdc=constraints/$(TOP).func.sdc \
+  --file $(HANDOFF_TOP)/$(TOP).shift.sdc=constraints/$(TOP).shift.sdc \
+  --runs $(HANDOFF_SIGNOFF)/$(TOP) $(HANDOFF_SIGNOFF)/$(TOP)-shift
+HANDOFF_TIMING_ARGS = --levels $(PART) $(TOP) --signoff $(HANDOFF_SIGNOFF) \
+  --bound-ps $(HANDOFF_BOUND_PS) --bound-pct $(HANDOFF_BOUND_PCT)
+
+check-handoff: $(HANDOFF_TIMING)
+	@status=0; \
+	$(PYTHON) scripts/check_handoff.py views $(HANDOFF_VIEWS_ARGS) --handoff $(HANDOFF_DIR) \
+	  > $(HANDOFF_CHECKS)/views.txt 2>&1 || status=1; \
+	grep -E "^(FAIL|HANDOFF)" $(HANDOFF_CHECKS)/views.txt; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(PYTHON) scripts/check_handoff.py timing --corner $$corner $(HANDOFF_TIMING_ARGS) --dir $(HANDOFF_CHECKS) \
+	    > $(HANDOFF_CHECKS)/timing_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(FAIL|HANDOFF)" $(HANDOFF_CHECKS)/timing_$$corner.log; \
+	done; \
+	exit $$status
+
+# Each check must reject its bad case: a partition LEF that is not the
+# signed-off one, and a partition model whose hold arc of req_data[28] gets
+# a leading 1.
+HANDOFF_TEST := $(HANDOFF_DIR)/test
+
+test-handoff: $(HANDOFF_PART)/$(PART)_SS.lib $(HANDOFF_CHECKS)/$(PART)_SS.reference.tsv
+	@rm -rf $(HANDOFF_TEST)
+	@mkdir -p $(HANDOFF_TEST)/views/$(PART) $(HANDOFF_TEST)/timing
+	@cp tests/cases/bad_handoff_part.lef $(HANDOFF_TEST)/views/$(PART)/$(PART).lef
+	@for corner in $(HANDOFF_CORNERS); do cp $(PART_FINAL)/$(PART)_$$corner.lib $(HANDOFF_TEST)/views/$(PART)/; done
+	@if $(PYTHON) scripts/check_handoff.py views --config signoff/atu_top.toml --macro $(PART) \
+	  --handoff $(HANDOFF_TEST)/views --runs $(HANDOFF_SIGNOFF)/$(TOP) > $(HANDOFF_TEST)/views.log 2>&1; then \
+	  echo "check_handoff.py passed the bad case part_lef"; exit 1; \
+	elif ! grep -q "^FAIL $(HANDOFF_TEST)/views/$(PART)/$(PART).lef differs from" $(HANDOFF_TEST)/views.log; then \
+	  cat $(HANDOFF_TEST)/views.log; echo "check_handoff.py failed on part_lef for another reason"; exit 1; \
+	else echo "check_handoff.py rejected part_lef as it should:"; grep -m 1 "^FAIL" $(HANDOFF_TEST)/views.log; fi
+	@sed -f tests/cases/bad_handoff_arc.sed $(HANDOFF_PART)/$(PART)_SS.lib > $(HANDOFF_TEST)/$(PART)_SS.lib
+	@! cmp -s $(HANDOFF_PART)/$(PART)_SS.lib $(HANDOFF_TEST)/$(PART)_SS.lib \
+	  || { echo "bad_handoff_arc.sed changed nothing"; exit 1; }
+	@cp $(HANDOFF_CHECKS)/$(PART)_SS.reference.tsv $(HANDOFF_TEST)/timing/
+	@HANDOFF_LIB=$(HANDOFF_TEST)/$(PART)_SS.lib HANDOFF_CELL=$(PART) HANDOFF_CORNER=SS \
+	  HANDOFF_SDC=constraints/$(PART).func.sdc HANDOFF_OUT=$(HANDOFF_TEST)/timing/$(PART)_SS.model.tsv \
+	  $(HANDOFF_STA) scripts/handoff_model.tcl > $(HANDOFF_TEST)/model.log 2>&1 \
+	  || { tail -5 $(HANDOFF_TEST)/model.log; exit 1; }
+	@if $(PYTHON) scripts/check_handoff.py timing --corner SS --levels $(PART) --signoff $(HANDOFF_SIGNOFF) \
+	  --bound-ps $(HANDOFF_BOUND_PS) --bound-pct $(HANDOFF_BOUND_PCT) --dir $(HANDOFF_TEST)/timing \
+	  > $(HANDOFF_TEST)/timing.log 2>&1; then \
+	  echo "check_handoff.py passed the bad case part_arc"; exit 1; \
+	elif ! grep -q "^FAIL $(PART) SS clk inputs hold: .*(req_data\[28\], " $(HANDOFF_TEST)/timing.log; then \
+	  cat $(HANDOFF_TEST)/timing.log; echo "check_handoff.py failed on part_arc for another reason"; exit 1; \
+	else echo "check_handoff.py rejected part_arc as it should:"; grep -m 1 "^FAIL" $(HANDOFF_TEST)/timing.log; fi
