@@ -256,3 +256,4 @@ include scripts/own_runs.mk
 include scripts/scan_sim.mk
 include scripts/integration.mk
 include scripts/handoff.mk
+include scripts/pictures.mk

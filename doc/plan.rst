@@ -311,7 +311,9 @@ exactly that to the banks of partitions 0 to 3 (eight lanes over banks 0 to
 takes its power from partition 0 in that run (19.47 mW in run P7).
 
 At the top, ``signoff`` charges every copy of ``atu_part`` with the power of
-the partition's own run, so all eight partitions draw the loaded partition's
+the partition run that the configuration names (``report`` under the
+partition's ``[[macro]]``): the func run for ``atu_top`` and the shift run for
+``atu_top-shift``. All eight partitions then draw the loaded partition's
 power at once. The top's own cells take their power from the same workload
 run. That load bounds every legal one. The grid is a linear resistive
 network fed at the bumps, and the drop at any node is a sum of the sink
@@ -321,8 +323,14 @@ legal placement of eight adds a cycle loads each partition at most as
 heavily as two adds a cycle, which is what every copy draws in the run. The
 workload's own grouping (partitions 0 to 3, the west column), the four
 northern partitions (2, 3, 6 and 7, farthest from the request stage) and any
-other grouping are all covered. In shift every chain shifts in every partition at once,
-which is already the heaviest shift load.
+other grouping are all covered. In shift every chain shifts in every
+partition at once, which is already the heaviest shift load.
+
+Note that the command draws each partition's whole current from one point
+near the partition's centre, where the partition's own grid really spreads
+it over twelve M6 straps a rail. The top's figure is therefore pessimistic,
+and the top's grid carries a second M7 pair over each column of partitions
+so that it meets the share even so (run record, Top closure).
 
 RTL freeze
 ----------

@@ -810,3 +810,50 @@ The top after its clock tree (run T5), streamed with the partition's GDS:
 the eight partitions in two columns, the east column mirrored, the 64 um
 spine between them and the 20 um south band, with the top's M1 and M2 rails
 in the spine and band rows.
+
+Slew estimate against extraction (run T14)
+------------------------------------------
+
+T14's global database was routed again by the global router with the
+settings of the route step, and every pin's slew at SS read from the global
+route's estimate. The same pins were read from sign-off's extracted
+parasitics on T14's final database. Of the 30,456 top pins over 120 ps in
+both, the extracted slew over the estimate was:
+
+.. list-table:: Extracted over estimated slew, run T14, by extracted slew
+   :header-rows: 1
+
+   * - Extracted slew (ps)
+     - Pins
+     - Median
+     - 90th percentile
+     - Highest
+   * - 120 to 150
+     - 5,519
+     - 1.07
+     - 1.17
+     - 1.25
+   * - 150 to 200
+     - 17,958
+     - 1.15
+     - 1.28
+     - 1.58
+   * - 200 to 250
+     - 6,100
+     - 1.21
+     - 1.39
+     - 1.73
+   * - 250 to 300
+     - 812
+     - 1.32
+     - 1.49
+     - 1.80
+   * - 300 to 500
+     - 67
+     - 1.50
+     - 1.64
+     - 1.65
+
+The ratio grows with the slew, since the slow pins are the far loads of
+long nets. The global step's slew margin is set from this table (run
+record, Top closure).
