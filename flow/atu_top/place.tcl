@@ -24,7 +24,14 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* ICG* SDFL* 
 global_placement -skip_io -density $::env(TOP_DENSITY)
 top_scan_enable_tree scan_en
 top_place_pins
+
+# The timed pass's repair would take the scan_en tree apart and buffer the
+# net again (it did on T14's floorplan), so the tree is held until the pass
+# is done.
+set enable_tree [concat [get_cells scan_en_tree*] [get_nets {scan_en scan_en_tree*}]]
+set_dont_touch $enable_tree
 global_placement -timing_driven -density $::env(TOP_DENSITY) -max_phi_coef 1.03
+unset_dont_touch $enable_tree
 
 # scan chains 8 and 9 of the top's own flops, stitched by location
 top_scan_stitch {scan_in[8] scan_out[8] scan_in[9] scan_out[9]}

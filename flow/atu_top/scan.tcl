@@ -50,6 +50,19 @@ proc top_scan_stitch {chains} {
     if {[string match *sync_meta_q* [[lindex $ordered end 0] getName]]} {
       set ordered [linsert [lrange $ordered 0 end-1] end-1 [lindex $ordered end]]
     }
+
+    # A chain with ring flops ends on a ring stage register, the one
+    # crossing into scan_out that the sign-off configuration names. Left to
+    # placement, it ended on a ring node shadow register in the closure
+    # trials.
+    if {[llength $ring] && ![string match stage_data* [[lindex $ordered end 0] getName]]} {
+      for {set position [expr {[llength $ordered] - 1}]} {$position >= 0} {incr position -1} {
+        if {[string match stage_data* [[lindex $ordered $position 0] getName]]} {
+          set ordered [concat [lreplace $ordered $position $position] [list [lindex $ordered $position]]]
+          break
+        }
+      }
+    }
     set last [lindex $ordered end 0]
     set previous [$block findNet $scan_in]
     if {$previous eq "NULL"} {
