@@ -234,3 +234,13 @@ run P5), so their netlists were not equal to the RTL.
      - router 1 short after 40 iterations (111 min on shared cores), 0 after route repair; ECO reroute 0; sign-off DRC: 3,770 M4.W.3 (tool), no M5.S.1
      - 4,931 (hold buffers 5.26%)
      - :doc:`top_route`
+   * - T15
+     - both
+     - clean checkout 5b090a1, ``make signoff`` with the closure fixes (two sessions of the timing ECO, the global step's slew repair at 40% and twice, the scan_en tree, M7 doubled over the partitions, each top configuration charged with its own mode's partition run): partition SIGNOFF PASS in both configurations and with ``--release``; top fails on func hold at FF and slew, DRC open on M4.W.3 only
+     - partition +21.3; top +10.8 (sign-off, func SS)
+     - 0
+     - partition +2.1; top func -1.8 (FF, 1 endpoint), shift +6.8 (FF)
+     - 0
+     - partition clean; top router 1 after 40 iterations, 0 after route repair, 0 after the ECO; sign-off DRC: 3,770 M4.W.3 (tool)
+     - partition 2,143; top 4,777
+     - :doc:`top_closure`

@@ -147,3 +147,79 @@ VDD was read. Fix: a second M7 pair over each column of partitions, midway
 between the top's pairs, so that the spine keeps its tracks. On T14's
 floorplan that gives 91 M7 straps on VDD for 51, and 5,005 M6 to M7 vias for
 2,805.
+
+T15: make signoff from a clean checkout with the fixes
+-------------------------------------------------------
+
+Commit 5b090a1, cloned fresh with an empty build folder, and ``make signoff
+HANDOFF_RUN=T15 TOP_THREADS=12 TOP_CPUS=3-14``, so that the top's layout had
+twelve cores once the partition's sign-off runs were done. Two earlier starts
+at fb0eec3 and 5e44196 were stopped within the partition's first hour, when
+the trials above showed faults that they would have carried (the top's IR
+configuration, and the scan_en tree taken apart by the timed placement).
+
+The partition passed sign-off in both configurations (setup +21.3 ps and
+hold +2.1 ps, against +22.0 and +1.8 ps in T13; power 19.47 and 5.02 mW,
+drop 0.64% and 0.21%), and again with ``--release``. The top's layout ran without a stop:
+
+.. list-table:: Top stages of run T15
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - placement
+     - scan_en tree 303, 64 and 8 regions; setup +104.8 ps, hold +40.2 ps
+       (estimate); chain 8 ends on ``stage_data[1]``
+   * - global step
+     - electrical repair 329 buffers in 213 nets, then 1 in 2 nets; at the
+       global route setup +15.8 ps, hold +1.0 ps (T14: +4.8 and -1.6 ps)
+   * - detailed route
+     - 11,846 violations at the first iteration, 1 after 40 (as in T14)
+   * - route repair
+     - 24 nets routed again, 0 violations
+   * - timing ECO, func
+     - setup -6.6 to +17.4 ps, hold -4.7 to +5.0 ps; 18 hold buffers,
+       982 nets routed again, 0 violations
+   * - timing ECO, shift
+     - hold +6.8 ps before any repair, nothing changed
+   * - final
+     - setup +10.8 ps, hold +5.6 ps (SS, the flow's own extraction)
+
+.. list-table:: Top sign-off by class, runs T14 and T15
+   :header-rows: 1
+
+   * - Class
+     - T14
+     - T15
+   * - Shift hold (worst of SS, TT, FF)
+     - -28.6 ps, 6 endpoints
+     - +6.8 ps (SS +24.0, TT +14.0, FF +6.8)
+   * - Slew over 0.32 ns at SS
+     - 31 pins on four nets, worst 0.474 ns
+     - 28 pins on one net, worst 0.347 ns
+   * - Scan enable pins over 0.32 ns
+     - 6, up to 0.351 ns
+     - none
+   * - Func setup
+     - +9.2 ps
+     - +10.8 ps
+   * - Func hold (worst of SS, TT, FF)
+     - +5.9 ps
+     - -1.8 ps at FF, one endpoint (SS +5.6, TT +0.8)
+   * - Top IR, func, partitions at their func power
+     - 1.66% VDD, 1.77% VSS (read on T14's layout)
+     - 1.19% VDD (8.33 mV), 1.50% VSS (10.5 mV)
+   * - Top IR, shift
+     - 0.43% and 0.46%
+     - 0.43% and 0.42%
+   * - Top power, func and shift
+     - 60.1 and 51.3 mW (partitions at 5.02 mW in both)
+     - 175 and 50.8 mW
+
+The one net left over the slew limit is ``net6947``, a placement buffer
+(BUFx10 ``place6947``) that drives 83 ``B`` pins. Why the global step left it
+over is not yet read. The hold miss is an input path: ``lsu_req_data[79]``
+reaches ``u_req.entry_data_q[335]`` in 49 ps, whose clock arrives 38 ps
+after the reference register that the port budget counts from. The ECO's
+func session had repaired hold to +5.0 ps at FF on its own extraction, so
+its figure and sign-off's differ by 6.8 ps on this path.
