@@ -9,12 +9,11 @@ both crossbars and the register ring, and the request stage sits at its south
 end. The block runs at 900 MHz at SS (0.63 V, 100 C) and is signed off in
 functional and scan shift modes.
 
-Each figure below names the run that made it. The partition's figures come
-from run T13, a clean ``make signoff`` at commit e4717a9, and the top's from
-run T14, laid out from the floorplan at 89d6e83 on T13's partition and signed
-off at 659804a (the run table, rows T13 and T14). The partition passes
-sign-off in both modes. The top misses on three items, which are listed
-under `Not signed off`_ with their causes.
+Every figure below comes from run T15, a clean ``make signoff`` at commit
+5b090a1 that laid out both levels, signed them off and collected the
+hand-off views (the run table, row T15). The partition passes sign-off in
+both modes. The top misses on three items, which are listed under
+`Not signed off`_ with their causes.
 
 Placement and outline
 ---------------------
@@ -23,8 +22,8 @@ Placement and outline
    :header-rows: 1
 
    * - Item
-     - Partition (run T13)
-     - Top (run T14)
+     - Partition (run T15)
+     - Top (run T15)
    * - Die
      - 107.73 by 76.95 um
      - 279.45 by 343.17 um
@@ -32,11 +31,11 @@ Placement and outline
      - 106.65 by 75.87 um
      - the whole die
    * - Placed cells
-     - 15,747
-     - 35,043
+     - 15,745
+     - 33,590
    * - Standard-cell area, taps included, SRAMs and partitions excluded
-     - 2,143.0 um2
-     - 4,931.3 um2
+     - 2,142.7 um2
+     - 4,777.2 um2
    * - Floorplan
      - two banks side by side, four SRAM columns, port region along the east
        (spine) edge
@@ -48,7 +47,7 @@ column keeps the partition's orientation, with its spine edge east, and
 the east column is mirrored so that both spine edges face the spine.
 Partition ``p`` sits at level ``p mod 4``, counted from the south.
 
-.. list-table:: Partition placement (run T14)
+.. list-table:: Partition placement (run T15)
    :header-rows: 1
 
    * - Instance
@@ -87,7 +86,7 @@ free over the middle third of its height, and the top continues each of these
 bands across the whole die. The chip can run the fill bus from west to east
 over the block at the four heights below, where the block keeps M6 free.
 
-.. list-table:: M6 bands left to the fill bus (run T14)
+.. list-table:: M6 bands left to the fill bus (run T15)
    :header-rows: 1
 
    * - Level
@@ -119,7 +118,7 @@ floorplan sets. Positions can move from run to run, while the edges and
 layers stay fixed. The south pins are 24 by 84 nm on M5, placed clear of the
 M5 straps that reach the die edge, and the west pins are 84 by 24 nm on M4.
 
-.. list-table:: Top ports (run T14, final DEF)
+.. list-table:: Top ports (run T15, final DEF)
    :header-rows: 1
 
    * - Ports
@@ -222,16 +221,22 @@ Layers and power
    * - M7
      - not used
      - signals (the top's highest signal layer), straps (0.544 um wide,
-       5.44 um pitch)
+       5.44 um pitch over the spine, 2.72 um over the partitions)
    * - M8, M9
      - not used
      - power only, straps 1.6 um wide at a 10 um pitch a rail
+
+Over each column of partitions the M7 grid carries a second pair of straps
+midway between the top's pairs, while the spine keeps the 5.44 um pitch for
+its vertical wires. The extra pairs are there because the sign-off IR run
+draws each partition's whole current at one point near its centre (see
+`IR drop`_).
 
 The bumps sit on a 50 um grid for each rail, VDD from (25, 25) um and VSS
 25 um east of it, which puts 42 VDD and 35 VSS bumps over the die. A 16 um
 pad covers two M9 straps of its rail. The sign-off IR run feeds each rail at
 points one micron apart along those straps inside each pad, 1,344 points on
-VDD and 1,120 on VSS (run T14 floorplan log).
+VDD and 1,120 on VSS (run T15 floorplan log).
 
 Clocks and modes
 ----------------
@@ -280,7 +285,7 @@ registers, which the sign-off runs measure at each corner. The ports of the
 group clocks 1 to 3, which reach no register of the top, count from the
 clock edge at the pin.
 
-.. list-table:: Clock arrival at the top's port registers (run T14)
+.. list-table:: Clock arrival at the top's port registers (run T15)
    :header-rows: 1
 
    * - Clock
@@ -289,20 +294,20 @@ clock edge at the pin.
      - FF (ps)
      - Skew at SS over the port registers
    * - ``clk``
-     - 504.3
-     - 383.4
-     - 316.3
-     - 30.1 ps over 1,972 registers (limit 55.6 ps)
+     - 566.0
+     - 436.2
+     - 364.3
+     - 19.0 ps over 1,972 registers (limit 55.6 ps)
    * - ``ring_clk``
-     - 380.1
-     - 304.7
-     - 262.1
-     - 3.8 ps over 52 registers
+     - 383.6
+     - 311.6
+     - 270.6
+     - 1.9 ps over 52 registers
    * - ``scan_clk_g0``
-     - 399.6
-     - 316.9
-     - 269.0
-     - 187.5 ps over 4 registers (limit 250 ps)
+     - 410.8
+     - 321.1
+     - 268.9
+     - 170.5 ps over 4 registers (limit 250 ps)
 
 .. list-table:: Port budgets outside the block
    :header-rows: 1
@@ -379,10 +384,14 @@ controller must therefore hold the following:
 
 ``scan_en`` is a static signal. All four constraint sets hold it by case
 analysis. No run times a path from it, and none gives a settling time for
-it. The chip must allow for its slowest pin, and note that sign-off finds
-scan enable pins of request registers with slews up to 0.351 ns at SS
-(run T14), over the 0.32 ns limit. While ``scan_en`` is high the SRAM port
-clocks are held off, so the SRAM contents are kept through shift.
+it, so the chip must allow for its slowest pin. Inside the top, ``scan_en``
+drives a buffer tree that the placement step builds once the flip-flops are
+placed. The 4,591 loads of the port's net are cut into 303 regions of at
+most 24 pins and 30 um, each driven by a ``BUFx4f_ASAP7_75t_L``, and these
+buffers are grouped by eight onto 64 and then 8 ``BUFx12f_ASAP7_75t_L``,
+which the port drives. No pin of the tree is over the 0.32 ns slew limit
+(run T15). While ``scan_en`` is high the SRAM port clocks are held off, so
+the SRAM contents are kept through shift.
 
 Timing results
 --------------
@@ -404,100 +413,100 @@ negative slack in total.
      - Setup TNS (ps), violating endpoints
      - Hold WNS (ps)
      - Hold TNS (ps), violating endpoints
-   * - partition (T13)
+   * - partition (T15)
      - func
      - SS
-     - +22.0
+     - +21.3
      - 0, 0
-     - +15.5
+     - +14.3
      - 0, 0
-   * - partition (T13)
+   * - partition (T15)
      - func
      - TT
-     - +236.7
+     - +237.5
      - 0, 0
      - +13.8
      - 0, 0
-   * - partition (T13)
+   * - partition (T15)
      - func
      - FF
-     - +274.3
+     - +273.5
      - 0, 0
-     - +8.4
+     - +8.9
      - 0, 0
-   * - partition (T13)
+   * - partition (T15)
      - shift
      - SS
-     - +2,828.1
+     - +2,826.7
      - 0, 0
-     - +1.8
+     - +2.1
      - 0, 0
-   * - partition (T13)
+   * - partition (T15)
      - shift
      - TT
-     - +3,017.3
+     - +3,016.7
      - 0, 0
-     - +5.4
+     - +4.6
      - 0, 0
-   * - partition (T13)
+   * - partition (T15)
      - shift
      - FF
-     - +3,120.7
+     - +3,121.0
      - 0, 0
-     - +2.5
+     - +2.2
      - 0, 0
-   * - top (T14)
+   * - top (T15)
      - func
      - SS
-     - +9.2
+     - +10.8
      - 0, 0
-     - +19.4
+     - +5.6
      - 0, 0
-   * - top (T14)
+   * - top (T15)
      - func
      - TT
-     - +173.6
+     - +168.0
+     - 0, 0
+     - +0.8
+     - 0, 0
+   * - top (T15)
+     - func
+     - FF
+     - +229.0
+     - 0, 0
+     - -1.8
+     - -1.8, 1
+   * - top (T15)
+     - shift
+     - SS
+     - +203.6
+     - 0, 0
+     - +24.0
+     - 0, 0
+   * - top (T15)
+     - shift
+     - TT
+     - +465.1
      - 0, 0
      - +14.0
      - 0, 0
-   * - top (T14)
-     - func
-     - FF
-     - +238.7
-     - 0, 0
-     - +5.9
-     - 0, 0
-   * - top (T14)
-     - shift
-     - SS
-     - +96.2
-     - 0, 0
-     - -12.0
-     - -12.0, 1
-   * - top (T14)
-     - shift
-     - TT
-     - +395.1
-     - 0, 0
-     - -18.4
-     - -18.4, 1
-   * - top (T14)
+   * - top (T15)
      - shift
      - FF
-     - +556.8
+     - +606.8
      - 0, 0
-     - -28.6
-     - -33.2, 6
+     - +6.8
+     - 0, 0
 
-The top's worst setup path runs from ``lsu_req_addr[23]`` into the request
-stage's entry registers. The shift hold misses are ``scan_in[6]`` into
-``gen_part[3].u_part/scan_in[0]`` at all three corners and, at FF only, five
-ring stage registers into ``gen_part[0].u_part/ring_in_data`` (-0.2 to
--1.7 ps).
-The ``scan_in[6]`` path is timed against a hold requirement of 0 at the
-chip's side. A chip that launches ``scan_in[6]`` later than the
-``scan_clk_g3`` edge by more than the miss would meet it. The five ring
-paths lie inside the block.
+The top's worst setup path runs from ``lsu_req_addr[55]`` into the request
+stage's entry registers (``u_req.entry_same_word_q[88]``). Shift hold passes
+at all three corners. The one miss is func hold at FF, from
+``lsu_req_data[79]`` to ``u_req.entry_data_q[335]``. Its input path takes
+49 ps, and the register's clock arrives 38 ps after that of the reference
+register that the port budget counts from. The path is timed against a hold
+requirement of 0 at the chip's side, so a chip that changes
+``lsu_req_data[79]`` later than the budget's zero by more than 1.8 ps would
+meet it.
 
 Flat timing
 ~~~~~~~~~~~
@@ -508,7 +517,7 @@ It was not run at TT. In shift it treats the D pins of the 21,955 scan
 flip-flops as false endpoints after checking that the case analysis holds
 their SE pins at 1. All drivers were annotated with parasitics.
 
-.. list-table:: Flat timing of the hierarchy (run T14 top with the T13 partition)
+.. list-table:: Flat timing of the hierarchy (run T15)
    :header-rows: 1
 
    * - Mode
@@ -519,33 +528,38 @@ their SE pins at 1. All drivers were annotated with parasitics.
      - Result
    * - func
      - SS
-     - +15.9
-     - +21.2
-     - 0 and 0
-     - pass
+     - +21.3
+     - -13.3
+     - 0 and -30.5
+     - fail, 6 hold endpoints
    * - func
      - FF
-     - +249.0
-     - +2.6
-     - 0 and 0
-     - pass
+     - +236.8
+     - -9.4
+     - 0 and -66.0
+     - fail, 20 hold endpoints
    * - shift
      - SS
-     - +1,978.4
-     - +26.1
+     - +2,050.5
+     - +26.0
      - 0 and 0
      - pass
    * - shift
      - FF
-     - +2,380.8
-     - +5.9
+     - +2,412.2
+     - +6.8
      - 0 and 0
      - pass
 
-Flat timing meets the paths that miss shift hold in the top's sign-off,
-because it times the registers inside the partition behind ``scan_in`` and
-``ring_in_data`` instead of the hold that the partition's Liberty view asks
-at those pins.
+Every func hold miss runs from a request input (``lsu_req_data``,
+``lsu_req_cmp`` or ``lsu_req_op``) into the request stage's entry registers,
+the worst again from ``lsu_req_data[79]`` to ``u_req.entry_data_q[335]``. The
+flat session counts the port budgets from a register inside a partition,
+because its mean clock arrival takes in the partitions' registers. At SS that
+register (``gen_part[5].u_part/u_ring_node.count_q[75]``) is clocked at
+510.4 ps, against the mean of 566.0 ps over the top's port registers that
+sign-off counts from, so the input paths start earlier in the flat run. The
+top's sign-off misses only the worst of these paths, at FF by 1.8 ps.
 
 IR drop
 -------
@@ -556,8 +570,11 @@ typical supply of 0.70 V. No IR run at SS (0.63 V) exists. Each level holds a
 share of the 3% budget. That budget applies at 1.25 times the load, and the
 shares at the load add up to 2.4%. The partition is fed at its M6 pins, the
 top at its bump points. The top's runs count each partition as one load at
-its centre, at the 5.021 mW of the partition's shift run in both modes
-(sign-off's note on the power check), not at its func power.
+its centre, with the power of the partition's run in the same mode, 19.47 mW
+a copy in func and 5.02 mW in shift (sign-off's note on the power check). Up
+to run T14 the top took the shift run's power in both modes. With all eight
+copies at the loaded partition's power, the top's load bounds every legal
+placement of the workload (Arrowtown-ATU plan, section Power and IR load).
 
 .. list-table:: Static drop by level, mode and rail
    :header-rows: 1
@@ -567,32 +584,32 @@ its centre, at the 5.021 mW of the partition's shift run in both modes
      - VDD worst
      - VSS worst
      - Share of the 3%
-   * - partition (T13)
+   * - partition (T15)
      - func, ``test=workload``, 19.47 mW
      - 4.04 mV (0.58%)
-     - 4.50 mV (0.64%)
+     - 4.51 mV (0.64%)
      - 0.8%
-   * - partition (T13)
+   * - partition (T15)
      - shift, ``test=shift``, 5.02 mW
      - 1.49 mV (0.21%)
      - 1.50 mV (0.21%)
      - 0.8%
-   * - top (T14)
-     - func, ``test=workload``, 60.13 mW
-     - 5.22 mV (0.75%)
-     - 5.06 mV (0.72%)
+   * - top (T15)
+     - func, ``test=workload``, 175.24 mW
+     - 8.33 mV (1.19%)
+     - 10.48 mV (1.50%)
      - 1.6%
-   * - top (T14)
-     - shift, ``test=shift``, 51.27 mW
-     - 3.00 mV (0.43%)
-     - 3.20 mV (0.46%)
+   * - top (T15)
+     - shift, ``test=shift``, 50.81 mW
+     - 2.99 mV (0.43%)
+     - 2.93 mV (0.42%)
      - 1.6%
 
 The func workload is eight conflict-free FP32 adds a cycle in the banks of
 partitions 0 to 3 (design review, DR-11). The shift load is the last 400
 cycles of the alternating pattern with all chains full, from 26,255.2 to
 28,255.2 ns of the shift bench. Stacked, the worst rails of both levels take
-1.39% in func and 0.67% in shift of the 2.4%.
+2.14% in func and 0.64% in shift of the 2.4%.
 
 The maps below are the worst rail of each level and mode. They are drawn by
 ``scripts/ir_map.py`` from the sign-off outputs (``make ir-maps`` for all
@@ -603,7 +620,7 @@ without a supply pin, and the red circle is the worst pin.
 .. image:: ir_atu_part_func_VSS.png
    :width: 560
 
-The partition's VSS in func (run T13). The grey columns are the SRAMs, whose
+The partition's VSS in func (run T15). The grey columns are the SRAMs, whose
 load the IR run puts at one point each. The drop peaks in the middle third,
 where the fill-bus band keeps the M5 and M6 straps out, and is worst at a
 clock buffer in the west bank's channel.
@@ -611,21 +628,23 @@ clock buffer in the west bank's channel.
 .. image:: ir_atu_part_shift_VSS.png
    :width: 560
 
-The partition's VSS in shift (run T13), with the same shape at a third of the
+The partition's VSS in shift (run T15), with the same shape at a third of the
 drop.
 
-.. image:: ir_atu_top_func_VDD.png
+.. image:: ir_atu_top_func_VSS.png
    :width: 500
 
-The top's VDD in func (run T14). Each partition shows as one square at its
-centre. The worst drop lies in the spine at level 0, inside that level's
-fill-bus band.
+The top's VSS in func (run T15). Each partition shows as one square at its
+centre. The partitions' loads dominate, and the worst point is the centre of
+``gen_part[7].u_part`` at the north end of the east column. In the spine the
+drop peaks at level 0, inside that level's fill-bus band.
 
-.. image:: ir_atu_top_shift_VSS.png
+.. image:: ir_atu_top_shift_VDD.png
    :width: 500
 
-The top's VSS in shift (run T14). Here the partitions' loads dominate, and
-the worst point is the centre of ``gen_part[6].u_part``.
+The top's VDD in shift (run T15). At their shift power the partitions' loads
+no longer dominate, and the worst pin is a buffer in the spine at level 0,
+inside that level's fill-bus band.
 
 Power
 -----
@@ -642,40 +661,40 @@ final netlist. Glitch power is not counted.
      - Macros (mW)
      - Clock network (mW)
      - Leakage (mW)
-   * - partition (T13)
+   * - partition (T15)
      - func, ``test=workload``
      - 19.47
      - 9.76, the 8 SRAMs
-     - 2.24
+     - 2.23
      - 1.05
-   * - partition (T13)
+   * - partition (T15)
      - shift, ``test=shift``
      - 5.02
      - 1.04, the 8 SRAMs
      - 0.55
      - 1.05
-   * - top (T14)
+   * - top (T15)
      - func, ``test=workload``
-     - 60.13
-     - 40.17, the 8 partitions at 5.021 each
-     - 4.44
+     - 175.24
+     - 155.75, the 8 partitions at 19.47 each
+     - 4.35
      - 0.05
-   * - top (T14)
+   * - top (T15)
      - shift, ``test=shift``
-     - 51.27
-     - 40.17, the 8 partitions at 5.021 each
-     - 1.03
-     - 0.05
+     - 50.81
+     - 40.16, the 8 partitions at 5.02 each
+     - 1.00
+     - 0.04
 
-The top's totals hold the partitions at their shift power in both modes, so
-the top's func total is not the unit's func power. No output gives the unit's
-func power with the partitions at their func power.
+The top's totals count every partition at the power of the partition's run
+in the same mode (see `IR drop`_), so the func total is the unit's power with
+all eight partitions loaded as the workload loads partition 0.
 
 Because the SRAMs sit in the partitions, their power is checked on the
 partition's run by ``make check-sram-power-part``, against 2.5 mW an access
 within 5%. The workload uses one SRAM a bank.
 
-.. list-table:: SRAM power in the partition's func run (run T13)
+.. list-table:: SRAM power in the partition's func run (run T15)
    :header-rows: 1
 
    * - Instance
@@ -710,7 +729,7 @@ Ten chains run through the block. Chain ``2g+k`` enters at ``scan_in[2g+k]``,
 passes chain ``k`` of the west and then the east partition of group ``g``, and
 leaves at ``scan_out[2g+k]``. Chains 8 and 9 are the top's own, in group 0.
 
-.. list-table:: Chain map (final netlists, run T14 top with the T13 partition)
+.. list-table:: Chain map (final netlists, run T15)
    :header-rows: 1
 
    * - Chain
@@ -757,9 +776,8 @@ top's chains, can change in a later layout.
 ``make scan-sim-top`` shifts all ten chains of the final netlists in a
 Verilator bench, with each chain driven one budget after its group edge and
 strobed one budget before the next, all four groups staggered as on the
-tester. It
-fills each chain with zeros, marks its length with a single one, and then
-checks that each bit comes out as sent. All chains passed (run T14)::
+tester. It fills each chain with zeros, marks its length with a single one,
+and then checks that each bit comes out as sent. All chains passed (run T15)::
 
    chain 6: 2172 flops (netlist 2172), non-inverting (netlist non-inverting), 11257 of 11257 bits out as sent: pass
    chain 7: 2172 flops (netlist 2172), non-inverting (netlist non-inverting), 11257 of 11257 bits out as sent: pass
@@ -768,7 +786,7 @@ checks that each bit comes out as sent. All chains passed (run T14)::
    bench: pass
 
 ``make scan-sim-part`` passes the partition's two chains of 1,086 the same
-way (T13's partition netlist, in run T14).
+way (run T15).
 
 Resets
 ------
@@ -789,18 +807,21 @@ What rests on estimates
   ``power.macro_mw`` is set. The partition's power and IR drop are estimates
   for that reason, and ``make check-sram-power-part`` holds the figure to
   2.5 mW an access.
-- The top's power and IR runs count each partition at the 5.021 mW of the
-  partition's shift run, in func as well as in shift.
+- The top's IR runs draw each partition's whole current at one point near
+  its centre, where the partition's own grid spreads it over twelve M6
+  straps a rail, so the top's drop is pessimistic.
 - The SPEF of each level is the same file at SS, TT and FF, since one set of
   RC rules serves all corners.
 
 Not signed off
 --------------
 
-Both top configurations end in FAIL (run T14). Each open item below is a row
-of ``signoff/pending``, except the last.
+Both top configurations end in FAIL (run T15) on the three items below, each
+a row of ``signoff/pending``. The DRC row marks its item as a fault of the
+command (``tool:``), which reports it as open. The hold and slew rows were
+written after the run, so in run T15 the command failed on them.
 
-.. list-table:: Open items of the top (run T14)
+.. list-table:: Open items of the top (run T15)
    :header-rows: 1
 
    * - Item
@@ -817,84 +838,113 @@ of ``signoff/pending``, except the last.
        partition's GDS, so at the top the via shapes stand alone.
        The partition's sign-off run passes on the same shapes.
      - ``make check-sram-pin-vias`` stands in. All 2,112 vias onto the 8
-       SRAMs of the partition lie on their M4 pins (pass, run T13 partition).
-   * - Slack, hold in shift
+       SRAMs of the partition lie on their M4 pins (pass, run T15).
+   * - Slack, hold in func at FF
      - ``atu_top``, ``atu_top-shift``
-     - -12.0 ps at SS, -18.4 ps at TT, -28.6 ps at FF (6 endpoints)
-     - The shift step's delay chains met these paths by the placement
-       estimate, and the timing ECO repairs func only.
-     - A shift-mode session of the ECO stage passes these items on T14's
-       routed top but left one router violation, so it is not in the flow.
-       Flat timing meets the same paths.
+     - -1.8 ps at one of 10,843 endpoints, ``lsu_req_data[79]`` to
+       ``u_req.entry_data_q[335]``
+     - An input path of 49 ps into a register clocked 38 ps after the
+       reference register of the port budget (see `Timing results`_).
+     - The timing ECO read +5.0 ps of func hold after its repair, on its own
+       extraction. The gap to sign-off at this endpoint is not yet traced.
    * - Slew
      - ``atu_top``, ``atu_top-shift``
-     - 31 pins over 0.32 ns at SS, 22 at TT, 24 at FF, worst
-       ``place8715/A`` at 0.474 ns
-     - Logic inputs on long nets of many loads and scan enable pins of
-       request registers, whose far loads the global route estimates up to
-       80% under their extracted slew.
-     - Two slew repairs in the ECO stage stopped with router violations left.
-       The fix belongs before detailed routing.
-   * - DRC pending row M5.S.1
-     - ``atu_top``, ``atu_top-shift``
-     - nothing failed under the row
-     - The clk pin now sits on an M5 track, and the rule no longer fails.
-     - The row has been removed from ``signoff/pending`` since run T14.
+     - 28 pins over 0.32 ns at SS, 27 at TT, 31 at FF, worst ``_37158_/B``
+       at 0.347 ns at SS and 0.361 ns at FF
+     - All are B pins of the 83 AND2 loads of ``net6947``, which the
+       placement's ``place6947`` (``BUFx10_ASAP7_75t_L``) drives over about
+       18 by 18 um of the spine beside the request stage.
+     - The global step's slew repair left the net with its one driver. Why
+       is not yet traced.
 
 Views handed over
 -----------------
 
-The repository has no ``make handoff`` target and no manifest yet. The views
-are collected from where ``make signoff`` leaves them. The top's LEF
-abstract and its Liberty views are not written by the flow, and no output
-holds them. Both GDS files hold the SRAMs as empty cells, because the kit
-ships no layout for the register file.
+``make handoff``, which runs at the end of ``make signoff``, copies the
+views into ``build/handoff/``, one folder a level, and lists them in
+``manifest.txt`` with the size, MD5 and kind of each file, the run and the
+commit. The manifest of run T15 names commit 5b090a1 "with uncommitted
+changes", because sign-off's ``--record`` rewrites ``runs/signoff.csv`` in
+the checkout while the run goes on. Both GDS files hold the SRAMs as empty
+cells, because the kit ships no layout for the register file.
 
-.. list-table:: Views and where the build leaves them
+.. list-table:: Views in ``build/handoff/`` (run T15)
    :header-rows: 1
 
    * - View
-     - Level
-     - Place
+     - Partition (``atu_part/``)
+     - Top (``atu_top/``)
    * - LEF abstract
-     - partition
-     - ``build/atu_part/final/atu_part.lef``
-   * - Liberty, SS, TT and FF
-     - partition
-     - ``build/atu_part/final/atu_part_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``atu_part.lef``
+     - ``atu_top.lef``
+   * - Liberty timing model, SS, TT and FF
+     - ``atu_part_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``atu_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
    * - GDS
-     - partition
-     - ``build/atu_part/final/atu_part.gds``
-   * - Netlist, with and without supply pins
-     - partition
-     - ``build/atu_part/final/atu_part.v``, ``atu_part_pg.v``
-   * - SPEF, SS, TT and FF
-     - partition
-     - ``build/signoff/atu_part/parasitics/SS.spef``, ``TT.spef``,
-       ``FF.spef``
-   * - Netlist, with and without supply pins
-     - top
-     - ``build/atu_top/final/atu_top.v``, ``atu_top_pg.v``
-   * - GDS, with the partitions
-     - top
-     - ``build/atu_top/final/atu_top.gds``
-   * - LEF abstract
-     - top
-     - not built
-   * - Liberty, SS, TT and FF
-     - top
-     - not built
-   * - SPEF, SS, TT and FF
-     - top
-     - ``build/signoff/atu_top/parasitics/SS.spef``, ``TT.spef``,
-       ``FF.spef``
-   * - Stitched flat SPEF
-     - top with partitions
-     - ``build/flat/MODE_CORNER/flat.spef``, written by ``make flat-timing``
-       at SS and FF
-   * - SDC, func and shift
-     - top
-     - ``constraints/atu_top.func.sdc``, ``constraints/atu_top.shift.sdc``
+     - ``atu_part.gds``
+     - ``atu_top.gds``, with the partitions
+   * - Netlist, without and with supply pins
+     - ``atu_part.v``, ``atu_part_pg.v``
+     - ``atu_top.v``, ``atu_top_pg.v``
+   * - Parasitics of the level alone, SS, TT and FF
+     - ``atu_part_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - ``atu_top_SS.spef``, ``_TT.spef``, ``_FF.spef``
+   * - Parasitics of the whole hierarchy, SS, TT and FF
+     - none
+     - ``atu_top_flat_SS.spef``, ``_TT.spef``, ``_FF.spef``
+   * - Constraints, func and shift
+     - none
+     - ``atu_top.func.sdc``, ``atu_top.shift.sdc``
+
+The manifest marks the three SPEF files of each kind as one and the same
+file. The partition's views are copied from its final layout and its
+parasitics from sign-off's extraction. The top's models are written by
+``write_timing_model`` from the top's final database, with the partition's
+models and the top's sign-off parasitics, one session a corner.
+
+Two checks run on the views. The views check compares the partition's LEF,
+Liberty and GDS, the top's GDS and both SDC files with the files that the
+two top sign-off runs read, and finds all 16 the same
+(``checks/views.txt``). The timing check times each Liberty model alone
+against its level's func SDC and compares its worst port slacks with
+sign-off's, once the budgets are counted from sign-off's reference register.
+The bound is 10 ps plus 10% of the clock's late arrival at that register.
+The partition's models pass at all three corners. The top's models pass
+everywhere except hold on the ``ring_clk`` outputs
+(``checks/timing_CORNER.txt``). Sign-off's worst hold there is
+``ring_out_valid``, on the path from the ring reset's register
+``ring_rst_n_q``, and the arc that ``write_timing_model`` builds into
+``ring_out_valid`` is far slower than that path, so the model's worst output
+is another one.
+
+.. list-table:: Top model against sign-off, hold on the ``ring_clk`` outputs (run T15)
+   :header-rows: 1
+
+   * - Corner
+     - Model (ps), worst output
+     - Sign-off (ps), worst output
+     - Difference (ps)
+     - Bound (ps)
+   * - SS
+     - +442.7, ``ring_out_data[6]``
+     - +237.9, ``ring_out_valid``
+     - +204.7
+     - 51.0
+   * - TT
+     - +328.8, ``ring_out_data[18]``
+     - +170.7, ``ring_out_valid``
+     - +158.1
+     - 43.2
+   * - FF
+     - +256.3, ``ring_out_data[18]``
+     - +132.6, ``ring_out_valid``
+     - +123.7
+     - 38.8
+
+The chip must therefore time the hold of ``ring_out_valid`` from sign-off's
+figures above, not from the top's Liberty models. Note also that the top's
+model gives +13.0 ps of hold at FF on the ``clk`` inputs, within the bound,
+where sign-off gives -1.8 ps (see `Not signed off`_).
 
 Partition count
 ---------------
@@ -922,11 +972,14 @@ place in that run's ``build/``.
      - ``signoff/atu_part/report.json``, ``signoff/atu_part-shift/report.json``,
        ``signoff/atu_top/report.json``, ``signoff/atu_top-shift/report.json``
        (figures and check items)
-   * - Violating hold endpoints of the top
-     - ``signoff/atu_top/timing/shift/CORNER/sta.tsv`` (slack rows)
+   * - Violating endpoints and slew pins of the top
+     - ``signoff/atu_top/timing/MODE/CORNER/sta.tsv`` (slack rows),
+       ``hold.rpt``, ``max_slew.rpt``
+   * - ``scan_en`` tree
+     - ``atu_top/place/openroad.log``
    * - Spine, channels, south band, bump feed points
      - ``atu_top/floorplan/openroad.log``
-   * - Partition placement, M6 bands, top pins
+   * - Partition placement, M6 bands, top pins, M7 straps, slew net
      - ``atu_top/final/atu_top.def``
    * - Partition pins
      - ``atu_part/final/atu_part.lef``
@@ -944,3 +997,6 @@ place in that run's ``build/``.
    * - SRAM pin vias
      - output of ``make check-sram-pin-vias``, which reads
        ``atu_part/final/atu_part.def``
+   * - Hand-off views and their checks
+     - ``handoff/manifest.txt``, ``handoff/checks/views.txt``,
+       ``handoff/checks/timing_CORNER.txt`` and ``.log``

@@ -347,3 +347,19 @@ the own simulations (run T7). The top's ``signoff`` runs
 on its final netlist had not finished when the freeze was declared; a miss
 there that needs RTL is a reason from a report, as any RTL change after the
 freeze needs a reason from a report, a review or a failing test.
+
+Releases
+--------
+
+Release 1.0 is run T15, a clean ``make signoff`` of commit 5b090a1, with
+its records in the commit that carries this section. Its views are built
+by ``make handoff`` into ``build/handoff/`` with a manifest, and
+doc/integration.rst gives its results. The partition passes sign-off in both
+configurations, also with ``signoff run --release``. The top is not signed
+off. Both of its configurations fail on func hold at FF (-1.8 ps at one
+lane request input) and on slew (28 pins of one net over 0.32 ns), and DRC
+keeps the command's M4.W.3 markers at the SRAM pins, which a release run
+does not set aside. Flat timing misses func hold on the same inputs
+(-13.3 ps at SS), and the hand-off's check of the top's Liberty model misses
+its bound on the ring output hold. The README lists the release runs'
+verdicts, and ``signoff/pending`` the open items.

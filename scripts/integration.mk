@@ -3,7 +3,7 @@
 IR_MAP_OUT ?= build/integration/ir
 IR_MAP_PART_RUNS ?= build/signoff/atu_part build/signoff/atu_part-shift
 IR_MAP_TOP_RUNS ?= build/signoff/atu_top build/signoff/atu_top-shift
-IR_MAP_DOC ?= atu_part_func_VSS atu_part_shift_VSS atu_top_func_VDD atu_top_shift_VSS
+IR_MAP_DOC ?= atu_part_func_VSS atu_part_shift_VSS atu_top_func_VSS atu_top_shift_VDD
 IR_MAP := $(PYTHON) scripts/ir_map.py
 
 .PHONY: ir-maps ir-maps-doc test-ir-map

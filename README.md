@@ -10,60 +10,82 @@ hardened partitions, and a top with the request stage, both crossbars and a
 register ring. It is built in ASAP7 for 900 MHz at SS (0.63 V, 100 C) with
 staggered-clock scan.
 
-![Routed partition](runs/atu_part_route.png)
+![atu_top, final layout of run T15](runs/atu_top_final_t15.png)
 
-The routed partition (run P7): the two bank channels between their SRAM
-columns, the port region along the spine edge on the right, and the M6
-fill-bus band in the middle third, where no partition strap or wire runs.
+The top as laid out in run T15, without its routing: the eight partitions in
+two columns with their SRAMs (the east column mirrored to face the spine),
+the 64 um spine with the top's cells and the port register fences beside
+each partition, the lane and response pins on the south edge, the ring pins
+on the west edge, and the four M6 bands left to the L1 fill bus.
 
-The design has 8 partitions, so 16 banks and 64 SRAMs (doc/plan.rst, Size and
-partition count).
-
-**Status: not signed off; RTL frozen.** The latest clean-checkout `make
-signoff` (run T13, commit e4717a9) built the partition to GDS, which passes
-sign-off in both modes (setup +22.0 ps, hold +1.8 ps). Its top stopped in
-the timing ECO on a router stop that the stage could not read, a fault now
-fixed. Run T14 laid out the top again on T13's partition with the clk pin
-on an M5 track and ran both top sign-off runs and every own script at
-659804a. They pass every item but three. Shift hold misses by up to
-28.6 ps at FF on a chain input of one partition and the ring inputs of
-another, slew is over the limit on 31 pins, and DRC keeps the command's M4.W.3 at
-the SRAMs' pins. Setup is +9.2 ps and functional hold +5.9 ps, M5.S.1 is
-gone, and flat timing of the whole hierarchy now meets both modes. A
-shift-mode session of the ECO stage, tried on T14's routed top by hand,
-passes sign-off's slack items but left one router violation, so it is not
-in the flow yet (runs/top_route.rst). The RTL is frozen from this pass
+**Status: not signed off; RTL frozen.** Run T15, a clean `make signoff` of
+commit 5b090a1, gives SIGNOFF PASS for `atu_part` and `atu_part-shift`, and
+again with `--release`. `atu_top` and `atu_top-shift` fail on two items. Func
+hold misses by 1.8 ps at FF on one input endpoint
+(`lsu_req_data[79]`), and 28 pins of one 83-load net are over the slew limit
+(worst 0.347 ns against 0.32 ns). DRC is open only on the command's M4.W.3
+row at the SRAM pins. Every other item passes at the top, among them shift
+hold (+6.8 ps at FF), setup (+10.8 ps), IR with the partitions at their func
+power (1.50% against 1.6%), LVS, routing and the gate-level bench.
+Of the project's own scripts run by it, flat timing fails on func hold at
+the same lane request inputs (-13.3 ps at SS, -9.4 ps at FF), and the
+hand-off's model timing check fails on the top's ring output hold. Every
+other own script passes: cell and floorplan targets, SRAM power and pin
+vias, the scan shift through every chain in four staggered groups, the
+four-state runs, and every bad case rejected.
+The open items are listed below and in `signoff/pending`. The RTL is frozen
 (doc/plan.rst, RTL freeze), declared at commit 009331b with the RTL as last
-changed at aea89fc. No run since then has called for an RTL change.
+changed at aea89fc.
 
 ## Targets and results
+
+Measured in run T15 (commit 5b090a1) unless the row says otherwise.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Lane ops a cycle | 8 | 8.00 | bench `workload` run |
 | Response latency | at most 10 cycles | 9 | every bench run with uncontended ops |
-| Bench coverage | 90% of lines and branches | 100% (522 lines, 207 branches; partition 332 and 172) | `signoff --only coverage`, in CI |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20; partition 28 of 30 and 19 of 20 (the six survivors left are explained in doc/testbench.rst, Mutants) | `signoff --only mutants`, in CI |
-| Partition sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS in both configurations | run P7; again from a clean checkout (runs T7, T10, T12, T13) |
-| Partition setup and hold, SS and FF, both modes | met | setup +22.0 ps, hold +1.8 ps (worst of both modes and corners); the same in each clean rebuild | runs P7, T10, T12, T13 |
-| Partition outline | 53%, aspect 1.4:1 | 53.1% after placement, 1.400 (107.73 x 76.95 um) | run P7 |
-| Partition static IR drop | 0.8% (share of the 3% at 1.25x load) | 0.64% in func, 0.21% in shift | run P7 |
-| Partition power, func and shift | | 19.47 mW (FP32 workload), 5.02 mW (shift) | run P7 |
-| SRAM power | within 5% of 2.5 mW an access | 4.36 mW at 1.80 accesses a cycle (3.1% under) | `make check-sram-power-part`, run P7 |
-| SLVT share | at most 32% of cells | 0% in the partition (run P7); 0.40% in the final top (140 of 35,043 cells) | `make check-cells-part check-cells-top`, run T14 |
-| Hold buffers | under 8% of cell area, both modes | partition 3.28% (751 buffers, run P7); final top 5.26% over both modes (3,372 buffers, 475 of them shift delay chains) | `make check-cells-part check-cells-top`, run T14 |
-| Top setup and hold, SS and FF, both modes | met | setup +9.2 ps (func SS), func hold +5.9 ps (FF); shift hold -12.0 ps at SS and -28.6 ps at FF (6 endpoints, a chain input and ring inputs into partitions) | run T14 (`signoff`, timed with the partition's Liberty views) |
-| Flat timing of the hierarchy, SS and FF, both modes | met | met: func SS setup +15.9 ps, hold +21.2 ps, FF hold +2.6 ps; shift hold +26.1 ps at SS and +5.9 ps at FF, with scan flops' D pins false once their SE is seen held at 1 | run T14, `make flat-timing` (stitched SPEF) |
-| Skew at port registers | `signoff` clocks bounds (55.6 ps on clk) | partition: clk 11.7 ps over 245 port registers (mean insertion 266 ps at SS), ring 1.7 ps, scan 119 ps; top: clk 24.8 ps over 1,972 (537 ps), ring 2.7 ps, scan_clk_g0 175 ps | runs T10 (partition), T8 (top), `signoff` clocks |
+| Bench coverage | 90% of lines and branches | 100% of lines and branches at both levels | `signoff` coverage, in CI |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 at both levels (the six survivors are explained in doc/testbench.rst, Mutants) | `signoff` mutants, in CI |
+| Partition sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS in both configurations, and with `--release` | `make signoff` |
+| Partition setup and hold, SS, TT and FF, both modes | met | setup +21.3 ps, hold +2.1 ps (worst of modes and corners) | `signoff` slack |
+| Partition outline | 53%, aspect 1.4:1 | die 8,289.8 um2 (107.73 x 76.95 um), aspect 1.40; 53.1% after placement (run P7) | `signoff` goals |
+| Partition static IR drop | 0.8% (share of the 3% at 1.25x load) | 0.64% in func, 0.21% in shift | `signoff` ir |
+| Partition power, func and shift | | 19.47 mW (FP32 workload), 5.02 mW (shift) | `signoff` power |
+| SRAM power | within 5% of 2.5 mW an access | 4.36 mW at 1.80 accesses a cycle, 3.1% under (partition func run) | `make check-sram-power-part` |
+| SLVT share | at most 32% of cells | 0% in the partition; 0.44% in the top (147 of 33,590 cells) | `make check-cells-part check-cells-top` |
+| Hold buffers | under 8% of cell area, both modes | partition 3.29% (752 buffers); top 2.79% over both modes (1,700 buffers) | `make check-cells-part check-cells-top` |
+| Top setup and hold, SS, TT and FF, both modes | met | setup +10.8 ps (func SS); func hold +5.6 ps at SS, +0.8 ps at TT, **-1.8 ps at FF** (one endpoint); shift hold +6.8 ps (FF) | `signoff` slack, timed with the partition's Liberty views |
+| Flat timing of the hierarchy, SS and FF, both modes | met | func setup +21.3 ps (SS); **func hold -13.3 ps at SS and -9.4 ps at FF**, on lane request inputs into the entry registers; shift hold +26.0 ps at SS and +6.8 ps at FF, with scan flops' D pins false once their SE is seen held at 1 | `make flat-timing` (stitched SPEF) |
+| Slew, capacitance, fanout | within Liberty's and the SDC's limits | partition met; top: **28 pins over the 0.32 ns slew limit at SS** (27 at TT, 31 at FF), all loads of one net, worst 0.347 ns; capacitance met | `signoff` electrical |
+| Skew at port registers | `signoff` clocks bounds (55.6 ps on clk) | partition: clk 10.2 ps over 245 port registers (mean insertion 274 ps at SS), ring 1.4 ps, scan 119 ps; top: clk 19.0 ps over 1,972 (566 ps), ring 1.9 ps, scan_clk_g0 170 ps | `signoff` clocks |
 | Channels between partitions | at most 10 um | 5.0 um | `make check-top-floorplan` |
-| Top static IR drop | 1.6% | func 0.75%, shift 0.46% (worst rail) | run T14 (`signoff` ir) |
-| DRC and LVS | clean | partition clean (runs P7, T7, T10, T12, T13); top LVS passes in both configurations; top DRC misses only on M4.W.3 (3,770 markers, all on the grid's vias onto the SRAM pins, a fault of the command; `make check-sram-pin-vias` stands in and passes); M5.S.1 at the clk pin is gone since the pin sits on a track (the deck's windows over it were run) | runs T8, T12, T14 |
-| Scan shift through every chain | every chain flushes | partition 2 x 1,086 flops (final netlist); final top with the final partition, four staggered groups: 8 x 2,172, 2,290 and 2,289 | `make scan-sim-part scan-sim-top`, runs T8, T12, T14 |
-| Four-state run after reset | no control output unknown | passes on the RTL and on the final top with the final partition netlist (no X on a control output, 180 responses, 81 ring reads) | `make xprop-rtl xprop-netlist`, runs T8, T12, T14 |
+| Top static IR drop | 1.6% | func 1.50% (VSS, 10.5 mV; VDD 1.19%), shift 0.43%, with each partition at its own run's power (19.47 and 5.02 mW) | `signoff` ir |
+| Top power, func and shift | | 175.2 mW and 50.8 mW, of which the partitions 155.8 and 40.2 mW | `signoff` power |
+| DRC and LVS | clean | partition clean; top LVS and routing clean; top DRC open only on M4.W.3 (3,770 markers, all on the grid's vias onto the SRAM pins, a fault of the command; `make check-sram-pin-vias` stands in and passes (all 2,112 vias lie on SRAM pins)) | `signoff` drc, lvs, routing |
+| Scan shift through every chain | every chain flushes | partition 2 x 1,086 flops; final top with the final partition, four staggered groups: 8 x 2,172, 2,290 and 2,289, every bit out as sent | `make scan-sim-part scan-sim-top` |
+| Four-state run after reset | no control output unknown | passes on the RTL and on the final top with the final partition netlist (no X on a control output, 180 responses, 81 ring reads) | `make xprop-rtl xprop-netlist` |
 
-Figures come from the runs listed in `runs/runs.rst`, made at the commit that
-carries them; sign-off figures per run are in `runs/signoff.csv`. Paths that
-touch the SRAM are estimates, since its timing view is typical only.
+Figures come from the runs listed in `runs/runs.rst`, and sign-off figures
+per run are in `runs/signoff.csv`. Paths that touch the SRAM are estimates,
+since its timing view is typical only, and so is SRAM power.
+
+## Releases
+
+Release 1.0 is run T15 of commit 5b090a1, with its records in the commit
+that carries this section. The commits after 5b090a1 change documents,
+records, the pending list and the names of the IR maps copied into doc/. The design is not signed off. `signoff run --release` was run once on each
+configuration from T15's build:
+
+| Configuration | Verdict | Failing items |
+|---|---|---|
+| `atu_part` | SIGNOFF PASS | none |
+| `atu_part-shift` | SIGNOFF PASS | none |
+| `atu_top` | RELEASE_TOP | RELEASE_TOP_ITEMS |
+| `atu_top-shift` | SIGNOFF FAIL (27 passed) | drc (M4.W.3, 3,770 markers: a release allows no open row, so the command's fault counts), slack (hold/func/FF, -1.8 ps), electrical (slew, 28 pins at SS) |
+
+The hand-off views are built by `make handoff` from T15's build (see below
+and doc/integration.rst). What stays open is listed under Open items.
 
 ## Layout of the repository
 
@@ -74,9 +96,9 @@ touch the SRAM are estimates, since its timing view is typical only.
 | `model/` | Python reference model, FP test vector generator, Murphi models |
 | `constraints/` | SDC for each level and mode |
 | `syn/`, `flow/` | Yosys synthesis and the Tcl flow: shared procedures in `flow/lib`, one folder for each level |
-| `scripts/` | own checks (floorplan, cells, SRAM power, top floorplan), scan shift and four-state runs, flat timing, GDS and pictures |
+| `scripts/` | own checks (floorplan, cells, SRAM power, top floorplan), scan shift and four-state runs, flat timing, the hand-off views and their checks, GDS, layout pictures and IR drop maps |
 | `signoff/` | sign-off configurations, the shift-mode variants, the bump feed points, and `pending` |
-| `doc/` | plan, interface, design review, testbench and models |
+| `doc/` | plan, interface, integration notes, design review, testbench and models |
 | `runs/` | run table, records and `signoff.csv` |
 
 ## Tools
@@ -101,9 +123,24 @@ partition and on the synthesized top.
 `make signoff` builds both levels from this checkout to GDS, runs `signoff
 run` on `signoff/atu_part.toml`, `signoff/atu_part_shift.toml`,
 `signoff/atu_top.toml` and `signoff/atu_top_shift.toml`, and then the own
-checks: floorplan and cell targets, SRAM power, the grid vias on the SRAM pins, scan shift simulation through
-every chain, the four-state run on the final netlists and flat timing of the
-whole hierarchy at SS and FF in both modes. It takes a few hours.
+checks: floorplan and cell targets, SRAM power, the grid vias on the SRAM
+pins, scan shift simulation through every chain, the four-state run on the
+final netlists and flat timing of the whole hierarchy at SS and FF in both
+modes. It ends with `make handoff` and its bad cases (`make test-handoff`).
+It takes about four hours (run T15, with `TOP_THREADS=12 TOP_CPUS=3-14`).
+Give it `HANDOFF_RUN=NAME` to name the run in the hand-off manifest.
+
+`make handoff` copies and writes the views for chip integration into
+`build/handoff/` from the final databases and sign-off outputs: for each
+level the netlist, GDS, LEF abstract, Liberty models at SS, TT and FF (each
+written in a session of its own) and SPEF at each corner, the stitched flat
+SPEF, and the top's SDC for func and shift, with a generated `manifest.txt`
+(file, size, checksum, commit and run). Its checks hold the partition's
+views to those that the top's sign-off read, and each Liberty model's port
+slacks to the level's sign-off figures. doc/integration.rst is written for
+the engineers who receive them. `make pictures PICTURE_RUN=NAME
+PYTHON_EXE=...` draws both levels' final layouts without routing, and `make
+ir-maps` the IR drop maps of the four sign-off runs.
 
 Stage targets: `make synth-part floorplan-part place-part clock-part
 route-part final-part` and `make synth-top floorplan-top place-top clock-top
@@ -113,28 +150,38 @@ outputs go to `build/`.
 
 ## Open items
 
-`signoff/pending` lists every check that still fails or has not run, with
-its figure and cause. Beyond it:
+`signoff/pending` lists every check that still fails, with its figure and
+cause. In run T15:
 
-- Shift hold at the top: -28.6 ps at FF on 6 endpoints (run T14), which
-  the timing ECO, repairing func only, does not see. A shift-mode session
-  of the ECO with every unchanged cell locked was tried on T14's routed top
-  by hand: 32 hold buffers, `signoff run --only slack` passes (hold
-  +5.4 ps), but the router ended on one M6 short, so it is not in the flow.
-- Slew: 31 pins over the limit at SS after extraction (run T14), logic
-  inputs on long nets of many loads at up to 474 ps and scan enable pins at
-  up to 351 ps. The global route's estimate puts such far loads up to 80%
-  under their extracted slew. Two slew repairs in the ECO stage were tried
-  on T12's routed top and stopped with 30 and 13 router violations left;
-  the fix belongs before detailed routing.
-- The lane request ports' setup is the top's critical timing: the load
-  enable of over 500 entry registers fans out from `lsu_req_valid` through
-  four buffer levels, against registers clocked about 78 ps before the mean
-  arrival that the port budget counts from (runs T11, T12).
+- Func hold at the top: -1.8 ps at FF on one endpoint, an input path from
+  `lsu_req_data[79]` to `u_req.entry_data_q[335]`, whose register is clocked
+  38 ps after the reference register that the port budget counts from. The
+  timing ECO had repaired func hold to +5.0 ps at FF on its own extraction,
+  and the gap of 6.8 ps to sign-off's figure on this path is not yet traced.
+  Func hold was +5.9 ps in T14.
+- Slew at the top: 28 pins over the limit at SS, all loads of one net
+  (`net6947`, 83 `B` pins behind the placement's BUFx10 `place6947`, worst
+  0.347 ns). This is the best figure of three attempts (two slew repairs in
+  the ECO stage on T12, and the global step's repair at a margin set from
+  the estimate's correlation with extraction, with a designed scan_en tree,
+  in T15; 31 pins at up to 0.474 ns in T14). Why the global step left this
+  net over is not yet read.
 - The top's DRC finds M4.W.3 at the grid's vias onto the SRAMs' 96 nm M4
   supply pins. The partition's own sign-off run draws its black-box SRAMs as
   their pins and passes on the same shapes, but the top's run does not draw
   the SRAMs nested in the partition, so the via shapes stand alone there. This
-  is listed as a fault of the command (again in runs T12 and T14 with
-  signoff 1.6d), and `make check-sram-pin-vias` (every one of the 2,112 vias
-  lies on an SRAM pin) stands in for it.
+  is listed as a fault of the command (3,770 markers in runs T8, T12, T14 and
+  T15 with signoff 1.6d), and `make check-sram-pin-vias` (every one of the
+  2,112 vias lies on an SRAM pin) stands in for it.
+- The top's Liberty model in the hand-off misses its check's bound on
+  `ring_out_valid` hold, because write_timing_model gives each output one
+  clock-to-output delay from its slowest path while the hold path is a short
+  one. The views check passes: the partition's LEF, Liberty models and GDS
+  in `build/handoff/` are those that the top's sign-off read.
+- The lane request ports' setup is the top's critical timing: the load
+  enable of over 500 entry registers fans out from `lsu_req_valid` through
+  four buffer levels (runs T11, T12). Setup is met at +10.8 ps in T15, so no
+  RTL change was made for it.
+- The top layout scripts build 8 partitions only: the top floorplan stops
+  at any other count. The directed bench run passes at 6 and 7 partitions
+  (`scripts/sim_sizes.sh`).
