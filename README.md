@@ -81,7 +81,7 @@ configuration from T15's build:
 |---|---|---|
 | `atu_part` | SIGNOFF PASS | none |
 | `atu_part-shift` | SIGNOFF PASS | none |
-| `atu_top` | RELEASE_TOP | RELEASE_TOP_ITEMS |
+| `atu_top` | no verdict | the first release run was stopped by the kernel's out-of-memory killer at 12:05, while four top sign-off runs shared the machine; a second run started at 13:25 had not finished when this was written |
 | `atu_top-shift` | SIGNOFF FAIL (27 passed) | drc (M4.W.3, 3,770 markers: a release allows no open row, so the command's fault counts), slack (hold/func/FF, -1.8 ps), electrical (slew, 28 pins at SS) |
 
 The hand-off views are built by `make handoff` from T15's build (see below
