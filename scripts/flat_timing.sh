@@ -9,8 +9,10 @@ usage: $0 [--top-out DIR] [--part-out DIR] [--corners "SS FF"] [--modes "func sh
        $0 --debug --top-netlist FILE --part-netlist FILE [--top-spef FILE] [--part-spef FILE] ...
 
 Without --debug, each level's sign-off run folder gives layout/final.v and
-parasitics/CORNER.spef. --debug takes netlists and parasitics as given,
-skips the annotation limit and never passes: it only tries the mechanics.
+parasitics/CORNER.spef, and the top's gives the registers that the port
+budgets count from (timing/MODE/CORNER/effective.sdc). --debug takes
+netlists and parasitics as given, skips the annotation limit and never
+passes: it only tries the mechanics.
 EOF
   exit 2
 }
@@ -28,6 +30,7 @@ top_netlist=
 part_netlist=
 top_spef=
 part_spef=
+reference_sdc=
 while [ $# -gt 0 ]; do
   case $1 in
     --top-out) top_out=$2; shift 2 ;;
@@ -66,12 +69,13 @@ for corner in $corners; do
       part_netlist=$part_out/layout/final.v
       top_spef=$top_out/parasitics/$corner.spef
       part_spef=$part_out/parasitics/$corner.spef
+      reference_sdc=$top_out/timing/$mode/$corner/effective.sdc
     fi
     echo "flat_timing: $mode at $corner in $run"
     status=0
     FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_OUT=$run FLAT_DEBUG=$debug \
       FLAT_TOP_NETLIST=$top_netlist FLAT_PART_NETLIST=$part_netlist \
-      FLAT_TOP_SPEF=$top_spef FLAT_PART_SPEF=$part_spef FLAT_MAX_UNANNOTATED=$max_unannotated \
+      FLAT_TOP_SPEF=$top_spef FLAT_PART_SPEF=$part_spef FLAT_REFERENCE_SDC=$reference_sdc FLAT_MAX_UNANNOTATED=$max_unannotated \
       timeout 3600 sta -no_init -no_splash -exit scripts/flat_timing.tcl > "$run/sta.log" 2>&1 || status=$?
     grep -E '^(FIGURE|FLAT |partition copies|clock |[A-Za-z_0-9]+ +(-?[0-9.]+|-) +(-?[0-9.]+|-)$)' "$run/sta.log" || true
     if [ $debug = 1 ]; then

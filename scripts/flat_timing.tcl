@@ -7,6 +7,7 @@ set part_netlist $::env(FLAT_PART_NETLIST)
 set top_spef $::env(FLAT_TOP_SPEF)
 set part_spef $::env(FLAT_PART_SPEF)
 set max_unannotated $::env(FLAT_MAX_UNANNOTATED)
+set reference_sdc $::env(FLAT_REFERENCE_SDC)
 set debug [expr {[info exists ::env(FLAT_DEBUG)] && $::env(FLAT_DEBUG) eq "1"}]
 set label ${mode}_$corner
 file mkdir $out_dir
@@ -219,9 +220,69 @@ if {!$debug && [llength $missing] > $max_unannotated} {
   fail "[llength $missing] drivers not fully annotated, at most $max_unannotated allowed: [join [lrange $missing 0 9] {, }]"
 }
 
-# The SDC measures port budgets from the mean clock arrival, so the clocks
-# must be propagated as it is read. Its set_load on the ports is timed
-# wrongly until the parasitics are read again, so we read them twice.
+# port budgets
+# Each port is budgeted from the register that the top's own sign-off run
+# counted it from at this mode and corner, as its effective SDC gives, so
+# that the flat run times the interface that is handed over. Measured over
+# the whole hierarchy, the mean arrival picked a partition register 56 ps
+# earlier at SS in run T15. A clock that the top's run gave no reference
+# register keeps none here either.
+if {$reference_sdc ne ""} {
+  if {![file isfile $reference_sdc]} {
+    fail "missing the top's sign-off constraints $reference_sdc"
+  }
+  set port_references {}
+  set handle [open $reference_sdc]
+  foreach line [split [read $handle] "\n"] {
+    if {![regexp {^set_(input|output)_delay } $line]} {
+      continue
+    }
+    if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $line -> clock]} {
+      fail "a port delay without a clock in $reference_sdc: $line"
+    }
+    set pin ""
+    regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> pin
+    if {![dict exists $port_references $clock]} {
+      dict set port_references $clock $pin
+    } elseif {[dict get $port_references $clock] ne $pin} {
+      fail "$clock has more than one reference register in $reference_sdc"
+    }
+  }
+  close $handle
+  if {![dict size $port_references]} {
+    fail "no port delays in $reference_sdc"
+  }
+  dict for {clock pin} $port_references {
+    puts "port reference $clock: [expr {$pin eq {} ? {none} : $pin}]"
+  }
+
+  proc flat_port_reference {clock} {
+    if {![dict exists $::port_references $clock]} {
+      error "$clock has no port delay in $::reference_sdc"
+    }
+    set pin [dict get $::port_references $clock]
+    if {$pin eq ""} {
+      return [list -clock $clock]
+    }
+    return [list -clock $clock -reference_pin [get_pins $pin]]
+  }
+
+  set handle [open $sdc]
+  set text [read $handle]
+  close $handle
+  set count [regsub -all {\mat_mean_arrival\M} $text flat_port_reference text]
+  if {$count == 0} {
+    fail "$sdc has no at_mean_arrival to replace"
+  }
+  set sdc $out_dir/constraints.sdc
+  set handle [open $sdc w]
+  puts -nonewline $handle $text
+  close $handle
+}
+
+# The SDC measures port budgets from the clock arrival, so the clocks must
+# be propagated as it is read. Its set_load on the ports is timed wrongly
+# until the parasitics are read again, so we read them twice.
 set ::clock_tree_built 1
 run_clean "read_sdc $sdc" [list read_sdc $sdc]
 set_propagated_clock [all_clocks]

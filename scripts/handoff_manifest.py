@@ -41,8 +41,12 @@ def md5(path):
 def commit():
     head = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
     changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True,
-                             text=True, check=True).stdout.strip()
-    return head + (" with uncommitted changes" if changed else "")
+                             text=True, check=True).stdout
+    if not changed.strip():
+        return head
+    # --record rewrites runs/signoff.csv before the views are built
+    paths = sorted(line[3:] for line in changed.splitlines() if line.strip())
+    return head + " with uncommitted changes to " + ", ".join(paths)
 
 
 def main():

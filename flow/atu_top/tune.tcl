@@ -1,7 +1,7 @@
 # atu_top timing ECO on the repaired routing, one mode a session
 # (TOP_TUNE_MODE): repair against the extracted parasitics, then only the
-# changed nets routed again. The functional session repairs setup and hold
-# on the route-repaired database, the shift session hold on its result.
+# changed nets routed again. The functional session repairs slew, setup and
+# hold on the route-repaired database, the shift session hold on its result.
 source [file dirname [info script]]/setup.tcl
 
 set mode $::env(TOP_TUNE_MODE)
@@ -59,33 +59,86 @@ proc signal_net {net} {
   return [expr {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}}]
 }
 
+# The resizer judges a net by its own wire estimate, so a routed net whose
+# extracted resistance puts its far loads over the slew limit can pass it
+# (net6947 of run T15, 83 loads at up to 0.361 ns against 0.32 ns). Each
+# such net's loads are split in two along the longer side of their box,
+# each half behind a new buffer at its centre.
+proc top_split_slew_nets {} {
+  tee -variable report -quiet "report_check_types -max_slew -violators"
+  set nets {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin_name]} {
+      set net [get_nets -of_objects [get_pins $pin_name]]
+      dict set nets [get_full_name $net] 1
+    }
+  }
+  set block [ord::get_db_block]
+  set count 0
+  foreach net_name [dict keys $nets] {
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+      set name [get_full_name $pin]
+      set split [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+      set box [$inst getBBox]
+      lappend loads [list $name [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    }
+    if {[llength $loads] < 2} {
+      puts "slew split: $net_name has [llength $loads] load, left to the router"
+      continue
+    }
+    set xs [lsort -real [lmap load $loads {lindex $load 1}]]
+    set ys [lsort -real [lmap load $loads {lindex $load 2}]]
+    set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set sorted [lsort -real -index $index $loads]
+    set half [expr {[llength $sorted] / 2}]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / $dbu}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group] / $dbu}]
+      incr count
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $net_name] \
+        -load_pins [get_pins [lmap load $group {lindex $load 0}]] -location [list $x $y] \
+        -buffer_name slew_split_$count -net_name slew_split_net_$count
+    }
+    puts "slew split: $net_name, [llength $loads] loads in two halves"
+  }
+  puts "slew split: [dict size $nets] nets, $count buffers"
+}
+
 # repair
-# Few endpoints miss after routing, so the repair is kept small and the
-# legalizer may move a cell by a few rows at most, to keep the rerouted
-# nets few.
+# Few endpoints miss after routing, so the repair is kept small. Every cell
+# that the repair left alone is locked while the new and resized cells are
+# legalized. In run T15 the functional session legalized freely, moved the
+# input buffer of lsu_req_data[79] by one row, and timed its rerouted net on
+# the placement estimate: the session read +5.0 ps of hold there and
+# sign-off read -1.8 ps at FF.
 if {$mode eq "func"} {
+  # Slew fallback for the few nets that the global step's margin missed:
+  # in run T15, the 83 loads of one placement buffer at up to 0.347 ns.
+  repair_design -slew_margin 5 -cap_margin 5
+  top_split_slew_nets
   repair_timing -setup -setup_margin 5 -max_passes 10
   repair_timing -hold -hold_margin 5
-  detailed_placement -max_displacement {200 40}
 } else {
   # The shift misses are a few chain and ring inputs of partitions (run
   # T14), repaired on a database whose functional timing is already met.
-  # Every cell that the repair left alone is locked while the new buffers
-  # are legalized: freely legalized, a trial on T14 moved cells on 212 nets
-  # and the router ended on two violations.
+  # Freely legalized, a trial on T14 moved cells on 212 nets and the
+  # router ended on two violations.
   repair_timing -hold -hold_margin 5
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-      $inst setPlacementStatus LOCKED
-    }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    $inst setPlacementStatus LOCKED
   }
-  detailed_placement -max_displacement {200 40}
-  dict for {name placement} $status {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst ne "NULL"} {
-      $inst setPlacementStatus $placement
-    }
+}
+detailed_placement -max_displacement {200 40}
+dict for {name placement} $status {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus $placement
   }
 }
 check_placement -verbose
