@@ -223,3 +223,163 @@ reaches ``u_req.entry_data_q[335]`` in 49 ps, whose clock arrives 38 ps
 after the reference register that the port budget counts from. The ECO's
 func session had repaired hold to +5.0 ps at FF on its own extraction, so
 its figure and sign-off's differ by 6.8 ps on this path.
+
+Trials on T15's database
+------------------------
+
+Func hold at FF
+~~~~~~~~~~~~~~~
+
+The input buffer of the failing path, ``input10122``, sits at (163.458,
+0.810) um in the route-repaired database and at (163.566, 0.540) um after the
+ECO's func session: its legalization had moved it by one row. Its net was
+then timed on the placement estimate and routed again, and the 982 nets
+routed again in that session were mostly such moved cells' nets. On the
+estimate the AO21 behind the buffer took 39.5 ps at FF, against 30.9 ps on
+sign-off's extraction, which is the session's +5.0 ps against sign-off's
+-1.8 ps. The reference register that the port budget counts from was not
+the cause: the session and sign-off both clock it at 341.3 ps at FF.
+
+Fix: the func session locks every cell that its repair left alone while the
+new and resized cells are legalized, as the shift session already did. On
+T15's route-repaired database the session then changed one existing cell
+(a Vt swap) and added 18 hold buffers, with no cell moved.
+
+Slew on net6947
+~~~~~~~~~~~~~~~
+
+``repair_design`` in the ECO session, on the extracted parasitics, reported
+two slew violations and inserted one buffer, but net6947 stayed at 0.362 ns
+at FF: the resizer sizes a net by its own wire estimate, which passes this
+net. Fix: after ``repair_design``, each net still over the limit on the
+extracted parasitics has its loads split in two halves along the longer
+side of their box, each half behind a new BUFx4 at its centre. On T15's
+database this split net6947 into two nets of 41 and 42 loads, and no pin
+was left over the limit on the estimate. The router has yet to see it: the
+ECO-stage split tried on T12 had ended on 30 and 13 router violations,
+with the neighbours free to move.
+
+Flat timing's port budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flat session had counted the input budgets from the register nearest
+the mean clock arrival over the whole hierarchy, which at SS was
+``gen_part[5].u_part/u_ring_node.count_q[75]`` at 510.4 ps, 55.6 ps before
+the mean over the top's own registers that sign-off and the hand-off SDC
+use. The flat run now takes each clock's reference register from the top's
+sign-off run at the same mode and corner (its effective SDC). On T15's
+outputs:
+
+.. list-table:: Flat timing of T15, port budgets from the hierarchy's mean and from the top's reference registers
+   :header-rows: 1
+
+   * - Mode and corner
+     - Hierarchy's mean
+     - Top's reference
+   * - func SS hold
+     - -13.3 ps (TNS -30.5)
+     - +5.6 ps
+   * - func FF hold
+     - -9.4 ps (TNS -66.0)
+     - -1.8 ps, the endpoint that misses the top's sign-off
+   * - shift SS hold
+     - +26.0 ps
+     - +26.0 ps
+   * - shift FF hold
+     - +6.8 ps
+     - +6.8 ps
+
+T16: make signoff from a clean checkout with the ECO fixes
+----------------------------------------------------------
+
+Commit 8001688, cloned fresh with an empty build folder, and ``make signoff
+HANDOFF_RUN=T16 TOP_THREADS=12 TOP_CPUS=3-14``, from 14:10 to 17:50. The
+partition came out identical to T15's (the same DEF and netlist) and passed
+sign-off in both configurations, and again with ``--release``.
+
+The top's layout did not repeat T15's. The floorplan adds each port register
+fence's members after ``lsort -unique`` on their database handles, whose
+text is an address, so the members go in a different order in every run. The
+placement log shows one divergent region, and the global step then read setup
+-1.3 ps where T15 had +15.8 ps.
+
+.. list-table:: Top stages of run T16
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - placement
+     - setup +104.8 ps, hold +40.2 ps (estimate), as in T15
+   * - global step
+     - electrical repair 327 buffers in 208 nets, then 1 in 2 nets; 118 hold
+       buffers; at the global route setup -1.3 ps, hold +0.1 ps
+   * - detailed route
+     - 0 violations
+   * - route repair
+     - nothing to repair
+   * - timing ECO, func
+     - slew 1 net repaired by ``repair_design``, none left to split; setup
+       -26.8 to +5.1 ps, hold -6.4 to +5.0 ps; 16 hold buffers, 9 cells
+       resized, 2 buffers removed, 52 nets routed again, 0 violations
+   * - timing ECO, shift
+     - hold -40.5 to +5.0 ps, 16 nets routed again, 0 violations
+   * - final
+     - setup -3.0 ps, hold +22.3 ps (SS, the flow's own extraction)
+
+.. list-table:: Top sign-off by class, runs T15 and T16
+   :header-rows: 1
+
+   * - Class
+     - T15
+     - T16
+   * - Slew over 0.32 ns
+     - 28 pins on one net at SS, worst 0.347 ns (0.361 ns at FF)
+     - none
+   * - Func hold (worst of SS, TT, FF)
+     - -1.8 ps at FF, one endpoint
+     - +5.0 ps (FF)
+   * - Shift hold (worst of SS, TT, FF)
+     - +6.8 ps (FF)
+     - +5.0 ps (FF)
+   * - Func setup (SS)
+     - +10.8 ps
+     - **-3.0 ps**, 3 endpoints, TNS -8.2 ps
+   * - DRC
+     - M4.W.3 3,770 (tool)
+     - M4.W.3 3,770 (tool)
+   * - Top IR, func and shift
+     - 1.50% and 0.43%
+     - 1.50% and 0.43%
+   * - Hold buffers, top
+     - 2.79% (1,700)
+     - 3.30% (1,949)
+
+Both classes that T15 left are closed: no pin is over the slew limit at any
+corner, and func hold passes at FF with the ECO's own margin of +5.0 ps.
+
+The new miss is setup at SS on three lane request inputs into the request
+stage, from the same-word compare logic::
+
+    lsu_req_addr[51] (in)            1.0260
+    hold12775/Y (HB4xp67_ASAP7_75t_L) 1.1123
+    hold11484/Y (BUFx2_ASAP7_75t_L)   1.1441
+    input9580/Y (BUFx3_ASAP7_75t_L)   1.2090   fanout 31
+    ...
+    u_req.entry_ahead1_word_q[92]/D  1.5655   slack -0.0030
+
+Two hold buffers sit on the port's net ahead of its input buffer, which fans
+out to both the entry registers that needed the hold delay and the compare
+logic that has no time to spare. ``hold11484`` comes from the clock stage's
+hold repair and ``hold12775`` from the global step's. The timing ECO's setup
+repair reached only +5.1 ps on its own figures, and 8.2 ps were lost when
+its nets were routed (6.6 ps in T15). The fix for the next run is to keep
+hold delay off the shared part of such nets, for example by repairing hold
+at the load pins of the entry registers, or by giving the hold repairs a
+setup margin, and to make the fence members' order fixed.
+
+Flat timing, now with the top's reference registers, failed func setup at
+SS on the same endpoint (-3.0 ps) and func hold at FF by -5.4 ps on a path
+from the top's ``req_replay[8]`` into ``gen_part[4].u_part/count_event[2]``.
+The top's sign-off times that path against the partition's Liberty model
+and passes it (func hold is at least +5.0 ps there), so at that pin the
+model asks at least 10.4 ps less hold than the flat netlist needs.

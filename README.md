@@ -10,36 +10,36 @@ hardened partitions, and a top with the request stage, both crossbars and a
 register ring. It is built in ASAP7 for 900 MHz at SS (0.63 V, 100 C) with
 staggered-clock scan.
 
-![atu_top, final layout of run T15](runs/atu_top_final_t15.png)
+![atu_top, final layout of run T16](runs/atu_top_final_t16.png)
 
-The top as laid out in run T15, without its routing: the eight partitions in
+The top as laid out in run T16, without its routing: the eight partitions in
 two columns with their SRAMs (the east column mirrored to face the spine),
 the 64 um spine with the top's cells and the port register fences beside
 each partition, the lane and response pins on the south edge, the ring pins
 on the west edge, and the four M6 bands left to the L1 fill bus.
 
-**Status: not signed off; RTL frozen.** Run T15, a clean `make signoff` of
-commit 5b090a1, gives SIGNOFF PASS for `atu_part` and `atu_part-shift`, and
-again with `--release`. `atu_top` and `atu_top-shift` fail on two items. Func
-hold misses by 1.8 ps at FF on one input endpoint
-(`lsu_req_data[79]`), and 28 pins of one 83-load net are over the slew limit
-(worst 0.347 ns against 0.32 ns). DRC is open only on the command's M4.W.3
-row at the SRAM pins. Every other item passes at the top, among them shift
-hold (+6.8 ps at FF), setup (+10.8 ps), IR with the partitions at their func
-power (1.50% against 1.6%), LVS, routing and the gate-level bench.
-Of the project's own scripts run by it, flat timing fails on func hold at
-the same lane request inputs (-13.3 ps at SS, -9.4 ps at FF), and the
-hand-off's model timing check fails on the top's ring output hold. Every
-other own script passes: cell and floorplan targets, SRAM power and pin
-vias, the scan shift through every chain in four staggered groups, the
-four-state runs, and every bad case rejected.
-The open items are listed below and in `signoff/pending`. The RTL is frozen
-(doc/plan.rst, RTL freeze), declared at commit 009331b with the RTL as last
-changed at aea89fc.
+**Status: not signed off; RTL frozen.** Run T16, a clean `make signoff` of
+commit 8001688, gives SIGNOFF PASS for `atu_part` and `atu_part-shift`, and
+again with `--release`. `atu_top` and `atu_top-shift` fail on one item: func
+setup misses by 3.0 ps at SS on three lane request inputs (worst
+`lsu_req_addr[51]` into `u_req.entry_ahead1_word_q[92]`), behind two hold
+buffers on the port's net. DRC is open only on the command's M4.W.3 row at
+the SRAM pins. Every other item passes at the top, among them func and shift
+hold (+5.0 ps at FF), slew (worst 0.287 ns), IR with the partitions at their
+func power (1.50% against 1.6%), LVS, routing and the gate-level bench.
+Of the project's own scripts run by it, flat timing fails on func setup at
+the same endpoint and on func hold at FF (-5.4 ps) on paths from the top's
+request registers into the partitions, and the hand-off's model timing check
+fails on the top's ring output hold. Every other own script passes: cell and
+floorplan targets, SRAM power and pin vias, the scan shift through every
+chain in four staggered groups, the four-state runs, and every bad case
+rejected. The open items are listed below and in `signoff/pending`. The RTL
+is frozen (doc/plan.rst, RTL freeze), declared at commit 009331b with the
+RTL as last changed at aea89fc.
 
 ## Targets and results
 
-Measured in run T15 (commit 5b090a1) unless the row says otherwise.
+Measured in run T16 (commit 8001688) unless the row says otherwise.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
@@ -53,15 +53,15 @@ Measured in run T15 (commit 5b090a1) unless the row says otherwise.
 | Partition static IR drop | 0.8% (share of the 3% at 1.25x load) | 0.64% in func, 0.21% in shift | `signoff` ir |
 | Partition power, func and shift | | 19.47 mW (FP32 workload), 5.02 mW (shift) | `signoff` power |
 | SRAM power | within 5% of 2.5 mW an access | 4.36 mW at 1.80 accesses a cycle, 3.1% under (partition func run) | `make check-sram-power-part` |
-| SLVT share | at most 32% of cells | 0% in the partition; 0.44% in the top (147 of 33,590 cells) | `make check-cells-part check-cells-top` |
-| Hold buffers | under 8% of cell area, both modes | partition 3.29% (752 buffers); top 2.79% over both modes (1,700 buffers) | `make check-cells-part check-cells-top` |
-| Top setup and hold, SS, TT and FF, both modes | met | setup +10.8 ps (func SS); func hold +5.6 ps at SS, +0.8 ps at TT, **-1.8 ps at FF** (one endpoint); shift hold +6.8 ps (FF) | `signoff` slack, timed with the partition's Liberty views |
-| Flat timing of the hierarchy, SS and FF, both modes | met | func setup +21.3 ps (SS); **func hold -13.3 ps at SS and -9.4 ps at FF**, on lane request inputs into the entry registers; shift hold +26.0 ps at SS and +6.8 ps at FF, with scan flops' D pins false once their SE is seen held at 1 | `make flat-timing` (stitched SPEF) |
-| Slew, capacitance, fanout | within Liberty's and the SDC's limits | partition met; top: **28 pins over the 0.32 ns slew limit at SS** (27 at TT, 31 at FF), all loads of one net, worst 0.347 ns; capacitance met | `signoff` electrical |
-| Skew at port registers | `signoff` clocks bounds (55.6 ps on clk) | partition: clk 10.2 ps over 245 port registers (mean insertion 274 ps at SS), ring 1.4 ps, scan 119 ps; top: clk 19.0 ps over 1,972 (566 ps), ring 1.9 ps, scan_clk_g0 170 ps | `signoff` clocks |
+| SLVT share | at most 32% of cells | 0% in the partition; 0.43% in the top (145 of 33,837 cells) | `make check-cells-part check-cells-top` |
+| Hold buffers | under 8% of cell area, both modes | partition 3.29% (752 buffers); top 3.30% over both modes (1,949 buffers) | `make check-cells-part check-cells-top` |
+| Top setup and hold, SS, TT and FF, both modes | met | **setup -3.0 ps (func SS)**, 3 endpoints, TNS -8.2 ps; func hold +22.3 ps at SS, +15.1 ps at TT, +5.0 ps at FF; shift hold +5.0 ps (FF) | `signoff` slack, timed with the partition's Liberty views |
+| Flat timing of the hierarchy, SS and FF, both modes | met | **func setup -3.0 ps (SS)**, the top's own miss; **func hold -5.4 ps at FF** (TNS -64.0 ps), from the top's request registers into the partitions' first registers, +22.3 ps at SS; shift hold +26.9 ps at SS and +5.6 ps at FF, with scan flops' D pins false once their SE is seen held at 1 | `make flat-timing` (stitched SPEF, port budgets from the top's sign-off reference registers) |
+| Slew, capacitance, fanout | within Liberty's and the SDC's limits | met at both levels; top worst slew 0.287 ns at SS, worst capacitance 14.6 fF at FF | `signoff` electrical |
+| Skew at port registers | `signoff` clocks bounds (55.6 ps on clk) | partition: clk 10.2 ps over 245 port registers (mean insertion 274 ps at SS), ring 1.4 ps, scan 119 ps; top: clk 23.2 ps over 1,972 (mean insertion 539 ps at SS), ring 2.3 ps, scan_clk_g0 165 ps | `signoff` clocks |
 | Channels between partitions | at most 10 um | 5.0 um | `make check-top-floorplan` |
 | Top static IR drop | 1.6% | func 1.50% (VSS, 10.5 mV; VDD 1.19%), shift 0.43%, with each partition at its own run's power (19.47 and 5.02 mW) | `signoff` ir |
-| Top power, func and shift | | 175.2 mW and 50.8 mW, of which the partitions 155.8 and 40.2 mW | `signoff` power |
+| Top power, func and shift | | 175.3 mW and 50.8 mW, of which the partitions 155.8 and 40.2 mW | `signoff` power |
 | DRC and LVS | clean | partition clean; top LVS and routing clean; top DRC open only on M4.W.3 (3,770 markers, all on the grid's vias onto the SRAM pins, a fault of the command; `make check-sram-pin-vias` stands in and passes (all 2,112 vias lie on SRAM pins)) | `signoff` drc, lvs, routing |
 | Scan shift through every chain | every chain flushes | partition 2 x 1,086 flops; final top with the final partition, four staggered groups: 8 x 2,172, 2,290 and 2,289, every bit out as sent | `make scan-sim-part scan-sim-top` |
 | Four-state run after reset | no control output unknown | passes on the RTL and on the final top with the final partition netlist (no X on a control output, 180 responses, 81 ring reads) | `make xprop-rtl xprop-netlist` |
@@ -127,7 +127,7 @@ checks: floorplan and cell targets, SRAM power, the grid vias on the SRAM
 pins, scan shift simulation through every chain, the four-state run on the
 final netlists and flat timing of the whole hierarchy at SS and FF in both
 modes. It ends with `make handoff` and its bad cases (`make test-handoff`).
-It takes about four hours (run T15, with `TOP_THREADS=12 TOP_CPUS=3-14`).
+It takes about four hours (run T16, with `TOP_THREADS=12 TOP_CPUS=3-14`: 3 h 40 min).
 Give it `HANDOFF_RUN=NAME` to name the run in the hand-off manifest.
 
 `make handoff` copies and writes the views for chip integration into
