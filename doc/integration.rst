@@ -9,10 +9,10 @@ both crossbars and the register ring, and the request stage sits at its south
 end. The block runs at 900 MHz at SS (0.63 V, 100 C) and is signed off in
 functional and scan shift modes.
 
-Every figure below comes from run T15, a clean ``make signoff`` at commit
-5b090a1 that laid out both levels, signed them off and collected the
-hand-off views (the run table, row T15). The partition passes sign-off in
-both modes. The top misses on three items, which are listed under
+Every figure below comes from run T16, a clean ``make signoff`` at commit
+8001688 that laid out both levels, signed them off and collected the
+hand-off views (the run table, row T16). The partition passes sign-off in
+both modes. The top misses on two items, which are listed under
 `Not signed off`_ with their causes.
 
 Placement and outline
@@ -22,8 +22,8 @@ Placement and outline
    :header-rows: 1
 
    * - Item
-     - Partition (run T15)
-     - Top (run T15)
+     - Partition (run T16)
+     - Top (run T16)
    * - Die
      - 107.73 by 76.95 um
      - 279.45 by 343.17 um
@@ -32,10 +32,10 @@ Placement and outline
      - the whole die
    * - Placed cells
      - 15,745
-     - 33,590
+     - 33,837
    * - Standard-cell area, taps included, SRAMs and partitions excluded
      - 2,142.7 um2
-     - 4,777.2 um2
+     - 4,803.7 um2
    * - Floorplan
      - two banks side by side, four SRAM columns, port region along the east
        (spine) edge
@@ -47,7 +47,7 @@ column keeps the partition's orientation, with its spine edge east, and
 the east column is mirrored so that both spine edges face the spine.
 Partition ``p`` sits at level ``p mod 4``, counted from the south.
 
-.. list-table:: Partition placement (run T15)
+.. list-table:: Partition placement (run T16)
    :header-rows: 1
 
    * - Instance
@@ -86,7 +86,7 @@ free over the middle third of its height, and the top continues each of these
 bands across the whole die. The chip can run the fill bus from west to east
 over the block at the four heights below, where the block keeps M6 free.
 
-.. list-table:: M6 bands left to the fill bus (run T15)
+.. list-table:: M6 bands left to the fill bus (run T16)
    :header-rows: 1
 
    * - Level
@@ -118,7 +118,7 @@ floorplan sets. Positions can move from run to run, while the edges and
 layers stay fixed. The south pins are 24 by 84 nm on M5, placed clear of the
 M5 straps that reach the die edge, and the west pins are 84 by 24 nm on M4.
 
-.. list-table:: Top ports (run T15, final DEF)
+.. list-table:: Top ports (run T16, final DEF)
    :header-rows: 1
 
    * - Ports
@@ -236,7 +236,7 @@ The bumps sit on a 50 um grid for each rail, VDD from (25, 25) um and VSS
 25 um east of it, which puts 42 VDD and 35 VSS bumps over the die. A 16 um
 pad covers two M9 straps of its rail. The sign-off IR run feeds each rail at
 points one micron apart along those straps inside each pad, 1,344 points on
-VDD and 1,120 on VSS (run T15 floorplan log).
+VDD and 1,120 on VSS (run T16 floorplan log).
 
 Clocks and modes
 ----------------
@@ -285,7 +285,7 @@ registers, which the sign-off runs measure at each corner. The ports of the
 group clocks 1 to 3, which reach no register of the top, count from the
 clock edge at the pin.
 
-.. list-table:: Clock arrival at the top's port registers (run T15)
+.. list-table:: Clock arrival at the top's port registers (run T16)
    :header-rows: 1
 
    * - Clock
@@ -294,20 +294,20 @@ clock edge at the pin.
      - FF (ps)
      - Skew at SS over the port registers
    * - ``clk``
-     - 566.0
-     - 436.2
-     - 364.3
-     - 19.0 ps over 1,972 registers (limit 55.6 ps)
+     - 539.0
+     - 407.8
+     - 335.7
+     - 23.2 ps over 1,972 registers (limit 55.6 ps)
    * - ``ring_clk``
-     - 383.6
-     - 311.6
-     - 270.6
-     - 1.9 ps over 52 registers
+     - 368.2
+     - 296.4
+     - 255.4
+     - 2.3 ps over 52 registers
    * - ``scan_clk_g0``
-     - 410.8
-     - 321.1
-     - 268.9
-     - 170.5 ps over 4 registers (limit 250 ps)
+     - 407.1
+     - 318.4
+     - 266.7
+     - 164.6 ps over 4 registers (limit 250 ps)
 
 .. list-table:: Port budgets outside the block
    :header-rows: 1
@@ -390,7 +390,7 @@ placed. The 4,591 loads of the port's net are cut into 303 regions of at
 most 24 pins and 30 um, each driven by a ``BUFx4f_ASAP7_75t_L``, and these
 buffers are grouped by eight onto 64 and then 8 ``BUFx12f_ASAP7_75t_L``,
 which the port drives. No pin of the tree is over the 0.32 ns slew limit
-(run T15). While ``scan_en`` is high the SRAM port clocks are held off, so
+(run T16). While ``scan_en`` is high the SRAM port clocks are held off, so
 the SRAM contents are kept through shift.
 
 Timing results
@@ -413,100 +413,99 @@ negative slack in total.
      - Setup TNS (ps), violating endpoints
      - Hold WNS (ps)
      - Hold TNS (ps), violating endpoints
-   * - partition (T15)
+   * - partition (T16)
      - func
      - SS
      - +21.3
      - 0, 0
      - +14.3
      - 0, 0
-   * - partition (T15)
+   * - partition (T16)
      - func
      - TT
      - +237.5
      - 0, 0
      - +13.8
      - 0, 0
-   * - partition (T15)
+   * - partition (T16)
      - func
      - FF
      - +273.5
      - 0, 0
      - +8.9
      - 0, 0
-   * - partition (T15)
+   * - partition (T16)
      - shift
      - SS
      - +2,826.7
      - 0, 0
      - +2.1
      - 0, 0
-   * - partition (T15)
+   * - partition (T16)
      - shift
      - TT
      - +3,016.7
      - 0, 0
      - +4.6
      - 0, 0
-   * - partition (T15)
+   * - partition (T16)
      - shift
      - FF
      - +3,121.0
      - 0, 0
      - +2.2
      - 0, 0
-   * - top (T15)
+   * - top (T16)
      - func
      - SS
-     - +10.8
+     - -3.0
+     - -8.2, 3
+     - +22.3
      - 0, 0
-     - +5.6
-     - 0, 0
-   * - top (T15)
+   * - top (T16)
      - func
      - TT
-     - +168.0
+     - +174.2
      - 0, 0
-     - +0.8
+     - +15.1
      - 0, 0
-   * - top (T15)
+   * - top (T16)
      - func
      - FF
-     - +229.0
+     - +265.3
      - 0, 0
-     - -1.8
-     - -1.8, 1
-   * - top (T15)
+     - +5.0
+     - 0, 0
+   * - top (T16)
      - shift
      - SS
-     - +203.6
+     - +159.0
      - 0, 0
-     - +24.0
+     - +22.5
      - 0, 0
-   * - top (T15)
+   * - top (T16)
      - shift
      - TT
-     - +465.1
+     - +425.9
      - 0, 0
-     - +14.0
+     - +13.3
      - 0, 0
-   * - top (T15)
+   * - top (T16)
      - shift
      - FF
-     - +606.8
+     - +582.8
      - 0, 0
-     - +6.8
+     - +5.0
      - 0, 0
 
-The top's worst setup path runs from ``lsu_req_addr[55]`` into the request
-stage's entry registers (``u_req.entry_same_word_q[88]``). Shift hold passes
-at all three corners. The one miss is func hold at FF, from
-``lsu_req_data[79]`` to ``u_req.entry_data_q[335]``. Its input path takes
-49 ps, and the register's clock arrives 38 ps after that of the reference
-register that the port budget counts from. The path is timed against a hold
-requirement of 0 at the chip's side, so a chip that changes
-``lsu_req_data[79]`` later than the budget's zero by more than 1.8 ps would
-meet it.
+The top's one miss is func setup at SS, on three lane request inputs into
+the request stage's compare registers, the worst from ``lsu_req_addr[51]`` to
+``u_req.entry_ahead1_word_q[92]`` (-3.0 ps). Two hold buffers sit on that
+port's net ahead of its input buffer, which drives both the entry registers
+that needed the hold delay and the same-word compare logic. Hold passes in
+both modes at every corner, worst +5.0 ps at FF. The input paths are timed
+against an input delay of 450 ps, so a chip that delivers
+``lsu_req_addr[51]`` 3.0 ps earlier than that meets this path.
 
 Flat timing
 ~~~~~~~~~~~
@@ -517,7 +516,7 @@ It was not run at TT. In shift it treats the D pins of the 21,955 scan
 flip-flops as false endpoints after checking that the case analysis holds
 their SE pins at 1. All drivers were annotated with parasitics.
 
-.. list-table:: Flat timing of the hierarchy (run T15)
+.. list-table:: Flat timing of the hierarchy (run T16)
    :header-rows: 1
 
    * - Mode
@@ -528,38 +527,40 @@ their SE pins at 1. All drivers were annotated with parasitics.
      - Result
    * - func
      - SS
-     - +21.3
-     - -13.3
-     - 0 and -30.5
-     - fail, 6 hold endpoints
+     - -3.0
+     - +22.3
+     - -8.2 and 0
+     - fail, 3 setup endpoints
    * - func
      - FF
-     - +236.8
-     - -9.4
-     - 0 and -66.0
-     - fail, 20 hold endpoints
+     - +265.3
+     - -5.4
+     - 0 and -64.0
+     - fail on hold
    * - shift
      - SS
-     - +2,050.5
-     - +26.0
+     - +1,873.9
+     - +26.9
      - 0 and 0
      - pass
    * - shift
      - FF
-     - +2,412.2
-     - +6.8
+     - +2,266.4
+     - +5.6
      - 0 and 0
      - pass
 
-Every func hold miss runs from a request input (``lsu_req_data``,
-``lsu_req_cmp`` or ``lsu_req_op``) into the request stage's entry registers,
-the worst again from ``lsu_req_data[79]`` to ``u_req.entry_data_q[335]``. The
-flat session counts the port budgets from a register inside a partition,
-because its mean clock arrival takes in the partitions' registers. At SS that
-register (``gen_part[5].u_part/u_ring_node.count_q[75]``) is clocked at
-510.4 ps, against the mean of 566.0 ps over the top's port registers that
-sign-off counts from, so the input paths start earlier in the flat run. The
-top's sign-off misses only the worst of these paths, at FF by 1.8 ps.
+The port budgets in the flat run count from the same reference registers as
+the top's sign-off at each mode and corner, read from its effective SDC. The
+func setup miss is the top's own. The func hold misses at FF run from the
+top's request registers into the first registers of the partitions, the
+worst from ``req_replay[8]`` into ``gen_part[4].u_part/count_event[2]``
+(-5.4 ps), then ``req_data`` and ``req_addr`` registers into the banks'
+``r0`` registers of ``gen_part[4]`` and ``gen_part[0]``. The top's sign-off
+times these paths against the partition's Liberty model and passes them, so
+at those pins the model asks at least 10.4 ps less hold than the flat
+netlist needs. A chip-level run with the partition as a Liberty model alone
+would not see these misses.
 
 IR drop
 -------
@@ -584,25 +585,25 @@ placement of the workload (Arrowtown-ATU plan, section Power and IR load).
      - VDD worst
      - VSS worst
      - Share of the 3%
-   * - partition (T15)
+   * - partition (T16)
      - func, ``test=workload``, 19.47 mW
      - 4.04 mV (0.58%)
      - 4.51 mV (0.64%)
      - 0.8%
-   * - partition (T15)
+   * - partition (T16)
      - shift, ``test=shift``, 5.02 mW
      - 1.49 mV (0.21%)
      - 1.50 mV (0.21%)
      - 0.8%
-   * - top (T15)
-     - func, ``test=workload``, 175.24 mW
+   * - top (T16)
+     - func, ``test=workload``, 175.30 mW
      - 8.33 mV (1.19%)
      - 10.48 mV (1.50%)
      - 1.6%
-   * - top (T15)
-     - shift, ``test=shift``, 50.81 mW
-     - 2.99 mV (0.43%)
-     - 2.93 mV (0.42%)
+   * - top (T16)
+     - shift, ``test=shift``, 50.82 mW
+     - 2.98 mV (0.43%)
+     - 2.94 mV (0.42%)
      - 1.6%
 
 The func workload is eight conflict-free FP32 adds a cycle in the banks of
@@ -620,7 +621,7 @@ without a supply pin, and the red circle is the worst pin.
 .. image:: ir_atu_part_func_VSS.png
    :width: 560
 
-The partition's VSS in func (run T15). The grey columns are the SRAMs, whose
+The partition's VSS in func (run T16). The grey columns are the SRAMs, whose
 load the IR run puts at one point each. The drop peaks in the middle third,
 where the fill-bus band keeps the M5 and M6 straps out, and is worst at a
 clock buffer in the west bank's channel.
@@ -628,13 +629,13 @@ clock buffer in the west bank's channel.
 .. image:: ir_atu_part_shift_VSS.png
    :width: 560
 
-The partition's VSS in shift (run T15), with the same shape at a third of the
+The partition's VSS in shift (run T16), with the same shape at a third of the
 drop.
 
 .. image:: ir_atu_top_func_VSS.png
    :width: 500
 
-The top's VSS in func (run T15). Each partition shows as one square at its
+The top's VSS in func (run T16). Each partition shows as one square at its
 centre. The partitions' loads dominate, and the worst point is the centre of
 ``gen_part[7].u_part`` at the north end of the east column. In the spine the
 drop peaks at level 0, inside that level's fill-bus band.
@@ -642,7 +643,7 @@ drop peaks at level 0, inside that level's fill-bus band.
 .. image:: ir_atu_top_shift_VDD.png
    :width: 500
 
-The top's VDD in shift (run T15). At their shift power the partitions' loads
+The top's VDD in shift (run T16). At their shift power the partitions' loads
 no longer dominate, and the worst pin is a buffer in the spine at level 0,
 inside that level's fill-bus band.
 
@@ -661,29 +662,29 @@ final netlist. Glitch power is not counted.
      - Macros (mW)
      - Clock network (mW)
      - Leakage (mW)
-   * - partition (T15)
+   * - partition (T16)
      - func, ``test=workload``
      - 19.47
      - 9.76, the 8 SRAMs
      - 2.23
      - 1.05
-   * - partition (T15)
+   * - partition (T16)
      - shift, ``test=shift``
      - 5.02
      - 1.04, the 8 SRAMs
      - 0.55
      - 1.05
-   * - top (T15)
+   * - top (T16)
      - func, ``test=workload``
-     - 175.24
+     - 175.30
      - 155.75, the 8 partitions at 19.47 each
-     - 4.35
+     - 4.38
      - 0.05
-   * - top (T15)
+   * - top (T16)
      - shift, ``test=shift``
-     - 50.81
+     - 50.82
      - 40.16, the 8 partitions at 5.02 each
-     - 1.00
+     - 1.01
      - 0.04
 
 The top's totals count every partition at the power of the partition's run
@@ -694,7 +695,7 @@ Because the SRAMs sit in the partitions, their power is checked on the
 partition's run by ``make check-sram-power-part``, against 2.5 mW an access
 within 5%. The workload uses one SRAM a bank.
 
-.. list-table:: SRAM power in the partition's func run (run T15)
+.. list-table:: SRAM power in the partition's func run (run T16)
    :header-rows: 1
 
    * - Instance
@@ -729,7 +730,7 @@ Ten chains run through the block. Chain ``2g+k`` enters at ``scan_in[2g+k]``,
 passes chain ``k`` of the west and then the east partition of group ``g``, and
 leaves at ``scan_out[2g+k]``. Chains 8 and 9 are the top's own, in group 0.
 
-.. list-table:: Chain map (final netlists, run T15)
+.. list-table:: Chain map (final netlists, run T16)
    :header-rows: 1
 
    * - Chain
@@ -777,7 +778,7 @@ top's chains, can change in a later layout.
 Verilator bench, with each chain driven one budget after its group edge and
 strobed one budget before the next, all four groups staggered as on the
 tester. It fills each chain with zeros, marks its length with a single one,
-and then checks that each bit comes out as sent. All chains passed (run T15)::
+and then checks that each bit comes out as sent. All chains passed (run T16)::
 
    chain 6: 2172 flops (netlist 2172), non-inverting (netlist non-inverting), 11257 of 11257 bits out as sent: pass
    chain 7: 2172 flops (netlist 2172), non-inverting (netlist non-inverting), 11257 of 11257 bits out as sent: pass
@@ -786,7 +787,7 @@ and then checks that each bit comes out as sent. All chains passed (run T15)::
    bench: pass
 
 ``make scan-sim-part`` passes the partition's two chains of 1,086 the same
-way (run T15).
+way (run T16).
 
 Resets
 ------
@@ -816,12 +817,12 @@ What rests on estimates
 Not signed off
 --------------
 
-Both top configurations end in FAIL (run T15) on the three items below, each
+Both top configurations end in FAIL (run T16) on the two items below, each
 a row of ``signoff/pending``. The DRC row marks its item as a fault of the
-command (``tool:``), which reports it as open. The hold and slew rows were
-written after the run, so in run T15 the command failed on them.
+command (``tool:``), which reports it as open. The setup row was written
+after the run, so in run T16 the command failed on it.
 
-.. list-table:: Open items of the top (run T15)
+.. list-table:: Open items of the top (run T16)
    :header-rows: 1
 
    * - Item
@@ -838,24 +839,19 @@ written after the run, so in run T15 the command failed on them.
        partition's GDS, so at the top the via shapes stand alone.
        The partition's sign-off run passes on the same shapes.
      - ``make check-sram-pin-vias`` stands in. All 2,112 vias onto the 8
-       SRAMs of the partition lie on their M4 pins (pass, run T15).
-   * - Slack, hold in func at FF
+       SRAMs of the partition lie on their M4 pins (pass, run T16).
+   * - Slack, setup in func at SS
      - ``atu_top``, ``atu_top-shift``
-     - -1.8 ps at one of 10,843 endpoints, ``lsu_req_data[79]`` to
-       ``u_req.entry_data_q[335]``
-     - An input path of 49 ps into a register clocked 38 ps after the
-       reference register of the port budget (see `Timing results`_).
-     - The timing ECO read +5.0 ps of func hold after its repair, on its own
-       extraction. The gap to sign-off at this endpoint is not yet traced.
-   * - Slew
-     - ``atu_top``, ``atu_top-shift``
-     - 28 pins over 0.32 ns at SS, 27 at TT, 31 at FF, worst ``_37158_/B``
-       at 0.347 ns at SS and 0.361 ns at FF
-     - All are B pins of the 83 AND2 loads of ``net6947``, which the
-       placement's ``place6947`` (``BUFx10_ASAP7_75t_L``) drives over about
-       18 by 18 um of the spine beside the request stage.
-     - The global step's slew repair left the net with its one driver. Why
-       is not yet traced.
+     - -3.0 ps at 3 of 10,852 endpoints (TNS -8.2 ps), worst
+       ``lsu_req_addr[51]`` to ``u_req.entry_ahead1_word_q[92]``
+     - Two hold buffers (118 ps between them) on the port's net ahead of
+       its input buffer, which also drives the same-word compare logic
+       (see `Timing results`_).
+     - Hold delay kept off the shared part of such nets in the flow, then a
+       new run.
+
+Flat timing also fails, on the same setup endpoint and on func hold at FF
+into the partitions (see `Flat timing`_).
 
 Views handed over
 -----------------
@@ -863,12 +859,12 @@ Views handed over
 ``make handoff``, which runs at the end of ``make signoff``, copies the
 views into ``build/handoff/``, one folder a level, and lists them in
 ``manifest.txt`` with the size, MD5 and kind of each file, the run and the
-commit. The manifest of run T15 names commit 5b090a1 "with uncommitted
-changes", because sign-off's ``--record`` rewrites ``runs/signoff.csv`` in
-the checkout while the run goes on. Both GDS files hold the SRAMs as empty
+commit. The manifest of run T16 names commit 8001688 "with uncommitted
+changes to runs/signoff.csv", because sign-off's ``--record`` rewrites that
+file in the checkout while the run goes on. Both GDS files hold the SRAMs as empty
 cells, because the kit ships no layout for the register file.
 
-.. list-table:: Views in ``build/handoff/`` (run T15)
+.. list-table:: Views in ``build/handoff/`` (run T16)
    :header-rows: 1
 
    * - View
@@ -917,7 +913,7 @@ everywhere except hold on the ``ring_clk`` outputs
 ``ring_out_valid`` is far slower than that path, so the model's worst output
 is another one.
 
-.. list-table:: Top model against sign-off, hold on the ``ring_clk`` outputs (run T15)
+.. list-table:: Top model against sign-off, hold on the ``ring_clk`` outputs (run T16)
    :header-rows: 1
 
    * - Corner
@@ -926,25 +922,25 @@ is another one.
      - Difference (ps)
      - Bound (ps)
    * - SS
-     - +442.7, ``ring_out_data[6]``
-     - +237.9, ``ring_out_valid``
-     - +204.7
-     - 51.0
+     - +437.9, ``ring_out_data[31]``
+     - +240.0, ``ring_out_valid``
+     - +197.9
+     - 49.3
    * - TT
-     - +328.8, ``ring_out_data[18]``
-     - +170.7, ``ring_out_valid``
-     - +158.1
-     - 43.2
+     - +331.3, ``ring_out_data[31]``
+     - +175.1, ``ring_out_valid``
+     - +156.2
+     - 41.6
    * - FF
-     - +256.3, ``ring_out_data[18]``
-     - +132.6, ``ring_out_valid``
-     - +123.7
-     - 38.8
+     - +264.1, ``ring_out_data[31]``
+     - +134.3, ``ring_out_valid``
+     - +129.8
+     - 37.2
 
 The chip must therefore time the hold of ``ring_out_valid`` from sign-off's
-figures above, not from the top's Liberty models. Note also that the top's
-model gives +13.0 ps of hold at FF on the ``clk`` inputs, within the bound,
-where sign-off gives -1.8 ps (see `Not signed off`_).
+figures above, not from the top's Liberty models. On the ``clk`` inputs the
+top's model gives +24.7 ps of hold at FF against sign-off's +9.6 ps, within
+the bound.
 
 Partition count
 ---------------
@@ -979,7 +975,7 @@ place in that run's ``build/``.
      - ``atu_top/place/openroad.log``
    * - Spine, channels, south band, bump feed points
      - ``atu_top/floorplan/openroad.log``
-   * - Partition placement, M6 bands, top pins, M7 straps, slew net
+   * - Partition placement, M6 bands, top pins, M7 straps
      - ``atu_top/final/atu_top.def``
    * - Partition pins
      - ``atu_part/final/atu_part.lef``

@@ -244,3 +244,13 @@ run P5), so their netlists were not equal to the RTL.
      - partition clean; top router 1 after 40 iterations, 0 after route repair, 0 after the ECO; sign-off DRC: 3,770 M4.W.3 (tool)
      - partition 2,143; top 4,777
      - :doc:`top_closure`
+   * - T16
+     - both
+     - clean checkout 8001688, ``make signoff`` with the timing ECO's func session locking unchanged cells and splitting nets over the slew limit, and flat timing on the top's reference registers: partition identical to T15, SIGNOFF PASS in both configurations and with ``--release``; top slew and func hold closed, top fails on func setup at SS, DRC open on M4.W.3 only; the top's placement differed from T15's (fence members in a run-dependent order)
+     - partition +21.3; top -3.0 (sign-off, func SS, 3 endpoints)
+     - partition 0; top -8.2
+     - partition +2.1; top func +5.0 (FF), shift +5.0 (FF)
+     - 0
+     - partition clean; top router 0, route repair 0, 0 after the ECO; sign-off DRC: 3,770 M4.W.3 (tool)
+     - partition 2,143; top 4,804 (hold buffers 3.30%)
+     - :doc:`top_closure`

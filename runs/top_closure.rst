@@ -383,3 +383,12 @@ from the top's ``req_replay[8]`` into ``gen_part[4].u_part/count_event[2]``.
 The top's sign-off times that path against the partition's Liberty model
 and passes it (func hold is at least +5.0 ps there), so at that pin the
 model asks at least 10.4 ps less hold than the flat netlist needs.
+
+A trial on T16's route-repaired database ran the ECO's func session with a
+setup margin of 15 ps in place of 5 ps, to cover the 6.6 and 8.2 ps that
+routing the session's changes cost in T15 and T16. The resizer counted 51
+endpoints under the margin and stopped on its first move::
+
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+The cause was not read. The margin was not changed in the flow.

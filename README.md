@@ -151,37 +151,41 @@ outputs go to `build/`.
 ## Open items
 
 `signoff/pending` lists every check that still fails, with its figure and
-cause. In run T15:
+cause. In run T16:
 
-- Func hold at the top: -1.8 ps at FF on one endpoint, an input path from
-  `lsu_req_data[79]` to `u_req.entry_data_q[335]`, whose register is clocked
-  38 ps after the reference register that the port budget counts from. The
-  timing ECO had repaired func hold to +5.0 ps at FF on its own extraction,
-  and the gap of 6.8 ps to sign-off's figure on this path is not yet traced.
-  Func hold was +5.9 ps in T14.
-- Slew at the top: 28 pins over the limit at SS, all loads of one net
-  (`net6947`, 83 `B` pins behind the placement's BUFx10 `place6947`, worst
-  0.347 ns). This is the best figure of three attempts (two slew repairs in
-  the ECO stage on T12, and the global step's repair at a margin set from
-  the estimate's correlation with extraction, with a designed scan_en tree,
-  in T15; 31 pins at up to 0.474 ns in T14). Why the global step left this
-  net over is not yet read.
+- Func setup at the top: -3.0 ps at SS on three lane request inputs (TNS
+  -8.2 ps), worst `lsu_req_addr[51]` to `u_req.entry_ahead1_word_q[92]`.
+  Two hold buffers on the port's net, from the clock stage and the global
+  step, sit ahead of the input buffer that feeds both the entry registers
+  and the same-word compare logic. The timing ECO repaired setup to +5.1 ps
+  on its own figures, and routing its changes cost 8.2 ps (6.6 ps in T15).
+  Setup was +10.8 ps in T15, whose top placement differed from T16's (see
+  below). This is the first run with this miss, and no fix has been run yet.
+- Flat timing fails on the same setup endpoint, and on func hold at FF
+  (-5.4 ps, TNS -64.0 ps) on paths from the top's request registers into
+  the partitions' first registers. The top's sign-off passes these paths
+  against the partition's Liberty model, which asks at least 10.4 ps less
+  hold at those pins than the flat netlist needs.
 - The top's DRC finds M4.W.3 at the grid's vias onto the SRAMs' 96 nm M4
   supply pins. The partition's own sign-off run draws its black-box SRAMs as
   their pins and passes on the same shapes, but the top's run does not draw
   the SRAMs nested in the partition, so the via shapes stand alone there. This
-  is listed as a fault of the command (3,770 markers in runs T8, T12, T14 and
-  T15 with signoff 1.6d), and `make check-sram-pin-vias` (every one of the
-  2,112 vias lies on an SRAM pin) stands in for it.
+  is listed as a fault of the command (3,770 markers in runs T8, T12, T14,
+  T15 and T16 with signoff 1.6d), and `make check-sram-pin-vias` (every one
+  of the 2,112 vias lies on an SRAM pin) stands in for it.
 - The top's Liberty model in the hand-off misses its check's bound on
   `ring_out_valid` hold, because write_timing_model gives each output one
   clock-to-output delay from its slowest path while the hold path is a short
   one. The views check passes: the partition's LEF, Liberty models and GDS
   in `build/handoff/` are those that the top's sign-off read.
+- The top's layout does not repeat from run to run at a fixed thread count.
+  The floorplan adds the port register fences' members in the order of their
+  database handles, which changes between runs, and T16's placement diverged
+  from T15's from there.
 - The lane request ports' setup is the top's critical timing: the load
   enable of over 500 entry registers fans out from `lsu_req_valid` through
-  four buffer levels (runs T11, T12). Setup is met at +10.8 ps in T15, so no
-  RTL change was made for it.
+  four buffer levels (runs T11, T12). The T16 miss is on the address compare
+  path, not on this enable, so no RTL change was made for it.
 - The top layout scripts build 8 partitions only: the top floorplan stops
   at any other count. The directed bench run passes at 6 and 7 partitions
   (`scripts/sim_sizes.sh`).
