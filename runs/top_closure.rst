@@ -392,3 +392,31 @@ endpoints under the margin and stopped on its first move::
     [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
 
 The cause was not read. The margin was not changed in the flow.
+
+Release runs on T16's build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --release`` ran once on each configuration, the partition's
+from a checkout of 8001688 and the top's from one of 93dec93, which carries
+T16's pending rows (a first pair of top runs, started with T15's pending
+rows, was stopped after 31 minutes, since those rows no longer matched).
+
+.. list-table:: Release runs on T16's build
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Failing items
+   * - ``atu_part``
+     - SIGNOFF PASS, 29 passed
+     - none
+   * - ``atu_part-shift``
+     - SIGNOFF PASS, 29 passed
+     - none
+   * - ``atu_top``
+     - SIGNOFF FAIL, 28 passed
+     - drc (M4.W.3, 3,770 markers on 196 of 980 windows), slack
+       (setup/func/SS, -3.0 ps)
+   * - ``atu_top-shift``
+     - SIGNOFF FAIL, 28 passed
+     - drc (M4.W.3, 3,770 markers), slack (setup/func/SS, -3.0 ps)

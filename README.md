@@ -72,19 +72,28 @@ since its timing view is typical only, and so is SRAM power.
 
 ## Releases
 
-Release 1.0 is run T15 of commit 5b090a1, with its records in the commit
-that carries this section. The commits after 5b090a1 change documents,
-records, the pending list and the names of the IR maps copied into doc/. The design is not signed off. `signoff run --release` was run once on each
-configuration from T15's build:
+Release 1.1 is run T16 of commit 8001688, with its records in the commit
+that carries this section. The commits after 8001688 change documents,
+records, the pending list, pictures and IR maps only. The design is not
+signed off. `signoff run --release` was run once on each configuration from
+T16's build, the partition's from a checkout of 8001688 and the top's from
+one of 93dec93, which carries T16's pending rows:
 
 | Configuration | Verdict | Failing items |
 |---|---|---|
-| `atu_part` | SIGNOFF PASS | none |
-| `atu_part-shift` | SIGNOFF PASS | none |
-| `atu_top` | no verdict | the first release run was stopped by the kernel's out-of-memory killer at 12:05, while four top sign-off runs shared the machine; a second run started at 13:25 had not finished when this was written |
-| `atu_top-shift` | SIGNOFF FAIL (27 passed) | drc (M4.W.3, 3,770 markers: a release allows no open row, so the command's fault counts), slack (hold/func/FF, -1.8 ps), electrical (slew, 28 pins at SS) |
+| `atu_part` | SIGNOFF PASS (29 passed) | none |
+| `atu_part-shift` | SIGNOFF PASS (29 passed) | none |
+| `atu_top` | SIGNOFF FAIL (28 passed) | drc (M4.W.3, 3,770 markers: a release allows no open row, so the command's fault counts), slack (setup/func/SS, -3.0 ps) |
+| `atu_top-shift` | SIGNOFF FAIL (28 passed) | drc (M4.W.3, 3,770 markers), slack (setup/func/SS, -3.0 ps) |
 
-The hand-off views are built by `make handoff` from T15's build (see below
+Release 1.0 was run T15 of commit 5b090a1. Its release runs gave SIGNOFF
+PASS for both partition configurations and SIGNOFF FAIL for `atu_top-shift`
+(drc, slack on func hold at FF, electrical on slew), and the `atu_top` run
+gave no verdict: the kernel's out-of-memory killer stopped the first, while
+four top sign-off runs shared the machine, and the session ended during the
+second.
+
+The hand-off views are built by `make handoff` from T16's build (see below
 and doc/integration.rst). What stays open is listed under Open items.
 
 ## Layout of the repository
