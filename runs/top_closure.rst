@@ -289,6 +289,11 @@ outputs:
      - +6.8 ps
      - +6.8 ps
 
+Run on T16's outputs with the top's timing folder left out, the session
+stops as it should::
+
+    FLAT FAIL func_SS: missing the top's sign-off constraints .../atu_top/timing/func/SS/effective.sdc
+
 T16: make signoff from a clean checkout with the ECO fixes
 ----------------------------------------------------------
 
