@@ -16,7 +16,7 @@ CHECKS_TOP_PART_LEF ?= $(TOP_PART_VIEW)/atu_part.lef
 # SLVT share and hold buffers; ECO hold buffers named otherwise go in CHECKS_HOLD_PATTERNS
 CHECKS_MAX_SLVT_PCT ?= 32
 CHECKS_MAX_HOLD_PCT ?= 8
-CHECKS_HOLD_PATTERNS ?= (^|[./])shift_hold\d+$$
+CHECKS_HOLD_PATTERNS ?= (^|[./])(shift|part)_hold\d+$$
 CHECKS_CELLS_ARGS ?= --lef $(CHECKS_CELL_LEFS) --max-slvt-pct $(CHECKS_MAX_SLVT_PCT) \
   --max-hold-pct $(CHECKS_MAX_HOLD_PCT) $(foreach pattern,$(CHECKS_HOLD_PATTERNS),--hold-pattern '$(pattern)')
 

@@ -69,7 +69,10 @@ set ::clock_tree_built 1
 flow_read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin 10
+# The hold repair's setup margin keeps hold buffers off nets that setup
+# paths share (see route.tcl, global step).
+repair_timing -setup -setup_margin 30
+repair_timing -hold -hold_margin 10 -setup_margin 80
 detailed_placement
 check_placement -verbose
 

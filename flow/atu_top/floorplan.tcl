@@ -131,11 +131,18 @@ foreach part [lsort -integer [array names part_level]] {
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] \
     [expr {round(($x_low + $fence_width) * $dbu)}] [expr {round(($y_low + $part_height) * $dbu)}]
-  set group [odb::dbGroup_create $region "port_registers_part$part"]
-  foreach member [lsort -unique $members] {
-    $group addInst $member
+  # Members go in by instance name. Sorted as database handles, whose text
+  # is an address, they went in a different order in every run, and runs
+  # T15 and T16 of one commit placed the top differently.
+  set by_name {}
+  foreach member $members {
+    dict set by_name [$member getName] $member
   }
-  puts "fence: partition $part, [llength $registers] registers, [llength [lsort -unique $members]] cells"
+  set group [odb::dbGroup_create $region "port_registers_part$part"]
+  foreach name [lsort [dict keys $by_name]] {
+    $group addInst [dict get $by_name $name]
+  }
+  puts "fence: partition $part, [llength $registers] registers, [dict size $by_name] cells"
 }
 
 # fill-bus band

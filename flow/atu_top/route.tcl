@@ -33,19 +33,28 @@ proc route_summary {name} {
   }
 }
 
-# Delay chains for shift-mode hold: one buffer before each endpoint whose
-# hold slack (worst of the loaded corners) is under the margin, pass after
-# pass, until none is or a chain would pass its length. Each buffer is named
-# shift_hold<N>, which the cell check counts as a hold buffer.
-proc shift_hold_chains {margin cell max_length} {
+# Delay chains for hold: one buffer before each endpoint whose hold slack
+# (worst of the loaded corners) is under the margin, pass after pass, until
+# none is or a chain would pass its length. The endpoints are all, or the
+# pins given, and an endpoint with less setup slack than min_setup is left
+# alone. Each buffer is named <prefix>_hold<N>, which the cell check counts
+# as a hold buffer.
+proc hold_chains {prefix margin cell max_length {endpoints {}} {min_setup {}}} {
   set count 0
   set lengths {}
+  set skipped {}
+  set to [expr {[llength $endpoints] ? [list -to $endpoints] : {}}]
   estimate_parasitics -placement
   for {set pass 0} {$pass < $max_length} {incr pass} {
     set ends {}
-    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay min {*}$to -slack_max $margin -group_path_count 10000 -endpoint_path_count 1] {
       set pin [get_property $path endpoint]
-      lappend ends [list [get_full_name $pin] [get_property $pin is_port]]
+      set name [get_full_name $pin]
+      if {$min_setup ne "" && [get_property $pin slack_max] < $min_setup} {
+        dict set skipped $name [get_property $pin slack_max]
+        continue
+      }
+      lappend ends [list $name [get_property $pin is_port]]
     }
     if {![llength $ends]} {
       break
@@ -59,27 +68,30 @@ proc shift_hold_chains {margin cell max_length} {
         lassign [$bterm getFirstPinLocation] found x y
         insert_buffer -buffer_cell $cell -net [get_nets [[$bterm getNet] getName]] \
           -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-          -buffer_name shift_hold$count -net_name shift_hold_net$count
+          -buffer_name ${prefix}_hold$count -net_name ${prefix}_hold_net$count
       } else {
         set db_pin [sta::sta_to_db_pin [get_pins $name]]
         lassign [$db_pin getAvgXY] found x y
         insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
           -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-          -buffer_name shift_hold$count -net_name shift_hold_net$count
+          -buffer_name ${prefix}_hold$count -net_name ${prefix}_hold_net$count
       }
       incr count
       dict incr lengths $name
     }
     estimate_parasitics -placement
   }
-  puts "shift hold chains: $count buffers on [dict size $lengths] endpoints"
+  puts "$prefix hold chains: $count buffers on [dict size $lengths] endpoints"
   dict for {name length} $lengths {
-    puts "shift hold chain: $name $length"
+    puts "$prefix hold chain: $name $length"
   }
-  set left [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
-  puts "shift hold endpoints under 0 ps after the chains: [llength $left]"
+  dict for {name slack} $skipped {
+    puts "$prefix hold skipped for setup: $name [format %.1f $slack]"
+  }
+  set left [find_timing_paths -path_delay min {*}$to -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+  puts "$prefix hold endpoints under 0 ps after the chains: [llength $left]"
   foreach path $left {
-    puts "shift hold left: [get_full_name [get_property $path endpoint]] [format %.1f [get_property $path slack]]"
+    puts "$prefix hold left: [get_full_name [get_property $path endpoint]] [format %.1f [get_property $path slack]]"
   }
 }
 
@@ -96,7 +108,7 @@ if {$step eq "shift"} {
   route_load clock $shift_sdc
   route_summary shift_before
   flow_report $out_dir shift_hold {report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1}
-  shift_hold_chains 5 BUFx2_ASAP7_75t_L 60
+  hold_chains shift 5 BUFx2_ASAP7_75t_L 60
   detailed_placement -max_displacement $displacement
   check_placement -verbose
   estimate_parasitics -placement
@@ -113,18 +125,45 @@ if {$step eq "shift"} {
   # Extraction reads far loads slower than this estimate: on run T14's top,
   # extracted over estimated slew was 1.32 at the median and 1.49 at the
   # 90th percentile for pins between 250 and 300 ps, and 1.64 above 300 ps
-  # (runs/top_route.rst). The 40% margin keeps a 1.6 ratio under the 320 ps
-  # limit. Setup repair then undid some of it (pins read 402 ps at this
-  # estimate on T14's database, on a net whose flop drives seven loads), so
-  # electrical repair runs again after it.
+  # (Top routing, Slew estimate against extraction). The 40% margin keeps a
+  # 1.6 ratio under the 320 ps limit. Setup repair then undid some of it
+  # (pins read 402 ps at this estimate on T14's database, on a net whose
+  # flop drives seven loads), so electrical repair runs again after it.
+  # Detailed routing took 22.4 and 25.5 ps from the worst setup path
+  # against this estimate (runs T15 and T16, +15.8 to -6.6 ps and -1.3 to
+  # -26.8 ps), so setup is repaired to 30 ps here. The hold repair may not
+  # take the worst setup slack under 80 ps. With no margin, T16's put hold
+  # buffers on the lane request port nets ahead of their fanout buffers,
+  # which also drive the same-word compare logic, and setup fell from over
+  # 5 to -1.3 ps. With 30 ps, a trial on T16's placement read +20.5 ps at
+  # the global route, and with 80 ps +69.1 ps, hold +5.2 ps. The hold that
+  # is left goes to the timing ECO, on the extracted parasitics.
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 40 -cap_margin 20
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin 5 -max_passes 20
+  repair_timing -setup -setup_margin 30 -max_passes 20
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 40 -cap_margin 20
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -hold -hold_margin 10
+  repair_timing -hold -hold_margin 10 -setup_margin 80
+
+  # Flat timing of run T16 read func hold at FF up to 10.4 ps worse than
+  # the top's sign-off on paths into the partitions' inputs (req_replay[8]
+  # into gen_part[4]'s count_event[2]), since the partition's Liberty model
+  # asks for less hold than its netlist needs. These pins get 25 ps of hold
+  # here. Their setup slack was over 660 ps in T16, and any pin under 200
+  # ps is left alone.
+  set part_inputs {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "atu_part"} {
+      foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+        if {![string match *clk [get_full_name $pin]]} {
+          lappend part_inputs $pin
+        }
+      }
+    }
+  }
+  hold_chains part 25 BUFx2_ASAP7_75t_L 4 $part_inputs 200
   detailed_placement -max_displacement $displacement
   check_placement -verbose
   global_connect
