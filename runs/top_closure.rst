@@ -425,3 +425,61 @@ rows, was stopped after 31 minutes, since those rows no longer matched).
    * - ``atu_top-shift``
      - SIGNOFF FAIL, 28 passed
      - drc (M4.W.3, 3,770 markers), slack (setup/func/SS, -3.0 ps)
+
+Trials on T16's placement
+-------------------------
+
+T16's clock and global steps were run again from its placement database,
+with 12 threads, to find where the setup margin went. The global step's log
+shows it: setup repair found nothing under 5 ps, and the hold repair that
+followed (118 buffers) took the worst setup path to -1.3 ps at the global
+route. Its buffers went on the lane request port nets ahead of their input
+buffers, because the resizer puts a hold buffer at the first driver on the
+path whose loads have the setup slack for it, and the entry registers'
+input buffers also drive the same-word compare logic. Detailed routing
+then took 25.5 ps from that path (22.4 ps in T15).
+
+.. list-table:: Clock and global steps on T16's placement
+   :header-rows: 1
+
+   * - 
+     - T16 as run
+     - Setup margin 30 ps
+     - Setup margin 30 ps, hold repairs 80 ps
+   * - Hold buffers, clock step
+     - 1,046
+     - 1,046
+     - 1,046
+   * - Hold buffers, global step
+     - 118
+     - 235
+     - 17
+   * - Setup at the global route
+     - -1.3 ps
+     - +20.5 ps
+     - +69.1 ps
+   * - Hold at the global route
+     - +0.1 ps
+     - +0.7 ps
+     - +5.2 ps
+
+The hold repair's own setup margin is a floor on the worst setup slack of
+the design: a buffer that lowers it while it is under the margin is taken
+out again. At 30 ps an 86 ps HB4xp67 still went on the port net of
+``lsu_req_addr[39]``, and the worst path ended at +20.5 ps. At 80 ps the
+worst path keeps +69.1 ps, which covers the routing loss seen in T15 and
+T16 with 40 ps to spare. The hold repair then leaves 821 endpoints between
++5.2 and +10 ps, which the timing ECO repairs on the extracted parasitics.
+
+Both trials also ran the new delay chains at the partitions' inputs, which
+flat timing asked for (T16, func hold at FF, -5.4 ps into ``gen_part[4]``
+and ``gen_part[0]``): every input pin of a partition with under 25 ps of
+hold got one BUFx2 per pass, up to four. It took 376 buffers on 205 pins,
+and no pin was left under 0 ps. The pins' setup slack in T16 was at least
+667 ps at SS, so the chains cost no setup. We first tried a 23 ps hold
+uncertainty on the partitions' clock pins, so that the resizer would do it,
+but sta then timed those checks with no uncertainty at all (+13.0 ps where
+sign-off reads +5.0 ps), so the chains are our own.
+
+These changes, and the fence members added by instance name, went into
+ab4beb4.
