@@ -9,11 +9,12 @@ both crossbars and the register ring, and the request stage sits at its south
 end. The block runs at 900 MHz at SS (0.63 V, 100 C) and is signed off in
 functional and scan shift modes.
 
-Every figure below comes from run T16, a clean ``make signoff`` at commit
-8001688 that laid out both levels, signed them off and collected the
-hand-off views (the run table, row T16). The partition passes sign-off in
-both modes. The top misses on two items, which are listed under
-`Not signed off`_ with their causes.
+Every figure below comes from run T17, a clean ``make signoff`` at commit
+ab4beb4 that laid out both levels, signed them off and collected the
+hand-off views (the run table, row T17). The partition passes sign-off in
+both modes. The top passes every timing, electrical, IR and power item and
+is open on one DRC item, listed under `Not signed off`_ with the other
+open points.
 
 Placement and outline
 ---------------------
@@ -22,8 +23,8 @@ Placement and outline
    :header-rows: 1
 
    * - Item
-     - Partition (run T16)
-     - Top (run T16)
+     - Partition (run T17)
+     - Top (run T17)
    * - Die
      - 107.73 by 76.95 um
      - 279.45 by 343.17 um
@@ -47,7 +48,7 @@ column keeps the partition's orientation, with its spine edge east, and
 the east column is mirrored so that both spine edges face the spine.
 Partition ``p`` sits at level ``p mod 4``, counted from the south.
 
-.. list-table:: Partition placement (run T16)
+.. list-table:: Partition placement (run T17)
    :header-rows: 1
 
    * - Instance
@@ -86,7 +87,7 @@ free over the middle third of its height, and the top continues each of these
 bands across the whole die. The chip can run the fill bus from west to east
 over the block at the four heights below, where the block keeps M6 free.
 
-.. list-table:: M6 bands left to the fill bus (run T16)
+.. list-table:: M6 bands left to the fill bus (run T17)
    :header-rows: 1
 
    * - Level
@@ -118,7 +119,7 @@ floorplan sets. Positions can move from run to run, while the edges and
 layers stay fixed. The south pins are 24 by 84 nm on M5, placed clear of the
 M5 straps that reach the die edge, and the west pins are 84 by 24 nm on M4.
 
-.. list-table:: Top ports (run T16, final DEF)
+.. list-table:: Top ports (run T17, final DEF)
    :header-rows: 1
 
    * - Ports
@@ -236,7 +237,7 @@ The bumps sit on a 50 um grid for each rail, VDD from (25, 25) um and VSS
 25 um east of it, which puts 42 VDD and 35 VSS bumps over the die. A 16 um
 pad covers two M9 straps of its rail. The sign-off IR run feeds each rail at
 points one micron apart along those straps inside each pad, 1,344 points on
-VDD and 1,120 on VSS (run T16 floorplan log).
+VDD and 1,120 on VSS (run T17 floorplan log).
 
 Clocks and modes
 ----------------
@@ -285,7 +286,7 @@ registers, which the sign-off runs measure at each corner. The ports of the
 group clocks 1 to 3, which reach no register of the top, count from the
 clock edge at the pin.
 
-.. list-table:: Clock arrival at the top's port registers (run T16)
+.. list-table:: Clock arrival at the top's port registers (run T17)
    :header-rows: 1
 
    * - Clock
@@ -294,20 +295,20 @@ clock edge at the pin.
      - FF (ps)
      - Skew at SS over the port registers
    * - ``clk``
-     - 539.0
-     - 407.8
-     - 335.7
-     - 23.2 ps over 1,972 registers (limit 55.6 ps)
+     - 518.1
+     - 391.3
+     - 321.0
+     - 23.3 ps over 1,972 registers (limit 55.6 ps)
    * - ``ring_clk``
-     - 368.2
-     - 296.4
-     - 255.4
-     - 2.3 ps over 52 registers
+     - 377.4
+     - 305.4
+     - 264.3
+     - 1.8 ps over 52 registers
    * - ``scan_clk_g0``
-     - 407.1
-     - 318.4
-     - 266.7
-     - 164.6 ps over 4 registers (limit 250 ps)
+     - 391.7
+     - 303.1
+     - 251.8
+     - 163.4 ps over 4 registers (limit 250 ps)
 
 .. list-table:: Port budgets outside the block
    :header-rows: 1
@@ -390,7 +391,7 @@ placed. The 4,591 loads of the port's net are cut into 303 regions of at
 most 24 pins and 30 um, each driven by a ``BUFx4f_ASAP7_75t_L``, and these
 buffers are grouped by eight onto 64 and then 8 ``BUFx12f_ASAP7_75t_L``,
 which the port drives. No pin of the tree is over the 0.32 ns slew limit
-(run T16). While ``scan_en`` is high the SRAM port clocks are held off, so
+(run T17). While ``scan_en`` is high the SRAM port clocks are held off, so
 the SRAM contents are kept through shift.
 
 Timing results
@@ -413,99 +414,99 @@ negative slack in total.
      - Setup TNS (ps), violating endpoints
      - Hold WNS (ps)
      - Hold TNS (ps), violating endpoints
-   * - partition (T16)
+   * - partition (T17)
      - func
      - SS
      - +21.3
      - 0, 0
      - +14.3
      - 0, 0
-   * - partition (T16)
+   * - partition (T17)
      - func
      - TT
      - +237.5
      - 0, 0
      - +13.8
      - 0, 0
-   * - partition (T16)
+   * - partition (T17)
      - func
      - FF
      - +273.5
      - 0, 0
      - +8.9
      - 0, 0
-   * - partition (T16)
+   * - partition (T17)
      - shift
      - SS
      - +2,826.7
      - 0, 0
      - +2.1
      - 0, 0
-   * - partition (T16)
+   * - partition (T17)
      - shift
      - TT
      - +3,016.7
      - 0, 0
      - +4.6
      - 0, 0
-   * - partition (T16)
+   * - partition (T17)
      - shift
      - FF
      - +3,121.0
      - 0, 0
      - +2.2
      - 0, 0
-   * - top (T16)
+   * - top (T17)
      - func
      - SS
-     - -3.0
-     - -8.2, 3
-     - +22.3
+     - +42.6
      - 0, 0
-   * - top (T16)
+     - +17.8
+     - 0, 0
+   * - top (T17)
      - func
      - TT
-     - +174.2
+     - +194.4
      - 0, 0
-     - +15.1
+     - +13.2
      - 0, 0
-   * - top (T16)
+   * - top (T17)
      - func
      - FF
-     - +265.3
+     - +268.4
      - 0, 0
-     - +5.0
+     - +6.9
      - 0, 0
-   * - top (T16)
+   * - top (T17)
      - shift
      - SS
-     - +159.0
+     - +134.0
      - 0, 0
-     - +22.5
+     - +26.9
      - 0, 0
-   * - top (T16)
+   * - top (T17)
      - shift
      - TT
-     - +425.9
+     - +403.4
      - 0, 0
-     - +13.3
+     - +14.1
      - 0, 0
-   * - top (T16)
+   * - top (T17)
      - shift
      - FF
-     - +582.8
+     - +561.9
      - 0, 0
-     - +5.0
+     - +6.9
      - 0, 0
 
-The top's one miss is func setup at SS, on three lane request inputs into
-the request stage's compare registers, the worst from ``lsu_req_addr[51]`` to
-``u_req.entry_ahead1_word_q[92]`` (-3.0 ps). Two hold buffers sit on that
-port's net ahead of its input buffer, which drives both the entry registers
-that needed the hold delay and the same-word compare logic. Hold passes in
-both modes at every corner, worst +5.0 ps at FF. The input paths are timed
-against an input delay of 450 ps, so a chip that delivers
-``lsu_req_addr[51]`` 3.0 ps earlier than that meets this path.
+The top's worst setup path at SS runs from the lane request inputs into the
+request stage's same-word compare registers (+42.6 ps, from
+``lsu_req_addr[85]`` at the global route). The input paths are timed against
+an input delay of 450 ps. Hold passes in both modes at every corner, worst
++6.9 ps at FF. The partitions' input pins carry 25 ps of hold at the
+estimate from delay chains of the top's own, because the partition's Liberty
+model asks up to 10.4 ps less hold there than its netlist needs (see
+`Flat timing`_).
 
 Flat timing
 ~~~~~~~~~~~
@@ -516,7 +517,7 @@ It was not run at TT. In shift it treats the D pins of the 21,955 scan
 flip-flops as false endpoints after checking that the case analysis holds
 their SE pins at 1. All drivers were annotated with parasitics.
 
-.. list-table:: Flat timing of the hierarchy (run T16)
+.. list-table:: Flat timing of the hierarchy (run T17)
    :header-rows: 1
 
    * - Mode
@@ -527,40 +528,49 @@ their SE pins at 1. All drivers were annotated with parasitics.
      - Result
    * - func
      - SS
-     - -3.0
-     - +22.3
-     - -8.2 and 0
-     - fail, 3 setup endpoints
+     - +21.3
+     - +17.8
+     - 0 and 0
+     - pass
    * - func
      - FF
-     - +265.3
-     - -5.4
-     - 0 and -64.0
-     - fail on hold
+     - +268.4
+     - +6.9
+     - 0 and 0
+     - pass
    * - shift
      - SS
-     - +1,873.9
+     - +1,871.9
      - +26.9
      - 0 and 0
      - pass
    * - shift
      - FF
-     - +2,266.4
-     - +5.6
+     - +2,273.4
+     - +1.8
      - 0 and 0
      - pass
 
 The port budgets in the flat run count from the same reference registers as
-the top's sign-off at each mode and corner, read from its effective SDC. The
-func setup miss is the top's own. The func hold misses at FF run from the
-top's request registers into the first registers of the partitions, the
-worst from ``req_replay[8]`` into ``gen_part[4].u_part/count_event[2]``
-(-5.4 ps), then ``req_data`` and ``req_addr`` registers into the banks'
-``r0`` registers of ``gen_part[4]`` and ``gen_part[0]``. The top's sign-off
-times these paths against the partition's Liberty model and passes them, so
-at those pins the model asks at least 10.4 ps less hold than the flat
-netlist needs. A chip-level run with the partition as a Liberty model alone
-would not see these misses.
+the top's sign-off at each mode and corner, read from its effective SDC.
+The worst func setup path at SS lies inside a partition, and the worst hold
+paths at FF are the top's own. In run T16 flat timing failed func hold at FF
+by 5.4 ps on paths from the top's request registers into the partitions'
+first registers (``req_replay[8]`` into ``gen_part[4].u_part/count_event[2]``),
+which the top's sign-off passed against the partition's Liberty model with
++5.0 ps, so at those pins the model asks at least 10.4 ps less hold than the
+flat netlist needs. Since T17 the top gives those pins 25 ps of hold at the
+estimate. A chip-level run with the partition as a Liberty model alone
+should keep a similar margin at the partition's inputs.
+
+The flat run also writes an electrical report, which it does not judge. In
+T17 it lists 11 input buffers inside the partitions over the 0.32 ns slew
+limit at SS. Six are on ``ring_rst_n`` (1,043.6 ps at ``gen_part[7]``,
+527.1 ps at ``gen_part[1]``), which one top register drives to every
+partition, and five are on inputs that the top ties to a constant
+(``req_oor`` and ``part_id``, up to 418.2 ps). The top's sign-off does not
+see these pins, because the partition's Liberty model gives its inputs no
+maximum transition and the top's SDC sets none (see `Not signed off`_).
 
 IR drop
 -------
@@ -585,25 +595,25 @@ placement of the workload (Arrowtown-ATU plan, section Power and IR load).
      - VDD worst
      - VSS worst
      - Share of the 3%
-   * - partition (T16)
+   * - partition (T17)
      - func, ``test=workload``, 19.47 mW
      - 4.04 mV (0.58%)
      - 4.51 mV (0.64%)
      - 0.8%
-   * - partition (T16)
+   * - partition (T17)
      - shift, ``test=shift``, 5.02 mW
      - 1.49 mV (0.21%)
      - 1.50 mV (0.21%)
      - 0.8%
-   * - top (T16)
-     - func, ``test=workload``, 175.30 mW
+   * - top (T17)
+     - func, ``test=workload``, 175.31 mW
      - 8.33 mV (1.19%)
      - 10.48 mV (1.50%)
      - 1.6%
-   * - top (T16)
-     - shift, ``test=shift``, 50.82 mW
-     - 2.98 mV (0.43%)
-     - 2.94 mV (0.42%)
+   * - top (T17)
+     - shift, ``test=shift``, 50.88 mW
+     - 3.01 mV (0.43%)
+     - 2.97 mV (0.42%)
      - 1.6%
 
 The func workload is eight conflict-free FP32 adds a cycle in the banks of
@@ -621,7 +631,7 @@ without a supply pin, and the red circle is the worst pin.
 .. image:: ir_atu_part_func_VSS.png
    :width: 560
 
-The partition's VSS in func (run T16). The grey columns are the SRAMs, whose
+The partition's VSS in func (run T17). The grey columns are the SRAMs, whose
 load the IR run puts at one point each. The drop peaks in the middle third,
 where the fill-bus band keeps the M5 and M6 straps out, and is worst at a
 clock buffer in the west bank's channel.
@@ -629,13 +639,13 @@ clock buffer in the west bank's channel.
 .. image:: ir_atu_part_shift_VSS.png
    :width: 560
 
-The partition's VSS in shift (run T16), with the same shape at a third of the
+The partition's VSS in shift (run T17), with the same shape at a third of the
 drop.
 
 .. image:: ir_atu_top_func_VSS.png
    :width: 500
 
-The top's VSS in func (run T16). Each partition shows as one square at its
+The top's VSS in func (run T17). Each partition shows as one square at its
 centre. The partitions' loads dominate, and the worst point is the centre of
 ``gen_part[7].u_part`` at the north end of the east column. In the spine the
 drop peaks at level 0, inside that level's fill-bus band.
@@ -643,7 +653,7 @@ drop peaks at level 0, inside that level's fill-bus band.
 .. image:: ir_atu_top_shift_VDD.png
    :width: 500
 
-The top's VDD in shift (run T16). At their shift power the partitions' loads
+The top's VDD in shift (run T17). At their shift power the partitions' loads
 no longer dominate, and the worst pin is a buffer in the spine at level 0,
 inside that level's fill-bus band.
 
@@ -662,27 +672,27 @@ final netlist. Glitch power is not counted.
      - Macros (mW)
      - Clock network (mW)
      - Leakage (mW)
-   * - partition (T16)
+   * - partition (T17)
      - func, ``test=workload``
      - 19.47
      - 9.76, the 8 SRAMs
      - 2.23
      - 1.05
-   * - partition (T16)
+   * - partition (T17)
      - shift, ``test=shift``
      - 5.02
      - 1.04, the 8 SRAMs
      - 0.55
      - 1.05
-   * - top (T16)
+   * - top (T17)
      - func, ``test=workload``
-     - 175.30
+     - 175.31
      - 155.75, the 8 partitions at 19.47 each
-     - 4.38
+     - 4.36
      - 0.05
-   * - top (T16)
+   * - top (T17)
      - shift, ``test=shift``
-     - 50.82
+     - 50.88
      - 40.16, the 8 partitions at 5.02 each
      - 1.01
      - 0.04
@@ -695,7 +705,7 @@ Because the SRAMs sit in the partitions, their power is checked on the
 partition's run by ``make check-sram-power-part``, against 2.5 mW an access
 within 5%. The workload uses one SRAM a bank.
 
-.. list-table:: SRAM power in the partition's func run (run T16)
+.. list-table:: SRAM power in the partition's func run (run T17)
    :header-rows: 1
 
    * - Instance
@@ -730,7 +740,7 @@ Ten chains run through the block. Chain ``2g+k`` enters at ``scan_in[2g+k]``,
 passes chain ``k`` of the west and then the east partition of group ``g``, and
 leaves at ``scan_out[2g+k]``. Chains 8 and 9 are the top's own, in group 0.
 
-.. list-table:: Chain map (final netlists, run T16)
+.. list-table:: Chain map (final netlists, run T17)
    :header-rows: 1
 
    * - Chain
@@ -778,7 +788,7 @@ top's chains, can change in a later layout.
 Verilator bench, with each chain driven one budget after its group edge and
 strobed one budget before the next, all four groups staggered as on the
 tester. It fills each chain with zeros, marks its length with a single one,
-and then checks that each bit comes out as sent. All chains passed (run T16)::
+and then checks that each bit comes out as sent. All chains passed (run T17)::
 
    chain 6: 2172 flops (netlist 2172), non-inverting (netlist non-inverting), 11257 of 11257 bits out as sent: pass
    chain 7: 2172 flops (netlist 2172), non-inverting (netlist non-inverting), 11257 of 11257 bits out as sent: pass
@@ -787,7 +797,7 @@ and then checks that each bit comes out as sent. All chains passed (run T16)::
    bench: pass
 
 ``make scan-sim-part`` passes the partition's two chains of 1,086 the same
-way (run T16).
+way (run T17).
 
 Resets
 ------
@@ -817,12 +827,15 @@ What rests on estimates
 Not signed off
 --------------
 
-Both top configurations end in FAIL (run T16) on the two items below, each
-a row of ``signoff/pending``. The DRC row marks its item as a fault of the
-command (``tool:``), which reports it as open. The setup row was written
-after the run, so in run T16 the command failed on it.
+Both top configurations end in FAIL in run T17. The one open sign-off item
+is DRC rule M4.W.3, a row of ``signoff/pending`` that marks it as a fault
+of the command (``tool:``), which reports it as open. The runs also failed
+slack on the func setup rows that run T16 had left in ``signoff/pending``,
+because nothing failed under them any more. Those rows were removed after
+the run, and every slack item passed. The release runs on T17's build, made
+with the pending list as it now stands, are in the README.
 
-.. list-table:: Open items of the top (run T16)
+.. list-table:: Open items of the top (run T17)
    :header-rows: 1
 
    * - Item
@@ -839,19 +852,24 @@ after the run, so in run T16 the command failed on it.
        partition's GDS, so at the top the via shapes stand alone.
        The partition's sign-off run passes on the same shapes.
      - ``make check-sram-pin-vias`` stands in. All 2,112 vias onto the 8
-       SRAMs of the partition lie on their M4 pins (pass, run T16).
-   * - Slack, setup in func at SS
-     - ``atu_top``, ``atu_top-shift``
-     - -3.0 ps at 3 of 10,852 endpoints (TNS -8.2 ps), worst
-       ``lsu_req_addr[51]`` to ``u_req.entry_ahead1_word_q[92]``
-     - Two hold buffers (118 ps between them) on the port's net ahead of
-       its input buffer, which also drives the same-word compare logic
-       (see `Timing results`_).
-     - Hold delay kept off the shared part of such nets in the flow, then a
-       new run.
-
-Flat timing also fails, on the same setup endpoint and on func hold at FF
-into the partitions (see `Flat timing`_).
+       SRAMs of the partition lie on their M4 pins (pass, run T17).
+   * - Slew at the partitions' inputs
+     - both, not judged by any check
+     - 11 input buffers inside the partitions over 0.32 ns in flat timing,
+       worst 1,043.6 ps on ``ring_rst_n`` at ``gen_part[7]``
+     - The partition's Liberty model gives its inputs no maximum transition
+       and the top's SDC sets none, so neither the top's repair nor its
+       sign-off sees these nets' slew (see `Flat timing`_).
+     - A maximum transition on the partitions' input pins in the top's
+       constraints, then a new run. Until then the chip should treat
+       ``ring_rst_n`` as arriving at the partitions with about 1 ns of
+       slew.
+   * - Hand-off model, hold on ``ring_out_valid``
+     - the top's Liberty models
+     - see `Views handed over`_
+     - ``write_timing_model`` writes one arc an output, from its slowest
+       path.
+     - Use sign-off's figure for that output.
 
 Views handed over
 -----------------
@@ -859,12 +877,12 @@ Views handed over
 ``make handoff``, which runs at the end of ``make signoff``, copies the
 views into ``build/handoff/``, one folder a level, and lists them in
 ``manifest.txt`` with the size, MD5 and kind of each file, the run and the
-commit. The manifest of run T16 names commit 8001688 "with uncommitted
+commit. The manifest of run T17 names commit ab4beb4 "with uncommitted
 changes to runs/signoff.csv", because sign-off's ``--record`` rewrites that
 file in the checkout while the run goes on. Both GDS files hold the SRAMs as empty
 cells, because the kit ships no layout for the register file.
 
-.. list-table:: Views in ``build/handoff/`` (run T16)
+.. list-table:: Views in ``build/handoff/`` (run T17)
    :header-rows: 1
 
    * - View
@@ -913,7 +931,7 @@ everywhere except hold on the ``ring_clk`` outputs
 ``ring_out_valid`` is far slower than that path, so the model's worst output
 is another one.
 
-.. list-table:: Top model against sign-off, hold on the ``ring_clk`` outputs (run T16)
+.. list-table:: Top model against sign-off, hold on the ``ring_clk`` outputs (run T17)
    :header-rows: 1
 
    * - Corner
@@ -922,24 +940,24 @@ is another one.
      - Difference (ps)
      - Bound (ps)
    * - SS
-     - +437.9, ``ring_out_data[31]``
-     - +240.0, ``ring_out_valid``
-     - +197.9
-     - 49.3
+     - +425.9, ``ring_out_data[31]``
+     - +248.9, ``ring_out_valid``
+     - +177.0
+     - 50.3
    * - TT
-     - +331.3, ``ring_out_data[31]``
-     - +175.1, ``ring_out_valid``
-     - +156.2
-     - 41.6
+     - +312.3, ``ring_out_data[31]``
+     - +178.1, ``ring_out_valid``
+     - +134.2
+     - 42.6
    * - FF
-     - +264.1, ``ring_out_data[31]``
-     - +134.3, ``ring_out_valid``
-     - +129.8
-     - 37.2
+     - +243.7, ``ring_out_data[31]``
+     - +137.6, ``ring_out_valid``
+     - +106.1
+     - 38.2
 
 The chip must therefore time the hold of ``ring_out_valid`` from sign-off's
 figures above, not from the top's Liberty models. On the ``clk`` inputs the
-top's model gives +24.7 ps of hold at FF against sign-off's +9.6 ps, within
+top's model gives +24.1 ps of hold at FF against sign-off's +7.1 ps, within
 the bound.
 
 Partition count

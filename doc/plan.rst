@@ -351,19 +351,22 @@ freeze needs a reason from a report, a review or a failing test.
 Releases
 --------
 
-Release 1.1 is run T16, a clean ``make signoff`` of commit 8001688, with
+Release 1.2 is run T17, a clean ``make signoff`` of commit ab4beb4, with
 its records in the commit that carries this section. Its views are built by
 ``make handoff`` into ``build/handoff/`` with a manifest, and
 doc/integration.rst gives its results. The partition passes sign-off in both
 configurations, also with ``signoff run --release``. The top is not signed
-off. Both of its configurations fail on func setup at SS (-3.0 ps on three
-lane request inputs, behind two hold buffers on the port's net), and DRC
-keeps the command's M4.W.3 markers at the SRAM pins, which a release run
-does not set aside. Flat timing misses func setup at the same endpoint and
-func hold at FF (-5.4 ps) on paths into the partitions, and the hand-off's
-check of the top's Liberty model misses its bound on the ring output hold.
-The README lists the release runs' verdicts, and ``signoff/pending`` the
-open items.
+off. It passes every timing, electrical, IR and power item in both
+configurations, and flat timing passes in both modes, but DRC keeps the
+command's M4.W.3 markers at the SRAM pins, which a release run does not set
+aside. The hand-off's check of the top's Liberty model misses its bound on
+the ring output hold, and flat timing's electrical report, which no check
+judges, shows ``ring_rst_n`` reaching the partitions at up to 1.04 ns of
+slew. The README lists the release runs' verdicts, and ``signoff/pending``
+the open items.
+
+Release 1.1 was run T16 of commit 8001688. Its top failed on func setup at
+SS (-3.0 ps), closed in T17.
 
 Release 1.0 was run T15 of commit 5b090a1. Its top failed on func hold at FF
 (-1.8 ps) and on slew (28 pins of one net), both closed in T16.

@@ -254,3 +254,13 @@ run P5), so their netlists were not equal to the RTL.
      - partition clean; top router 0, route repair 0, 0 after the ECO; sign-off DRC: 3,770 M4.W.3 (tool)
      - partition 2,143; top 4,804 (hold buffers 3.30%)
      - :doc:`top_closure`
+   * - T17
+     - both
+     - clean checkout ab4beb4, ``make signoff`` with the global step's setup repaired to 30 ps, hold repairs held to 80 ps of setup, delay chains to 25 ps of hold at the partitions' inputs, and the fence members in a fixed order: partition identical to T16, SIGNOFF PASS in both configurations and with ``--release``; top func setup and flat timing closed, top fails only on the stale pending setup row and on DRC M4.W.3
+     - partition +21.3; top +42.6 (sign-off, func SS)
+     - 0
+     - partition +2.1; top func +6.9 (FF), shift +6.9 (FF)
+     - 0
+     - partition clean; top router 0, route repair 0, 0 after the ECO; sign-off DRC: 3,770 M4.W.3 (tool)
+     - partition 2,143; top 4,841 (hold buffers 3.93%)
+     - :doc:`top_closure`

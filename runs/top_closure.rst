@@ -483,3 +483,142 @@ sign-off reads +5.0 ps), so the chains are our own.
 
 These changes, and the fence members added by instance name, went into
 ab4beb4.
+
+T17: make signoff from a clean checkout with the global step's margins
+----------------------------------------------------------------------
+
+Commit ab4beb4, cloned fresh with an empty build folder, and ``make signoff
+HANDOFF_RUN=T17 TOP_THREADS=12 TOP_CPUS=3-14``, from 19:34 to 22:00. The
+partition came out identical to T16's again and passed sign-off in both
+configurations, and again with ``--release``.
+
+.. list-table:: Top stages of run T17
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - placement
+     - setup +104.8 ps, hold +40.2 ps (estimate), as in T15 and T16
+   * - clock
+     - 1,070 hold buffers; setup +69.9 ps, hold +10.0 ps (estimate)
+   * - global step
+     - electrical repair 381 buffers in 244 nets, then 1 in 2 nets; no
+       setup path under 30 ps; 45 hold buffers; delay chains of 373 buffers
+       on 206 partition input pins; at the global route setup +62.9 ps, hold
+       +2.3 ps
+   * - detailed route
+     - 0 violations
+   * - route repair
+     - nothing to repair
+   * - timing ECO, func
+     - setup +42.6 ps and hold +6.9 ps on the extracted parasitics, nothing
+       to repair, no net routed again
+   * - timing ECO, shift
+     - hold -31.0 to +6.9 ps with 3 hold buffers, 6 nets routed again, 0
+       violations
+   * - final
+     - setup +42.6 ps, hold +17.8 ps (SS, the flow's own extraction)
+
+Detailed routing took 20.3 ps from the worst setup path against the global
+route's estimate (+62.9 to +42.6 ps), in line with T15 and T16, and the
+timing ECO's func session had nothing left to do.
+
+.. list-table:: Top sign-off by class, runs T16 and T17
+   :header-rows: 1
+
+   * - Class
+     - T16
+     - T17
+   * - Func setup (SS)
+     - -3.0 ps, 3 endpoints
+     - +42.6 ps
+   * - Func hold (worst of SS, TT, FF)
+     - +5.0 ps (FF)
+     - +6.9 ps (FF)
+   * - Shift hold (worst of SS, TT, FF)
+     - +5.0 ps (FF)
+     - +6.9 ps (FF)
+   * - Slew over 0.32 ns
+     - none (worst 0.287 ns)
+     - none (worst 0.293 ns)
+   * - DRC
+     - M4.W.3 3,770 (tool)
+     - M4.W.3 3,770 (tool)
+   * - Top IR, func and shift
+     - 1.50% and 0.43%
+     - 1.50% and 0.43%
+   * - Hold buffers, top
+     - 3.30% (1,949)
+     - 3.93% (2,373)
+   * - Flat timing, func hold at FF
+     - -5.4 ps
+     - +6.9 ps
+   * - Flat timing, func setup at SS
+     - -3.0 ps
+     - +21.3 ps
+
+T17's own top sign-off runs failed slack on one item each: the func setup
+rows that T16 had left in ``signoff/pending``, under which nothing failed
+any more ("nothing fails under the pending row ... remove the row"). Every
+slack item of both runs passed. The rows were removed after the run.
+
+Flat timing passes in both modes at SS and FF. Its electrical report, which
+the script writes and does not judge, lists 11 input buffers inside the
+partitions over the 0.32 ns slew limit at SS. Six are on ``ring_rst_n``,
+which one top register drives to every partition (1,043.6 ps at
+``gen_part[7]``'s ``input2760/A``, 527.1 ps at ``gen_part[1]``'s), and five
+are on inputs that the top ties to a constant (``req_oor`` and ``part_id``,
+up to 418.2 ps). The top's sign-off does not see these nets' slew at the
+partition pins: the partition's Liberty model gives its input pins no
+maximum transition, and the top's SDC sets none. The same report of T16
+held the same 11 pins (up to 941.7 ps). This was found only after T17 had
+run, and the flow was not changed for it.
+
+The hand-off's model check fails as in T16, on the top's ring output hold
+(``ring_out_valid``, 425.9 ps in the model against 248.9 ps in sign-off at
+SS, bound 50.3 ps).
+
+The top's placement is now fixed by the fence members' order, but this run
+differs from T16's from the floorplan on, since T16's order was another,
+and no second run of ab4beb4 has been made to show that it repeats.
+
+Release runs on T17's build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --release`` ran once on each partition configuration from
+T17's own checkout of ab4beb4, after the run had recorded its figures. The
+top's first pair ran from a checkout of 1da9695, which carries the pending
+list without T16's setup rows. Both failed on drc (M4.W.3) and on the
+record item, because that checkout's ``runs/signoff.csv`` still held T16's
+setup slack (-0.003029 ns against T17's +0.042561 ns). The top's runs were
+then made again from a checkout of d81f103, which carries T17's recorded
+figures.
+
+.. list-table:: Release runs on T17's build
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Failing items
+   * - ``atu_part``
+     - SIGNOFF PASS, 29 passed
+     - none
+   * - ``atu_part-shift``
+     - SIGNOFF PASS, 29 passed
+     - none
+   * - ``atu_top``, from 1da9695
+     - SIGNOFF FAIL, 28 passed
+     - drc (M4.W.3, 3,770 markers), record (setup slack against T16's)
+   * - ``atu_top-shift``, from 1da9695
+     - SIGNOFF FAIL, 28 passed
+     - drc (M4.W.3, 3,770 markers), record (setup slack against T16's)
+   * - ``atu_top``, from d81f103
+     - SIGNOFF FAIL, 29 passed
+     - drc only (M4.W.3, 3,770 markers on 196 of 980 windows)
+   * - ``atu_top-shift``, from d81f103
+     - SIGNOFF FAIL, 29 passed
+     - drc only (M4.W.3, 3,770 markers)
+
+Every item of both top configurations passes a release run on T17's build
+except the command's M4.W.3 markers, which a release does not set aside as
+a ``tool:`` row.
