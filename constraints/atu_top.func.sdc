@@ -16,6 +16,10 @@ set_case_analysis 0 [get_ports {scan_clk_g0 scan_clk_g1 scan_clk_g2 scan_clk_g3}
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# The partitions' timing models carry no transition limit on their pins, so
+# the kit's 320 ps is set on the whole design to cover them too.
+set_max_transition 320 [current_design]
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

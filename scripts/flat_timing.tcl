@@ -299,6 +299,19 @@ report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
   -fields {slew capacitance fanout input_pin} -digits 1 > $out_dir/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
 
+# slew, capacitance and fanout against the kit's and the SDC's limits
+# Unlike the top's own run, this one also judges each partition's first
+# cells behind the wires that the top brings to its pins.
+set electrical {}
+foreach {kind count} [list slew [sta::max_slew_violation_count] \
+                        capacitance [sta::max_capacitance_violation_count] \
+                        fanout [sta::max_fanout_violation_count]] {
+  puts "FIGURE flat_${kind}_violations_$label $count"
+  if {$count > 0} {
+    lappend electrical "$count $kind"
+  }
+}
+
 # worst slack of each path group, by its capturing clock
 proc group_slacks {delay} {
   set worst {}
@@ -344,8 +357,15 @@ if {$debug} {
   puts "FLAT DEBUG $label: placement netlists without full parasitics, the slack is no timing result"
   exit 0
 }
+set problems {}
 if {$setup_wns < 0 || $hold_wns < 0} {
-  fail "setup WNS [format %.1f [sta::time_sta_ui $setup_wns]] ps, hold WNS [format %.1f [sta::time_sta_ui $hold_wns]] ps"
+  lappend problems "setup WNS [format %.1f [sta::time_sta_ui $setup_wns]] ps, hold WNS [format %.1f [sta::time_sta_ui $hold_wns]] ps"
+}
+if {[llength $electrical]} {
+  lappend problems "limit violations: [join $electrical {, }] (electrical.rpt)"
+}
+if {[llength $problems]} {
+  fail [join $problems "; "]
 }
 puts "FLAT PASS $label"
 exit 0

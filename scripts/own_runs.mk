@@ -45,9 +45,11 @@ flat-timing:
 
 # A top that does not link, a missing partition SPEF and a partition SPEF
 # without one of its nets must each fail, and so must a shift run in which
-# one scan flop's SE is not held by scan_en.
+# one scan flop's SE is not held by scan_en, and a top whose clock net
+# brings too slow a slew into the partitions.
 test-flat-timing:
-	@rm -rf build/flat/bad_unlinked build/flat/bad_missing build/flat/bad_unannotated build/flat/bad_shift_enable
+	@rm -rf build/flat/bad_unlinked build/flat/bad_missing build/flat/bad_unannotated build/flat/bad_shift_enable \
+	  build/flat/bad_slew
 	@for level in top part; do \
 	  dir=build/flat/bad_unlinked/atu_$$level; mkdir -p $$dir/layout $$dir/parasitics; \
 	  cp tests/cases/bad_flat_unlinked_$$level.v $$dir/layout/final.v; touch $$dir/parasitics/SS.spef; \
@@ -81,4 +83,19 @@ test-flat-timing:
 	  tail -5 $$dir/run.log; echo "flat_timing.sh failed on shift_enable for another reason"; exit 1; \
 	else \
 	  echo "flat_timing.sh rejected shift_enable as it should:"; grep -m 1 "^FLAT FAIL shift_SS" $$dir/run.log; \
+	fi
+	@dir=build/flat/bad_slew; \
+	mkdir -p $$dir/atu_top/layout $$dir/atu_top/parasitics $$dir/atu_top/timing/func/SS $$dir/atu_part/layout $$dir/atu_part/parasitics; \
+	cp tests/cases/bad_flat_slew_top.v $$dir/atu_top/layout/final.v; \
+	cp tests/cases/bad_flat_slew_top.spef $$dir/atu_top/parasitics/SS.spef; \
+	cp tests/cases/bad_flat_slew_effective.sdc $$dir/atu_top/timing/func/SS/effective.sdc; \
+	cp tests/cases/bad_flat_unannotated_part.v $$dir/atu_part/layout/final.v; \
+	cp tests/cases/bad_flat_slew_part.spef $$dir/atu_part/parasitics/SS.spef; \
+	if scripts/flat_timing.sh --top-out $$dir/atu_top --part-out $$dir/atu_part --corners SS --modes func \
+	  --max-unannotated 0 --out $$dir/run > $$dir/run.log 2>&1; then \
+	  echo "flat_timing.sh passed the bad case slew"; exit 1; \
+	elif ! grep -q "^FLAT FAIL func_SS: .*limit violations: 9 slew, 1 capacitance " $$dir/run.log; then \
+	  tail -5 $$dir/run.log; echo "flat_timing.sh failed on slew for another reason"; exit 1; \
+	else \
+	  echo "flat_timing.sh rejected slew as it should:"; grep -m 1 "^FLAT FAIL func_SS" $$dir/run.log; \
 	fi

@@ -39,6 +39,13 @@ top_scan_stitch {scan_in[8] scan_out[8] scan_in[9] scan_out[9]}
 # Each port meets a buffer of its own.
 buffer_ports
 
+# one tie cell beside each constant pin
+# Synthesis leaves one cell of each kind, and repair_design never buffers a
+# tie's net. In run T17 one TIELOx1 fed 28 partition pins (req_oor, part_id)
+# across the die, at up to 474 ps of slew.
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+
 # electrical repair
 estimate_parasitics -placement
 report_design_area

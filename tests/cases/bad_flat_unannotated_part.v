@@ -1,4 +1,5 @@
 // atu_part reduced to two buffers, as the partner of bad_flat_unannotated_top.v
+// and bad_flat_slew_top.v
 module atu_part (clk, rsp_valid);
   input clk;
   output rsp_valid;
