@@ -458,8 +458,9 @@ flight when the core reset starts completes with zeros in every counter.
 
 **Ring reset alone.** Every node's ``MODE`` returns to its default, busy
 clears, the snapshot registers read 0, and flits in the ring are dropped:
-``ring_out_valid`` is low from the first cycle of the reset at the top until
-flits entering after the reset reach ``ring_out``. Flits offered while the
+``ring_out_valid`` is low from the second cycle of the reset at the top until
+flits entering after the reset reach ``ring_out``. The flit that leaves in the
+first cycle was already held in the last partition's output register. Flits offered while the
 ring is in reset are dropped. Each node sends its default ``MODE`` to the
 core, which applies it as above, so after a ring reset the issue limit returns
 to 8 at a beat boundary. ``lsu_req_ready`` stays high, and requests and

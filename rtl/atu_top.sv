@@ -211,9 +211,13 @@ module atu_top
   );
 
   // The partitions see the ring reset two cycles after the top's node, so we
-  // mask the last stage to keep older flits off ring_out from the cycle in
-  // which the top's node is reset.
-  assign ring_out_valid = stage_valid[P] & ring_rst_n_q;
+  // mask the last partition's input to keep older flits off ring_out from the
+  // second cycle in which the top's node is reset. The mask stays ahead of
+  // that partition's register, because a gate at the port would give
+  // ring_out_valid a second, short path that no timing model can describe.
+  logic last_in_valid;
+  assign last_in_valid = stage_valid[P-1] & ring_rst_n_q;
+  assign ring_out_valid = stage_valid[P];
   assign ring_out_write = stage_write[P];
   assign ring_out_node = stage_node[P];
   assign ring_out_reg = stage_reg[P];
@@ -252,7 +256,7 @@ module atu_top
       .rsp_valid(rsp_valid[2*p +: 2]),
       .rsp_data(rsp_data[64*p +: 64]),
       .rsp_lane(rsp_lane[6*p +: 6]),
-      .ring_in_valid(stage_valid[POSITION-1]),
+      .ring_in_valid(POSITION == P ? last_in_valid : stage_valid[POSITION-1]),
       .ring_in_write(stage_write[POSITION-1]),
       .ring_in_node(stage_node[POSITION-1]),
       .ring_in_reg(stage_reg[POSITION-1]),

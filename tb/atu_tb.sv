@@ -1270,7 +1270,7 @@ module atu_tb;
     // After shift, and at power-on, the ring holds whatever the chains or
     // the start left until the reset has reached ring_out, so nothing is
     // checked before that.
-    if (ring_after_shift && r >= ring_fall + 4)
+    if (ring_after_shift && r >= ring_fall + 5)
       ring_after_shift = 1'b0;
     if (ring_after_shift) begin
       while (ring_fly.size() > 0 && ring_fly[0].sent + RING_LATENCY <= r)
@@ -1280,9 +1280,9 @@ module atu_tb;
       out_cycle = r;
       must = 1'b1;
       may = 1'b1;
-      if (out_cycle >= ring_fall + 2 && out_cycle <= ring_fall + 3)
+      if (out_cycle >= ring_fall + 3 && out_cycle <= ring_fall + 4)
         must = 1'b0;
-      if (out_cycle >= ring_fall + 4 && (ring_rise < ring_fall || rec.sent <= ring_rise + 1)) begin
+      if (out_cycle >= ring_fall + 5 && (ring_rise < ring_fall || rec.sent <= ring_rise + 1)) begin
         must = 1'b0;
         may = 1'b0;
       end
