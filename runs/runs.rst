@@ -264,3 +264,13 @@ run P5), so their netlists were not equal to the RTL.
      - partition clean; top router 0, route repair 0, 0 after the ECO; sign-off DRC: 3,770 M4.W.3 (tool)
      - partition 2,143; top 4,841 (hold buffers 3.93%)
      - :doc:`top_closure`
+   * - T18
+     - both
+     - clean checkout 2b42d11, ``make signoff`` with the slew limit on the partitions' pins, a tie cell for each constant pin and the ring reset mask at the last partition's input: partition SIGNOFF PASS in both configurations; the top stopped in the global step, where openroad aborted on an assertion in ``sta::Properties::getProperty`` while the delay chains at the partitions' inputs read their endpoints' setup slack
+     - partition +21.3; top +41.5 at the clock stage (estimate)
+     - 0
+     - top +10.0 after the clock stage's 2,027 hold buffers (estimate)
+     - 
+     - 
+     - 
+     - :doc:`top_closure`

@@ -46,15 +46,25 @@ proc hold_chains {prefix margin cell max_length {endpoints {}} {min_setup {}}} {
   set to [expr {[llength $endpoints] ? [list -to $endpoints] : {}}]
   estimate_parasitics -placement
   for {set pass 0} {$pass < $max_length} {incr pass} {
-    set ends {}
+    # Endpoints are read off the paths before any setup query: asking a pin
+    # for slack_max while the hold paths are still held crashed openroad in
+    # run T18 (an assertion in sta::Properties::getProperty).
+    set found {}
     foreach path [find_timing_paths -path_delay min {*}$to -slack_max $margin -group_path_count 10000 -endpoint_path_count 1] {
       set pin [get_property $path endpoint]
-      set name [get_full_name $pin]
-      if {$min_setup ne "" && [get_property $pin slack_max] < $min_setup} {
-        dict set skipped $name [get_property $pin slack_max]
-        continue
+      lappend found [list [get_full_name $pin] [get_property $pin is_port]]
+    }
+    set ends {}
+    foreach end [lsort -unique $found] {
+      lassign $end name is_port
+      if {$min_setup ne "" && !$is_port} {
+        set setup [get_property [get_pins $name] slack_max]
+        if {$setup < $min_setup} {
+          dict set skipped $name $setup
+          continue
+        }
       }
-      lappend ends [list $name [get_property $pin is_port]]
+      lappend ends $end
     }
     if {![llength $ends]} {
       break
