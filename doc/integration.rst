@@ -9,12 +9,11 @@ both crossbars and the register ring, and the request stage sits at its south
 end. The block runs at 900 MHz at SS (0.63 V, 100 C) and is signed off in
 functional and scan shift modes.
 
-Every figure below comes from run T17, a clean ``make signoff`` at commit
-ab4beb4 that laid out both levels, signed them off and collected the
-hand-off views (the run table, row T17). The partition passes sign-off in
+Every figure below comes from run T19, a clean ``make signoff`` at commit
+929c3e6 that laid out both levels, signed them off and collected the
+hand-off views (the run table, row T19). The partition passes sign-off in
 both modes. The top passes every timing, electrical, IR and power item and
-is open on one DRC item, listed under `Not signed off`_ with the other
-open points.
+is open on one DRC item, listed under `Not signed off`_.
 
 Placement and outline
 ---------------------
@@ -23,8 +22,8 @@ Placement and outline
    :header-rows: 1
 
    * - Item
-     - Partition (run T17)
-     - Top (run T17)
+     - Partition (run T19)
+     - Top (run T19)
    * - Die
      - 107.73 by 76.95 um
      - 279.45 by 343.17 um
@@ -33,10 +32,10 @@ Placement and outline
      - the whole die
    * - Placed cells
      - 15,745
-     - 33,837
+     - 35,526
    * - Standard-cell area, taps included, SRAMs and partitions excluded
      - 2,142.7 um2
-     - 4,803.7 um2
+     - 4,920.5 um2
    * - Floorplan
      - two banks side by side, four SRAM columns, port region along the east
        (spine) edge
@@ -48,7 +47,7 @@ column keeps the partition's orientation, with its spine edge east, and
 the east column is mirrored so that both spine edges face the spine.
 Partition ``p`` sits at level ``p mod 4``, counted from the south.
 
-.. list-table:: Partition placement (run T17)
+.. list-table:: Partition placement (run T19)
    :header-rows: 1
 
    * - Instance
@@ -87,7 +86,7 @@ free over the middle third of its height, and the top continues each of these
 bands across the whole die. The chip can run the fill bus from west to east
 over the block at the four heights below, where the block keeps M6 free.
 
-.. list-table:: M6 bands left to the fill bus (run T17)
+.. list-table:: M6 bands left to the fill bus (run T19)
    :header-rows: 1
 
    * - Level
@@ -119,7 +118,7 @@ floorplan sets. Positions can move from run to run, while the edges and
 layers stay fixed. The south pins are 24 by 84 nm on M5, placed clear of the
 M5 straps that reach the die edge, and the west pins are 84 by 24 nm on M4.
 
-.. list-table:: Top ports (run T17, final DEF)
+.. list-table:: Top ports (run T19, final DEF)
    :header-rows: 1
 
    * - Ports
@@ -129,27 +128,27 @@ M5 straps that reach the die edge, and the west pins are 84 by 24 nm on M4.
    * - ``lsu_req_valid``, ``lsu_req_ready``
      - south
      - M5
-     - x 94.04 to 94.14
+     - x 94.62 to 94.72
    * - ``lsu_req_op``
      - south
      - M5
-     - x 92.70 to 97.98
+     - x 92.89 to 105.85
    * - ``lsu_req_addr``
      - south
      - M5
-     - x 117.47 to 136.19
+     - x 117.47 to 136.38
    * - ``lsu_req_lane``, ``lsu_req_data``, ``lsu_req_cmp``
      - south
      - M5
-     - x 98.08 to 175.93
+     - x 98.08 to 193.98
    * - ``lsu_acc_valid``, ``lsu_acc_mask``
      - south
      - M5
-     - x 147.80 to 155.58
+     - x 132.06 to 174.68
    * - ``lsu_rsp_valid``, ``lsu_rsp_data``
      - south
      - M5
-     - x 175.07 to 207.90
+     - x 174.88 to 208.09
    * - ``clk``
      - south
      - M5
@@ -157,15 +156,15 @@ M5 straps that reach the die edge, and the west pins are 84 by 24 nm on M4.
    * - ``rst_n``
      - south
      - M5
-     - x 200.60
+     - x 207.23
    * - ``scan_en``, ``scan_clk_g0`` to ``scan_clk_g3``
      - south
      - M5
-     - x 93.56 to 93.95
+     - x 93.76 to 94.14
    * - ``scan_in[0]`` to ``scan_in[7]``
      - south
      - M5
-     - x 92.80 to 93.47
+     - x 92.99 to 93.66
    * - ``scan_in[8]``, ``scan_in[9]``
      - south
      - M5
@@ -173,7 +172,7 @@ M5 straps that reach the die edge, and the west pins are 84 by 24 nm on M4.
    * - ``scan_out[0]`` to ``scan_out[7]``
      - south
      - M5
-     - x 194.36 to 207.04
+     - x 194.94 to 207.32
    * - ``scan_out[8]``, ``scan_out[9]``
      - south
      - M5
@@ -237,7 +236,7 @@ The bumps sit on a 50 um grid for each rail, VDD from (25, 25) um and VSS
 25 um east of it, which puts 42 VDD and 35 VSS bumps over the die. A 16 um
 pad covers two M9 straps of its rail. The sign-off IR run feeds each rail at
 points one micron apart along those straps inside each pad, 1,344 points on
-VDD and 1,120 on VSS (run T17 floorplan log).
+VDD and 1,120 on VSS (run T19 floorplan log).
 
 Clocks and modes
 ----------------
@@ -286,7 +285,7 @@ registers, which the sign-off runs measure at each corner. The ports of the
 group clocks 1 to 3, which reach no register of the top, count from the
 clock edge at the pin.
 
-.. list-table:: Clock arrival at the top's port registers (run T17)
+.. list-table:: Clock arrival at the top's port registers (run T19)
    :header-rows: 1
 
    * - Clock
@@ -295,20 +294,20 @@ clock edge at the pin.
      - FF (ps)
      - Skew at SS over the port registers
    * - ``clk``
-     - 518.1
-     - 391.3
-     - 321.0
-     - 23.3 ps over 1,972 registers (limit 55.6 ps)
+     - 521.1
+     - 393.2
+     - 322.9
+     - 30.4 ps over 1,972 registers (limit 55.6 ps)
    * - ``ring_clk``
-     - 377.4
-     - 305.4
-     - 264.3
-     - 1.8 ps over 52 registers
+     - 375.4
+     - 302.6
+     - 261.6
+     - 2.0 ps over 51 registers
    * - ``scan_clk_g0``
-     - 391.7
-     - 303.1
-     - 251.8
-     - 163.4 ps over 4 registers (limit 250 ps)
+     - 399.0
+     - 309.9
+     - 258.5
+     - 173.8 ps over 4 registers (limit 250 ps)
 
 .. list-table:: Port budgets outside the block
    :header-rows: 1
@@ -387,11 +386,11 @@ controller must therefore hold the following:
 analysis. No run times a path from it, and none gives a settling time for
 it, so the chip must allow for its slowest pin. Inside the top, ``scan_en``
 drives a buffer tree that the placement step builds once the flip-flops are
-placed. The 4,591 loads of the port's net are cut into 303 regions of at
+placed. The 4,591 loads of the port's net are cut into 305 regions of at
 most 24 pins and 30 um, each driven by a ``BUFx4f_ASAP7_75t_L``, and these
 buffers are grouped by eight onto 64 and then 8 ``BUFx12f_ASAP7_75t_L``,
 which the port drives. No pin of the tree is over the 0.32 ns slew limit
-(run T17). While ``scan_en`` is high the SRAM port clocks are held off, so
+(run T19). While ``scan_en`` is high the SRAM port clocks are held off, so
 the SRAM contents are kept through shift.
 
 Timing results
@@ -414,96 +413,97 @@ negative slack in total.
      - Setup TNS (ps), violating endpoints
      - Hold WNS (ps)
      - Hold TNS (ps), violating endpoints
-   * - partition (T17)
+   * - partition (T19)
      - func
      - SS
      - +21.3
      - 0, 0
      - +14.3
      - 0, 0
-   * - partition (T17)
+   * - partition (T19)
      - func
      - TT
      - +237.5
      - 0, 0
      - +13.8
      - 0, 0
-   * - partition (T17)
+   * - partition (T19)
      - func
      - FF
      - +273.5
      - 0, 0
      - +8.9
      - 0, 0
-   * - partition (T17)
+   * - partition (T19)
      - shift
      - SS
      - +2,826.7
      - 0, 0
      - +2.1
      - 0, 0
-   * - partition (T17)
+   * - partition (T19)
      - shift
      - TT
      - +3,016.7
      - 0, 0
      - +4.6
      - 0, 0
-   * - partition (T17)
+   * - partition (T19)
      - shift
      - FF
      - +3,121.0
      - 0, 0
      - +2.2
      - 0, 0
-   * - top (T17)
+   * - top (T19)
      - func
      - SS
-     - +42.6
+     - +27.3
      - 0, 0
-     - +17.8
+     - +22.4
      - 0, 0
-   * - top (T17)
+   * - top (T19)
      - func
      - TT
-     - +194.4
+     - +154.4
      - 0, 0
-     - +13.2
+     - +12.5
      - 0, 0
-   * - top (T17)
+   * - top (T19)
      - func
      - FF
-     - +268.4
+     - +223.8
      - 0, 0
-     - +6.9
+     - +5.4
      - 0, 0
-   * - top (T17)
+   * - top (T19)
      - shift
      - SS
-     - +134.0
+     - +107.3
      - 0, 0
-     - +26.9
+     - +22.4
      - 0, 0
-   * - top (T17)
+   * - top (T19)
      - shift
      - TT
-     - +403.4
+     - +383.7
      - 0, 0
-     - +14.1
+     - +12.5
      - 0, 0
-   * - top (T17)
+   * - top (T19)
      - shift
      - FF
-     - +561.9
+     - +532.5
      - 0, 0
-     - +6.9
+     - +5.4
      - 0, 0
 
-The top's worst setup path at SS runs from the lane request inputs into the
-request stage's same-word compare registers (+42.6 ps, from
-``lsu_req_addr[85]`` at the global route). The input paths are timed against
+The top's worst setup path at SS runs from ``lsu_req_valid``, through the
+load enable of the request stage's entry registers, into a compare register
+(+27.3 ps at ``u_req.entry_cmp_q[52]``). The input paths are timed against
 an input delay of 450 ps. Hold passes in both modes at every corner, worst
-+6.9 ps at FF. The partitions' input pins carry 25 ps of hold at the
++5.4 ps at FF, on a scan link between two of the top's port registers,
+which both modes time. The partitions' input pins carry 25 ps of hold at the
 estimate from delay chains of the top's own, because the partition's Liberty
 model asks up to 10.4 ps less hold there than its netlist needs (see
 `Flat timing`_).
@@ -517,7 +517,7 @@ It was not run at TT. In shift it treats the D pins of the 21,955 scan
 flip-flops as false endpoints after checking that the case analysis holds
 their SE pins at 1. All drivers were annotated with parasitics.
 
-.. list-table:: Flat timing of the hierarchy (run T17)
+.. list-table:: Flat timing of the hierarchy (run T19)
    :header-rows: 1
 
    * - Mode
@@ -529,32 +529,35 @@ their SE pins at 1. All drivers were annotated with parasitics.
    * - func
      - SS
      - +21.3
-     - +17.8
+     - +22.4
      - 0 and 0
      - pass
    * - func
      - FF
-     - +268.4
-     - +6.9
+     - +223.8
+     - +5.4
      - 0 and 0
      - pass
    * - shift
      - SS
-     - +1,871.9
-     - +26.9
+     - +1,846.4
+     - +21.5
      - 0 and 0
      - pass
    * - shift
      - FF
-     - +2,273.4
-     - +1.8
+     - +2,278.5
+     - +0.5
      - 0 and 0
      - pass
 
 The port budgets in the flat run count from the same reference registers as
 the top's sign-off at each mode and corner, read from its effective SDC.
-The worst func setup path at SS lies inside a partition, and the worst hold
-paths at FF are the top's own. In run T16 flat timing failed func hold at FF
+The worst func setup path at SS lies inside a partition, and the worst func
+hold path at FF is the top's own. The worst shift hold path at FF, +0.5 ps,
+runs from ``scan_in[4]`` into the first chain flip-flop of ``gen_part[2]``,
+where the top's sign-off, timed with the partition's Liberty model, reads
+at least +5.4 ps. In run T16 flat timing failed func hold at FF
 by 5.4 ps on paths from the top's request registers into the partitions'
 first registers (``req_replay[8]`` into ``gen_part[4].u_part/count_event[2]``),
 which the top's sign-off passed against the partition's Liberty model with
@@ -563,14 +566,14 @@ flat netlist needs. Since T17 the top gives those pins 25 ps of hold at the
 estimate. A chip-level run with the partition as a Liberty model alone
 should keep a similar margin at the partition's inputs.
 
-The flat run also writes an electrical report, which it does not judge. In
-T17 it lists 11 input buffers inside the partitions over the 0.32 ns slew
-limit at SS. Six are on ``ring_rst_n`` (1,043.6 ps at ``gen_part[7]``,
-527.1 ps at ``gen_part[1]``), which one top register drives to every
-partition, and five are on inputs that the top ties to a constant
-(``req_oor`` and ``part_id``, up to 418.2 ps). The top's sign-off does not
-see these pins, because the partition's Liberty model gives its inputs no
-maximum transition and the top's SDC sets none (see `Not signed off`_).
+The flat run also checks slew, capacitance and fanout over the whole
+hierarchy, and fails on any violation. It found none in T19 at either
+corner. In T17 it had listed 11 input buffers inside the partitions over
+the 0.32 ns slew limit, on ``ring_rst_n`` (up to 1,043.6 ps) and on inputs
+that the top ties to a constant, because the partition's Liberty model
+gives its pins no maximum transition. The top's SDCs now set the kit's
+320 ps on the whole design, so the top's repair and sign-off judge those
+pins too, and every constant pin gets a tie cell of its own.
 
 IR drop
 -------
@@ -595,32 +598,32 @@ placement of the workload (Arrowtown-ATU plan, section Power and IR load).
      - VDD worst
      - VSS worst
      - Share of the 3%
-   * - partition (T17)
+   * - partition (T19)
      - func, ``test=workload``, 19.47 mW
      - 4.04 mV (0.58%)
      - 4.51 mV (0.64%)
      - 0.8%
-   * - partition (T17)
+   * - partition (T19)
      - shift, ``test=shift``, 5.02 mW
      - 1.49 mV (0.21%)
      - 1.50 mV (0.21%)
      - 0.8%
-   * - top (T17)
-     - func, ``test=workload``, 175.31 mW
+   * - top (T19)
+     - func, ``test=workload``, 175.56 mW
      - 8.33 mV (1.19%)
      - 10.48 mV (1.50%)
      - 1.6%
-   * - top (T17)
-     - shift, ``test=shift``, 50.88 mW
-     - 3.01 mV (0.43%)
-     - 2.97 mV (0.42%)
+   * - top (T19)
+     - shift, ``test=shift``, 51.11 mW
+     - 3.10 mV (0.44%)
+     - 3.06 mV (0.44%)
      - 1.6%
 
 The func workload is eight conflict-free FP32 adds a cycle in the banks of
 partitions 0 to 3 (design review, DR-11). The shift load is the last 400
 cycles of the alternating pattern with all chains full, from 26,255.2 to
 28,255.2 ns of the shift bench. Stacked, the worst rails of both levels take
-2.14% in func and 0.64% in shift of the 2.4%.
+2.14% in func and 0.65% in shift of the 2.4%.
 
 The maps below are the worst rail of each level and mode. They are drawn by
 ``scripts/ir_map.py`` from the sign-off outputs (``make ir-maps`` for all
@@ -631,7 +634,7 @@ without a supply pin, and the red circle is the worst pin.
 .. image:: ir_atu_part_func_VSS.png
    :width: 560
 
-The partition's VSS in func (run T17). The grey columns are the SRAMs, whose
+The partition's VSS in func (run T19). The grey columns are the SRAMs, whose
 load the IR run puts at one point each. The drop peaks in the middle third,
 where the fill-bus band keeps the M5 and M6 straps out, and is worst at a
 clock buffer in the west bank's channel.
@@ -639,13 +642,13 @@ clock buffer in the west bank's channel.
 .. image:: ir_atu_part_shift_VSS.png
    :width: 560
 
-The partition's VSS in shift (run T17), with the same shape at a third of the
+The partition's VSS in shift (run T19), with the same shape at a third of the
 drop.
 
 .. image:: ir_atu_top_func_VSS.png
    :width: 500
 
-The top's VSS in func (run T17). Each partition shows as one square at its
+The top's VSS in func (run T19). Each partition shows as one square at its
 centre. The partitions' loads dominate, and the worst point is the centre of
 ``gen_part[7].u_part`` at the north end of the east column. In the spine the
 drop peaks at level 0, inside that level's fill-bus band.
@@ -653,7 +656,7 @@ drop peaks at level 0, inside that level's fill-bus band.
 .. image:: ir_atu_top_shift_VDD.png
    :width: 500
 
-The top's VDD in shift (run T17). At their shift power the partitions' loads
+The top's VDD in shift (run T19). At their shift power the partitions' loads
 no longer dominate, and the worst pin is a buffer in the spine at level 0,
 inside that level's fill-bus band.
 
@@ -672,29 +675,29 @@ final netlist. Glitch power is not counted.
      - Macros (mW)
      - Clock network (mW)
      - Leakage (mW)
-   * - partition (T17)
+   * - partition (T19)
      - func, ``test=workload``
      - 19.47
      - 9.76, the 8 SRAMs
      - 2.23
      - 1.05
-   * - partition (T17)
+   * - partition (T19)
      - shift, ``test=shift``
      - 5.02
      - 1.04, the 8 SRAMs
      - 0.55
      - 1.05
-   * - top (T17)
+   * - top (T19)
      - func, ``test=workload``
-     - 175.31
+     - 175.56
      - 155.75, the 8 partitions at 19.47 each
-     - 4.36
+     - 4.63
      - 0.05
-   * - top (T17)
+   * - top (T19)
      - shift, ``test=shift``
-     - 50.88
+     - 51.11
      - 40.16, the 8 partitions at 5.02 each
-     - 1.01
+     - 1.06
      - 0.04
 
 The top's totals count every partition at the power of the partition's run
@@ -705,7 +708,7 @@ Because the SRAMs sit in the partitions, their power is checked on the
 partition's run by ``make check-sram-power-part``, against 2.5 mW an access
 within 5%. The workload uses one SRAM a bank.
 
-.. list-table:: SRAM power in the partition's func run (run T17)
+.. list-table:: SRAM power in the partition's func run (run T19)
    :header-rows: 1
 
    * - Instance
@@ -740,7 +743,7 @@ Ten chains run through the block. Chain ``2g+k`` enters at ``scan_in[2g+k]``,
 passes chain ``k`` of the west and then the east partition of group ``g``, and
 leaves at ``scan_out[2g+k]``. Chains 8 and 9 are the top's own, in group 0.
 
-.. list-table:: Chain map (final netlists, run T17)
+.. list-table:: Chain map (final netlists, run T19)
    :header-rows: 1
 
    * - Chain
@@ -788,7 +791,7 @@ top's chains, can change in a later layout.
 Verilator bench, with each chain driven one budget after its group edge and
 strobed one budget before the next, all four groups staggered as on the
 tester. It fills each chain with zeros, marks its length with a single one,
-and then checks that each bit comes out as sent. All chains passed (run T17)::
+and then checks that each bit comes out as sent. All chains passed (run T19)::
 
    chain 6: 2172 flops (netlist 2172), non-inverting (netlist non-inverting), 11257 of 11257 bits out as sent: pass
    chain 7: 2172 flops (netlist 2172), non-inverting (netlist non-inverting), 11257 of 11257 bits out as sent: pass
@@ -797,7 +800,7 @@ and then checks that each bit comes out as sent. All chains passed (run T17)::
    bench: pass
 
 ``make scan-sim-part`` passes the partition's two chains of 1,086 the same
-way (run T17).
+way (run T19).
 
 Resets
 ------
@@ -827,22 +830,20 @@ What rests on estimates
 Not signed off
 --------------
 
-Both top configurations end in FAIL in run T17. The one open sign-off item
-is DRC rule M4.W.3, a row of ``signoff/pending`` that marks it as a fault
-of the command (``tool:``), which reports it as open. The runs also failed
-slack on the func setup rows that run T16 had left in ``signoff/pending``,
-because nothing failed under them any more. Those rows were removed after
-the run, and every slack item passed. The release runs on T17's build, made
-with the pending list as it now stands, are in the README.
+Both top configurations end in SIGNOFF OPEN in run T19, with one open item,
+DRC rule M4.W.3. It stands in ``signoff/pending`` as a fault of the command
+(``tool:``), which reports it as open, and a release run, which sets no row
+aside, fails on it (see the README). Every other item and every one of the
+project's own scripts passes.
 
-.. list-table:: Open items of the top (run T17)
+.. list-table:: Open item of the top (run T19)
    :header-rows: 1
 
    * - Item
      - Configurations
      - Figure
      - Cause
-     - Stand-in or next step
+     - Stand-in
    * - DRC rule M4.W.3
      - ``atu_top``, ``atu_top-shift``
      - 3,770 markers, each inside the outline of one of the 64 SRAMs
@@ -852,24 +853,12 @@ with the pending list as it now stands, are in the README.
        partition's GDS, so at the top the via shapes stand alone.
        The partition's sign-off run passes on the same shapes.
      - ``make check-sram-pin-vias`` stands in. All 2,112 vias onto the 8
-       SRAMs of the partition lie on their M4 pins (pass, run T17).
-   * - Slew at the partitions' inputs
-     - both, not judged by any check
-     - 11 input buffers inside the partitions over 0.32 ns in flat timing,
-       worst 1,043.6 ps on ``ring_rst_n`` at ``gen_part[7]``
-     - The partition's Liberty model gives its inputs no maximum transition
-       and the top's SDC sets none, so neither the top's repair nor its
-       sign-off sees these nets' slew (see `Flat timing`_).
-     - A maximum transition on the partitions' input pins in the top's
-       constraints, then a new run. Until then the chip should treat
-       ``ring_rst_n`` as arriving at the partitions with about 1 ns of
-       slew.
-   * - Hand-off model, hold on ``ring_out_valid``
-     - the top's Liberty models
-     - see `Views handed over`_
-     - ``write_timing_model`` writes one arc an output, from its slowest
-       path.
-     - Use sign-off's figure for that output.
+       SRAMs of the partition lie on their M4 pins (pass, run T19).
+
+Two margins are thin. Flat timing reads +0.5 ps of shift hold at FF from
+``scan_in[4]`` into ``gen_part[2]``'s first chain flip-flop (see
+`Flat timing`_), and the top's worst slew is 0.316 ns against 0.32 ns at a
+cell of its own.
 
 Views handed over
 -----------------
@@ -877,12 +866,12 @@ Views handed over
 ``make handoff``, which runs at the end of ``make signoff``, copies the
 views into ``build/handoff/``, one folder a level, and lists them in
 ``manifest.txt`` with the size, MD5 and kind of each file, the run and the
-commit. The manifest of run T17 names commit ab4beb4 "with uncommitted
+commit. The manifest of run T19 names commit 929c3e6 "with uncommitted
 changes to runs/signoff.csv", because sign-off's ``--record`` rewrites that
 file in the checkout while the run goes on. Both GDS files hold the SRAMs as empty
 cells, because the kit ships no layout for the register file.
 
-.. list-table:: Views in ``build/handoff/`` (run T17)
+.. list-table:: Views in ``build/handoff/`` (run T19)
    :header-rows: 1
 
    * - View
@@ -923,15 +912,10 @@ two top sign-off runs read, and finds all 16 the same
 against its level's func SDC and compares its worst port slacks with
 sign-off's, once the budgets are counted from sign-off's reference register.
 The bound is 10 ps plus 10% of the clock's late arrival at that register.
-The partition's models pass at all three corners. The top's models pass
-everywhere except hold on the ``ring_clk`` outputs
-(``checks/timing_CORNER.txt``). Sign-off's worst hold there is
-``ring_out_valid``, on the path from the ring reset's register
-``ring_rst_n_q``, and the arc that ``write_timing_model`` builds into
-``ring_out_valid`` is far slower than that path, so the model's worst output
-is another one.
+The models of both levels pass at all three corners
+(``checks/timing_CORNER.txt``).
 
-.. list-table:: Top model against sign-off, hold on the ``ring_clk`` outputs (run T17)
+.. list-table:: Top model against sign-off, hold on the ``ring_clk`` outputs (run T19)
    :header-rows: 1
 
    * - Corner
@@ -940,25 +924,30 @@ is another one.
      - Difference (ps)
      - Bound (ps)
    * - SS
-     - +425.9, ``ring_out_data[31]``
-     - +248.9, ``ring_out_valid``
-     - +177.0
-     - 50.3
+     - +445.4, ``ring_out_data[0]``
+     - +429.1, ``ring_out_data[0]``
+     - +16.3
+     - 50.1
    * - TT
-     - +312.3, ``ring_out_data[31]``
-     - +178.1, ``ring_out_valid``
-     - +134.2
-     - 42.6
+     - +329.5, ``ring_out_data[0]``
+     - +316.0, ``ring_out_data[0]``
+     - +13.4
+     - 42.3
    * - FF
-     - +243.7, ``ring_out_data[31]``
-     - +137.6, ``ring_out_valid``
-     - +106.1
-     - 38.2
+     - +257.1, ``ring_out_data[0]``
+     - +245.8, ``ring_out_data[0]``
+     - +11.3
+     - 37.9
 
-The chip must therefore time the hold of ``ring_out_valid`` from sign-off's
-figures above, not from the top's Liberty models. On the ``clk`` inputs the
-top's model gives +24.1 ps of hold at FF against sign-off's +7.1 ps, within
-the bound.
+Up to run T17 this check failed on ``ring_out_valid``, which was then the
+AND of the last partition's ring output and the top's synchronized ring
+reset. Its hold path ran from the reset register and its setup path from
+the partition, and ``write_timing_model`` writes one delay for each output
+from its slowest path, so the model read 425.9 ps of hold at SS where
+sign-off read 248.9 ps. The reset mask now gates the last partition's ring
+input instead, and every ring output comes from one register. On the
+``clk`` inputs the top's model gives +30.9 ps of hold at FF against
+sign-off's +14.6 ps, within the bound.
 
 Partition count
 ---------------

@@ -274,3 +274,13 @@ run P5), so their netlists were not equal to the RTL.
      - 
      - 
      - :doc:`top_closure`
+   * - T19
+     - both
+     - clean checkout 929c3e6, ``make signoff`` with T18's fixes and the delay chains' endpoint query fixed: partition identical to T17, SIGNOFF PASS in both configurations and with ``--release``; top SIGNOFF OPEN in both configurations on DRC M4.W.3 (the ``tool:`` row) alone, every own script passing, flat timing's slew, capacitance and fanout included, and the hand-off's checks
+     - partition +21.3; top +27.3 (sign-off, func SS)
+     - 0
+     - partition +2.1; top func +5.4 (FF), shift +5.4 (FF)
+     - 0
+     - partition clean; top router 0, route repair 0, 0 after the ECO; sign-off DRC: 3,770 M4.W.3 (tool)
+     - partition 2,143; top 4,920 (hold buffers 5.71%)
+     - :doc:`top_closure`

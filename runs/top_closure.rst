@@ -622,3 +622,179 @@ figures.
 Every item of both top configurations passes a release run on T17's build
 except the command's M4.W.3 markers, which a release does not set aside as
 a ``tool:`` row.
+
+Fixes after T17
+---------------
+
+**Slew at the partitions' inputs.** T17's flat electrical report listed 11
+input buffers inside the partitions over 0.32 ns. The top's sign-off never
+saw them, because the partition's Liberty model gives its pins no maximum
+transition. With ``set_max_transition 320 [current_design]`` in the top's
+SDCs, sta on T17's final database and sign-off parasitics finds the same 11
+nets at the partition pins (``gen_part[7]/ring_rst_n`` 1,047.2 ps, about as
+flat timing reads at the buffer behind it). On T17's clock-stage database
+the global step's electrical repair then found 254 slew violations instead
+of 253 and buffered ``ring_rst_n``. The tie-driven pins stayed over the
+limit (up to 474.4 ps on the placement estimate), since the resizer never
+buffers a tie cell's net, and synthesis had left one TIELOx1 for 28
+partition pins across the die and one TIEHIx1 for 12. ``repair_tie_fanout``
+in the placement step, tried on the same database, put a tie cell beside
+each of the 40 pins, and no slew violation was left at the global route
+estimate. Flat timing now fails on any slew, capacitance or fanout
+violation in its electrical report. It fails on T17's outputs (11 slew
+violations at func SS) and on a bad case whose clock net brings 2.5 ns of
+slew into the partitions.
+
+**Ring output model.** The hand-off's model check failed because
+``ring_out_valid`` was the AND of the last partition's output and the top's
+synchronized ring reset: the hold path ran from the reset register to the
+port, the setup path from the partition, and write_timing_model writes one
+clock-to-output table for each output. The mask now gates the last
+partition's ``ring_in_valid`` instead, so ``ring_out_valid`` is the output of
+one register, as every other ring output is. It turns low one ring cycle
+later than before, in the second cycle of the reset at the top, and the
+interface specification and the testbench's ring windows follow. Bench,
+coverage and mutants pass with the same three survivors at the top.
+
+T18: make signoff of 2b42d11, stopped in the global step
+--------------------------------------------------------
+
+Commit 2b42d11, cloned fresh, ``make signoff HANDOFF_RUN=T18
+TOP_THREADS=12 TOP_CPUS=3-14`` from 00:05. The partition passed sign-off in
+both configurations. The top's placement put one tie cell beside each of
+the 40 constant partition pins, and its placement differs from T17's from
+there on: setup +89.4 ps at placement (+104.8 ps in T17), and the clock
+stage's hold repair started from -64.3 ps on the scan inputs of the entry
+registers (-16.5 ps in T17) and took 2,027 buffers (1,070). The global step
+then stopped:
+
+::
+
+   Assertion '__n < this->size()' failed.
+    7# sta::Properties::getProperty(sta::PathEnd*, std::basic_string_view<char, ...>)
+
+The delay chains at the partitions' inputs asked each endpoint for its
+setup slack while still walking the list of hold paths, and the setup query
+invalidated that list. T17 had run the same code without a fault. The
+procedure now reads every endpoint off the paths first and asks for setup
+slack afterwards. On T18's clock-stage database the global step then ran
+through: 750 buffers on 323 partition pins, none left under 0 ps.
+
+The top's placement now repeats. T18's floorplan and placement were made
+again from a second clean checkout of 2b42d11 with the same 12 threads and
+the same partition views, on three cores instead of twelve, and its
+floorplan DEF, placed DEF and placed netlist are byte for byte those of T18.
+
+The partition does not always repeat. T18's partition differs from T15's,
+T16's, T17's and T19's, which are identical to each other. The two
+placement logs first differ after ``optimize_mirroring``, which mirrored
+6,821 cells in both runs but ended at 72,794.2 um of wire length in T18 and
+72,793.8 um in the others. From there T18's partition has another
+placement and tree, its abstract another obstruction edge (0.373 against
+0.245 um) and its Liberty model other pin capacitances, so T18's top was
+placed against other views. The cause inside ``optimize_mirroring`` was not
+looked into, and the step was left in the flow.
+
+T19: make signoff from a clean checkout with the slew and ring fixes
+--------------------------------------------------------------------
+
+Commit 929c3e6, cloned fresh with an empty build folder, and ``make signoff
+HANDOFF_RUN=T19 TOP_THREADS=12 TOP_CPUS=3-14``, from 00:56. The partition
+came out identical to T17's and passed sign-off in both configurations,
+and again with ``--release``. Both top configurations end in SIGNOFF OPEN
+with one open item, DRC M4.W.3, the ``tool:`` row of ``signoff/pending``:
+
+::
+
+   OPEN  drc          3 of 4 items passed, 1789 s
+   SIGNOFF OPEN atu_top (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Top stages of run T19
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - placement
+     - 40 tie cells, one a constant partition pin; setup +89.3 ps, hold
+       +40.3 ps (estimate)
+   * - clock
+     - 1,199 hold buffers, from -64.3 ps on scan inputs of the port
+       registers; setup +55.9 ps, hold +10.0 ps (estimate)
+   * - shift step
+     - delay chains of 1,476 buffers on 604 endpoints (346 on 124 in T17),
+       from -355.7 ps to +1.4 ps
+   * - global step
+     - electrical repair 343 buffers in 218 nets; no setup path under
+       30 ps; 133 hold buffers; delay chains of 370 buffers on 190 partition
+       input pins; at the global route setup +55.7 ps, hold +0.7 ps
+   * - detailed route
+     - 0 violations
+   * - route repair
+     - nothing to repair
+   * - timing ECO, func
+     - setup +27.5 ps and hold +3.6 ps on the extracted parasitics, 1 hold
+       buffer, 2 nets routed again, 0 violations
+   * - timing ECO, shift
+     - hold +5.4 ps, nothing to repair
+   * - final
+     - setup +27.3 ps, hold +22.4 ps (SS, the flow's own extraction)
+
+Detailed routing took 28.2 ps from the worst setup path against the global
+route's estimate (+55.7 to +27.5 ps). The worst path at sign-off runs from
+``lsu_req_valid`` through the entry registers' load enable into
+``u_req.entry_cmp_q[52]``.
+
+.. list-table:: Top sign-off by class, runs T17 and T19
+   :header-rows: 1
+
+   * - Class
+     - T17
+     - T19
+   * - Func setup (SS)
+     - +42.6 ps
+     - +27.3 ps
+   * - Func hold (worst of SS, TT, FF)
+     - +6.9 ps (FF)
+     - +5.4 ps (FF)
+   * - Shift hold (worst of SS, TT, FF)
+     - +6.9 ps (FF)
+     - +5.4 ps (FF)
+   * - Slew over 0.32 ns, the partitions' pins judged
+     - 11 pins, not judged (worst 1,047.2 ps at ``gen_part[7]/ring_rst_n``)
+     - none (worst 0.316 ns)
+   * - DRC
+     - M4.W.3 3,770 (tool)
+     - M4.W.3 3,770 (tool)
+   * - Top IR, func and shift
+     - 1.50% and 0.43%
+     - 1.50% and 0.44%
+   * - Hold buffers, top
+     - 3.93% (2,373)
+     - 5.71% (3,623)
+   * - Flat timing, func hold at FF
+     - +6.9 ps
+     - +5.4 ps
+   * - Flat timing, shift hold at FF
+     - +1.8 ps
+     - +0.5 ps
+   * - Flat timing, slew, capacitance and fanout
+     - 11 slew violations, not judged
+     - none
+   * - Hand-off model check, ``ring_clk`` output hold at SS
+     - fail (425.9 against 248.9 ps, bound 50.3 ps)
+     - pass (445.4 against 429.1 ps on ``ring_out_data[0]``, bound 50.1 ps)
+
+The shift step's delay chains grew fourfold. 404 of the 604 endpoints are
+the scan inputs of the top's port registers (``req_data``, ``req_cmp``,
+``req_addr``), and the clock stage's func hold repair had also started from
+-64.3 ps on such pins (-16.5 ps in T17), so the chain links between port
+registers now cross larger clock skew. The cause in the tree or the
+stitching order was not analysed. The hold buffers stay under the 8% limit.
+
+Every own script run by ``make signoff`` passes on T19's outputs: the
+floorplan and cell checks (top hold buffers 5.71%, SLVT 0.40%), SRAM power
+and pin vias, the four-state runs on the RTL and the final netlists, scan
+shift through all ten chains with the four staggered clocks, flat timing in
+both modes at SS and FF with no slew, capacitance or fanout violation, the
+hand-off's views and model checks at SS, TT and FF, and every bad case. The
+run took 2 h 4 min.
