@@ -348,22 +348,33 @@ on its final netlist had not finished when the freeze was declared; a miss
 there that needs RTL is a reason from a report, as any RTL change after the
 freeze needs a reason from a report, a review or a failing test.
 
+One RTL change has been made since, at commit d46099f, for a failing test.
+The hand-off's check of the top's Liberty model failed on ``ring_out_valid``
+hold in run T17, because that output was the AND of the last partition's
+ring output and the top's synchronized ring reset, a short and a long path
+that the model writes as one delay. The mask now gates the last partition's
+ring input, so ``ring_out_valid`` comes straight from a register and turns
+low one ring cycle later in a ring reset (doc/interface.rst, Resets in
+operation). The bench, coverage and mutants were run again on it.
+
 Releases
 --------
 
-Release 1.2 is run T17, a clean ``make signoff`` of commit ab4beb4, with
+Release 1.3 is run T19, a clean ``make signoff`` of commit 929c3e6, with
 its records in the commit that carries this section. Its views are built by
 ``make handoff`` into ``build/handoff/`` with a manifest, and
 doc/integration.rst gives its results. The partition passes sign-off in both
 configurations, also with ``signoff run --release``. The top is not signed
-off. It passes every timing, electrical, IR and power item in both
-configurations, and flat timing passes in both modes, but DRC keeps the
-command's M4.W.3 markers at the SRAM pins, which a release run does not set
-aside. The hand-off's check of the top's Liberty model misses its bound on
-the ring output hold, and flat timing's electrical report, which no check
-judges, shows ``ring_rst_n`` reaching the partitions at up to 1.04 ns of
-slew. The README lists the release runs' verdicts, and ``signoff/pending``
-the open items.
+off. Both its configurations end with the command's M4.W.3 DRC markers at
+the SRAM pins as their one open item, a ``tool:`` row of
+``signoff/pending``, which a release run does not set aside. Every other
+item passes, and so do the project's own scripts, flat timing and the
+hand-off's checks included. The README lists the release runs' verdicts,
+and ``signoff/pending`` the open item.
+
+Release 1.2 was run T17 of commit ab4beb4. Its top failed the hand-off's
+model check on the ring output hold, and flat timing showed the partitions'
+input slew that no check then judged, both closed in T19.
 
 Release 1.1 was run T16 of commit 8001688. Its top failed on func setup at
 SS (-3.0 ps), closed in T17.

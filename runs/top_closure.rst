@@ -798,3 +798,34 @@ shift through all ten chains with the four staggered clocks, flat timing in
 both modes at SS and FF with no slew, capacitance or fanout violation, the
 hand-off's views and model checks at SS, TT and FF, and every bad case. The
 run took 2 h 4 min.
+
+Release runs on T19's build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --release`` ran once on each partition configuration from
+T19's own checkout of 929c3e6, after the run had recorded its figures, and
+on each top configuration from a checkout of cfa862a, which carries T19's
+recorded figures and the pending list that the run used.
+
+.. list-table:: Release runs on T19's build
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Failing items
+   * - ``atu_part``
+     - SIGNOFF PASS, 29 passed
+     - none
+   * - ``atu_part-shift``
+     - SIGNOFF PASS, 29 passed
+     - none
+   * - ``atu_top``
+     - SIGNOFF FAIL, 29 passed
+     - drc only (M4.W.3, 3,770 markers on 196 of 980 windows)
+   * - ``atu_top-shift``
+     - SIGNOFF FAIL, 29 passed
+     - drc only (M4.W.3, 3,770 markers)
+
+As with T17's build, every item of both top configurations passes a release
+run except the command's M4.W.3 markers, which a release does not set aside
+as a ``tool:`` row.

@@ -10,36 +10,32 @@ hardened partitions, and a top with the request stage, both crossbars and a
 register ring. It is built in ASAP7 for 900 MHz at SS (0.63 V, 100 C) with
 staggered-clock scan.
 
-![atu_top, final layout of run T17](runs/atu_top_final_t17.png)
+![atu_top, final layout of run T19](runs/atu_top_final_t19.png)
 
-The top as laid out in run T17, without its routing: the eight partitions in
+The top as laid out in run T19, without its routing: the eight partitions in
 two columns with their SRAMs (the east column mirrored to face the spine),
 the 64 um spine with the top's cells and the port register fences beside
 each partition, the lane and response pins on the south edge, the ring pins
 on the west edge, and the four M6 bands left to the L1 fill bus.
 
-**Status: not signed off; RTL frozen.** Run T17, a clean `make signoff` of
-commit ab4beb4, gives SIGNOFF PASS for `atu_part` and `atu_part-shift`, and
-again with `--release`. At the top every timing, electrical, IR, power,
-LVS, routing and bench item passes in both configurations: func setup
-+42.6 ps at SS, func and shift hold +6.9 ps at FF, worst slew 0.293 ns, and
-IR with the partitions at their func power 1.50% against 1.6%. DRC is open
-only on the command's M4.W.3 row at the SRAM pins. T17's own top runs also
-failed slack, on the two func setup rows that T16 had left in
-`signoff/pending`, because nothing failed under them any more. The rows
-were then removed, and the release runs on T17's build were made with the
-pending list as it now stands (see Releases). Of the project's own scripts
-run by it, every one passes, flat timing of the whole hierarchy in both
-modes included, except the hand-off's model timing check, which fails on
-the top's ring output hold. Flat timing's electrical report, which no
-check judges, shows `ring_rst_n` reaching the partitions' input buffers at
-up to 1.04 ns of slew. The open items are listed below and in
-`signoff/pending`. The RTL is frozen (doc/plan.rst, RTL freeze), declared
-at commit 009331b with the RTL as last changed at aea89fc.
+**Status: not signed off; RTL frozen.** Run T19, a clean `make signoff` of
+commit 929c3e6, gives SIGNOFF PASS for `atu_part` and `atu_part-shift`, and
+again with `--release`. Both top configurations end in SIGNOFF OPEN with
+one open item, the command's M4.W.3 DRC row at the SRAM pins, which
+`signoff/pending` lists as a fault of the command (`tool:`). Every other
+top item passes in both configurations: func setup +27.3 ps at SS, func
+and shift hold +5.4 ps at FF, worst slew 0.316 ns, and IR with the
+partitions at their func power 1.50% against 1.6%. Every one of the
+project's own scripts run by it passes, flat timing of the whole hierarchy
+in both modes (now with its slew, capacitance and fanout limits) and the
+hand-off's checks included. A release run allows no open row, so the top's
+release runs fail on that DRC item alone (see Releases). The RTL is frozen
+(doc/plan.rst, RTL freeze), declared at commit 009331b; its one change since,
+at d46099f, moved the ring reset mask for the hand-off's timing model.
 
 ## Targets and results
 
-Measured in run T17 (commit ab4beb4) unless the row says otherwise.
+Measured in run T19 (commit 929c3e6) unless the row says otherwise.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
@@ -53,15 +49,15 @@ Measured in run T17 (commit ab4beb4) unless the row says otherwise.
 | Partition static IR drop | 0.8% (share of the 3% at 1.25x load) | 0.64% in func, 0.21% in shift | `signoff` ir |
 | Partition power, func and shift | | 19.47 mW (FP32 workload), 5.02 mW (shift) | `signoff` power |
 | SRAM power | within 5% of 2.5 mW an access | 4.36 mW at 1.80 accesses a cycle, 3.1% under (partition func run) | `make check-sram-power-part` |
-| SLVT share | at most 32% of cells | 0% in the partition; 0.42% in the top (143 of 34,317 cells) | `make check-cells-part check-cells-top` |
-| Hold buffers | under 8% of cell area, both modes | partition 3.29% (752 buffers); top 3.93% over both modes (2,373 buffers, the delay chains at the partitions' inputs included) | `make check-cells-part check-cells-top` |
-| Top setup and hold, SS, TT and FF, both modes | met | setup +42.6 ps (func SS); func hold +17.8 ps at SS, +13.2 ps at TT, +6.9 ps at FF; shift hold +6.9 ps (FF) | `signoff` slack, timed with the partition's Liberty views |
-| Flat timing of the hierarchy, SS and FF, both modes | met | func setup +21.3 ps (SS, inside a partition), func hold +17.8 ps at SS and +6.9 ps at FF; shift hold +26.9 ps at SS and +1.8 ps at FF, with scan flops' D pins false once their SE is seen held at 1. Its electrical report, which the script writes and does not judge, has 11 partition input buffers over 0.32 ns (see Open items) | `make flat-timing` (stitched SPEF, port budgets from the top's sign-off reference registers) |
-| Slew, capacitance, fanout | within Liberty's and the SDC's limits | met at both levels; top worst slew 0.293 ns at SS, worst capacitance 15.8 fF at FF | `signoff` electrical |
-| Skew at port registers | `signoff` clocks bounds (55.6 ps on clk) | partition: clk 10.2 ps over 245 port registers (mean insertion 274 ps at SS), ring 1.4 ps, scan 119 ps; top: clk 23.3 ps over 1,972 (mean insertion 518 ps at SS), ring 1.8 ps, scan_clk_g0 163 ps | `signoff` clocks |
+| SLVT share | at most 32% of cells | 0% in the partition; 0.40% in the top (143 of 35,526 cells) | `make check-cells-part check-cells-top` |
+| Hold buffers | under 8% of cell area, both modes | partition 3.29% (752 buffers); top 5.71% over both modes (3,623 buffers, the delay chains at the partitions' inputs included) | `make check-cells-part check-cells-top` |
+| Top setup and hold, SS, TT and FF, both modes | met | setup +27.3 ps (func SS); hold +22.4 ps at SS, +12.5 ps at TT, +5.4 ps at FF in both modes | `signoff` slack, timed with the partition's Liberty views |
+| Flat timing of the hierarchy, SS and FF, both modes | met | func setup +21.3 ps (SS, inside a partition), func hold +22.4 ps at SS and +5.4 ps at FF; shift hold +21.5 ps at SS and +0.5 ps at FF, with scan flops' D pins false once their SE is seen held at 1; no slew, capacitance or fanout violation at either corner | `make flat-timing` (stitched SPEF, port budgets from the top's sign-off reference registers) |
+| Slew, capacitance, fanout | within Liberty's and the SDC's limits | met at both levels, the partitions' input pins now included at the top; top worst slew 0.316 ns at SS, worst capacitance 4.4 fF at FF | `signoff` electrical |
+| Skew at port registers | `signoff` clocks bounds (55.6 ps on clk) | partition: clk 10.2 ps over 245 port registers (mean insertion 274 ps at SS), ring 1.4 ps, scan 119 ps; top: clk 30.4 ps over 1,972 (mean insertion 521 ps at SS), ring 2.0 ps, scan_clk_g0 174 ps | `signoff` clocks |
 | Channels between partitions | at most 10 um | 5.0 um | `make check-top-floorplan` |
-| Top static IR drop | 1.6% | func 1.50% (VSS, 10.5 mV; VDD 1.19%), shift 0.43%, with each partition at its own run's power (19.47 and 5.02 mW) | `signoff` ir |
-| Top power, func and shift | | 175.3 mW and 50.9 mW, of which the partitions 155.8 and 40.2 mW | `signoff` power |
+| Top static IR drop | 1.6% | func 1.50% (VSS, 10.5 mV; VDD 1.19%), shift 0.44%, with each partition at its own run's power (19.47 and 5.02 mW) | `signoff` ir |
+| Top power, func and shift | | 175.6 mW and 51.1 mW, of which the partitions 155.8 and 40.2 mW | `signoff` power |
 | DRC and LVS | clean | partition clean; top LVS and routing clean; top DRC open only on M4.W.3 (3,770 markers, all on the grid's vias onto the SRAM pins, a fault of the command; `make check-sram-pin-vias` stands in and passes (all 2,112 vias lie on SRAM pins)) | `signoff` drc, lvs, routing |
 | Scan shift through every chain | every chain flushes | partition 2 x 1,086 flops; final top with the final partition, four staggered groups: 8 x 2,172, 2,290 and 2,289, every bit out as sent | `make scan-sim-part scan-sim-top` |
 | Four-state run after reset | no control output unknown | passes on the RTL and on the final top with the final partition netlist (no X on a control output, 180 responses, 81 ring reads) | `make xprop-rtl xprop-netlist` |
@@ -72,13 +68,13 @@ since its timing view is typical only, and so is SRAM power.
 
 ## Releases
 
-Release 1.2 is run T17 of commit ab4beb4, with its records in the commit
-that carries this section. The commits after ab4beb4 change documents,
-records, the pending list, pictures and IR maps only. The design is not
-signed off. `signoff run --release` was run once on each configuration from
-T17's build, the partition's from the run's own checkout of ab4beb4 and the
-top's from one of d81f103, which carries the pending list without T16's
-setup rows and T17's recorded figures:
+Release 1.3 is run T19 of commit 929c3e6, with its records in the commit
+that carries this section. The commits after 929c3e6 change documents,
+records, the pending list's run names, pictures and IR maps only. The
+design is not signed off. `signoff run --release` was run once on each
+configuration from T19's build, the partition's from the run's own
+checkout and the top's from one of cfa862a, which carries T19's recorded
+figures:
 
 | Configuration | Verdict | Failing items |
 |---|---|---|
@@ -87,10 +83,12 @@ setup rows and T17's recorded figures:
 | `atu_top` | SIGNOFF FAIL (29 passed) | drc only (M4.W.3, 3,770 markers: a release allows no open row, so the command's fault counts) |
 | `atu_top-shift` | SIGNOFF FAIL (29 passed) | drc only (M4.W.3, 3,770 markers) |
 
-A first pair of top release runs, from a checkout of 1da9695, also failed
-the record item, since that checkout's `runs/signoff.csv` still held T16's
-setup slack (-3.0 ps against T17's +42.6 ps). It is kept in the closure
-record.
+Release 1.2 was run T17 of commit ab4beb4. Its release runs gave SIGNOFF
+PASS for both partition configurations and failed both top configurations
+on drc (M4.W.3) only. Its hand-off failed the top model's timing check on
+`ring_out_valid` hold, and flat timing's electrical report, which no check
+judged then, showed `ring_rst_n` reaching the partitions at up to 1.04 ns
+of slew. Both are closed in T19.
 
 Release 1.1 was run T16 of commit 8001688. Its release runs gave SIGNOFF
 PASS for both partition configurations and SIGNOFF FAIL for both top
@@ -102,7 +100,7 @@ SIGNOFF PASS for both partition configurations and SIGNOFF FAIL for
 first, while four top sign-off runs shared the machine, and the session
 ended during the second.
 
-The hand-off views are built by `make handoff` from T17's build (see below
+The hand-off views are built by `make handoff` from T19's build (see below
 and doc/integration.rst). What stays open is listed under Open items.
 
 ## Layout of the repository
@@ -145,7 +143,7 @@ checks: floorplan and cell targets, SRAM power, the grid vias on the SRAM
 pins, scan shift simulation through every chain, the four-state run on the
 final netlists and flat timing of the whole hierarchy at SS and FF in both
 modes. It ends with `make handoff` and its bad cases (`make test-handoff`).
-It takes about two and a half hours (run T17, with `TOP_THREADS=12 TOP_CPUS=3-14`: 2 h 25 min).
+It takes about two hours (run T19, with `TOP_THREADS=12 TOP_CPUS=3-14`: 2 h 4 min).
 Give it `HANDOFF_RUN=NAME` to name the run in the hand-off manifest.
 
 `make handoff` copies and writes the views for chip integration into
@@ -169,45 +167,28 @@ outputs go to `build/`.
 ## Open items
 
 `signoff/pending` lists every check that still fails, with its figure and
-cause. In run T17:
+cause. In run T19:
 
 - The top's DRC finds M4.W.3 at the grid's vias onto the SRAMs' 96 nm M4
   supply pins. The partition's own sign-off run draws its black-box SRAMs as
   their pins and passes on the same shapes, but the top's run does not draw
   the SRAMs nested in the partition, so the via shapes stand alone there. This
   is listed as a fault of the command (3,770 markers in runs T8, T12, T14,
-  T15, T16 and T17 with signoff 1.6d), and `make check-sram-pin-vias` (every
-  one of the 2,112 vias lies on an SRAM pin) stands in for it.
-- T17's own top sign-off runs failed slack on the func setup rows that T16
-  had left in `signoff/pending`, because nothing failed under them any more.
-  Every slack item passed, and the rows were removed after the run. No
-  `make signoff` has yet run with the pending list as it now stands. The
-  release runs of T17's build did, and their verdicts are under Releases.
-- Slew at the partitions' inputs is judged by no check. Flat timing's
-  electrical report lists 11 input buffers inside the partitions over
-  0.32 ns at SS: six on `ring_rst_n`, which one top register drives to every
-  partition (worst 1,043.6 ps at `gen_part[7]`), and five on inputs that the
-  top ties to a constant (`req_oor`, `part_id`, up to 418.2 ps). The
-  partition's Liberty model gives its input pins no maximum transition and
-  the top's SDC sets none, so the top's repair and sign-off never see these
-  nets. T16's report held the same pins. The fix, a maximum transition on
-  the partitions' input pins in the top's constraints, has not been made or
-  run, and the flat script does not yet fail on its electrical report.
-- The top's Liberty model in the hand-off misses its check's bound on
-  `ring_out_valid` hold, because write_timing_model gives each output one
-  clock-to-output delay from its slowest path while the hold path is a short
-  one. The views check passes: the partition's LEF, Liberty models and GDS
-  in `build/handoff/` are those that the top's sign-off read.
-- The top's placement should now repeat at a fixed thread count, since the
-  floorplan adds the port register fences' members by instance name (T15
-  and T16 of one commit placed the top differently). No second run of
-  ab4beb4 has been made to show it.
+  T15, T16, T17 and T19 with signoff 1.6d), and `make check-sram-pin-vias`
+  (every one of the 2,112 vias lies on an SRAM pin) stands in for it.
+- The top's hold buffers rose from 3.93% of its cell area in T17 to 5.71%
+  in T19 (3,623 buffers, against 8%). Most of the rise is in the shift
+  step's delay chains on the scan inputs of the top's port registers (1,476
+  buffers on 604 pins, 346 on 124 in T17). The cause was not analysed.
+- The partition's placement does not always repeat: T18's differs from
+  T15's, T16's, T17's and T19's, which are identical, from the flow's
+  `optimize_mirroring` step on. The top's placement repeats for the same
+  partition views (T18 and a second run of its commit).
 - The lane request ports' setup is the top's critical timing: the load
   enable of over 500 entry registers fans out from `lsu_req_valid` through
   four buffer levels (runs T11, T12), and the same-word compare logic shares
-  the ports' input buffers. T17 meets it with +42.6 ps at SS, after the
-  global step's setup margin and the hold repairs' setup floor, so no RTL
-  change was made.
+  the ports' input buffers. T19 meets it with +27.3 ps at SS (+42.6 ps in
+  T17), so no RTL change was made.
 - The top layout scripts build 8 partitions only: the top floorplan stops
   at any other count. The directed bench run passes at 6 and 7 partitions
   (`scripts/sim_sizes.sh`).
