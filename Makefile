@@ -142,9 +142,11 @@ $(PART_FINAL)/$(PART).gds: $(PART_FINAL)/$(PART).odb scripts/write_gds.py
 # Liberty models for the top, one corner a session
 PART_LIBS := $(foreach corner,SS TT FF,$(PART_FINAL)/$(PART)_$(corner).lib)
 
-$(PART_FINAL)/$(PART)_%.lib: $(PART_FINAL)/$(PART).odb flow/atu_part/views.tcl constraints/atu_part.func.sdc
+$(PART_FINAL)/$(PART)_%.lib: $(PART_FINAL)/$(PART).odb flow/atu_part/views.tcl constraints/atu_part.func.sdc \
+  flow/atu_part/order_arcs.py
 	CORNER=$* $(OPENROAD) flow/atu_part/views.tcl > $(PART_FINAL)/views_$*.log 2>&1 \
 	  || { tail -20 $(PART_FINAL)/views_$*.log; exit 1; }
+	$(PYTHON) flow/atu_part/order_arcs.py $@
 
 final-part: $(PART_FINAL)/$(PART).gds $(PART_LIBS)
 

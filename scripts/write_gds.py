@@ -42,6 +42,9 @@ for cell in result.each_cell():
     if cell.name != top and cell.parent_cells() == 0:
         print(f"error: orphan cell {cell.name}")
         errors += 1
-result.write(out)
+# no time stamps, so that a repeated build gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(out, save_options)
 print(f"wrote {out}, {errors} errors")
 sys.exit(1 if errors else 0)

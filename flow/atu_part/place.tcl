@@ -200,7 +200,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 repair_timing -setup -setup_margin 10 -max_passes 20 -skip_vt_swap
 detailed_placement
-optimize_mirroring
+flow_mirror_cells
 check_placement -verbose
 global_connect
 

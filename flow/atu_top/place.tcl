@@ -64,7 +64,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 repair_timing -setup -setup_margin 10 -max_passes 20
 detailed_placement -max_displacement $displacement
-optimize_mirroring
+flow_mirror_cells
 check_placement -verbose
 
 estimate_parasitics -placement
