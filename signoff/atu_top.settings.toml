@@ -104,4 +104,4 @@ reason = "chain inputs wired straight to the partitions' chains; a partition's f
 scheme = "other"
 from = ["stage_data"]
 to = ["scan_out"]
-reason = "last register of the top's ring-clock chain to its scan_out port; the chain is stitched by placement, so which ring stage register ends it changes from run to run (stage_data[9] in T8, stage_data[2] in T12); the port carries data only with scan_en high, and the functional constraints take scan_out out of timing"
+reason = "last register of the top's ring-clock chain to its scan_out port; the chain is stitched by clock arrival and placement, so which ring stage register ends it can change from run to run (stage_data[9] in T8, stage_data[2] in T12); the port carries data only with scan_en high, and the functional constraints take scan_out out of timing"

@@ -1,11 +1,49 @@
-# atu_top clock tree: core and ring trees, then port budgets against the built tree
+# atu_top clock tree, one step a session: the trees, the port register
+# balance and the top's chains stitched again, at the slow corner alone
+# (tree); port budgets against the built tree and repair at both corners
+# (repair). Clock arrivals are read with one corner loaded, since with two
+# the timer gives the slow late and the fast early arrival.
 source [file dirname [info script]]/setup.tcl
+source $flow_dir/scan.tcl
+
+set step $::env(CLOCK_STEP)
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* ICG* SDFL* DFFASRHQN*}
+
+if {$step eq "repair"} {
+  flow_load clock_tree
+  set_dont_use $dont_use
+  set ::clock_tree_built 1
+  flow_read_sdc $func_sdc
+  set_propagated_clock [all_clocks]
+  top_parasitics
+  set_routing_layers -signal $min_layer-$max_layer
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+
+  # The hold repair's setup margin keeps hold buffers off nets that setup
+  # paths share (see route.tcl, global step).
+  repair_timing -setup -setup_margin 30
+  repair_timing -hold -hold_margin 10 -setup_margin 80
+  detailed_placement
+  check_placement -verbose
+
+  flow_report $build_dir/clock clock_skew {report_clock_skew}
+  top_report $build_dir/clock timing_summary {
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+  }
+  flow_save clock
+  write_def $build_dir/clock/$design.def
+  exit
+}
 
 flow_load place
+set_dont_use $dont_use
 flow_read_sdc $func_sdc
 top_parasitics
 set_routing_layers -signal $min_layer-$max_layer
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* ICG* SDFL* DFFASRHQN*}
+set port_registers [top_port_registers]
 
 # The platform's clock wire estimate (51 ohm/um) is far above M5's.
 set_wire_rc -clock -layer M5
@@ -14,8 +52,16 @@ set_wire_rc -clock -layer M5
 # The partitions' clk pins join the core tree as sinks; the tree builder
 # balances them against the top's own flops from the south-edge root,
 # taking each partition's own insertion delay from its timing model.
+# Sink clustering is left off. Two thirds of the top's flops sit in the
+# south 120 um of the spine, and the clusters were matched to branch points
+# by capacity: leaves beside the level 2 and 3 partitions hung from level 5
+# buffers in the south band, 90 um away on average and up to 140 um, and
+# their flops were clocked 90 ps after the south's (582 against 490 ps at
+# SS, run T21 on T19's placement). That skew cost hold buffers on every
+# crossbar path into them. Without clustering the same placement spreads
+# 485 to 511 ps over the height of the spine.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -apply_ndr none
+  -apply_ndr none
 repair_clock_nets
 detailed_placement
 
@@ -69,18 +115,29 @@ set ::clock_tree_built 1
 flow_read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-# The hold repair's setup margin keeps hold buffers off nets that setup
-# paths share (see route.tcl, global step).
-repair_timing -setup -setup_margin 30
-repair_timing -hold -hold_margin 10 -setup_margin 80
-detailed_placement
-check_placement -verbose
 
-flow_report $build_dir/clock clock_skew {report_clock_skew}
-top_report $build_dir/clock timing_summary {
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
+# port registers
+# The sign-off holds them within 55.6 ps of their mean at every corner; the
+# balance aims at 15 ps here, which left 15 ps on both partition layouts in
+# run T21, for routing and extraction to add to (about 10 ps in T19).
+top_port_skew_report $build_dir/clock/tree_before $port_registers
+foreach round {1 2} {
+  if {[top_balance_port_registers $port_registers 15] == 0} {
+    break
+  }
+  estimate_parasitics -placement
 }
-flow_save clock
-write_def $build_dir/clock/$design.def
+top_port_skew_report $build_dir/clock $port_registers
+
+# chains 8 and 9 by clock arrival
+set arrivals {}
+foreach cell [get_cells *] {
+  if {[string match SDFH* [get_property $cell ref_name]]} {
+    set pin [get_pins -of_objects $cell -filter "name == CLK"]
+    set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    dict set arrivals [[[sta::sta_to_db_pin $pin] getInst] getName] $arrival
+  }
+}
+top_scan_restitch {scan_in[8] scan_out[8] scan_in[9] scan_out[9]} $arrivals
+
+flow_save clock_tree

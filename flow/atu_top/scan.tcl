@@ -141,3 +141,186 @@ proc top_scan_enable_tree {port} {
     incr level
   }
 }
+
+# Chains 8 and 9 stitched again once the tree is built
+# Stitched by placement alone, a link could join two flops whose clock
+# paths part near the root, and the timer's 5% derates on the parted
+# stretch (about 400 ps of tree) turned every such link into a hold miss in
+# both modes. The top's core flops are therefore chained in the order of a
+# walk down the built tree: the flops of one leaf follow each other, then
+# those of the leaf's siblings, so that each link shares all or most of its
+# clock path. At each branch the later subtree comes first, and within a
+# leaf the later flop, so that a link runs from a later clock into an
+# earlier one. The walk is cut into two chains of equal length, the ring
+# flops last on the first. Buffers that served only the old links are
+# removed.
+proc top_scan_restitch {chains arrivals} {
+  set block [ord::get_db_block]
+  set walks {}
+  set members {}
+  foreach {scan_in scan_out} $chains {
+    set walk [top_scan_chain_walk $scan_in $scan_out]
+    lappend walks $walk
+    lappend members {*}[lindex $walk 2]
+  }
+  foreach inst $members {
+    [$inst findITerm SI] disconnect
+  }
+  top_remove_dangling_buffers
+
+  set core [top_clock_tree_order [$block findNet clk_core] $arrivals]
+  set ring [top_clock_tree_order [$block findNet clk_ring] $arrivals]
+  if {[llength $core] + [llength $ring] != [llength $members]} {
+    error "scan: the clock trees reach [expr {[llength $core] + [llength $ring]}] flops, the chains hold [llength $members]"
+  }
+  set first [expr {([llength $core] - [llength $ring]) / 2}]
+  set orders [list [concat [lrange $core 0 [expr {$first - 1}]] $ring] [lrange $core $first end]]
+
+  foreach {scan_in scan_out} $chains walk $walks ordered $orders {
+    lassign $walk head tail
+    if {[string match *sync_meta_q* [[lindex $ordered end] getName]]} {
+      set ordered [linsert [lrange $ordered 0 end-1] end-1 [lindex $ordered end]]
+    }
+    # A chain with ring flops ends on a ring stage register, the one
+    # crossing into scan_out that the sign-off configuration names.
+    if {[llength $ring] && [lsearch -exact $ordered [lindex $ring 0]] >= 0
+        && ![string match stage_data* [[lindex $ordered end] getName]]} {
+      for {set position [expr {[llength $ordered] - 1}]} {$position >= 0} {incr position -1} {
+        if {[string match stage_data* [[lindex $ordered $position] getName]]} {
+          set ordered [concat [lreplace $ordered $position $position] [list [lindex $ordered $position]]]
+          break
+        }
+      }
+    }
+    set previous $head
+    foreach inst $ordered {
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    $tail disconnect
+    $tail connect $previous
+    puts "scan: chain $scan_in -> $scan_out stitched again, [llength $ordered] flops, ends at [[lindex $ordered end] getName]"
+  }
+}
+
+# The flops below a clock net in the order of a walk down its tree: at
+# each net the flops in order of falling clock arrival, then the subtrees
+# of its buffers in order of their latest arrival.
+proc top_clock_tree_order {net arrivals} {
+  set flops {}
+  set subtrees {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend flops [list $inst [dict get $arrivals [$inst getName]]]
+    } elseif {([string match BUF* $master] || [string match INV* $master])
+              && [[$inst findITerm Y] getNet] ne "NULL"} {
+      set order [top_clock_tree_order [[$inst findITerm Y] getNet] $arrivals]
+      if {[llength $order]} {
+        set latest [tcl::mathfunc::max {*}[lmap flop $order {dict get $arrivals [$flop getName]}]]
+        lappend subtrees [list $order $latest]
+      }
+    }
+  }
+  set result [lmap entry [lsort -real -decreasing -index 1 $flops] {lindex $entry 0}]
+  foreach entry [lsort -real -decreasing -index 1 $subtrees] {
+    lappend result {*}[lindex $entry 0]
+  }
+  return $result
+}
+
+# The chain from a scan_in port: the net that reaches the first SI through
+# the port's buffers, the pin that the last QN reaches (the scan_out port's
+# buffer input, or the port), and the flops in order.
+proc top_scan_chain_walk {scan_in scan_out} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $scan_in] getNet]
+  set head {}
+  set members {}
+  set limit 100000
+  while {[incr limit -1] > 0} {
+    set next [top_scan_next_si $net]
+    if {$next eq ""} {
+      break
+    }
+    lassign $next si_net inst
+    if {$head eq ""} {
+      set head $si_net
+    }
+    lappend members $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+  # the tail: scan_out's port, or the input of its driving buffers
+  set port [$block findBTerm $scan_out]
+  set tail $port
+  set out_net [$port getNet]
+  while {1} {
+    set driver {}
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set tail [[$driver getInst] findITerm A]
+    set out_net [$tail getNet]
+  }
+  if {$out_net ne [[[lindex $members end] findITerm QN] getNet]} {
+    error "scan chain $scan_in: the walk did not end at $scan_out"
+  }
+  return [list $head $tail $members]
+}
+
+# the next flop's SI on a net, directly or behind buffers: {net inst}
+proc top_scan_next_si {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      return [list $net [$iterm getInst]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
+      set found [top_scan_next_si [[[$iterm getInst] findITerm Y] getNet]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+# buffers left driving nothing, removed until none is
+proc top_remove_dangling_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {1} {
+    set found {}
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      # The tree builder's dummy loads have no output net and stay.
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL" && [llength [$out getITerms]] == 1 && [llength [$out getBTerms]] == 0} {
+        lappend found $inst
+      }
+    }
+    if {![llength $found]} {
+      break
+    }
+    foreach inst $found {
+      set out [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out
+      incr removed
+    }
+  }
+  puts "scan: $removed buffers of the old links removed"
+}

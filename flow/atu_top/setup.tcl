@@ -238,3 +238,158 @@ proc top_route_adjustments {} {
   set_global_routing_layer_adjustment M4-$::max_layer 0.1
   spine_band_adjustments
 }
+
+# Registers of clk on a path from or to a data port: the lane request entry
+# registers, the response registers and the accept report (1,972 in all).
+# The sign-off's port skew is taken over these.
+proc top_port_registers {} {
+  set inputs {}
+  set outputs {}
+  foreach port [get_ports *] {
+    if {[regexp {^(clk|ring_clk|scan_clk_g\d|scan_en|rst_n|ring_rst_n|scan_in.*|scan_out.*)$} [get_full_name $port]]} {
+      continue
+    }
+    if {[get_property $port direction] eq "input"} {
+      lappend inputs $port
+    } else {
+      lappend outputs $port
+    }
+  }
+  set registers {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port] && [get_name [get_property $path endpoint_clock]] eq "clk"} {
+      dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 8] {
+    set pin [get_property $path startpoint]
+    if {![get_property $pin is_port] && [get_name [get_property $path startpoint_clock]] eq "clk"} {
+      dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  return [lsort [dict keys $registers]]
+}
+
+# Clock arrival at each port register, the mean of the early and late
+# arrivals as the sign-off takes it, and the largest distance from the mean
+# over all of them (ps). Needs propagated clocks and parasitics.
+proc top_port_skew_report {dir registers} {
+  set arrivals {}
+  foreach register $registers {
+    set pin [get_pins $register/CLK]
+    lappend arrivals [list $register [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]]
+  }
+  set values [lmap entry $arrivals {lindex $entry 1}]
+  set mean [expr {[::tcl::mathop::+ {*}$values] / [llength $values]}]
+  set worst {}
+  set spread 0.0
+  set over 0
+  foreach entry $arrivals {
+    set distance [expr {abs([lindex $entry 1] - $mean)}]
+    if {$distance > $spread} {
+      set spread $distance
+      set worst [lindex $entry 0]
+    }
+    if {$distance > 40} {
+      incr over
+    }
+  }
+  file mkdir $dir
+  set out [open $dir/port_skew.rpt w]
+  puts $out [format "port registers %d, mean %.1f, earliest %.1f, latest %.1f, skew %.1f at %s, %d over 40 ps" \
+    [llength $values] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $spread $worst $over]
+  foreach entry [lsort -real -index 1 $arrivals] {
+    puts $out [format "%8.1f %s" [lindex $entry 1] [lindex $entry 0]]
+  }
+  close $out
+  puts [format "port skew: %d registers, mean %.1f ps, skew %.1f ps at %s, %d over 40 ps" \
+    [llength $values] $mean $spread $worst $over]
+  return $spread
+}
+
+# clock arrival at a register's clock pin, the mean of the early and late
+# arrivals (ps); with one corner loaded
+proc top_clock_arrival {register} {
+  set pin [get_pins $register/CLK]
+  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+}
+
+# Port register balance
+# The tree builder balances the whole spine and not the port registers
+# among themselves. With sink clustering, 17 entry registers of run T18's
+# tree came 125 ps after the others (clkbuf_leaf_278, 100 um from its
+# branch); without it the spread was still 18 and 28 ps on the two partition
+# layouts of run T21. A port register further than the tolerance from the
+# median moves to the nearest leaf net whose port registers all lie within
+# half of it, at most six more a leaf. Returns the number moved.
+proc top_balance_port_registers {registers tolerance} {
+  set block [ord::get_db_block]
+  set arrivals {}
+  foreach register $registers {
+    dict set arrivals $register [top_clock_arrival $register]
+  }
+  set sorted [lsort -real [dict values $arrivals]]
+  set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+
+  # leaves by their port registers' arrivals
+  set leaf_low {}
+  set leaf_high {}
+  dict for {register arrival} $arrivals {
+    set net [[sta::sta_to_db_pin [get_pins $register/CLK]] getNet]
+    if {![dict exists $leaf_low $net] || $arrival < [dict get $leaf_low $net]} {
+      dict set leaf_low $net $arrival
+    }
+    if {![dict exists $leaf_high $net] || $arrival > [dict get $leaf_high $net]} {
+      dict set leaf_high $net $arrival
+    }
+  }
+  set targets {}
+  dict for {net low} $leaf_low {
+    if {$low >= $median - $tolerance / 2.0 && [dict get $leaf_high $net] <= $median + $tolerance / 2.0} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver ne ""} {
+        lassign [$driver getAvgXY] found x y
+        lappend targets [list $net $x $y]
+      }
+    }
+  }
+
+  set moved 0
+  set added {}
+  dict for {register arrival} $arrivals {
+    if {abs($arrival - $median) <= $tolerance} {
+      continue
+    }
+    set clock_pin [sta::sta_to_db_pin [get_pins $register/CLK]]
+    lassign [$clock_pin getAvgXY] found x y
+    set best ""
+    set best_distance 0
+    foreach target $targets {
+      lassign $target net tx ty
+      if {[dict exists $added $net] && [dict get $added $net] >= 6} {
+        continue
+      }
+      set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    dict incr added $best
+    incr moved
+  }
+  puts [format "port balance: median %.1f ps, %d registers moved to %d leaves, %d leaves in the band" \
+    $median $moved [dict size $added] [llength $targets]]
+  return $moved
+}

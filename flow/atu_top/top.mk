@@ -99,11 +99,14 @@ picture-top: $(TOP_BUILD)/place/$(TOP).png
 
 # clock trees and hold repair
 $(TOP_BUILD)/clock/inputs.md5: $(TOP_BUILD)/place/$(TOP).odb flow/atu_top/clock.tcl flow/atu_top/setup.tcl \
-  flow/lib/common.tcl constraints/atu_top.func.sdc FORCE
+  flow/atu_top/scan.tcl flow/lib/common.tcl constraints/atu_top.func.sdc FORCE
 	$(call input_hash,$(TOP_THREADS) $(HOLD_CORNERS))
 
 $(TOP_BUILD)/clock/$(TOP).odb: $(TOP_BUILD)/clock/inputs.md5
-	$(TOP_ENV) FLOW_CORNERS="$(HOLD_CORNERS)" $(TOP_OPENROAD) flow/atu_top/clock.tcl > $(@D)/openroad.log 2>&1 \
+	$(TOP_ENV) CLOCK_STEP=tree FLOW_CORNERS=SS $(TOP_OPENROAD) flow/atu_top/clock.tcl > $(@D)/tree.log 2>&1 \
+	  || { tail -20 $(@D)/tree.log; exit 1; }
+	@grep -E "^(port skew|port balance|scan):" $(@D)/tree.log
+	$(TOP_ENV) CLOCK_STEP=repair FLOW_CORNERS="$(HOLD_CORNERS)" $(TOP_OPENROAD) flow/atu_top/clock.tcl > $(@D)/openroad.log 2>&1 \
 	  || { tail -20 $(@D)/openroad.log; exit 1; }
 
 clock-top: $(TOP_BUILD)/clock/$(TOP).odb
@@ -180,5 +183,5 @@ final-top: $(TOP_BUILD)/final/$(TOP).gds
 
 clean-top:
 	rm -rf $(TOP_BUILD)/synth $(TOP_BUILD)/floorplan $(TOP_BUILD)/place $(TOP_BUILD)/timing \
-	  $(TOP_BUILD)/clock $(TOP_BUILD)/global $(TOP_BUILD)/route $(TOP_BUILD)/eco $(TOP_BUILD)/tune_func \
+	  $(TOP_BUILD)/clock $(TOP_BUILD)/clock_tree $(TOP_BUILD)/global $(TOP_BUILD)/route $(TOP_BUILD)/eco $(TOP_BUILD)/tune_func \
 	  $(TOP_BUILD)/tune_shift $(TOP_BUILD)/tune $(TOP_BUILD)/final
