@@ -189,7 +189,8 @@ Scan
 
 Every flip-flop is replaced by its scan twin after synthesis, and the chains are
 stitched by placement. Each partition has two chains, and the top two of its
-own. Groups are whole partitions, so no chain crosses a group and no chain link
+own, which are stitched again by clock arrival once the tree is built (see
+Top clock tree). Groups are whole partitions, so no chain crosses a group and no chain link
 becomes a hold path between staggered clocks. The group table and the chain map
 are in the interface document, and ``atu_pkg`` derives them from
 ``ATU_PARTITIONS``.
@@ -298,6 +299,33 @@ of the M5 straps that reach the die edge. The top routes to M7; M8 and M9 carry
 power from bumps at a 50 um pitch, VSS offset by 25 um, fed to the IR check at
 the points of each 16 um pad on the M9 straps.
 
+Top clock tree
+~~~~~~~~~~~~~~
+
+The core clock enters at the south edge centre and passes the top's clock
+mux, and the tree builder balances the partitions' ``clk`` pins, with the
+insertion delay of their timing models, against the mux's subtree. That
+subtree is built without sink clustering. Two thirds of the top's flops sit
+in the south 120 um of the spine, and with clustering the leaves beside the
+upper partitions hung from branch points in the south band, so that the
+partition-side registers of levels 2 and 3 were clocked about 90 ps after
+the request stage, and every crossbar path into them needed hold delay
+(run T21).
+
+The port registers, the 1,972 flops on a path from or to a data port of
+``clk``, are then balanced as a group. Each one that lies more than 15 ps
+from the group's median arrival at SS is moved to the nearest leaf whose
+port registers all lie within 7.5 ps of it, at most six to a leaf. The
+sign-off bound on their spread is 5% of the period (55.6 ps). The balance
+leaves about 15 ps at the tree, and routing and extraction add about 10.
+
+The top's two chains are stitched by placement and stitched again once the
+tree exists, in the order of a walk down the tree: the flops of one leaf
+follow each other, and then those of its siblings, the later subtree first.
+Each link then shares all or most of its clock path, which the timer's
+on-chip variation derates would otherwise turn into a hold miss, and runs
+from a later clock into an earlier one.
+
 Power and IR load
 -----------------
 
@@ -371,6 +399,15 @@ the SRAM pins as their one open item, a ``tool:`` row of
 item passes, and so do the project's own scripts, flat timing and the
 hand-off's checks included. The README lists the release runs' verdicts,
 and ``signoff/pending`` the open item.
+
+Release 1.3 does not rebuild at its figures. A clean ``make signoff`` of
+a01eca2 on a fresh clone gave a partition layout other than T19's, which
+still passes, and both top configurations then failed ``clocks`` on the
+``clk`` port skew (72.0 ps at SS against 55.6 ps), with the top's hold
+buffers at 8.31% of its cell area and setup at +5.4 ps. The partition's
+``optimize_mirroring`` step visits cells in an order that changes between
+runs, so the build had two outcomes, and the top's tree and scan chains
+did not hold their targets on both.
 
 Release 1.2 was run T17 of commit ab4beb4. Its top failed the hand-off's
 model check on the ring output hold, and flat timing showed the partitions'

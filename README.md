@@ -33,6 +33,20 @@ release runs fail on that DRC item alone (see Releases). The RTL is frozen
 (doc/plan.rst, RTL freeze), declared at commit 009331b; its one change since,
 at d46099f, moved the ring reset mask for the hand-off's timing model.
 
+**Release 1.3 does not rebuild at its figures.** A clean `make signoff` of
+a01eca2 on a fresh clone (3 h 12 min on 15 cores) gave another partition
+layout than T19's: `atu_part` and `atu_part-shift` still pass (setup
++22.0 ps, hold +1.8 ps, 2,142.98 um2 of cells), but both top configurations
+fail `clocks` as well as the M4.W.3 row. The `clk` port skew was 72.0 ps at
+SS against the bound of 55.6 ps (62 of the 1,972 port registers over,
+worst `u_req.entry_data_q[187]` at 573.3 ps against a mean of 501.2 ps;
+67.3 ps at TT, 65.1 ps at FF), where T19 read 30.4 ps. `make
+check-cells-top` failed with hold buffers at 8.31% of the top's cell area
+(5,495 buffers) against the limit of 8%, and top setup was +5.4 ps at SS.
+The partition build had two outcomes because `optimize_mirroring` visits
+its cells in an order that changes between runs; the top's port skew and
+hold buffers hung on which one it got.
+
 ## Targets and results
 
 Measured in run T19 (commit 929c3e6) unless the row says otherwise.
