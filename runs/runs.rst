@@ -267,9 +267,9 @@ run P5), so their netlists were not equal to the RTL.
    * - T18
      - both
      - clean checkout 2b42d11, ``make signoff`` with the slew limit on the partitions' pins, a tie cell for each constant pin and the ring reset mask at the last partition's input: partition SIGNOFF PASS in both configurations; the top stopped in the global step, where openroad aborted on an assertion in ``sta::Properties::getProperty`` while the delay chains at the partitions' inputs read their endpoints' setup slack
-     - partition +21.3; top +41.5 at the clock stage (estimate)
+     - partition +22.0 (a layout other than T17's, see :doc:`repeatable_build`); top +41.5 at the clock stage (estimate)
      - 0
-     - top +10.0 after the clock stage's 2,027 hold buffers (estimate)
+     - partition +1.8; top +10.0 after the clock stage's 2,027 hold buffers (estimate)
      - 
      - 
      - 
@@ -284,3 +284,33 @@ run P5), so their netlists were not equal to the RTL.
      - partition clean; top router 0, route repair 0, 0 after the ECO; sign-off DRC: 3,770 M4.W.3 (tool)
      - partition 2,143; top 4,920 (hold buffers 5.71%)
      - :doc:`top_closure`
+   * - T20
+     - partition
+     - two clean builds of dd96c7f (``make final-part THREADS=8``) under ``taskset -c 0-3`` and ``-c 4-7``, with the flow's own mirroring pass in place of ``optimize_mirroring``, the Liberty arcs in a fixed order and the GDS without time stamps: DEF, netlist, LEF, Liberty at SS, TT and FF, GDS and power netlist equal byte for byte, and the DEF and netlist equal to T18's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - partition 2,143
+     - :doc:`repeatable_build`
+   * - T21
+     - top
+     - clock stage, shift step and global step on T19's and T18's partition views (layouts A and B), four trials: port registers balanced as a group, chains 8 and 9 stitched again by arrival, the tree without sink clustering, the chains along the tree; the last kept
+     - A +22.4, B +18.6 before the global step's repair (estimate)
+     - 0
+     - 
+     - 
+     - 
+     - top hold buffers after the global step A 1.95%, B 3.45% (5.71% in T19)
+     - :doc:`repeatable_build`
+   * - T22
+     - both
+     - clean checkout d45102a, ``make signoff`` (``TOP_THREADS=8``): partition equal byte for byte to T20's and SIGNOFF PASS in both configurations; top equal to T21's r3 on layout B through the global step; stopped in the top's detailed routing (32nd iteration, 4 violations) when the build machine's disk filled
+     - partition +22.0; top +28.2 after the global step (estimate)
+     - 0
+     - partition +1.8; top +1.8 after the global step (estimate)
+     - 0
+     - 
+     - partition 2,143
+     - :doc:`repeatable_build`

@@ -1,0 +1,233 @@
+Repeatable build
+================
+
+Release 1.3 (run T19 of 929c3e6) did not rebuild at its figures. A clean
+``make signoff`` of a01eca2 on a fresh clone gave a partition layout other
+than T19's. The partition still passed in both configurations (setup
++22.0 ps, hold +1.8 ps, 2,142.98 um2 of cells, 90,368.4 um of wire, which
+are T13's and T18's figures). Both top configurations then failed
+``clocks``, and the top's hold buffers failed the cell check:
+
+.. code-block:: text
+
+   port_skew/func/SS/clk   72.0 ps > 55.6 ps   62 of 1,972 port registers
+                           worst u_req.entry_data_q[187] 573.3 ps, mean 501.2 ps
+   port_skew/func/TT/clk   67.3 ps       port_skew/func/FF/clk   65.1 ps
+   check-cells-top         hold buffers 8.31% (5,495, 419.36 of 5,048.72 um2) >= 8%
+   setup/func/SS           +5.4 ps (T19: +27.3 ps)
+
+The top's figures moved by 22 ps of setup, 2.6 points of hold-buffer area
+and 42 ps of port skew between two partition layouts that differ by 0.3 um2
+of cells. We made the partition build repeat, and then fixed the top's tree
+and chains so that both layouts meet their targets. Here, layout A is T19's
+partition (T15 to T17 and T19 gave the same one) and layout B is T18's (T13
+and the rebuild gave the same one).
+
+T20: two partition builds
+-------------------------
+
+The partitions of T18 and T19 first differ after ``optimize_mirroring``. That
+command collects its candidates by walking a hash table keyed by the nets'
+memory addresses and then sorts them by wire length with an unstable sort,
+so among nets of equal length the order, and with it which cells the greedy
+pass flips, follows where the allocator put the nets. Both layouts flip 6,821
+cells, and the wire lengths after it differ by 0.4 um (72,793.8 against
+72,794.2 um).
+
+The flow now runs its own pass, ``flow_mirror_cells`` (flow/lib/common.tcl),
+with the same rule: a cell on the edge of one of its nets' boxes is flipped
+about its y axis when that makes none of its nets longer in sum. It visits
+the nets longest first and equal ones by name. On the partition it flips
+6,821 of 14,162 candidates, from 74,524.5 to 72,794.2 um, which is layout B
+byte for byte, so the step costs nothing at placement. The top uses the
+same pass.
+
+Two more outputs did not repeat. ``write_timing_model`` listed ``scan_en``'s
+four checks against ``scan_clk`` in a changing order in the FF model, so
+``flow/atu_part/order_arcs.py`` now sorts each pin's timing groups by
+related pin, timing type and text (the sorted lines of the two files were
+already equal). KLayout wrote time stamps into the GDS, which it now leaves
+out.
+
+T20 built the partition twice from clean clones of dd96c7f, ``make
+final-part THREADS=8``, one under ``taskset -c 0-3`` and one under
+``taskset -c 4-7``. The outputs are equal byte for byte, and the DEF and
+netlist are also equal to T18's:
+
+.. code-block:: text
+
+   8f717919520870a503516e97610d77476bf9e4653dd724feef01900711937253  atu_part.def
+   99a2b503e78b9cdc1950b42a958608b36c1da799b513032367bf5f9839a8cb25  atu_part.v
+   419b139b542476998b211ea3b2885b05d0f6ed7e5179278fb5a3c3b7ea4b3b03  atu_part.lef
+   603c6d3e0ed2c8c9b4bdcd7f47029d3953e685ecd9515cf491ab497bc3a37600  atu_part_SS.lib
+   6d45a58ba26bd351ee02553bf83fd32c66e5a6c76766cec708c4eee51fb445d4  atu_part_TT.lib
+   c5a93d9b18d9d2091623707fdcf662a8e3af89acb87440bbe6245ef2b0fa915d  atu_part_FF.lib
+   11e170f739bc768fa2e844328adaa7b67192482cabcc616ce5a54b6f11883d8b  atu_part.gds
+   c88b63d2c080cd0cd6ca532144a7acd53dd280d92f82389efae0f210f82982d5  atu_part_pg.v
+
+The SPEF differs only in its ``*DATE`` line. The thread count is part of
+the result: every run here used 8 threads for the partition.
+
+T21: the top on both partition layouts
+--------------------------------------
+
+T21 ran the top's clock stage, the shift step and the global step on both
+layouts, from T19's and T18's top placements, with four threads each. The
+figures of the clock stage below are the flow's own at SS with placement
+parasitics and the slow corner alone loaded. With two corners loaded, the
+timer's arrival at a pin is the slow corner's late one and the fast
+corner's early one, which is why the clock stage now reads its arrivals in
+a session of its own (``CLOCK_STEP=tree``). The port skew there is the
+largest distance from the mean over the 1,972 registers of ``clk`` on a path
+from or to a data port, with each arrival the mean of the early and late
+ones, as the sign-off takes it. On T19's final database this estimate read
+25.2 ps against the sign-off's 30.4 ps, and the tree estimate of the two
+layouts, 20.3 and 68.7 ps, matches the order of the sign-off's 30.4 and
+72.0 ps.
+
+Port skew
+~~~~~~~~~
+
+In layout B the worst port register, ``u_req.entry_data_q[440]``, was
+clocked at 642.8 ps. Its leaf, ``clkbuf_leaf_278_clk_core``, hung from a
+level 5 buffer 100 um away (clkbuf_5_22_0 at y = 165 um, the leaf at
+y = 70 um), and the stage took 156.7 ps. The tree builder balances the
+spine as a whole and knows nothing of the port registers as a group.
+
+A branch of their own was tried first: a buffer on ``clk_core`` at the
+port registers' centroid (140.5, 48.6 um) driving all 1,972 of them, for
+the tree builder to build under. It built nothing below or above that
+buffer, since it skips a net that already has a clock buffer (CTS-0105,
+also with ``-clk_nets``), and the unbuffered registers read 116.1 ps of
+skew and -706 ps of setup. The clock stage now balances them instead.
+After the tree is built, a port register
+further than 15 ps from the group's median moves to the nearest leaf whose
+port registers all lie within 7.5 ps of it, at most six more to a leaf. Two
+rounds took layout B from 79.9 to 16.4 ps (146 and 23 registers moved) and
+layout A from 20.3 to 14.7 ps.
+
+Hold buffers
+~~~~~~~~~~~~
+
+The balance alone (T21 r1) left the hold buffers where they were. Reading
+the delay chains and the repair's buffers by endpoint showed three pools.
+
+* D pins of the partition-side registers (``req_data``, ``req_cmp``,
+  ``req_addr``) beside the level 2 and 3 partitions. Their flops were
+  clocked about 90 ps after the request stage's (582 against 490 ps at SS
+  in layout A). The leaves there hung from level 5 buffers in the south
+  band, 92 um away on average and up to 142 um, behind ``repair_clock_nets``
+  wire buffers: with sink clustering, the clusters are matched to the
+  H-tree's branch points by capacity, and two thirds of the top's flops sit
+  in the south 120 um of the spine. Every crossbar path into those flops
+  needed hold delay, in both modes.
+* SI pins of the top's chains. A link between flops whose clock paths part
+  near the root carries the timer's 5% early and late derates on the parted
+  stretch, some 400 ps of tree, which is more than a clock-to-Q. Bucketing
+  the chain by arrival in 10 ps steps (r1) kept such links and still left
+  758 buffers on SI pins at the clock stage in r2.
+* The lane request ports. Their minimum input delay is 0 at the port
+  registers' mean arrival, and the capture clock's late derate, 5% of some
+  490 ps, counts against the short path from the pin. This pool is set by
+  the constraints and the derates, and it stayed (341 buffers at the clock
+  stage in layout A and 420 in B, on the ports' input buffers).
+
+Two changes went in. The tree is built without sink clustering (r2), which
+spread the top's flops from 485 to 511 ps over the height of the spine in
+layout A. And the top's chains are stitched again after the tree, in the
+order of a walk down it (r3): the flops of a leaf in a row, then its
+siblings', the later subtree first, so each link shares all or most of its
+clock path and runs from a later clock into an earlier one.
+
+.. list-table:: Top, clock stage to global step (T21; before: T19 and T18)
+   :header-rows: 1
+
+   * - Layout, trial
+     - Port skew at the tree (ps)
+     - Clock-stage hold buffers
+     - Shift chains (buffers on endpoints)
+     - Partition-input chains
+     - Setup before the global repair (ps)
+     - Hold buffers after the global step
+   * - A, T19
+     - 20.3
+     - 1,199
+     - 1,476 on 604
+     - 370 on 190
+     - +21.7
+     - 3,622, 5.71%
+   * - A, r1: balance, chains by arrival steps
+     - 20.3 to 14.7
+     - 1,154
+     - 1,250 on 514
+     - 369 on 189
+     - +20.8
+     - 3,109, 4.85%
+   * - A, r2: and no sink clustering
+     - 18.1 to 15.3
+     - 1,212
+     - 475 on 185
+     - 349 on 205
+     - +23.0
+     - 2,520, 4.00%
+   * - A, r3: and chains along the tree
+     - 18.1 to 15.3
+     - 463
+     - 361 on 76
+     - 344 on 203
+     - +22.4
+     - 1,259, 1.95%
+   * - B, T18
+     - 68.7
+     - 2,027
+     - 2,074 on 535
+     - not reached
+     - +17.5
+     - not reached
+   * - B, r1
+     - 79.9 to 16.4
+     - 691
+     - 1,588 on 386
+     - 814 on 336
+     - -36.7
+     - 3,154, 4.77%
+   * - B, r2
+     - 27.6 to 14.4
+     - 1,054
+     - 417 on 125
+     - 606 on 277
+     - +10.0
+     - 2,774, 4.48%
+   * - B, r3
+     - 27.6 to 14.4
+     - 748
+     - 345 on 60
+     - 575 on 265
+     - +18.6
+     - 2,140, 3.45%
+
+After the global step of r3, with its repair, layout A had 1,259 hold
+buffers (94.43 um2, 1.95% of 4,841.87 um2) and layout B 2,140 (169.77 um2,
+3.45% of 4,920.33 um2), against 8% in the specification and 4.0% as the
+target here. The hold buffers are counted by ``scripts/check_cells.py`` on a
+DEF written from the global step's database. In T19 the timing ECO after
+routing added one buffer to the global step's 3,622. In B, 419 of the global repair's 472 buffers sit on the lane
+request ports, the third pool above. The shift step's remaining chains are
+the two kinds that its comment names: the ring-to-core links timed at D
+(``mode``, the synchronizers' first stages) and the chain inputs into the
+partitions.
+
+T22: make signoff of d45102a, stopped by a full disk
+----------------------------------------------------
+
+T22 was a clean ``make signoff`` of d45102a (``TOP_THREADS=8
+TOP_CPUS=7-14``), started while T21's trials on layout A ran on the other
+cores. Its partition was a third build of the same layout: every view
+equal byte for byte to T20's, from a run not pinned to any CPU set, and
+SIGNOFF PASS in both configurations (setup +22.0 ps, hold +1.8 ps). The
+top's clock stage gave the numbers of T21's r3 on layout B to the last
+digit (port skew 27.6 to 14.4 ps at the tree, 748 hold buffers, 345 and
+575 in the delay chains, setup +28.2 ps after the global step's repair).
+The run stopped in the top's detailed routing, in the 32nd iteration with
+4 violations left, when the build machine's disk filled with the build
+folders of earlier runs. Nothing of the top was judged.

@@ -47,6 +47,19 @@ The partition build had two outcomes because `optimize_mirroring` visits
 its cells in an order that changes between runs; the top's port skew and
 hold buffers hung on which one it got.
 
+Since d45102a the flow builds the same partition every time: two clean
+builds on different CPU sets and a third unpinned one gave the same DEF,
+netlist, LEF, Liberty at SS, TT and FF and GDS, byte for byte (runs T20
+and T22, `runs/repeatable_build.rst`). The top's clock stage builds its
+tree without sink clustering, balances the port registers as a group and
+stitches the top's two chains again along the built tree. On both
+partition layouts, to the global step, this took the port skew at the tree
+from 20.3 and 68.7 ps to 15.3 and 14.4 ps and the hold buffers from 5.71%
+(T19) to 1.95% and 3.45% of the top's cell area (run T21). The figures
+below are still those of T19 and the flow before these changes; the clean
+`make signoff` of d45102a that replaces them (run T23) had not finished
+when this was written.
+
 ## Targets and results
 
 Measured in run T19 (commit 929c3e6) unless the row says otherwise.
@@ -191,18 +204,31 @@ cause. In run T19:
   T15, T16, T17 and T19 with signoff 1.6d), and `make check-sram-pin-vias`
   (every one of the 2,112 vias lies on an SRAM pin) stands in for it.
 - The top's hold buffers rose from 3.93% of its cell area in T17 to 5.71%
-  in T19 (3,623 buffers, against 8%). Most of the rise is in the shift
-  step's delay chains on the scan inputs of the top's port registers (1,476
-  buffers on 604 pins, 346 on 124 in T17). The cause was not analysed.
-- The partition's placement does not always repeat: T18's differs from
-  T15's, T16's, T17's and T19's, which are identical, from the flow's
-  `optimize_mirroring` step on. The top's placement repeats for the same
-  partition views (T18 and a second run of its commit).
+  in T19, and to 8.31% in the rebuild of a01eca2. The cause was the tree's
+  sink clustering, which clocked the partition-side registers of the upper
+  levels 90 ps late, and the chains' order, which joined flops whose clock
+  paths part near the root (`runs/repeatable_build.rst`). What is left on
+  the top after T21's changes is mostly the lane request ports: their
+  minimum input delay is 0 at the port registers' mean arrival, and the
+  capture clock's late derate counts against the short path from the pin
+  (341 buffers at the clock stage on one layout, 420 on the other).
+- `flow/atu_top/route.tcl` and `flow/atu_top/tune.tcl` call `set_dont_use`
+  before they load the libraries, so it holds nothing there: the global
+  step's and the timing ECO's repairs may use SLVT cells and the kit's
+  HB*xp67 delay cells (578 HB4xp67 hold buffers in T19's top). The results
+  of every run so far were made that way and pass the SLVT and hold-buffer
+  targets, so the order was left as it is.
 - The lane request ports' setup is the top's critical timing: the load
   enable of over 500 entry registers fans out from `lsu_req_valid` through
   four buffer levels (runs T11, T12), and the same-word compare logic shares
   the ports' input buffers. T19 meets it with +27.3 ps at SS (+42.6 ps in
   T17), so no RTL change was made.
+- The port registers are balanced by moving the late and early ones to
+  leaves near the group's median, not by a branch of their own. A trial
+  that put them behind a buffer of their own on `clk_core` got no tree:
+  the tree builder skips a net that already has a clock buffer (CTS-0105),
+  and without a tree their skew read 116 ps. The partitions' `clk` pins
+  are balanced against the top's flops by the tree builder alone.
 - The top layout scripts build 8 partitions only: the top floorplan stops
   at any other count. The directed bench run passes at 6 and 7 partitions
   (`scripts/sim_sizes.sh`).
