@@ -305,12 +305,14 @@ Top clock tree
 The core clock enters at the south edge centre and passes the top's clock
 mux, and the tree builder balances the partitions' ``clk`` pins, with the
 insertion delay of their timing models, against the mux's subtree. That
-subtree is built without sink clustering. Two thirds of the top's flops sit
-in the south 120 um of the spine, and with clustering the leaves beside the
-upper partitions hung from branch points in the south band, so that the
-partition-side registers of levels 2 and 3 were clocked about 90 ps after
-the request stage, and every crossbar path into them needed hold delay
-(run T21).
+subtree's sink clusters are held to 20 um across. Two thirds of the top's
+flops sit in the south 120 um of the spine. With the tree builder's own
+clusters (up to 50 um) the leaves beside the upper partitions hung from
+branch points in the south band, so that the partition-side registers of
+levels 2 and 3 were clocked about 90 ps after the request stage, and every
+crossbar path into them needed hold delay. Without clustering a leaf drove
+the fences on both sides of the spine at 161 ps of clock slew at TT
+against 60 (run T21).
 
 The port registers, the 1,972 flops on a path from or to a data port of
 ``clk``, are then balanced as a group. Each one that lies more than 15 ps

@@ -217,6 +217,55 @@ the two kinds that its comment names: the ring-to-core links timed at D
 (``mode``, the synchronizers' first stages) and the chain inputs into the
 partitions.
 
+Layout A to sign-off
+~~~~~~~~~~~~~~~~~~~~
+
+r3 on layout A was taken on through detailed routing, the route repair,
+the timing ECO and the final database (6 threads to routing, 3 for the
+ECO, on cores shared with other runs), and judged by ``signoff run
+--only timing,power``. It failed on four counts:
+
+.. code-block:: text
+
+   slack setup/func/SS     -25.6 ps, lsu_req_addr[44] to u_req.entry_ahead1_word_q[93]/D, 8 endpoints
+   clocks slew/func/TT     161.5 ps (at most 60), req_data[356]/CLK; 262 of 4,579 pins over
+   electrical slew/func/SS 6 pins over, worst 0.3287 ns (at most 0.32)
+   constrained             issue_cmp[17]/SI and req_addr[153]/SI unconstrained
+
+and passed the rest: port skew 22.6, 24.3 and 26.1 ps at SS, TT and FF
+over the 1,972 port registers, hold +9.3, +6.3 and +4.7 ps, func power
+178.4 mW, and 1,664 hold buffers (2.78% of 4,883.91 um2). The timing ECO
+added 405 of them, 392 on the lane request ports.
+
+* The unconstrained SI pins are the first flops of chains 8 and 9. When
+  the chains were stitched again, every SI was disconnected and every
+  buffer left driving nothing was removed, the ports' input buffers among
+  them, and the first SI was joined to the net of a buffer that no longer
+  existed. ``scan_in[8]`` and ``scan_in[9]`` reached no flop. The chain step
+  now keeps the buffers between each port and its first SI, and walks
+  both chains again from their ports once they are stitched, stopping the
+  flow if they do not reach every flop. That walk fails on this database
+  and passes on T19's.
+* Without sink clustering, ``clkbuf_9_511_0_clk_core`` drove 22 sinks over
+  58 by 16 um, the fences on both sides of the spine, hence the clock
+  slew. A trial (c1) with clusters held to 20 um read 52.6 and 51.3 ps of
+  worst clock pin slew at SS at the tree on the two layouts, against 132.8
+  ps without clustering, while the spine's latest flops stayed within 50 ps
+  of the south's (up to 90 ps with the builder's own clusters). The flow
+  now clusters at 20 um. Taken to the global step with the chain fix
+  (c1f), it held the port skew at the tree to 15.3 and 13.3 ps, but the
+  hold buffers rose again: 1,256 and 1,012 at the clock stage, 392 and 501
+  in the shift step's chains, 412 and 344 at the partitions' inputs, and
+  2,546 (4.17% of 4,785.19 um2) and 2,187 (3.56% of 4,749.27 um2) after the
+  global step on layouts A and B, against 1.95% and 3.45% without
+  clustering. The growth is again mostly on the lane request ports (269 of
+  the global repair's buffers on layout A), and setup before the global
+  repair read +31.8 and +7.3 ps.
+* The setup miss is on the same-word compare of the lane address against
+  the entries ahead, which shares the lane ports' input buffers with the
+  entry registers' load. It is the top's critical input path, as in every
+  run since T11.
+
 T22: make signoff of d45102a, stopped by a full disk
 ----------------------------------------------------
 

@@ -52,16 +52,19 @@ set_wire_rc -clock -layer M5
 # The partitions' clk pins join the core tree as sinks; the tree builder
 # balances them against the top's own flops from the south-edge root,
 # taking each partition's own insertion delay from its timing model.
-# Sink clustering is left off. Two thirds of the top's flops sit in the
-# south 120 um of the spine, and the clusters were matched to branch points
-# by capacity: leaves beside the level 2 and 3 partitions hung from level 5
-# buffers in the south band, 90 um away on average and up to 140 um, and
-# their flops were clocked 90 ps after the south's (582 against 490 ps at
-# SS, run T21 on T19's placement). That skew cost hold buffers on every
-# crossbar path into them. Without clustering the same placement spreads
-# 485 to 511 ps over the height of the spine.
+# Sink clusters are held to 20 um across. Two thirds of the top's flops sit
+# in the south 120 um of the spine, and with the builder's own choice (10
+# sinks, 50 um) the leaves beside the level 2 and 3 partitions hung from
+# level 5 buffers in the south band, 90 um away on average, so their flops
+# were clocked 90 ps after the south's (582 against 490 ps at SS, run T21
+# on T19's placement), which cost hold buffers on every crossbar path into
+# them. Without clustering the spread closed, but a leaf then drove both
+# fences across the spine (22 sinks over 58 um) at 161.5 ps of clock slew
+# at TT against 60 (run T21, layout A at sign-off). At 20 um the worst
+# clock pin reads 53 ps at SS at the tree, and the spine's latest flops
+# 50 ps after the south's.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -apply_ndr none
+  -sink_clustering_enable -sink_clustering_max_diameter 20 -apply_ndr none
 repair_clock_nets
 detailed_placement
 

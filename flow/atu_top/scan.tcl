@@ -163,10 +163,29 @@ proc top_scan_restitch {chains arrivals} {
     lappend walks $walk
     lappend members {*}[lindex $walk 2]
   }
+  # The port buffers in front of each chain's first SI would be left
+  # driving nothing for a moment, and must stay.
+  set keep {}
+  foreach walk $walks {
+    set net [lindex $walk 0]
+    while {[llength [$net getBTerms]] == 0} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      lappend keep $driver
+      set net [[$driver findITerm A] getNet]
+    }
+  }
   foreach inst $members {
     [$inst findITerm SI] disconnect
   }
-  top_remove_dangling_buffers
+  top_remove_dangling_buffers $keep
 
   set core [top_clock_tree_order [$block findNet clk_core] $arrivals]
   set ring [top_clock_tree_order [$block findNet clk_ring] $arrivals]
@@ -200,6 +219,16 @@ proc top_scan_restitch {chains arrivals} {
     $tail disconnect
     $tail connect $previous
     puts "scan: chain $scan_in -> $scan_out stitched again, [llength $ordered] flops, ends at [[lindex $ordered end] getName]"
+  }
+
+  # each chain walked again from its port
+  set total 0
+  foreach {scan_in scan_out} $chains {
+    set members [lindex [top_scan_chain_walk $scan_in $scan_out] 2]
+    incr total [llength $members]
+  }
+  if {$total != [llength $core] + [llength $ring]} {
+    error "scan: the chains reach $total flops from their ports, [expr {[llength $core] + [llength $ring]}] were stitched"
   }
 }
 
@@ -239,6 +268,9 @@ proc top_clock_tree_order {net arrivals} {
 proc top_scan_chain_walk {scan_in scan_out} {
   set block [ord::get_db_block]
   set net [[$block findBTerm $scan_in] getNet]
+  if {$net eq "NULL"} {
+    error "scan chain $scan_in: the port has no net"
+  }
   set head {}
   set members {}
   set limit 100000
@@ -265,13 +297,13 @@ proc top_scan_chain_walk {scan_in scan_out} {
         set driver $iterm
       }
     }
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
       break
     }
     set tail [[$driver getInst] findITerm A]
     set out_net [$tail getNet]
   }
-  if {$out_net ne [[[lindex $members end] findITerm QN] getNet]} {
+  if {![llength $members] || $out_net ne [[[lindex $members end] findITerm QN] getNet]} {
     error "scan chain $scan_in: the walk did not end at $scan_out"
   }
   return [list $head $tail $members]
@@ -286,7 +318,7 @@ proc top_scan_next_si {net} {
   }
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [$master getName]]} {
       set found [top_scan_next_si [[[$iterm getInst] findITerm Y] getNet]]
       if {$found ne ""} {
         return $found
@@ -296,14 +328,14 @@ proc top_scan_next_si {net} {
   return ""
 }
 
-# buffers left driving nothing, removed until none is
-proc top_remove_dangling_buffers {} {
+# buffers left driving nothing, removed until none is, but those kept
+proc top_remove_dangling_buffers {keep} {
   set block [ord::get_db_block]
   set removed 0
   while {1} {
     set found {}
     foreach inst [$block getInsts] {
-      if {![string match BUF* [[$inst getMaster] getName]]} {
+      if {![string match BUF* [[$inst getMaster] getName]] || [lsearch -exact $keep $inst] >= 0} {
         continue
       }
       # The tree builder's dummy loads have no output net and stay.
