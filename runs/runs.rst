@@ -302,7 +302,7 @@ run P5), so their netlists were not equal to the RTL.
      - 
      - 
      - 
-     - top hold buffers after the global step A 1.95%, B 3.45% (5.71% in T19)
+     - top hold buffers after the global step A 1.95%, B 3.45% (5.71% in T19); layout A taken on to sign-off timing: setup -25.6 ps at SS, clock slew 161.5 ps at TT (262 pins), 6 slew pins, the two chains cut from their ports; hold buffers 2.78%; with 20 um clusters (c1f) to the global step A 4.17%, B 3.56%
      - :doc:`repeatable_build`
    * - T22
      - both

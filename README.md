@@ -56,9 +56,14 @@ stitches the top's two chains again along the built tree. On both
 partition layouts, to the global step, this took the port skew at the tree
 from 20.3 and 68.7 ps to 15.3 and 14.4 ps and the hold buffers from 5.71%
 (T19) to 1.95% and 3.45% of the top's cell area (run T21). The figures
-below are still those of T19 and the flow before these changes; the clean
-`make signoff` of d45102a that replaces them (run T23) had not finished
-when this was written.
+below are still those of T19 and the flow before these changes. Two faults
+of d45102a showed at sign-off (layout A in T21, layout B in the clean `make
+signoff` of T23): the tree without sink clustering gave leaves spanning
+the spine (161.5 ps of clock slew at TT against 60), and stitching the
+chains again removed the `scan_in[8]` and `scan_in[9]` port buffers, which
+cut those two chains from their ports. Commit 3944c2c holds the clusters
+to 20 um and keeps the port buffers; its own clean run has not been made
+yet.
 
 ## Targets and results
 
