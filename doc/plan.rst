@@ -409,7 +409,10 @@ still passes, and both top configurations then failed ``clocks`` on the
 buffers at 8.31% of its cell area and setup at +5.4 ps. The partition's
 ``optimize_mirroring`` step visits cells in an order that changes between
 runs, so the build had two outcomes, and the top's tree and scan chains
-did not hold their targets on both.
+did not hold their targets on both. The partition now repeats byte for
+byte, and the top's tree and chains were reworked (runs T20 to T23), but
+the clean run of the reworked flow, T23, failed sign-off on two faults of
+its own that the following commit fixes, so no new release was made.
 
 Release 1.2 was run T17 of commit ab4beb4. Its top failed the hand-off's
 model check on the ring output hold, and flat timing showed the partitions'

@@ -280,3 +280,58 @@ digit (port skew 27.6 to 14.4 ps at the tree, 748 hold buffers, 345 and
 The run stopped in the top's detailed routing, in the 32nd iteration with
 4 violations left, when the build machine's disk filled with the build
 folders of earlier runs. Nothing of the top was judged.
+
+T23: make signoff of d45102a
+----------------------------
+
+T23 was the clean ``make signoff`` of d45102a again (``TOP_THREADS=12
+TOP_CPUS=3-14``), on layout B, which the partition now always gives: its
+views were equal byte for byte to T20's and T22's, and it passed sign-off
+in both configurations, and both release runs (29 passed each). The top
+repeated T22 up to the global step, then routed with 0 violations after
+the stubborn-tile passes. At sign-off it met the targets that this work was
+about, and failed on the two faults that T21 found on layout A:
+
+.. list-table:: Top, layout B: the rebuild of a01eca2 against T23
+   :header-rows: 1
+
+   * - Item
+     - Rebuild of a01eca2
+     - T23
+   * - ``clk`` port skew at SS, TT, FF (ps)
+     - 72.0, 67.3, 65.1
+     - 16.7, 17.0, 17.7
+   * - Hold buffers, both modes
+     - 5,495, 8.31%
+     - 2,160, 3.49% (171.81 of 4,922.57 um2)
+   * - By stage: clock stage, shift chains, partition inputs
+     - 2,027, 2,074 on 535, 750 on 323
+     - 748, 345 on 60, 575 on 265
+   * - Func setup at SS (ps)
+     - +5.4
+     - +8.6 (``lsu_req_valid`` to ``u_req.entry_addr_q[161]``)
+   * - Func hold at SS, TT, FF (ps)
+     - +5.2 (worst)
+     - +10.6, +7.5, +5.8
+   * - Shift hold at SS, TT, FF (ps)
+     - not given
+     - +29.8, +14.8, +6.0
+   * - Worst slew (ns)
+     - not given
+     - 0.292
+   * - Clock pin slew at TT (ps)
+     - not given
+     - 130.9, 424 pins over 60
+   * - Func power (mW)
+     - not given
+     - 178.6
+
+The failing items were ``clocks`` (the clock slew above), and the cut
+chains: ``constrained`` (the first SI of chains 8 and 9), ``routing`` and
+``lvs`` (the same two SI nets open), ``structure`` (``scan_in[8]`` and
+``scan_in[9]`` unread), ``gatesim`` (the shift test), and in the shift
+configuration ``power`` and ``ir``, whose shift workload fails on the cut
+chains. DRC showed 3,822 M4.W.3 markers, the ``tool:`` row. These stand in
+``signoff/pending`` until a run of 3944c2c, which fixes both faults, clears
+them. Func setup held positive but under the +20 ps aimed at, on the lane
+request load enable. The IR drop was 1.50% (VSS) at func power.

@@ -314,3 +314,13 @@ run P5), so their netlists were not equal to the RTL.
      - 
      - partition 2,143
      - :doc:`repeatable_build`
+   * - T23
+     - both
+     - clean checkout d45102a, ``make signoff`` (``TOP_THREADS=12``): partition equal byte for byte to T20's, SIGNOFF PASS in both configurations and with ``--release``; top SIGNOFF FAIL in both configurations on clock slew at TT (130.9 ps, the unclustered tree) and on chains 8 and 9 cut from their ports (constrained, routing, lvs, structure, gatesim, shift power and IR), both fixed in 3944c2c; port skew 16.7 ps, hold buffers 3.49%
+     - partition +22.0; top +8.6 (sign-off, func SS)
+     - 0
+     - partition +1.8; top func +5.8 (FF), shift +6.0 (FF)
+     - 0
+     - partition clean; top router 0; sign-off DRC: 3,822 M4.W.3 (tool), 2 opens (the cut chains)
+     - partition 2,143; top 4,923 (hold buffers 3.49%)
+     - :doc:`repeatable_build`

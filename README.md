@@ -61,9 +61,13 @@ of d45102a showed at sign-off (layout A in T21, layout B in the clean `make
 signoff` of T23): the tree without sink clustering gave leaves spanning
 the spine (161.5 ps of clock slew at TT against 60), and stitching the
 chains again removed the `scan_in[8]` and `scan_in[9]` port buffers, which
-cut those two chains from their ports. Commit 3944c2c holds the clusters
-to 20 um and keeps the port buffers; its own clean run has not been made
-yet.
+cut those two chains from their ports. On the items that the rebuild failed,
+T23 read a `clk` port skew of 16.7 ps at SS (17.0 at TT, 17.7 at FF) and
+hold buffers at 3.49% of the top's cell area, with func setup +8.6 ps and
+hold +5.8 ps at FF; its partition passed sign-off and both release runs.
+Commit 3944c2c holds the clusters to 20 um and keeps the port buffers,
+and `signoff/pending` lists T23's failures until a clean run of it has
+been made. No release followed release 1.3.
 
 ## Targets and results
 
