@@ -387,6 +387,21 @@ ring input, so ``ring_out_valid`` comes straight from a register and turns
 low one ring cycle later in a ring reset (doc/interface.rst, Resets in
 operation). The bench, coverage and mutants were run again on it.
 
+A second change comes from the top's timing reports. The top's worst setup
+path at SS ran from ``lsu_req_valid`` into the load enable of the request
+stage's entry registers, whose buffer tree reaches 1,696 flops from a
+port that arrives 450 ps into the cycle (+8.6 ps at ``u_req.entry_addr_q[161]``
+in run T23, and the worst path of runs T11 to T19). The entry registers now
+load whenever ``lsu_req_ready`` is high, into the free entry, and only the
+valid bits take ``lsu_req_valid``. A load without a beat lands in an entry
+that is written again before it is read. The one field that is read from a
+free entry is its address, compared as the beat two ahead of the next beat,
+and that beat has retired at least three cycles before the next one can
+issue, so its FP hold mask is zero by then. The ports' behaviour is
+unchanged. The bench, coverage, mutants and the four-state run passed again
+on it, and ``equiv`` and ``gatesim`` run on the netlists of the next clean
+``make signoff``.
+
 Releases
 --------
 

@@ -50,6 +50,7 @@ module atu_req
   logic [7:0][13:0]               ahead2_addr;
   logic                           push;
   logic                           write_slot;
+  logic [1:0]                     entry_load;
   logic [1:0]                     entry_valid_q;
   logic [1:0]                     entry_valid_next;
   logic                           head_q;
@@ -137,9 +138,22 @@ module atu_req
     end
   end
 
+  // The entry registers load whenever the pipe may present a beat, and only
+  // the valid bits take lsu_req_valid, so the late port no longer drives the
+  // enables of 1,696 flops. A load without a beat lands in the free
+  // entry, which is written again before it is read. Its old address is only
+  // compared as the beat two ahead of the next one, and that beat has retired
+  // at least three cycles before the next one can issue, so fp_ahead2 is zero
+  // whenever the compare reads a dropped load.
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      entry_load[e] = lsu_req_ready & (write_slot == 1'(e));
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
-      if (push & (write_slot == 1'(e))) begin
+      if (entry_load[e]) begin
         entry_lane_q[e] <= lsu_req_lane;
         entry_op_q[e] <= lsu_req_op;
         entry_addr_q[e] <= in_addr;
