@@ -119,13 +119,25 @@ flow_read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# late branches
+set arrivals [lsort -real [lmap register $port_registers {top_clock_arrival $register}]]
+set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+puts "tree: [top_retap_late_branches $median 30] repeater chains driven from nearer branches"
+
 # port registers
 # The sign-off holds them within 55.6 ps of their mean at every corner; the
 # balance aims at 15 ps here, which left 15 ps on both partition layouts in
 # run T21, for routing and extraction to add to (about 10 ps in T19).
+# The request stage's issue registers join the balance: each takes an entry
+# register through one mux, and on layout A of run T25 101 issue_select
+# flops came 50 ps after the entries, a hold miss on every such path.
 top_port_skew_report $build_dir/clock/tree_before $port_registers
+set balance_registers $port_registers
+foreach cell [get_cells issue_*] {
+  lappend balance_registers [get_full_name $cell]
+}
 foreach round {1 2} {
-  if {[top_balance_port_registers $port_registers 15] == 0} {
+  if {[top_balance_port_registers $balance_registers 15] == 0} {
     break
   }
   estimate_parasitics -placement

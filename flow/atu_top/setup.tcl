@@ -393,3 +393,121 @@ proc top_balance_port_registers {registers tolerance} {
     $median $moved [dict size $added] [llength $targets]]
   return $moved
 }
+
+# Late branches of the core tree
+# The tree builder's topology changes with small moves of the sinks. On one
+# placement both level 2 branch points of clk_core fell in the south half,
+# and the fences beside the level 2 and 3 partitions hung from a level 4
+# buffer 130 um south of them through the repeaters that repair_clock_nets
+# adds, 110 ps after the port registers (run T25, layout B). Each repeater
+# chain whose flops come later than the median by more than the tolerance
+# is driven instead from one of its driver's ancestors, the nearest first,
+# and the move is kept if it brings the chain's latest flop nearer the
+# median without taking its earliest under it by more than the tolerance.
+proc top_tree_flops {net} {
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] && [[$iterm getMTerm] getName] eq "A"} {
+      set out [$inst findITerm Y]
+      if {[$out getNet] ne "NULL"} {
+        lappend flops {*}[top_tree_flops [$out getNet]]
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match *DF* $master]} {
+      lappend flops [$inst getName]
+    }
+  }
+  return $flops
+}
+
+proc top_tree_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc top_flop_arrivals {flops} {
+  set values {}
+  foreach flop $flops {
+    lappend values [top_clock_arrival $flop]
+  }
+  return $values
+}
+
+proc top_retap_late_branches {median tolerance} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(wire|max_length)\d+$} [$inst getName]]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set net [$input getNet]
+    set driver [top_tree_driver $net]
+    if {$driver eq "" || [regexp {^(wire|max_length)\d+$} [$driver getName]]} {
+      continue
+    }
+    set flops [top_tree_flops [[$inst findITerm Y] getNet]]
+    if {[llength $flops] == 0} {
+      continue
+    }
+    set values [top_flop_arrivals $flops]
+    set latest [tcl::mathfunc::max {*}$values]
+    if {$latest - $median <= $tolerance} {
+      continue
+    }
+
+    # ancestors of the driver, nearest first
+    lassign [$input getAvgXY] found x y
+    set ancestors {}
+    set node $driver
+    while {$node ne ""} {
+      set node_input [$node findITerm A]
+      if {$node_input eq "NULL" || [$node_input getNet] eq "NULL"} {
+        break
+      }
+      set parent_net [$node_input getNet]
+      set parent [top_tree_driver $parent_net]
+      if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
+        break
+      }
+      lassign [[$parent findITerm Y] getAvgXY] found px py
+      lappend ancestors [list [expr {abs($px - $x) + abs($py - $y)}] $parent_net]
+      set node $parent
+    }
+
+    set best_net $net
+    set best_latest $latest
+    foreach candidate [lsort -integer -index 0 $ancestors] {
+      set candidate_net [lindex $candidate 1]
+      $input disconnect
+      $input connect $candidate_net
+      estimate_parasitics -placement
+      set values [top_flop_arrivals $flops]
+      set new_latest [tcl::mathfunc::max {*}$values]
+      set new_earliest [tcl::mathfunc::min {*}$values]
+      if {abs($new_latest - $median) < abs($best_latest - $median) && $new_earliest >= $median - $tolerance} {
+        set best_net $candidate_net
+        set best_latest $new_latest
+      }
+      $input disconnect
+      $input connect $net
+    }
+    if {$best_net ne $net} {
+      $input disconnect
+      $input connect $best_net
+      incr moved
+    }
+    estimate_parasitics -placement
+    puts [format "tree: %s drove %d flops up to %.1f ps, now from %s, up to %.1f ps" \
+      [$inst getName] [llength $flops] $latest [[top_tree_driver $best_net] getName] $best_latest]
+  }
+  return $moved
+}

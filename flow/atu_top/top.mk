@@ -105,7 +105,7 @@ $(TOP_BUILD)/clock/inputs.md5: $(TOP_BUILD)/place/$(TOP).odb flow/atu_top/clock.
 $(TOP_BUILD)/clock/$(TOP).odb: $(TOP_BUILD)/clock/inputs.md5
 	$(TOP_ENV) CLOCK_STEP=tree FLOW_CORNERS=SS $(TOP_OPENROAD) flow/atu_top/clock.tcl > $(@D)/tree.log 2>&1 \
 	  || { tail -20 $(@D)/tree.log; exit 1; }
-	@grep -E "^(port skew|port balance|scan):" $(@D)/tree.log
+	@grep -E "^(tree|port skew|port balance|scan):" $(@D)/tree.log
 	$(TOP_ENV) CLOCK_STEP=repair FLOW_CORNERS="$(HOLD_CORNERS)" $(TOP_OPENROAD) flow/atu_top/clock.tcl > $(@D)/openroad.log 2>&1 \
 	  || { tail -20 $(@D)/openroad.log; exit 1; }
 
