@@ -314,8 +314,18 @@ crossbar path into them needed hold delay. Without clustering a leaf drove
 the fences on both sides of the spine at 161 ps of clock slew at TT
 against 60 (run T21).
 
+The builder's topology still moves with small changes of the placement. On
+one placement both level 2 branch points fell in the south half, and the
+fences beside the upper partitions hung from a level 4 buffer 130 um away
+through the repeaters that ``repair_clock_nets`` adds, up to 160 ps after
+the port registers (run T25). After the tree is built, each repeater chain
+whose flops come more than 30 ps after the port registers' median is moved
+to the ancestor of its driver that brings them nearest that median, as
+long as none of them comes more than 30 ps before it.
+
 The port registers, the 1,972 flops on a path from or to a data port of
-``clk``, are then balanced as a group. Each one that lies more than 15 ps
+``clk``, are then balanced as a group, together with the request stage's
+issue registers, which take the entry registers through one mux. Each one that lies more than 15 ps
 from the group's median arrival at SS is moved to the nearest leaf whose
 port registers all lie within 7.5 ps of it, at most six to a leaf. The
 sign-off bound on their spread is 5% of the period (55.6 ps). The balance

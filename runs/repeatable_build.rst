@@ -335,3 +335,110 @@ chains. DRC showed 3,822 M4.W.3 markers, the ``tool:`` row. These stand in
 ``signoff/pending`` until a run of 3944c2c, which fixes both faults, clears
 them. Func setup held positive but under the +20 ps aimed at, on the lane
 request load enable. The IR drop was 1.50% (VSS) at func power.
+
+T24: make signoff of 6e2d09b, stopped
+-------------------------------------
+
+T24 was a clean ``make signoff`` of 6e2d09b, which carries 3944c2c's flow
+(``TOP_THREADS=8 TOP_CPUS=7-14``). Its partition views were again equal
+byte for byte to T23's (DEF, netlist, LEF, Liberty at SS, TT and FF, GDS),
+and the top repeated the c1f trial on layout B to the last digit: port
+skew 27.3 to 13.3 ps at the tree, 501 buffers on 98 endpoints in the shift
+step's chains, 344 on 188 at the partitions' inputs, setup +7.3 ps before
+the global step's repair and hold buffers at 3.56% after it. The top had
+run at 4 threads in c1f and at 8 here. The run was stopped in the first
+iteration of the top's detailed routing, once T25 below had shown the
+request stage's change and the tree fix, so that T26 had the machine to
+itself. Nothing of the top was judged.
+
+T25: the request stage's load enable, and the late branches of the tree
+-----------------------------------------------------------------------
+
+On every layout of 3944c2c's flow the top's worst setup path was
+``lsu_req_valid`` into the load enable of the entry registers (T23 +8.6 ps
+at SS, T24 +7.3 ps before the global repair), below the +20 ps aimed at.
+The request stage now loads its entry registers whenever
+``lsu_req_ready`` is high, and only the valid bits take ``lsu_req_valid``
+(c179ca0, doc/plan.rst, RTL freeze). The bench (19 items), coverage,
+mutants and the four-state run passed on it. T25 ran the top from
+synthesis to the global step on both partition layouts at 4 threads:
+
+.. code-block:: text
+
+   layout B  place: worst slack max 101.54 (84.72 before the change)
+             global, after repair: worst slack max 61.70, min -0.74
+   layout A  place: worst slack max 93.89 (87.22)
+             global, after repair: worst slack max 39.32, min 3.31
+
+Setup was met with room on both, but the hold buffers after the global
+step rose to 4.97% (3,178) on layout B and 5.64% (3,653) on layout A. The
+functional repairs were as before (1,316 and 1,718 buffers against 1,342
+and 1,742 in c1f); the growth was in the shift step's chains, 1,406
+buffers on 419 endpoints and 1,600 on 418, against 501 on 98 and 392 on 53.
+
+The clock arrivals at the tree (SS, placement parasitics) showed why. On
+layout B, 390 of the fence registers beside partitions 3, 6 and 7
+(``req_data``, ``req_cmp``, ``req_addr``) came up to 626 ps against a port
+median of 467 ps. Their leaves hung from ``clkbuf_4_14__f_clk_core`` at
+(113, 68) um, through two repeaters that ``repair_clock_nets`` added
+(``wire10437`` at (139, 134), ``wire10436`` at (164, 197)), up to leaves at
+y = 290 um: the tree builder had put both level 2 branch points of
+``clk_core`` in the south half, where 6e2d09b's placement had one at
+(113, 198). The moved placement of the new RTL was enough to change the
+topology. On layout A the tree was sound, but 101 ``issue_select`` flops
+came 50 ps after the entry registers that feed them through one mux, and
+every such path missed hold. Building the tree with the builder's own
+repair (``-repair_clock_nets``) gave the same tree, and buffers every
+100 um along its wires (``-distance_between_buffers 100``) the same tail
+50 ps later.
+
+Two changes followed (775f77f). After the tree, each repeater chain of
+``clk_core`` whose flops come more than 30 ps after the port median is
+tried on each ancestor of its driver, and kept on the one that brings its
+latest flop nearest the median without taking its earliest under it by
+more than 30 ps. The issue registers join the port registers' balance. On
+the same placements:
+
+.. code-block:: text
+
+   layout B  tree: wire10437 drove 185 flops up to 598.3 ps, now from clkbuf_2_3_0_clk_core, up to 529.1 ps
+             tree: wire10439 drove 180 flops up to 592.0 ps, now from clkbuf_2_3_0_clk_core, up to 518.8 ps
+             tree: max_length10435 drove 120 flops up to 539.5 ps, now from clkbuf_2_3_0_clk_core, up to 482.0 ps
+   layout A  tree: wire10377 drove 369 flops up to 557.1 ps, now from clkbuf_2_2_0_clk_core, up to 511.5 ps
+             tree: wire10379 drove 90 flops up to 532.8 ps, now from clkbuf_3_7_0_clk_core, up to 497.7 ps
+
+.. list-table:: Top to the global step, layouts A and B (T25, estimate)
+   :header-rows: 1
+
+   * - Item
+     - c1f (3944c2c), A / B
+     - new RTL, A / B
+     - new RTL and tree fix, A / B
+   * - ``clk`` port skew at the tree, SS (ps)
+     - 15.3 / 13.3
+     - 15.8 / 13.4
+     - 15.7 / 14.5
+   * - Hold buffers: clock stage
+     - 1,256 / 1,012
+     - 1,502 / 1,068
+     - 405 / 1,225
+   * - Shift step's chains
+     - 392 on 53 / 501 on 98
+     - 1,600 on 418 / 1,406 on 419
+     - 936 on 296 / 568 on 155
+   * - Partition inputs
+     - 412 on 214 / 344 on 188
+     - 335 on 172 / 456 on 181
+     - 336 on 173 / 263 on 136
+   * - After the global step
+     - 4.17% / 3.56%
+     - 5.64% / 4.97%
+     - 3.03% (1,876) / 3.70% (2,304)
+   * - Setup after the global repair (ps)
+     - not read
+     - +39.3 / +61.7
+     - +37.9 / +58.0
+   * - Hold after the global repair (ps)
+     - not read
+     - +3.3 / -0.7
+     - +1.6 / +0.1
