@@ -324,3 +324,23 @@ run P5), so their netlists were not equal to the RTL.
      - partition clean; top router 0; sign-off DRC: 3,822 M4.W.3 (tool), 2 opens (the cut chains)
      - partition 2,143; top 4,923 (hold buffers 3.49%)
      - :doc:`repeatable_build`
+   * - T24
+     - both
+     - clean checkout 6e2d09b, ``make signoff`` (``TOP_THREADS=8``): partition equal byte for byte to T23's and SIGNOFF PASS; top equal to the c1f trial on layout B through the global step (hold buffers 3.56%); stopped in the top's first detailed routing iteration to free the machine for T26
+     - top +7.3 before the global step's repair (estimate)
+     - 0
+     - top -4.2 before the global step's repair (estimate)
+     - 
+     - 
+     - partition 2,143
+     - :doc:`repeatable_build`
+   * - T25
+     - top
+     - synthesis to the global step on layouts A and B at 4 threads, three trials: the request stage's new load enable (c179ca0), then the late tree branches driven from nearer ancestors and the issue registers in the port balance (775f77f)
+     - A +37.9, B +58.0 after the global step's repair (estimate; +39.3 and +61.7 without the tree fix)
+     - 0
+     - A +1.6, B +0.1 (estimate)
+     - 0
+     - 
+     - hold buffers after the global step A 3.03%, B 3.70% (5.64% and 4.97% with the new RTL alone)
+     - :doc:`repeatable_build`
