@@ -119,6 +119,15 @@ flow_read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# clock buffer drive
+# The tree builder sizes its buffers against the Liberty limit of 320 ps,
+# while the sign-off holds every clock pin to 60 ps at TT. In run T26 the
+# worst pin read 74 ps at TT after extraction and 59 ps here (SS, placement
+# parasitics), so clock buffers whose loads see over 45 ps here are made
+# x24, once before the balance, which then reads the new arrivals, and once
+# after it, for the copies of the leaves and their parents.
+puts "tree: [top_upsize_clock_buffers 45.0] clock buffers replaced by BUFx24 for slew"
+
 # late branches
 set arrivals [lsort -real [lmap register $port_registers {top_clock_arrival $register}]]
 set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
@@ -142,6 +151,7 @@ foreach round {1 2} {
   }
   estimate_parasitics -placement
 }
+puts "tree: [top_upsize_clock_buffers 45.0] clock buffers replaced by BUFx24 for slew after the balance"
 top_port_skew_report $build_dir/clock $port_registers
 
 # chains 8 and 9 by clock arrival

@@ -321,8 +321,12 @@ proc top_clock_arrival {register} {
 # tree came 125 ps after the others (clkbuf_leaf_278, 100 um from its
 # branch); without it the spread was still 18 and 28 ps on the two partition
 # layouts of run T21. A port register further than the tolerance from the
-# median moves to the nearest leaf net whose port registers all lie within
-# half of it, at most six more a leaf. Returns the number moved.
+# median moves to the nearest leaf whose port registers all lie within half
+# of it, at most six more a leaf. The moved registers hang from a copy of
+# that leaf's buffer on the same input net, placed at their centroid, since
+# a leaf that took six more
+# flops from up to 30 um away reached 74 ps of clock slew at TT against 60
+# (run T26). Returns the number moved.
 proc top_balance_port_registers {registers tolerance} {
   set block [ord::get_db_block]
   set arrivals {}
@@ -354,14 +358,18 @@ proc top_balance_port_registers {registers tolerance} {
         }
       }
       if {$driver ne ""} {
-        lassign [$driver getAvgXY] found x y
-        lappend targets [list $net $x $y]
+        set input [[$driver getInst] findITerm A]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+          lassign [$driver getAvgXY] found x y
+          lappend targets [list $net $x $y [$input getNet]]
+        }
       }
     }
   }
 
   set moved 0
   set added {}
+  set copies {}
   dict for {register arrival} $arrivals {
     if {abs($arrival - $median) <= $tolerance} {
       continue
@@ -371,25 +379,48 @@ proc top_balance_port_registers {registers tolerance} {
     set best ""
     set best_distance 0
     foreach target $targets {
-      lassign $target net tx ty
+      lassign $target net tx ty input_net
       if {[dict exists $added $net] && [dict get $added $net] >= 6} {
         continue
       }
       set distance [expr {abs($tx - $x) + abs($ty - $y)}]
       if {$best eq "" || $distance < $best_distance} {
-        set best $net
+        set best $target
         set best_distance $distance
       }
     }
     if {$best eq ""} {
       continue
     }
+    lassign $best net tx ty input_net
     $clock_pin disconnect
-    $clock_pin connect $best
-    dict incr added $best
+    $clock_pin connect $input_net
+    dict incr added $net
+    dict lappend copies $net [list $register $tx $ty]
     incr moved
   }
-  puts [format "port balance: median %.1f ps, %d registers moved to %d leaves, %d leaves in the band" \
+
+  # one copy of the leaf buffer for the registers moved to each leaf
+  estimate_parasitics -placement
+  set dbu [$block getDbUnitsPerMicron]
+  set count [llength [get_cells -quiet port_balance_buffer*]]
+  dict for {net entries} $copies {
+    set pins [lmap entry $entries {get_pins [lindex $entry 0]/CLK}]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found px py
+      set sum_x [expr {$sum_x + $px}]
+      set sum_y [expr {$sum_y + $py}]
+    }
+    set cx [expr {$sum_x / [llength $pins] / $dbu}]
+    set cy [expr {$sum_y / [llength $pins] / $dbu}]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins -location [list $cx $cy] \
+      -buffer_name port_balance_buffer$count -net_name port_balance_net$count
+    incr count
+  }
+  detailed_placement
+  puts [format "port balance: median %.1f ps, %d registers moved to copies of %d leaves, %d leaves in the band" \
     $median $moved [dict size $added] [llength $targets]]
   return $moved
 }
@@ -510,4 +541,32 @@ proc top_retap_late_branches {median tolerance} {
       [$inst getName] [llength $flops] $latest [[top_tree_driver $best_net] getName] $best_latest]
   }
   return $moved
+}
+
+# Clock buffer drive
+# Every buffer on a clock net whose loads see more than the limit (ps, at
+# the corner loaded) becomes an x24. Returns the number replaced.
+proc top_upsize_clock_buffers {limit} {
+  set resized 0
+  foreach cell [get_cells -quiet {clkbuf_* wire* max_length* port_balance_buffer*}] {
+    set master [get_property $cell ref_name]
+    if {![string match BUFx* $master] || $master eq "BUFx24_ASAP7_75t_L"} {
+      continue
+    }
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst > $limit} {
+      replace_cell $cell BUFx24_ASAP7_75t_L
+      incr resized
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  return $resized
 }
