@@ -442,3 +442,102 @@ the same placements:
      - not read
      - +3.3 / -0.7
      - +1.6 / +0.1
+
+T26: make signoff of 775f77f
+----------------------------
+
+T26 was a clean ``make signoff`` of 775f77f (``TOP_THREADS=10
+TOP_CPUS=5-14``), which carries the request stage's change and the tree
+fix. Its partition was T23's again byte for byte and passed sign-off in
+both configurations. The top repeated T25's last trial on layout B through
+the global step, routed with 0 violations, and took 5 hold buffers in the
+timing ECO. At sign-off it met every target of this work on layout B:
+
+.. list-table:: Top, layout B: T23 against T26
+   :header-rows: 1
+
+   * - Item
+     - T23 (d45102a)
+     - T26 (775f77f)
+   * - ``clk`` port skew at SS, TT, FF (ps)
+     - 16.7, 17.0, 17.7
+     - 23.9, 22.0, 21.4
+   * - Hold buffers, both modes
+     - 2,160, 3.49%
+     - 2,309, 3.71% (175.70 of 4,741.49 um2)
+   * - Func setup at SS (ps)
+     - +8.6
+     - +40.5 (``u_req.retire2_q`` to ``issue_select[46]``)
+   * - Func hold at SS, TT, FF (ps)
+     - +10.6, +7.5, +5.8
+     - +17.4, +14.9, +5.2
+   * - Shift hold at SS, TT, FF (ps)
+     - +29.8, +14.8, +6.0
+     - +25.0, +16.8, +6.0
+   * - Worst slew (ns)
+     - 0.292
+     - 0.304
+   * - Clock pin slew at TT (ps)
+     - 130.9, 424 pins over 60
+     - 74.0, 29 pins over 60
+   * - Power, func and shift (mW)
+     - 178.6, not read
+     - 174.4, 50.9
+
+The chains, the port buffers in front of them and the shift runs all
+passed: ``structure``, ``constrained``, ``routing``, ``lvs``, ``gatesim``
+and the shift configuration's ``power`` and ``ir``. The top failed on two
+counts. ``clocks`` read 74.0 ps of clock slew at TT on
+``issue_cmp[113]/CLK`` against 60 (29 pins over), which the pending row
+from T23 covered. And each of those seven items failed once more in both
+configurations, on its own pending row: the command fails a row that no
+longer has anything under it. DRC showed the 3,770 M4.W.3 markers of the
+``tool:`` row again.
+
+Every one of the 29 pins hung from a leaf to which the port balance had
+moved six more flops, 38 loads, from up to 30 um away. With the issue
+registers in the balance, 258 flops moved in the first round, where T24
+moved 76. At the tree, with placement parasitics at SS, the worst clock pin
+read 59.5 ps on layout B and 76.0 ps on layout A.
+
+T27: the clock pins' slew
+-------------------------
+
+T27 ran the top's tree step on T25's placements of both layouts and read
+the clock pins' slew at SS with placement parasitics, the worst pin and the
+count over 45 ps:
+
+.. list-table:: Top tree, layouts A and B (T27, SS, estimate)
+   :header-rows: 1
+
+   * - Tree
+     - Worst clock pin, A / B (ps)
+     - Pins over 45 ps, A / B
+     - ``clk`` port skew, A / B (ps)
+   * - 775f77f (T26's flow)
+     - 76.0 / 59.5
+     - not read / 253
+     - 15.7 / 14.5
+   * - moved flops on a copy of the leaf's buffer, at the leaf
+     - 76.2 / 55.8
+     - 183 / 60
+     - 14.3 / 19.5
+   * - and clock buffers over 45 ps made x24 before the balance
+     - 64.0 / 49.1
+     - 150 / 35
+     - 12.9 / 23.9
+   * - and the copies at their flops' centroid, the x24 pass again after the balance
+     - 46.9 / 48.4
+     - 31 / 30
+     - 23.8 / 21.9
+
+On layout A the copies placed at the leaf drove six flops spread over
+30 um (64 ps at ``issue_select[41]``), and their inputs hung on level 4
+nets that the copies had loaded (53 to 64 ps). The first x24 pass replaced
+129 buffers and the second 25. The pins that stay over 45 ps are the
+fences' own leaves (``req_addr[62]`` on layout B), whose wires from the
+level 4 buffers set their slew. In T26 the same pin read 55.8 ps here and
+stayed under 60 ps at TT after extraction, where the balanced leaves rose
+from 59.5 to 74.0 ps. This is 41841ee. A run of 775f77f on layout A (the
+same checkout with T19's partition views) was stopped in its detailed
+routing when the change was made.
