@@ -328,6 +328,13 @@ The port registers, the 1,972 flops on a path from or to a data port of
 issue registers, which take the entry registers through one mux. Each one that lies more than 15 ps
 from the group's median arrival at SS is moved to the nearest leaf whose
 port registers all lie within 7.5 ps of it, at most six to a leaf. The
+moved registers hang from a copy of that leaf's buffer on the same input
+net, placed at their centroid, so that the leaf's own load and slew stay
+as the tree builder left them. The tree builder sizes its buffers against
+the Liberty limit of 320 ps, while the sign-off holds every clock pin to
+60 ps at TT, so every clock buffer whose loads see more than 45 ps at SS
+with placement parasitics is made an x24, before the balance and once
+more after it. The
 sign-off bound on their spread is 5% of the period (55.6 ps). The balance
 leaves about 15 ps at the tree, and routing and extraction add about 10.
 

@@ -344,3 +344,23 @@ run P5), so their netlists were not equal to the RTL.
      - 
      - hold buffers after the global step A 3.03%, B 3.70% (5.64% and 4.97% with the new RTL alone)
      - :doc:`repeatable_build`
+   * - T26
+     - both
+     - clean checkout 775f77f, ``make signoff`` (``TOP_THREADS=10``): partition equal byte for byte to T23's and SIGNOFF PASS in both configurations; top SIGNOFF FAIL in both configurations on clock slew at TT (74.0 ps, 29 pins on the port balance's leaves) and on seven pending rows from T23 whose items now pass; port skew 23.9 ps, hold buffers 3.71%, func setup +40.5 ps
+     - partition +22.0; top +40.5 (sign-off, func SS)
+     - 0
+     - partition +1.8; top func +5.2 (FF), shift +6.0 (FF)
+     - 0
+     - partition clean; top router 0; sign-off DRC: 3,770 M4.W.3 (tool)
+     - partition 2,143; top 4,741 (hold buffers 3.71%)
+     - :doc:`repeatable_build`
+   * - T27
+     - top
+     - tree step on T25's placements of both layouts, four trials on the clock pins' slew: the moved port registers on a copy of their leaf's buffer, clock buffers over 45 ps at SS made x24 before and after the balance (41841ee); a run of 775f77f on layout A stopped in its detailed routing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - worst clock pin at the tree (SS, estimate) A 76.0 to 46.9 ps, B 59.5 to 48.4 ps
+     - :doc:`repeatable_build`
