@@ -541,3 +541,32 @@ stayed under 60 ps at TT after extraction, where the balanced leaves rose
 from 59.5 to 74.0 ps. This is 41841ee. A run of 775f77f on layout A (the
 same checkout with T19's partition views) was stopped in its detailed
 routing when the change was made.
+
+T29: 41841ee on layout A, stopped
+---------------------------------
+
+T29 laid out the top of 41841ee on T19's partition views (layout A) at 4
+threads, beside T28, and was stopped in its detailed routing to free the
+cores for T28's release runs. To the global step:
+
+.. code-block:: text
+
+   tree: 122 clock buffers replaced by BUFx24 for slew
+   port skew: 1972 registers, mean 504.2 ps, skew 42.2 ps at u_req.entry_data_q[253]$_DFFE_PP_, 24 over 40 ps
+   port balance: median 500.5 ps, 359 registers moved to copies of 60 leaves, 67 leaves in the band
+   port balance: median 511.7 ps, 129 registers moved to copies of 41 leaves, 95 leaves in the band
+   tree: 20 clock buffers replaced by BUFx24 for slew after the balance
+   port skew: 1972 registers, mean 509.6 ps, skew 23.8 ps at u_req.entry_cmp_q[151]$_DFFE_PP_, 0 over 40 ps
+   shift hold chains: 1483 buffers on 391 endpoints
+   part hold chains: 239 buffers on 133 endpoints
+   global, after repair: worst slack max 30.14, min 2.20
+
+The hold buffers after the global step came to 6.49% of the top's cell
+area (4,274 buffers, 319.33 um2), against 3.03% for T25's last trial of the
+same layout: 2,286 at the clock stage, 1,107 of them on the lane request
+ports (567 in T25). The x24 passes changed the arrivals that the tree
+builder had balanced. The port registers spread over 48 ps at the tree
+(``u_req.entry_data_q`` from 521.6 to 569.1 ps at SS), where T25 had held
+them within 30, and the lane ports' minimum input delay of 0 at their mean
+then asks for delay on every register of the late half. Layout A was not
+taken to sign-off with this flow.
