@@ -73,15 +73,12 @@ proc top_split_slew_nets {} {
       dict set nets [get_full_name $net] 1
     }
   }
-  set block [ord::get_db_block]
   set count 0
   foreach net_name [dict keys $nets] {
     set loads {}
     foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
       set name [get_full_name $pin]
-      set split [string last / $name]
-      set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
-      set box [$inst getBBox]
+      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
       lappend loads [list $name [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
     }
     if {[llength $loads] < 2} {
