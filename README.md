@@ -10,68 +10,65 @@ hardened partitions, and a top with the request stage, both crossbars and a
 register ring. It is built in ASAP7 for 900 MHz at SS (0.63 V, 100 C) with
 staggered-clock scan.
 
-![atu_top, final layout of run T19](runs/atu_top_final_t19.png)
+![atu_top, final layout of run T26](runs/atu_top_final_t26.png)
 
-The top as laid out in run T19, without its routing: the eight partitions in
+The top as laid out in run T26, without its routing: the eight partitions in
 two columns with their SRAMs (the east column mirrored to face the spine),
 the 64 um spine with the top's cells and the port register fences beside
 each partition, the lane and response pins on the south edge, the ring pins
 on the west edge, and the four M6 bands left to the L1 fill bus.
 
-**Status: not signed off; RTL frozen.** Run T19, a clean `make signoff` of
-commit 929c3e6, gives SIGNOFF PASS for `atu_part` and `atu_part-shift`, and
-again with `--release`. Both top configurations end in SIGNOFF OPEN with
-one open item, the command's M4.W.3 DRC row at the SRAM pins, which
-`signoff/pending` lists as a fault of the command (`tool:`). Every other
-top item passes in both configurations: func setup +27.3 ps at SS, func
-and shift hold +5.4 ps at FF, worst slew 0.316 ns, and IR with the
-partitions at their func power 1.50% against 1.6%. Every one of the
-project's own scripts run by it passes, flat timing of the whole hierarchy
-in both modes (now with its slew, capacitance and fanout limits) and the
-hand-off's checks included. A release run allows no open row, so the top's
-release runs fail on that DRC item alone (see Releases). The RTL is frozen
-(doc/plan.rst, RTL freeze), declared at commit 009331b; its one change since,
-at d46099f, moved the ring reset mask for the hand-off's timing model.
+**Status: not signed off; RTL frozen.** The released design is still
+release 1.3 (run T19 of commit 929c3e6), which does not rebuild at its
+figures (below). The latest complete run is T26, a clean `make signoff` of
+commit 775f77f. It gives SIGNOFF PASS for `atu_part` and `atu_part-shift`,
+and every one of the project's own scripts, `make handoff` and its bad
+cases pass. Both top configurations end in SIGNOFF FAIL on one design item,
+the clock pins' slew at TT: 74.0 ps at `issue_cmp[113]/CLK` against 60,
+29 of 4,579 pins over, all on leaves to which the port register balance
+had moved six more flops. They also fail on seven rows of `signoff/pending`
+from T23 whose items now pass (the command fails a row with nothing under
+it; those rows are gone since 41841ee), and show the M4.W.3 DRC row that
+the pending list keeps as a fault of the command. On every other item the
+top passes: func setup +40.5 ps at SS, func hold +5.2 ps and shift hold
++6.0 ps at FF, `clk` port skew 23.9, 22.0 and 21.4 ps at SS, TT and FF,
+worst slew 0.304 ns, hold buffers at 3.71% of its cell area over both
+modes, and IR with the partitions at their func power 1.50% against 1.6%.
+The RTL is frozen (doc/plan.rst, RTL freeze), declared at commit 009331b.
+Two changes have been made since, each for a reason from a report: at
+d46099f the ring reset mask moved for the hand-off's timing model, and at
+c179ca0 the request stage's entry registers load on `lsu_req_ready`, which
+took the `lsu_req_valid` load enable of 1,696 flops off the top's worst
+setup path.
+
+Commit 41841ee fixes the clock slew at the tree: the moved registers hang
+from a copy of their leaf's buffer, and clock buffers whose loads see over
+45 ps at SS are made x24. At the tree the worst clock pin fell from 59.5
+to 48.4 ps on layout B and from 76.0 to 46.9 ps on layout A (run T27). The
+x24 passes moved the arrivals that the tree builder had balanced, so the
+top's hold buffers rose after the global step to 4.89% on layout B (T28)
+and 6.49% on layout A (T29), against 3.70% and 3.03% with 775f77f. T28, the
+clean `make signoff` of 41841ee, stopped in the top's timing ECO on a fault
+of its slew split (fixed in ae87d3c), so the clock slew fix has not been
+judged by a complete run. No release followed release 1.3.
 
 **Release 1.3 does not rebuild at its figures.** A clean `make signoff` of
-a01eca2 on a fresh clone (3 h 12 min on 15 cores) gave another partition
-layout than T19's: `atu_part` and `atu_part-shift` still pass (setup
-+22.0 ps, hold +1.8 ps, 2,142.98 um2 of cells), but both top configurations
-fail `clocks` as well as the M4.W.3 row. The `clk` port skew was 72.0 ps at
-SS against the bound of 55.6 ps (62 of the 1,972 port registers over,
-worst `u_req.entry_data_q[187]` at 573.3 ps against a mean of 501.2 ps;
-67.3 ps at TT, 65.1 ps at FF), where T19 read 30.4 ps. `make
-check-cells-top` failed with hold buffers at 8.31% of the top's cell area
-(5,495 buffers) against the limit of 8%, and top setup was +5.4 ps at SS.
-The partition build had two outcomes because `optimize_mirroring` visits
-its cells in an order that changes between runs; the top's port skew and
-hold buffers hung on which one it got.
-
-Since d45102a the flow builds the same partition every time: two clean
-builds on different CPU sets and a third unpinned one gave the same DEF,
-netlist, LEF, Liberty at SS, TT and FF and GDS, byte for byte (runs T20
-and T22, `runs/repeatable_build.rst`). The top's clock stage builds its
-tree without sink clustering, balances the port registers as a group and
-stitches the top's two chains again along the built tree. On both
-partition layouts, to the global step, this took the port skew at the tree
-from 20.3 and 68.7 ps to 15.3 and 14.4 ps and the hold buffers from 5.71%
-(T19) to 1.95% and 3.45% of the top's cell area (run T21). The figures
-below are still those of T19 and the flow before these changes. Two faults
-of d45102a showed at sign-off (layout A in T21, layout B in the clean `make
-signoff` of T23): the tree without sink clustering gave leaves spanning
-the spine (161.5 ps of clock slew at TT against 60), and stitching the
-chains again removed the `scan_in[8]` and `scan_in[9]` port buffers, which
-cut those two chains from their ports. On the items that the rebuild failed,
-T23 read a `clk` port skew of 16.7 ps at SS (17.0 at TT, 17.7 at FF) and
-hold buffers at 3.49% of the top's cell area, with func setup +8.6 ps and
-hold +5.8 ps at FF; its partition passed sign-off and both release runs.
-Commit 3944c2c holds the clusters to 20 um and keeps the port buffers,
-and `signoff/pending` lists T23's failures until a clean run of it has
-been made. No release followed release 1.3.
+a01eca2 on a fresh clone gave another partition layout than T19's: the
+partition still passed (setup +22.0 ps, hold +1.8 ps), but both top
+configurations failed `clocks` on `clk` port skew (72.0 ps at SS against
+55.6) as well as the M4.W.3 row, `make check-cells-top` failed with hold
+buffers at 8.31% of the top's cell area, and top setup was +5.4 ps. The
+partition build had two outcomes because `optimize_mirroring` visits its
+cells in an order that changes between runs. Since d45102a the partition
+repeats byte for byte on any CPU set (runs T20, T22, T23, T24, T26 and T28), and the
+top's tree, port register balance and chain order were reworked at their
+causes (`runs/repeatable_build.rst`).
 
 ## Targets and results
 
-Measured in run T19 (commit 929c3e6) unless the row says otherwise.
+Measured in run T26 (commit 775f77f, layout B of the partition, which the
+flow now always builds) unless the row says otherwise. Release 1.3's
+figures (run T19) are in `runs/runs.rst`.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
@@ -79,24 +76,25 @@ Measured in run T19 (commit 929c3e6) unless the row says otherwise.
 | Response latency | at most 10 cycles | 9 | every bench run with uncontended ops |
 | Bench coverage | 90% of lines and branches | 100% of lines and branches at both levels | `signoff` coverage, in CI |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 at both levels (the six survivors are explained in doc/testbench.rst, Mutants) | `signoff` mutants, in CI |
-| Partition sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS in both configurations, and with `--release` | `make signoff` |
-| Partition setup and hold, SS, TT and FF, both modes | met | setup +21.3 ps, hold +2.1 ps (worst of modes and corners) | `signoff` slack |
+| Partition sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS in both configurations (and with `--release` in T23) | `make signoff` |
+| Partition setup and hold, SS, TT and FF, both modes | met | setup +22.0 ps, hold +1.8 ps (worst of modes and corners) | `signoff` slack |
 | Partition outline | 53%, aspect 1.4:1 | die 8,289.8 um2 (107.73 x 76.95 um), aspect 1.40; 53.1% after placement (run P7) | `signoff` goals |
 | Partition static IR drop | 0.8% (share of the 3% at 1.25x load) | 0.64% in func, 0.21% in shift | `signoff` ir |
 | Partition power, func and shift | | 19.47 mW (FP32 workload), 5.02 mW (shift) | `signoff` power |
-| SRAM power | within 5% of 2.5 mW an access | 4.36 mW at 1.80 accesses a cycle, 3.1% under (partition func run) | `make check-sram-power-part` |
-| SLVT share | at most 32% of cells | 0% in the partition; 0.40% in the top (143 of 35,526 cells) | `make check-cells-part check-cells-top` |
-| Hold buffers | under 8% of cell area, both modes | partition 3.29% (752 buffers); top 5.71% over both modes (3,623 buffers, the delay chains at the partitions' inputs included) | `make check-cells-part check-cells-top` |
-| Top setup and hold, SS, TT and FF, both modes | met | setup +27.3 ps (func SS); hold +22.4 ps at SS, +12.5 ps at TT, +5.4 ps at FF in both modes | `signoff` slack, timed with the partition's Liberty views |
-| Flat timing of the hierarchy, SS and FF, both modes | met | func setup +21.3 ps (SS, inside a partition), func hold +22.4 ps at SS and +5.4 ps at FF; shift hold +21.5 ps at SS and +0.5 ps at FF, with scan flops' D pins false once their SE is seen held at 1; no slew, capacitance or fanout violation at either corner | `make flat-timing` (stitched SPEF, port budgets from the top's sign-off reference registers) |
-| Slew, capacitance, fanout | within Liberty's and the SDC's limits | met at both levels, the partitions' input pins now included at the top; top worst slew 0.316 ns at SS, worst capacitance 4.4 fF at FF | `signoff` electrical |
-| Skew at port registers | `signoff` clocks bounds (55.6 ps on clk) | partition: clk 10.2 ps over 245 port registers (mean insertion 274 ps at SS), ring 1.4 ps, scan 119 ps; top: clk 30.4 ps over 1,972 (mean insertion 521 ps at SS), ring 2.0 ps, scan_clk_g0 174 ps | `signoff` clocks |
+| SRAM power | within 5% of 2.5 mW an access | 8.73 mW for the partition's 8 macros at 3.60 accesses a cycle, 3.1% under (partition func run) | `make check-sram-power-part` |
+| SLVT share | at most 32% of cells | 0% in the partition; 0.07% in the top (25 cells) | `make check-cells-part check-cells-top` |
+| Hold buffers | under 8% of cell area, both modes | partition 3.28% (751 buffers); top 3.71% over both modes (2,309 buffers, the delay chains at the partitions' inputs included) | `make check-cells-part check-cells-top` |
+| Top setup and hold, SS, TT and FF, both modes | met | func setup +40.5 ps (SS); func hold +17.4, +14.9 and +5.2 ps, shift hold +25.0, +16.8 and +6.0 ps at SS, TT and FF | `signoff` slack, timed with the partition's Liberty views |
+| Flat timing of the hierarchy, SS and FF, both modes | met | func setup +22.0 ps (SS, inside a partition), func hold +17.4 ps at SS and +5.2 ps at FF; shift hold +25.0 ps at SS and +1.6 ps at FF, with scan flops' D pins false once their SE is seen held at 1; no slew, capacitance or fanout violation at either corner | `make flat-timing` (stitched SPEF, port budgets from the top's sign-off reference registers) |
+| Slew, capacitance, fanout | within Liberty's and the SDC's limits | met at both levels, the partitions' input pins included at the top; top worst slew 0.304 ns at SS, worst capacitance 10.4 fF at FF | `signoff` electrical |
+| Clock pin slew | `signoff` clocks bound, 60 ps at TT | **missed at the top: 74.0 ps at `issue_cmp[113]/CLK`, 29 of 4,579 pins over** (fixed at the tree in 41841ee, not yet judged by a complete run); partition met | `signoff` clocks |
+| Skew at port registers | `signoff` clocks bounds (55.6 ps on clk) | partition: clk 11.7 ps over 245 port registers (mean insertion 266 ps at SS), ring 1.7 ps, scan 119 ps; top: clk 23.9, 22.0 and 21.4 ps at SS, TT and FF over 1,972 (mean insertion 503 ps at SS), ring 5.7 ps, scan_clk_g0 224 ps (limit 250) | `signoff` clocks |
 | Channels between partitions | at most 10 um | 5.0 um | `make check-top-floorplan` |
-| Top static IR drop | 1.6% | func 1.50% (VSS, 10.5 mV; VDD 1.19%), shift 0.44%, with each partition at its own run's power (19.47 and 5.02 mW) | `signoff` ir |
-| Top power, func and shift | | 175.6 mW and 51.1 mW, of which the partitions 155.8 and 40.2 mW | `signoff` power |
+| Top static IR drop | 1.6% | func 1.50% (VSS, 10.5 mV; VDD 1.19%), shift 0.46%, with each partition at its own run's power (19.47 and 5.02 mW) | `signoff` ir |
+| Top power, func and shift | | 174.4 mW and 50.9 mW, of which the partitions 155.8 and 40.2 mW | `signoff` power |
 | DRC and LVS | clean | partition clean; top LVS and routing clean; top DRC open only on M4.W.3 (3,770 markers, all on the grid's vias onto the SRAM pins, a fault of the command; `make check-sram-pin-vias` stands in and passes (all 2,112 vias lie on SRAM pins)) | `signoff` drc, lvs, routing |
-| Scan shift through every chain | every chain flushes | partition 2 x 1,086 flops; final top with the final partition, four staggered groups: 8 x 2,172, 2,290 and 2,289, every bit out as sent | `make scan-sim-part scan-sim-top` |
-| Four-state run after reset | no control output unknown | passes on the RTL and on the final top with the final partition netlist (no X on a control output, 180 responses, 81 ring reads) | `make xprop-rtl xprop-netlist` |
+| Scan shift through every chain | every chain flushes | partition 2 x 1,086 flops; final top with the final partition, four staggered groups: 8 x 2,172, 2,289 and 2,290, every bit out as sent | `make scan-sim-part scan-sim-top` |
+| Four-state run after reset | no control output unknown | passes on the RTL and on the final top with the final partition netlist | `make xprop-rtl xprop-netlist` |
 
 Figures come from the runs listed in `runs/runs.rst`, and sign-off figures
 per run are in `runs/signoff.csv`. Paths that touch the SRAM are estimates,
@@ -104,10 +102,14 @@ since its timing view is typical only, and so is SRAM power.
 
 ## Releases
 
-Release 1.3 is run T19 of commit 929c3e6, with its records in the commit
-that carries this section. The commits after 929c3e6 change documents,
-records, the pending list's run names, pictures and IR maps only. The
-design is not signed off. `signoff run --release` was run once on each
+No release has been made since release 1.3. T26's top fails `clocks`,
+and T28 stopped before its top was judged. The partition's release runs
+pass on the partition that every run since T20 builds (T23, and T28 below).
+
+Release 1.3 is run T19 of commit 929c3e6, with its records at a01eca2.
+The commits between 929c3e6 and a01eca2 change documents, records, the
+pending list's run names, pictures and IR maps only. The design is not
+signed off. `signoff run --release` was run once on each
 configuration from T19's build, the partition's from the run's own
 checkout and the top's from one of cfa862a, which carries T19's recorded
 figures:
@@ -179,7 +181,7 @@ checks: floorplan and cell targets, SRAM power, the grid vias on the SRAM
 pins, scan shift simulation through every chain, the four-state run on the
 final netlists and flat timing of the whole hierarchy at SS and FF in both
 modes. It ends with `make handoff` and its bad cases (`make test-handoff`).
-It takes about two hours (run T19, with `TOP_THREADS=12 TOP_CPUS=3-14`: 2 h 4 min).
+It takes about two hours (run T19, with `TOP_THREADS=12 TOP_CPUS=3-14`: 2 h 4 min; T26, with `TOP_THREADS=10 TOP_CPUS=5-14` beside other runs: 2 h 19 min).
 Give it `HANDOFF_RUN=NAME` to name the run in the hand-off manifest.
 
 `make handoff` copies and writes the views for chip integration into
@@ -203,37 +205,54 @@ outputs go to `build/`.
 ## Open items
 
 `signoff/pending` lists every check that still fails, with its figure and
-cause. In run T19:
+cause. It now holds only the M4.W.3 rows: T26's clock slew miss is fixed in
+41841ee at the tree, and its row was taken out with the rows that T26
+cleared, so a run of 41841ee or later fails outright if the fix falls short.
 
 - The top's DRC finds M4.W.3 at the grid's vias onto the SRAMs' 96 nm M4
   supply pins. The partition's own sign-off run draws its black-box SRAMs as
   their pins and passes on the same shapes, but the top's run does not draw
   the SRAMs nested in the partition, so the via shapes stand alone there. This
   is listed as a fault of the command (3,770 markers in runs T8, T12, T14,
-  T15, T16, T17 and T19 with signoff 1.6d), and `make check-sram-pin-vias`
-  (every one of the 2,112 vias lies on an SRAM pin) stands in for it.
-- The top's hold buffers rose from 3.93% of its cell area in T17 to 5.71%
-  in T19, and to 8.31% in the rebuild of a01eca2. The cause was the tree's
-  sink clustering, which clocked the partition-side registers of the upper
-  levels 90 ps late, and the chains' order, which joined flops whose clock
-  paths part near the root (`runs/repeatable_build.rst`). What is left on
-  the top after T21's changes is mostly the lane request ports: their
-  minimum input delay is 0 at the port registers' mean arrival, and the
-  capture clock's late derate counts against the short path from the pin
-  (341 buffers at the clock stage on one layout, 420 on the other).
+  T15, T16, T17, T19 and T26 with signoff 1.6d, 3,822 in T23), and `make
+  check-sram-pin-vias` (every one of the 2,112 vias lies on an SRAM pin)
+  stands in for it.
+- The clock pins' slew at TT (74.0 ps against 60 in T26) is fixed at the
+  tree in 41841ee (worst pin 48.4 ps at SS with placement parasitics, where
+  T26's tree read 59.5), but no complete run has judged it. T28, the clean
+  `make signoff` of 41841ee, stopped in the top's timing ECO on a fault of
+  its slew split (instances found by an unescaped name), fixed in ae87d3c.
+- The top's hold buffers met the 4.0% aimed at with 775f77f on both
+  partition layouts (T26 3.71% at sign-off on layout B, T25 3.03% after the
+  global step on layout A), but 41841ee's x24 passes moved the arrivals that
+  the tree builder balanced, and the figures after the global step rose to
+  4.89% (T28) and 6.49% (T29). Both stay under the requirement of 8%. A slew
+  fix that keeps the leaves' delay (sizing every leaf alike, or splitting
+  only the leaves that the balance loads) is the next step. The largest
+  remaining pool is the lane request ports: their minimum input delay is 0
+  at the port registers' mean arrival, the input delay's reference register
+  is timed with the early derate and the capture register with the late
+  one, and no common-path credit is given between them (about 25 ps at FF
+  on the common part of the tree), so every port register on the late side
+  of the mean needs delay (567 buffers at the clock stage on layout A in
+  T25, 1,107 in T29).
+- Layout A (T19's partition views) was taken to sign-off timing with the
+  flow of 48e04cb only (T21). With 775f77f and 41841ee it was laid out to
+  the global step (T25, T29): setup +37.9 and +30.1 ps after the global
+  repair.
 - `flow/atu_top/route.tcl` and `flow/atu_top/tune.tcl` call `set_dont_use`
   before they load the libraries, so it holds nothing there: the global
   step's and the timing ECO's repairs may use SLVT cells and the kit's
   HB*xp67 delay cells (578 HB4xp67 hold buffers in T19's top). The results
   of every run so far were made that way and pass the SLVT and hold-buffer
   targets, so the order was left as it is.
-- The lane request ports' setup is the top's critical timing: the load
-  enable of over 500 entry registers fans out from `lsu_req_valid` through
-  four buffer levels (runs T11, T12), and the same-word compare logic shares
-  the ports' input buffers. T19 meets it with +27.3 ps at SS (+42.6 ps in
-  T17), so no RTL change was made.
+- The lane request ports' setup was the top's critical timing until
+  c179ca0: the load enable of 1,696 entry registers fanned out from
+  `lsu_req_valid` (+8.6 ps in T23). The entry registers now load on
+  `lsu_req_ready`, and T26's worst func setup path at SS (+40.5 ps) runs
+  from `u_req.retire2_q` to `issue_select[46]`.
 - The port registers are balanced by moving the late and early ones to
-  leaves near the group's median, not by a branch of their own. A trial
+  copies of leaves near the group's median, not by a branch of their own. A trial
   that put them behind a buffer of their own on `clk_core` got no tree:
   the tree builder skips a net that already has a clock buffer (CTS-0105),
   and without a tree their skew read 116 ps. The partitions' `clk` pins
