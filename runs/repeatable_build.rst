@@ -570,3 +570,127 @@ builder had balanced. The port registers spread over 48 ps at the tree
 them within 30, and the lane ports' minimum input delay of 0 at their mean
 then asks for delay on every register of the late half. Layout A was not
 taken to sign-off with this flow.
+
+T28: make signoff of 41841ee, stopped in the timing ECO and resumed
+------------------------------------------------------------------
+
+T28 was a clean ``make signoff`` of 41841ee (``TOP_THREADS=10
+TOP_CPUS=5-14``). Its partition was T26's again byte for byte, SIGNOFF PASS
+in both configurations and again with ``--release`` (29 passed each). The
+top's tree repeated T27's last trial on layout B. The top stopped in the
+timing ECO::
+
+   [INFO RSZ-0038] Inserted 2 buffers in 4 nets.
+   Error: tune.tcl, 130 invalid command name "NULL"
+
+The slew split looked up each load's instance by the name that
+``get_full_name`` returns, without the escapes that the database keeps, and
+net ``_02953_`` had flops with brackets in their names among its loads.
+The split now takes the instance from the pin's database object (ae87d3c).
+With the final database missing, both top sign-off runs of the make failed
+on every item that reads it, and flat timing, the hand-off and its bad
+cases failed on their inputs.
+
+The same checkout was then taken on from the timing ECO with ae87d3c's
+``tune.tcl`` (``make final-top``, both top sign-off runs and ``make
+check-cells-top``), so these figures are not from one uninterrupted run.
+Scan shift simulation, the four-state run on the netlists, flat timing and
+the hand-off were not run on it. Both top configurations ended in SIGNOFF
+OPEN, with 28 items passed and only the M4.W.3 ``tool:`` row open (3,770
+markers):
+
+.. list-table:: Top, layout B: T26 against T28 (resumed from the timing ECO)
+   :header-rows: 1
+
+   * - Item
+     - T26 (775f77f)
+     - T28 (41841ee, ae87d3c's ECO)
+   * - Clock pin slew at TT (ps)
+     - 74.0, 29 pins over 60
+     - 41.7 (``req_addr[62]``), 0 pins over
+   * - ``clk`` port skew at SS, TT, FF (ps)
+     - 23.9, 22.0, 21.4
+     - 26.9, 23.9, 22.0
+   * - Hold buffers, both modes
+     - 2,309, 3.71% (175.70 of 4,741.49 um2)
+     - 3,159, 4.98% (241.84 of 4,859.32 um2)
+   * - By stage: clock stage, shift chains, partition inputs
+     - 1,225, 568 on 155, 263 on 136
+     - 1,613, 735 on 228, 415 on 202
+   * - Func setup at SS (ps)
+     - +40.5
+     - +33.4 (``lsu_req_addr[106]`` to ``u_req.entry_ahead1_word_q[60]``)
+   * - Func hold at SS, TT, FF (ps)
+     - +17.4, +14.9, +5.2
+     - +12.9, +10.9, +5.4
+   * - Shift hold at SS, TT, FF (ps)
+     - +25.0, +16.8, +6.0
+     - +32.8, +16.1, +5.4
+   * - Worst slew (ns)
+     - 0.304
+     - 0.310
+   * - Cell area (um2)
+     - 4,741.5
+     - 4,859.3
+   * - Power, func and shift (mW)
+     - 174.4, 50.9
+     - 175.5, 51.2
+   * - IR, func and shift (worst rail)
+     - 1.50%, 0.46%
+     - 1.50%, 0.48%
+
+The clock slew is closed, and every other sign-off item holds. The hold
+buffers grew by 850 (T29 shows the same on layout A): the x24 passes moved
+the arrivals that the tree builder had balanced, the fences' tail at the
+tree rose from 62 to 84 ps over the port median (``req_cmp`` up to 603.8
+against 519.7 ps at SS), and the port registers spread wider. The 4.0%
+aimed at is missed on both layouts with this flow. Sizing every leaf alike,
+or splitting only the leaves that the balance loads, would keep the
+balanced delays.
+
+Before and after on both layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: The top on both partition layouts (sign-off where a run reached it, else after the global step)
+   :header-rows: 1
+
+   * - Item
+     - Rebuild of a01eca2 (B)
+     - T19 (A)
+     - 775f77f: T26 (B), T25 (A)
+     - 41841ee: T28 (B), T29 (A)
+   * - Hold buffers
+     - 8.31%
+     - 5.71%
+     - B 3.71%; A 3.03% after the global step
+     - B 4.98%; A 6.49% after the global step
+   * - ``clk`` port skew at SS, TT, FF (ps)
+     - 72.0, 67.3, 65.1
+     - 30.4 at SS
+     - B 23.9, 22.0, 21.4; A 15.7 at the tree
+     - B 26.9, 23.9, 22.0; A 23.8 at the tree
+   * - Func setup at SS (ps)
+     - +5.4
+     - +27.3
+     - B +40.5; A +37.9 after the global step
+     - B +33.4; A +30.1 after the global step
+   * - Hold, worst of modes at FF (ps)
+     - +5.2
+     - +5.4
+     - B +5.2
+     - B +5.4
+   * - Clock pin slew at TT (ps)
+     - not given
+     - not given
+     - B 74.0 (fails 60)
+     - B 41.7
+   * - Worst slew (ns)
+     - not given
+     - 0.316
+     - B 0.304
+     - B 0.310
+   * - Cell area (um2), func and shift power (mW)
+     - 5,048.7, not given
+     - 4,920.5; 175.6, 51.1
+     - B 4,741.5; 174.4, 50.9
+     - B 4,859.3; 175.5, 51.2

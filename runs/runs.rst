@@ -364,3 +364,23 @@ run P5), so their netlists were not equal to the RTL.
      - 
      - worst clock pin at the tree (SS, estimate) A 76.0 to 46.9 ps, B 59.5 to 48.4 ps
      - :doc:`repeatable_build`
+   * - T28
+     - both
+     - clean checkout 41841ee, ``make signoff`` (``TOP_THREADS=10``): partition equal byte for byte to T26's, SIGNOFF PASS in both configurations and with ``--release``; top stopped in the timing ECO (tune.tcl, a load instance found by its unescaped name, fixed in ae87d3c); taken on from the timing ECO with the fix: both top configurations SIGNOFF OPEN on the M4.W.3 row alone (not one uninterrupted run; scan shift, four-state, flat timing and hand-off not run on it)
+     - partition +22.0; top +33.4 (sign-off, func SS)
+     - 0
+     - partition +1.8; top +5.4 (FF, both modes)
+     - 0
+     - partition clean; top router 0; sign-off DRC: 3,770 M4.W.3 (tool)
+     - partition 2,143; top 4,859 (hold buffers 4.98%)
+     - :doc:`repeatable_build`
+   * - T29
+     - top
+     - 41841ee on T19's partition views (layout A) at 4 threads, to the global step; stopped in detailed routing
+     - +30.1 after the global step's repair (estimate)
+     - 0
+     - +2.2 (estimate)
+     - 0
+     - 
+     - hold buffers after the global step 6.49% (4,274)
+     - :doc:`repeatable_build`

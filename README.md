@@ -43,14 +43,19 @@ setup path.
 
 Commit 41841ee fixes the clock slew at the tree: the moved registers hang
 from a copy of their leaf's buffer, and clock buffers whose loads see over
-45 ps at SS are made x24. At the tree the worst clock pin fell from 59.5
-to 48.4 ps on layout B and from 76.0 to 46.9 ps on layout A (run T27). The
-x24 passes moved the arrivals that the tree builder had balanced, so the
-top's hold buffers rose after the global step to 4.89% on layout B (T28)
-and 6.49% on layout A (T29), against 3.70% and 3.03% with 775f77f. T28, the
-clean `make signoff` of 41841ee, stopped in the top's timing ECO on a fault
-of its slew split (fixed in ae87d3c), so the clock slew fix has not been
-judged by a complete run. No release followed release 1.3.
+45 ps at SS are made x24. T28, the clean `make signoff` of 41841ee, stopped
+in the top's timing ECO on a fault of its slew split (fixed in ae87d3c).
+Taken on from the timing ECO with the fix, both top configurations of T28
+end in SIGNOFF OPEN with the M4.W.3 row alone: clock pin slew 41.7 ps at
+TT, func setup +33.4 ps at SS, hold +5.4 ps at FF in both modes, `clk`
+port skew 26.9, 23.9 and 22.0 ps, worst slew 0.310 ns. These figures are
+not from one uninterrupted run, and the scan shift simulation, the
+four-state run on the netlists, flat timing and the hand-off were not run
+on it. The x24 passes moved the arrivals that the tree builder had
+balanced, so the top's hold buffers rose to 4.98% of its cell area on
+layout B (T28) and to 6.49% after the global step on layout A (T29),
+against 3.71% and 3.03% with 775f77f: under the requirement of 8%, over the
+4.0% aimed at. No release followed release 1.3.
 
 **Release 1.3 does not rebuild at its figures.** A clean `make signoff` of
 a01eca2 on a fresh clone gave another partition layout than T19's: the
@@ -206,22 +211,21 @@ outputs go to `build/`.
 
 `signoff/pending` lists every check that still fails, with its figure and
 cause. It now holds only the M4.W.3 rows: T26's clock slew miss is fixed in
-41841ee at the tree, and its row was taken out with the rows that T26
-cleared, so a run of 41841ee or later fails outright if the fix falls short.
+41841ee at the tree (T28), and its row was taken out with the rows that T26
+cleared.
 
 - The top's DRC finds M4.W.3 at the grid's vias onto the SRAMs' 96 nm M4
   supply pins. The partition's own sign-off run draws its black-box SRAMs as
   their pins and passes on the same shapes, but the top's run does not draw
   the SRAMs nested in the partition, so the via shapes stand alone there. This
   is listed as a fault of the command (3,770 markers in runs T8, T12, T14,
-  T15, T16, T17, T19 and T26 with signoff 1.6d, 3,822 in T23), and `make
+  T15, T16, T17, T19, T26 and T28 with signoff 1.6d, 3,822 in T23), and `make
   check-sram-pin-vias` (every one of the 2,112 vias lies on an SRAM pin)
   stands in for it.
 - The clock pins' slew at TT (74.0 ps against 60 in T26) is fixed at the
-  tree in 41841ee (worst pin 48.4 ps at SS with placement parasitics, where
-  T26's tree read 59.5), but no complete run has judged it. T28, the clean
-  `make signoff` of 41841ee, stopped in the top's timing ECO on a fault of
-  its slew split (instances found by an unescaped name), fixed in ae87d3c.
+  tree in 41841ee: T28, taken on from its timing ECO after the fault of the
+  slew split (instances found by an unescaped name) was fixed in ae87d3c,
+  read 41.7 ps. No uninterrupted `make signoff` of ae87d3c has been made.
 - The top's hold buffers met the 4.0% aimed at with 775f77f on both
   partition layouts (T26 3.71% at sign-off on layout B, T25 3.03% after the
   global step on layout A), but 41841ee's x24 passes moved the arrivals that
