@@ -92,7 +92,7 @@ figures (run T19) are in `runs/runs.rst`.
 | Top setup and hold, SS, TT and FF, both modes | met | func setup +40.5 ps (SS); func hold +17.4, +14.9 and +5.2 ps, shift hold +25.0, +16.8 and +6.0 ps at SS, TT and FF | `signoff` slack, timed with the partition's Liberty views |
 | Flat timing of the hierarchy, SS and FF, both modes | met | func setup +22.0 ps (SS, inside a partition), func hold +17.4 ps at SS and +5.2 ps at FF; shift hold +25.0 ps at SS and +1.6 ps at FF, with scan flops' D pins false once their SE is seen held at 1; no slew, capacitance or fanout violation at either corner | `make flat-timing` (stitched SPEF, port budgets from the top's sign-off reference registers) |
 | Slew, capacitance, fanout | within Liberty's and the SDC's limits | met at both levels, the partitions' input pins included at the top; top worst slew 0.304 ns at SS, worst capacitance 10.4 fF at FF | `signoff` electrical |
-| Clock pin slew | `signoff` clocks bound, 60 ps at TT | **missed at the top: 74.0 ps at `issue_cmp[113]/CLK`, 29 of 4,579 pins over** (fixed at the tree in 41841ee, not yet judged by a complete run); partition met | `signoff` clocks |
+| Clock pin slew | `signoff` clocks bound, 60 ps at TT | **missed at the top in T26: 74.0 ps at `issue_cmp[113]/CLK`, 29 of 4,579 pins over**; 41.7 ps in T28 (41841ee, taken on from its timing ECO), not yet from one uninterrupted run; partition met | `signoff` clocks |
 | Skew at port registers | `signoff` clocks bounds (55.6 ps on clk) | partition: clk 11.7 ps over 245 port registers (mean insertion 266 ps at SS), ring 1.7 ps, scan 119 ps; top: clk 23.9, 22.0 and 21.4 ps at SS, TT and FF over 1,972 (mean insertion 503 ps at SS), ring 5.7 ps, scan_clk_g0 224 ps (limit 250) | `signoff` clocks |
 | Channels between partitions | at most 10 um | 5.0 um | `make check-top-floorplan` |
 | Top static IR drop | 1.6% | func 1.50% (VSS, 10.5 mV; VDD 1.19%), shift 0.46%, with each partition at its own run's power (19.47 and 5.02 mW) | `signoff` ir |
