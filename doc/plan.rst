@@ -423,7 +423,7 @@ Releases
 --------
 
 Release 1.3 is run T19, a clean ``make signoff`` of commit 929c3e6, with
-its records in the commit that carries this section. Its views are built by
+its records at a01eca2. Its views are built by
 ``make handoff`` into ``build/handoff/`` with a manifest, and
 doc/integration.rst gives its results. The partition passes sign-off in both
 configurations, also with ``signoff run --release``. The top is not signed
@@ -442,9 +442,14 @@ buffers at 8.31% of its cell area and setup at +5.4 ps. The partition's
 ``optimize_mirroring`` step visits cells in an order that changes between
 runs, so the build had two outcomes, and the top's tree and scan chains
 did not hold their targets on both. The partition now repeats byte for
-byte, and the top's tree and chains were reworked (runs T20 to T23), but
-the clean run of the reworked flow, T23, failed sign-off on two faults of
-its own that the following commit fixes, so no new release was made.
+byte, and the top's tree and chains were reworked (runs T20 to T23). No
+new release has been made. T23 failed on the unclustered tree's clock slew
+and on chains cut from their ports. T26, a clean run of 775f77f with the
+request stage's new load enable, met setup (+40.5 ps), port skew and hold
+buffers (3.71%) and failed the clock pins' slew at TT (74.0 ps against 60).
+T28, of 41841ee, stopped in the top's timing ECO on a fault of the slew
+split; taken on from there with the fix, it closed the slew (41.7 ps) and
+left only the M4.W.3 row open, with hold buffers at 4.98%.
 
 Release 1.2 was run T17 of commit ab4beb4. Its top failed the hand-off's
 model check on the ring output hold, and flat timing showed the partitions'
