@@ -12,6 +12,12 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* ICG* SDFL* 
 if {$step eq "repair"} {
   flow_load clock_tree
   set_dont_use $dont_use
+
+  # The hold repair takes the delay cells, which the xp pattern bars. At FF
+  # an HB4xp67 gives 29 ps for 0.102 um2 and a BUFx2 11 ps for 0.073, and
+  # run T28 closed this step's hold with 1,613 BUFx2, half of the top's
+  # hold buffer area.
+  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
   set ::clock_tree_built 1
   flow_read_sdc $func_sdc
   set_propagated_clock [all_clocks]

@@ -114,11 +114,12 @@ if {$step eq "shift"} {
   # flip-flops capture over 300 ps after its pin), and ring-to-core links
   # timed at D although every flip-flop loads SI in shift. Both only want
   # delay, on a net that has no functional setup path (chain inputs) or a
-  # crossing bound of one core period (1111 ps against about 70 ps of data).
+  # crossing bound of one core period (1111 ps against about 70 ps of data),
+  # so the chains are of HB4xp67 delay cells, as are the partition inputs'.
   route_load clock $shift_sdc
   route_summary shift_before
   flow_report $out_dir shift_hold {report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1}
-  hold_chains shift 5 BUFx2_ASAP7_75t_L 60
+  hold_chains shift 5 HB4xp67_ASAP7_75t_L 60
   detailed_placement -max_displacement $displacement
   check_placement -verbose
   estimate_parasitics -placement
@@ -173,7 +174,7 @@ if {$step eq "shift"} {
       }
     }
   }
-  hold_chains part 25 BUFx2_ASAP7_75t_L 4 $part_inputs 200
+  hold_chains part 25 HB4xp67_ASAP7_75t_L 4 $part_inputs 200
   detailed_placement -max_displacement $displacement
   check_placement -verbose
   global_connect
