@@ -9,11 +9,14 @@ both crossbars and the register ring, and the request stage sits at its south
 end. The block runs at 900 MHz at SS (0.63 V, 100 C) and is signed off in
 functional and scan shift modes.
 
-Every figure below comes from run T19, a clean ``make signoff`` at commit
-929c3e6 that laid out both levels, signed them off and collected the
-hand-off views (the run table, row T19). The partition passes sign-off in
-both modes. The top passes every timing, electrical, IR and power item and
-is open on one DRC item, listed under `Not signed off`_.
+Every figure below comes from run T30, a clean ``make signoff`` at commit
+7303bf5 that laid out both levels, signed them off and collected the
+hand-off views (the run table, row T30). It is release 1.4 (see the
+README, section Releases). The partition, layout B in the project's
+records, passes sign-off in both modes, also in T30's release runs
+(``--release``). It is the same partition, byte for byte, as in run T28.
+The top passes every timing, electrical, IR and power item and is open on
+one DRC item, listed under `Not signed off`_.
 
 Placement and outline
 ---------------------
@@ -22,8 +25,8 @@ Placement and outline
    :header-rows: 1
 
    * - Item
-     - Partition (run T19)
-     - Top (run T19)
+     - Partition (run T30)
+     - Top (run T30)
    * - Die
      - 107.73 by 76.95 um
      - 279.45 by 343.17 um
@@ -31,11 +34,11 @@ Placement and outline
      - 106.65 by 75.87 um
      - the whole die
    * - Placed cells
-     - 15,745
-     - 35,526
+     - 15,747
+     - 32,654
    * - Standard-cell area, taps included, SRAMs and partitions excluded
-     - 2,142.7 um2
-     - 4,920.5 um2
+     - 2,143.0 um2
+     - 4,744.8 um2
    * - Floorplan
      - two banks side by side, four SRAM columns, port region along the east
        (spine) edge
@@ -47,7 +50,7 @@ column keeps the partition's orientation, with its spine edge east, and
 the east column is mirrored so that both spine edges face the spine.
 Partition ``p`` sits at level ``p mod 4``, counted from the south.
 
-.. list-table:: Partition placement (run T19)
+.. list-table:: Partition placement (run T30)
    :header-rows: 1
 
    * - Instance
@@ -86,7 +89,7 @@ free over the middle third of its height, and the top continues each of these
 bands across the whole die. The chip can run the fill bus from west to east
 over the block at the four heights below, where the block keeps M6 free.
 
-.. list-table:: M6 bands left to the fill bus (run T19)
+.. list-table:: M6 bands left to the fill bus (run T30)
    :header-rows: 1
 
    * - Level
@@ -118,7 +121,7 @@ floorplan sets. Positions can move from run to run, while the edges and
 layers stay fixed. The south pins are 24 by 84 nm on M5, placed clear of the
 M5 straps that reach the die edge, and the west pins are 84 by 24 nm on M4.
 
-.. list-table:: Top ports (run T19, final DEF)
+.. list-table:: Top ports (run T30, final DEF)
    :header-rows: 1
 
    * - Ports
@@ -128,27 +131,27 @@ M5 straps that reach the die edge, and the west pins are 84 by 24 nm on M4.
    * - ``lsu_req_valid``, ``lsu_req_ready``
      - south
      - M5
-     - x 94.62 to 94.72
+     - x 189.18 and 93.66
    * - ``lsu_req_op``
      - south
      - M5
-     - x 92.89 to 105.85
+     - x 93.76 to 97.60
    * - ``lsu_req_addr``
      - south
      - M5
-     - x 117.47 to 136.38
+     - x 136.76 to 155.58
    * - ``lsu_req_lane``, ``lsu_req_data``, ``lsu_req_cmp``
      - south
      - M5
-     - x 98.08 to 193.98
+     - x 91.84 to 174.78
    * - ``lsu_acc_valid``, ``lsu_acc_mask``
      - south
      - M5
-     - x 132.06 to 174.68
+     - x 146.46 to 173.72
    * - ``lsu_rsp_valid``, ``lsu_rsp_data``
      - south
      - M5
-     - x 174.88 to 208.09
+     - x 174.88 to 207.52
    * - ``clk``
      - south
      - M5
@@ -156,15 +159,15 @@ M5 straps that reach the die edge, and the west pins are 84 by 24 nm on M4.
    * - ``rst_n``
      - south
      - M5
-     - x 207.23
+     - x 202.14
    * - ``scan_en``, ``scan_clk_g0`` to ``scan_clk_g3``
      - south
      - M5
-     - x 93.76 to 94.14
+     - x 93.18 to 93.56
    * - ``scan_in[0]`` to ``scan_in[7]``
      - south
      - M5
-     - x 92.99 to 93.66
+     - x 91.93 to 93.08
    * - ``scan_in[8]``, ``scan_in[9]``
      - south
      - M5
@@ -172,7 +175,7 @@ M5 straps that reach the die edge, and the west pins are 84 by 24 nm on M4.
    * - ``scan_out[0]`` to ``scan_out[7]``
      - south
      - M5
-     - x 194.94 to 207.32
+     - x 195.13 to 205.40
    * - ``scan_out[8]``, ``scan_out[9]``
      - south
      - M5
@@ -236,7 +239,7 @@ The bumps sit on a 50 um grid for each rail, VDD from (25, 25) um and VSS
 25 um east of it, which puts 42 VDD and 35 VSS bumps over the die. A 16 um
 pad covers two M9 straps of its rail. The sign-off IR run feeds each rail at
 points one micron apart along those straps inside each pad, 1,344 points on
-VDD and 1,120 on VSS (run T19 floorplan log).
+VDD and 1,120 on VSS (run T30 floorplan log).
 
 Clocks and modes
 ----------------
@@ -285,7 +288,7 @@ registers, which the sign-off runs measure at each corner. The ports of the
 group clocks 1 to 3, which reach no register of the top, count from the
 clock edge at the pin.
 
-.. list-table:: Clock arrival at the top's port registers (run T19)
+.. list-table:: Clock arrival at the top's port registers (run T30)
    :header-rows: 1
 
    * - Clock
@@ -294,20 +297,20 @@ clock edge at the pin.
      - FF (ps)
      - Skew at SS over the port registers
    * - ``clk``
-     - 521.1
-     - 393.2
-     - 322.9
-     - 30.4 ps over 1,972 registers (limit 55.6 ps)
+     - 515.8
+     - 393.5
+     - 324.5
+     - 26.2 ps over 1,972 registers (limit 55.6 ps)
    * - ``ring_clk``
-     - 375.4
-     - 302.6
-     - 261.6
-     - 2.0 ps over 51 registers
+     - 393.7
+     - 315.5
+     - 269.5
+     - 5.4 ps over 51 registers
    * - ``scan_clk_g0``
-     - 399.0
-     - 309.9
-     - 258.5
-     - 173.8 ps over 4 registers (limit 250 ps)
+     - 411.9
+     - 324.8
+     - 274.3
+     - 233.5 ps over 4 registers (limit 250 ps)
 
 .. list-table:: Port budgets outside the block
    :header-rows: 1
@@ -386,11 +389,11 @@ controller must therefore hold the following:
 analysis. No run times a path from it, and none gives a settling time for
 it, so the chip must allow for its slowest pin. Inside the top, ``scan_en``
 drives a buffer tree that the placement step builds once the flip-flops are
-placed. The 4,591 loads of the port's net are cut into 305 regions of at
+placed. The 4,591 loads of the port's net are cut into 300 regions of at
 most 24 pins and 30 um, each driven by a ``BUFx4f_ASAP7_75t_L``, and these
 buffers are grouped by eight onto 64 and then 8 ``BUFx12f_ASAP7_75t_L``,
 which the port drives. No pin of the tree is over the 0.32 ns slew limit
-(run T19). While ``scan_en`` is high the SRAM port clocks are held off, so
+(run T30). While ``scan_en`` is high the SRAM port clocks are held off, so
 the SRAM contents are kept through shift.
 
 Timing results
@@ -413,100 +416,103 @@ negative slack in total.
      - Setup TNS (ps), violating endpoints
      - Hold WNS (ps)
      - Hold TNS (ps), violating endpoints
-   * - partition (T19)
+   * - partition (T30)
      - func
      - SS
-     - +21.3
+     - +22.0
      - 0, 0
-     - +14.3
+     - +15.5
      - 0, 0
-   * - partition (T19)
+   * - partition (T30)
      - func
      - TT
-     - +237.5
+     - +236.7
      - 0, 0
      - +13.8
      - 0, 0
-   * - partition (T19)
+   * - partition (T30)
      - func
      - FF
-     - +273.5
+     - +274.3
      - 0, 0
-     - +8.9
+     - +8.4
      - 0, 0
-   * - partition (T19)
+   * - partition (T30)
      - shift
      - SS
-     - +2,826.7
+     - +2,828.1
      - 0, 0
-     - +2.1
+     - +1.8
      - 0, 0
-   * - partition (T19)
+   * - partition (T30)
      - shift
      - TT
-     - +3,016.7
-     - 0, 0
-     - +4.6
-     - 0, 0
-   * - partition (T19)
-     - shift
-     - FF
-     - +3,121.0
-     - 0, 0
-     - +2.2
-     - 0, 0
-   * - top (T19)
-     - func
-     - SS
-     - +27.3
-     - 0, 0
-     - +22.4
-     - 0, 0
-   * - top (T19)
-     - func
-     - TT
-     - +154.4
-     - 0, 0
-     - +12.5
-     - 0, 0
-   * - top (T19)
-     - func
-     - FF
-     - +223.8
+     - +3,017.3
      - 0, 0
      - +5.4
      - 0, 0
-   * - top (T19)
-     - shift
-     - SS
-     - +107.3
-     - 0, 0
-     - +22.4
-     - 0, 0
-   * - top (T19)
-     - shift
-     - TT
-     - +383.7
-     - 0, 0
-     - +12.5
-     - 0, 0
-   * - top (T19)
+   * - partition (T30)
      - shift
      - FF
-     - +532.5
+     - +3,120.7
      - 0, 0
-     - +5.4
+     - +2.5
+     - 0, 0
+   * - top (T30)
+     - func
+     - SS
+     - +6.4
+     - 0, 0
+     - +15.0
+     - 0, 0
+   * - top (T30)
+     - func
+     - TT
+     - +187.2
+     - 0, 0
+     - +12.9
+     - 0, 0
+   * - top (T30)
+     - func
+     - FF
+     - +279.3
+     - 0, 0
+     - +6.7
+     - 0, 0
+   * - top (T30)
+     - shift
+     - SS
+     - +117.4
+     - 0, 0
+     - +36.7
+     - 0, 0
+   * - top (T30)
+     - shift
+     - TT
+     - +402.4
+     - 0, 0
+     - +17.2
+     - 0, 0
+   * - top (T30)
+     - shift
+     - FF
+     - +554.9
+     - 0, 0
+     - +6.7
      - 0, 0
 
-The top's worst setup path at SS runs from ``lsu_req_valid``, through the
-load enable of the request stage's entry registers, into a compare register
-(+27.3 ps at ``u_req.entry_cmp_q[52]``). The input paths are timed against
-an input delay of 450 ps. Hold passes in both modes at every corner, worst
-+5.4 ps at FF, on a scan link between two of the top's port registers,
-which both modes time. The partitions' input pins carry 25 ps of hold at the
-estimate from delay chains of the top's own, because the partition's Liberty
-model asks up to 10.4 ps less hold there than its netlist needs (see
-`Flat timing`_).
+The top's worst setup path at SS runs from the lane address input
+``lsu_req_addr[109]`` into the request stage's entry register
+``u_req.entry_ahead2_word_q[125]`` (+6.4 ps). Behind its input buffer the
+address passes an ``HB4xp67_ASAP7_75t_L`` hold buffer (111 ps at SS) ahead
+of its fanout buffer, and then the compare logic in front of the register.
+The input paths are timed against an input delay of 450 ps. Hold passes in
+both modes at every corner, worst +6.7 ps at FF, from the entry register
+``u_req.entry_cmp_q[85]`` into ``issue_cmp[85]``, a path of the top's own
+that both modes time. The partitions' input pins carry 25 ps of hold at the
+estimate from the top's own delay chains of ``HB4xp67_ASAP7_75t_L`` cells,
+because the partition's Liberty model asks up to 10.4 ps less hold there
+than its netlist needs (see `Flat timing`_).
 
 Flat timing
 ~~~~~~~~~~~
@@ -517,7 +523,7 @@ It was not run at TT. In shift it treats the D pins of the 21,955 scan
 flip-flops as false endpoints after checking that the case analysis holds
 their SE pins at 1. All drivers were annotated with parasitics.
 
-.. list-table:: Flat timing of the hierarchy (run T19)
+.. list-table:: Flat timing of the hierarchy (run T30)
    :header-rows: 1
 
    * - Mode
@@ -528,46 +534,54 @@ their SE pins at 1. All drivers were annotated with parasitics.
      - Result
    * - func
      - SS
-     - +21.3
-     - +22.4
+     - +6.4
+     - +15.0
      - 0 and 0
      - pass
    * - func
      - FF
-     - +223.8
-     - +5.4
+     - +279.3
+     - +6.7
      - 0 and 0
      - pass
    * - shift
      - SS
-     - +1,846.4
-     - +21.5
+     - +1,809.7
+     - +26.1
      - 0 and 0
      - pass
    * - shift
      - FF
-     - +2,278.5
-     - +0.5
+     - +2,249.2
+     - +8.4
      - 0 and 0
      - pass
 
 The port budgets in the flat run count from the same reference registers as
 the top's sign-off at each mode and corner, read from its effective SDC.
-The worst func setup path at SS lies inside a partition, and the worst func
-hold path at FF is the top's own. The worst shift hold path at FF, +0.5 ps,
-runs from ``scan_in[4]`` into the first chain flip-flop of ``gen_part[2]``,
-where the top's sign-off, timed with the partition's Liberty model, reads
-at least +5.4 ps. In run T16 flat timing failed func hold at FF
+The worst func paths are the top's own, and each is the path and slack of
+the top's sign-off: setup at SS on the lane address path above (+6.4 ps),
+hold at SS from ``ring_in_reg[0]`` into ``stage_reg[0]`` (+15.0 ps) and hold
+at FF from ``u_req.entry_cmp_q[85]`` into ``issue_cmp[85]`` (+6.7 ps). In
+shift the worst hold paths lie inside the partitions, +26.1 ps at SS and
++8.4 ps at FF. The one at FF runs from ``rsp_data[10]`` into
+``u_bank0.r1_data[26]``, the path that also sets the partition's own func
+hold at FF. No path from a ``scan_in`` port is among the 20 worst hold
+endpoints that the report lists for each group clock, which reach +10.0 ps
+at FF. In run T16 flat timing failed func hold at FF
 by 5.4 ps on paths from the top's request registers into the partitions'
 first registers (``req_replay[8]`` into ``gen_part[4].u_part/count_event[2]``),
 which the top's sign-off passed against the partition's Liberty model with
 +5.0 ps, so at those pins the model asks at least 10.4 ps less hold than the
 flat netlist needs. Since T17 the top gives those pins 25 ps of hold at the
-estimate. A chip-level run with the partition as a Liberty model alone
-should keep a similar margin at the partition's inputs.
+estimate. In run T30 the worst flat hold path into a partition's input
+reads +7.4 ps at FF (``req_cmp[458]`` into
+``gen_part[7].u_part/u_bank0.r0_cmp[10]``). A chip-level run with the
+partition as a Liberty model alone should keep a similar margin at the
+partition's inputs.
 
 The flat run also checks slew, capacitance and fanout over the whole
-hierarchy, and fails on any violation. It found none in T19 at either
+hierarchy, and fails on any violation. It found none in T30 at either
 corner. In T17 it had listed 11 input buffers inside the partitions over
 the 0.32 ns slew limit, on ``ring_rst_n`` (up to 1,043.6 ps) and on inputs
 that the top ties to a constant, because the partition's Liberty model
@@ -598,34 +612,36 @@ placement of the workload (Arrowtown-ATU plan, section Power and IR load).
      - VDD worst
      - VSS worst
      - Share of the 3%
-   * - partition (T19)
+   * - partition (T30)
      - func, ``test=workload``, 19.47 mW
      - 4.04 mV (0.58%)
-     - 4.51 mV (0.64%)
+     - 4.50 mV (0.64%)
      - 0.8%
-   * - partition (T19)
+   * - partition (T30)
      - shift, ``test=shift``, 5.02 mW
      - 1.49 mV (0.21%)
      - 1.50 mV (0.21%)
      - 0.8%
-   * - top (T19)
-     - func, ``test=workload``, 175.56 mW
+   * - top (T30)
+     - func, ``test=workload``, 175.16 mW
      - 8.33 mV (1.19%)
      - 10.48 mV (1.50%)
      - 1.6%
-   * - top (T19)
-     - shift, ``test=shift``, 51.11 mW
-     - 3.10 mV (0.44%)
-     - 3.06 mV (0.44%)
+   * - top (T30)
+     - shift, ``test=shift``, 51.02 mW
+     - 3.11 mV (0.44%)
+     - 3.26 mV (0.47%)
      - 1.6%
 
 The func workload is eight conflict-free FP32 adds a cycle in the banks of
 partitions 0 to 3 (design review, DR-11). The shift load is the last 400
 cycles of the alternating pattern with all chains full, from 26,255.2 to
 28,255.2 ns of the shift bench. Stacked, the worst rails of both levels take
-2.14% in func and 0.65% in shift of the 2.4%.
+2.14% in func and 0.68% in shift of the 2.4%.
 
-The maps below are the worst rail of each level and mode. They are drawn by
+The maps below show the worst rail of each level and mode, except the
+top's shift map, which shows VDD. In run T30 the top's VSS in shift reads
+slightly more than its VDD (3.26 against 3.11 mV). The maps are drawn by
 ``scripts/ir_map.py`` from the sign-off outputs (``make ir-maps`` for all
 eight, ``make ir-maps-doc`` to copy these four into this folder), and each one
 names its run in its title. The colour scale is in mV, grey marks places
@@ -634,7 +650,7 @@ without a supply pin, and the red circle is the worst pin.
 .. image:: ir_atu_part_func_VSS.png
    :width: 560
 
-The partition's VSS in func (run T19). The grey columns are the SRAMs, whose
+The partition's VSS in func (run T30). The grey columns are the SRAMs, whose
 load the IR run puts at one point each. The drop peaks in the middle third,
 where the fill-bus band keeps the M5 and M6 straps out, and is worst at a
 clock buffer in the west bank's channel.
@@ -642,13 +658,13 @@ clock buffer in the west bank's channel.
 .. image:: ir_atu_part_shift_VSS.png
    :width: 560
 
-The partition's VSS in shift (run T19), with the same shape at a third of the
+The partition's VSS in shift (run T30), with the same shape at a third of the
 drop.
 
 .. image:: ir_atu_top_func_VSS.png
    :width: 500
 
-The top's VSS in func (run T19). Each partition shows as one square at its
+The top's VSS in func (run T30). Each partition shows as one square at its
 centre. The partitions' loads dominate, and the worst point is the centre of
 ``gen_part[7].u_part`` at the north end of the east column. In the spine the
 drop peaks at level 0, inside that level's fill-bus band.
@@ -656,7 +672,7 @@ drop peaks at level 0, inside that level's fill-bus band.
 .. image:: ir_atu_top_shift_VDD.png
    :width: 500
 
-The top's VDD in shift (run T19). At their shift power the partitions' loads
+The top's VDD in shift (run T30). At their shift power the partitions' loads
 no longer dominate, and the worst pin is a buffer in the spine at level 0,
 inside that level's fill-bus band.
 
@@ -675,29 +691,29 @@ final netlist. Glitch power is not counted.
      - Macros (mW)
      - Clock network (mW)
      - Leakage (mW)
-   * - partition (T19)
+   * - partition (T30)
      - func, ``test=workload``
      - 19.47
      - 9.76, the 8 SRAMs
-     - 2.23
+     - 2.24
      - 1.05
-   * - partition (T19)
+   * - partition (T30)
      - shift, ``test=shift``
      - 5.02
      - 1.04, the 8 SRAMs
      - 0.55
      - 1.05
-   * - top (T19)
+   * - top (T30)
      - func, ``test=workload``
-     - 175.56
-     - 155.75, the 8 partitions at 19.47 each
-     - 4.63
+     - 175.16
+     - 155.78, the 8 partitions at 19.47 each
+     - 4.04
      - 0.05
-   * - top (T19)
+   * - top (T30)
      - shift, ``test=shift``
-     - 51.11
-     - 40.16, the 8 partitions at 5.02 each
-     - 1.06
+     - 51.02
+     - 40.17, the 8 partitions at 5.02 each
+     - 0.95
      - 0.04
 
 The top's totals count every partition at the power of the partition's run
@@ -708,7 +724,7 @@ Because the SRAMs sit in the partitions, their power is checked on the
 partition's run by ``make check-sram-power-part``, against 2.5 mW an access
 within 5%. The workload uses one SRAM a bank.
 
-.. list-table:: SRAM power in the partition's func run (run T19)
+.. list-table:: SRAM power in the partition's func run (run T30)
    :header-rows: 1
 
    * - Instance
@@ -743,7 +759,7 @@ Ten chains run through the block. Chain ``2g+k`` enters at ``scan_in[2g+k]``,
 passes chain ``k`` of the west and then the east partition of group ``g``, and
 leaves at ``scan_out[2g+k]``. Chains 8 and 9 are the top's own, in group 0.
 
-.. list-table:: Chain map (final netlists, run T19)
+.. list-table:: Chain map (final netlists, run T30)
    :header-rows: 1
 
    * - Chain
@@ -774,15 +790,15 @@ leaves at ``scan_out[2g+k]``. Chains 8 and 9 are the top's own, in group 0.
    * - 8
      - 0, ``scan_clk_g0``, 0 ns
      - the top's flip-flops
-     - 2,290
-     - non-inverting
+     - 2,289
+     - inverting
    * - 9
      - 0, ``scan_clk_g0``, 0 ns
      - the top's flip-flops
-     - 2,289
-     - inverting
+     - 2,290
+     - non-inverting
 
-Chain 9 inverts, so its ``scan_out`` carries the complement of the bit
+Chain 8 inverts, so its ``scan_out`` carries the complement of the bit
 shifted in. A partition's chains hold 1,086 flip-flops each. The chains are
 stitched by placement. Which flip-flops they pass, and the polarity of the
 top's chains, can change in a later layout.
@@ -791,16 +807,16 @@ top's chains, can change in a later layout.
 Verilator bench, with each chain driven one budget after its group edge and
 strobed one budget before the next, all four groups staggered as on the
 tester. It fills each chain with zeros, marks its length with a single one,
-and then checks that each bit comes out as sent. All chains passed (run T19)::
+and then checks that each bit comes out as sent. All chains passed (run T30)::
 
    chain 6: 2172 flops (netlist 2172), non-inverting (netlist non-inverting), 11257 of 11257 bits out as sent: pass
    chain 7: 2172 flops (netlist 2172), non-inverting (netlist non-inverting), 11257 of 11257 bits out as sent: pass
-   chain 9: 2289 flops (netlist 2289), inverting (netlist inverting), 11608 of 11608 bits out as sent: pass
-   chain 8: 2290 flops (netlist 2290), non-inverting (netlist non-inverting), 11611 of 11611 bits out as sent: pass
+   chain 8: 2289 flops (netlist 2289), inverting (netlist inverting), 11608 of 11608 bits out as sent: pass
+   chain 9: 2290 flops (netlist 2290), non-inverting (netlist non-inverting), 11611 of 11611 bits out as sent: pass
    bench: pass
 
 ``make scan-sim-part`` passes the partition's two chains of 1,086 the same
-way (run T19).
+way (run T30).
 
 Resets
 ------
@@ -830,13 +846,13 @@ What rests on estimates
 Not signed off
 --------------
 
-Both top configurations end in SIGNOFF OPEN in run T19, with one open item,
+Both top configurations end in SIGNOFF OPEN in run T30, with one open item,
 DRC rule M4.W.3. It stands in ``signoff/pending`` as a fault of the command
 (``tool:``), which reports it as open, and a release run, which sets no row
 aside, fails on it (see the README). Every other item and every one of the
 project's own scripts passes.
 
-.. list-table:: Open item of the top (run T19)
+.. list-table:: Open item of the top (run T30)
    :header-rows: 1
 
    * - Item
@@ -853,12 +869,14 @@ project's own scripts passes.
        partition's GDS, so at the top the via shapes stand alone.
        The partition's sign-off run passes on the same shapes.
      - ``make check-sram-pin-vias`` stands in. All 2,112 vias onto the 8
-       SRAMs of the partition lie on their M4 pins (pass, run T19).
+       SRAMs of the partition lie on their M4 pins (pass, run T30).
 
-Two margins are thin. Flat timing reads +0.5 ps of shift hold at FF from
-``scan_in[4]`` into ``gen_part[2]``'s first chain flip-flop (see
-`Flat timing`_), and the top's worst slew is 0.316 ns against 0.32 ns at a
-cell of its own.
+Some margins are thin in run T30. The top's func setup at SS is +6.4 ps on
+the lane address path (see `Timing results`_), its hold at FF is +6.7 ps,
+and the ``scan_clk_g0`` skew over its four port registers is 233.5 ps
+against the limit of 250 ps. The top's worst slew is 0.298 ns against
+0.32 ns at a cell of its own, and flat timing reads +8.4 ps of shift hold
+at FF (see `Flat timing`_).
 
 Views handed over
 -----------------
@@ -866,12 +884,12 @@ Views handed over
 ``make handoff``, which runs at the end of ``make signoff``, copies the
 views into ``build/handoff/``, one folder a level, and lists them in
 ``manifest.txt`` with the size, MD5 and kind of each file, the run and the
-commit. The manifest of run T19 names commit 929c3e6 "with uncommitted
+commit. The manifest of run T30 names commit 7303bf5 "with uncommitted
 changes to runs/signoff.csv", because sign-off's ``--record`` rewrites that
 file in the checkout while the run goes on. Both GDS files hold the SRAMs as empty
 cells, because the kit ships no layout for the register file.
 
-.. list-table:: Views in ``build/handoff/`` (run T19)
+.. list-table:: Views in ``build/handoff/`` (run T30)
    :header-rows: 1
 
    * - View
@@ -915,7 +933,7 @@ The bound is 10 ps plus 10% of the clock's late arrival at that register.
 The models of both levels pass at all three corners
 (``checks/timing_CORNER.txt``).
 
-.. list-table:: Top model against sign-off, hold on the ``ring_clk`` outputs (run T19)
+.. list-table:: Top model against sign-off, hold on the ``ring_clk`` outputs (run T30)
    :header-rows: 1
 
    * - Corner
@@ -924,20 +942,20 @@ The models of both levels pass at all three corners
      - Difference (ps)
      - Bound (ps)
    * - SS
-     - +445.4, ``ring_out_data[0]``
-     - +429.1, ``ring_out_data[0]``
-     - +16.3
-     - 50.1
+     - +434.5, ``ring_out_data[6]``
+     - +420.9, ``ring_out_data[6]``
+     - +13.6
+     - 52.0
    * - TT
-     - +329.5, ``ring_out_data[0]``
-     - +316.0, ``ring_out_data[0]``
-     - +13.4
-     - 42.3
+     - +317.1, ``ring_out_data[0]``
+     - +304.7, ``ring_out_data[0]``
+     - +12.3
+     - 43.6
    * - FF
-     - +257.1, ``ring_out_data[0]``
-     - +245.8, ``ring_out_data[0]``
-     - +11.3
-     - 37.9
+     - +242.4, ``ring_out_data[0]``
+     - +231.7, ``ring_out_data[0]``
+     - +10.7
+     - 38.7
 
 Up to run T17 this check failed on ``ring_out_valid``, which was then the
 AND of the last partition's ring output and the top's synchronized ring
@@ -946,8 +964,8 @@ the partition, and ``write_timing_model`` writes one delay for each output
 from its slowest path, so the model read 425.9 ps of hold at SS where
 sign-off read 248.9 ps. The reset mask now gates the last partition's ring
 input instead, and every ring output comes from one register. On the
-``clk`` inputs the top's model gives +30.9 ps of hold at FF against
-sign-off's +14.6 ps, within the bound.
+``clk`` inputs the top's model gives +33.3 ps of hold at FF against
+sign-off's +13.6 ps, within the bound of 44.6 ps.
 
 Partition count
 ---------------

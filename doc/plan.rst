@@ -345,6 +345,17 @@ Each link then shares all or most of its clock path, which the timer's
 on-chip variation derates would otherwise turn into a hold miss, and runs
 from a later clock into an earlier one.
 
+The lane request ports have a minimum input delay of 0 at the clock's mean
+arrival, the reference and the capturing register get opposite derates
+with no common path credit, and the port's input buffer and the entry
+register's load mux give less than that. So hundreds of lane inputs need
+hold delay at FF however well the tree is balanced. The clock step's hold
+repair may therefore use the kit's HB delay cells, which the ``*xp*``
+pattern of the dont-use list otherwise bars, and our shift and
+partition-input delay chains are built of HB4xp67. At FF an HB4xp67 gives
+29 ps for 0.102 um2 and a BUFx2 11 ps for 0.073 um2. The top's hold buffers
+fell from 4.98% of its cell area (run T28) to 2.72% (run T30).
+
 Power and IR load
 -----------------
 
@@ -422,34 +433,34 @@ on it, and ``equiv`` and ``gatesim`` run on the netlists of the next clean
 Releases
 --------
 
-Release 1.3 is run T19, a clean ``make signoff`` of commit 929c3e6, with
-its records at a01eca2. Its views are built by
-``make handoff`` into ``build/handoff/`` with a manifest, and
-doc/integration.rst gives its results. The partition passes sign-off in both
-configurations, also with ``signoff run --release``. The top is not signed
-off. Both its configurations end with the command's M4.W.3 DRC markers at
-the SRAM pins as their one open item, a ``tool:`` row of
-``signoff/pending``, which a release run does not set aside. Every other
-item passes, and so do the project's own scripts, flat timing and the
-hand-off's checks included. The README lists the release runs' verdicts,
-and ``signoff/pending`` the open item.
+Release 1.4 is run T30, a clean and uninterrupted ``make signoff`` of
+commit 7303bf5. Its views are built by ``make handoff`` into
+``build/handoff/`` with a manifest, and doc/integration.rst gives its
+results. The partition passes sign-off in both configurations, also with
+``signoff run --release``. The top is not signed off. Both its
+configurations end with the command's M4.W.3 DRC markers at the SRAM pins
+as their one open item, a ``tool:`` row of ``signoff/pending``, which a
+release run does not set aside. Every other item passes, and so do the
+project's own scripts, flat timing and the hand-off's checks included. The
+top's hold buffers take 2.72% of its cell area, and its ``clk`` port skew
+is within 28 ps at every corner. Its func setup at SS is +6.4 ps, under the
++20 ps we meant to keep, because four lane address ports carry a hold delay
+cell ahead of their fanout (README, Open items). The README lists the
+release runs' verdicts.
 
-Release 1.3 does not rebuild at its figures. A clean ``make signoff`` of
-a01eca2 on a fresh clone gave a partition layout other than T19's, which
-still passes, and both top configurations then failed ``clocks`` on the
-``clk`` port skew (72.0 ps at SS against 55.6 ps), with the top's hold
-buffers at 8.31% of its cell area and setup at +5.4 ps. The partition's
-``optimize_mirroring`` step visits cells in an order that changes between
-runs, so the build had two outcomes, and the top's tree and scan chains
-did not hold their targets on both. The partition now repeats byte for
-byte, and the top's tree and chains were reworked (runs T20 to T23). No
-new release has been made. T23 failed on the unclustered tree's clock slew
-and on chains cut from their ports. T26, a clean run of 775f77f with the
-request stage's new load enable, met setup (+40.5 ps), port skew and hold
-buffers (3.71%) and failed the clock pins' slew at TT (74.0 ps against 60).
-T28, of 41841ee, stopped in the top's timing ECO on a fault of the slew
-split; taken on from there with the fix, it closed the slew (41.7 ps) and
-left only the M4.W.3 row open, with hold buffers at 4.98%.
+Release 1.3 was run T19, a clean ``make signoff`` of commit 929c3e6, with
+its records at a01eca2. It did not rebuild at its figures. A clean ``make
+signoff`` of a01eca2 on a fresh clone gave a partition layout other than
+T19's, which still passes, and both top configurations then failed
+``clocks`` on the ``clk`` port skew (72.0 ps at SS against 55.6 ps), with
+the top's hold buffers at 8.31% of its cell area and setup at +5.4 ps. The
+partition's ``optimize_mirroring`` step visited cells in an order that
+changed between runs, so the build had two outcomes, and the top's tree and
+scan chains did not hold their targets on both. The partition now repeats
+byte for byte, and the top's tree, chains and hold cells were reworked
+(runs T20 to T31). T26, a clean run of 775f77f, failed the clock pins'
+slew at TT. T28, of 41841ee, stopped in the top's timing ECO on a fault of
+the slew split, and taken on from there it had hold buffers at 4.98%.
 
 Release 1.2 was run T17 of commit ab4beb4. Its top failed the hand-off's
 model check on the ring output hold, and flat timing showed the partitions'

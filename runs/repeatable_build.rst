@@ -648,6 +648,202 @@ aimed at is missed on both layouts with this flow. Sizing every leaf alike,
 or splitting only the leaves that the balance loads, would keep the
 balanced delays.
 
+T31: the tree against the hold repair
+-------------------------------------
+
+T31 ran trials from T28's placement on layout B at 4 threads, each through
+the tree, repair, shift and global steps, to find where T28's extra hold
+buffers came from. The first three changed the tree:
+
+.. list-table:: Tree trials on layout B, after the global step
+   :header-rows: 1
+
+   * - Trial
+     - Port skew at the tree (ps)
+     - Worst clock pin (ps, SS estimate)
+     - Hold buffers
+     - Setup, hold (ps)
+   * - T28's tree (41841ee)
+     - 21.9
+     - 48.4
+     - 4.98% at sign-off
+     - +33.4, +5.4 at sign-off
+   * - balance and x24 pass in turn, up to four rounds
+     - 21.2
+     - 48.4
+     - 5.00% (3,192)
+     - +43.4, -1.6
+   * - the same with a 10 ps tolerance
+     - 34.3
+     - 54.4
+     - 3.91% (2,500)
+     - +49.1, -14.3
+   * - no x24 pass, three balance rounds
+     - 37.1
+     - 55.8, 60 pins over 45
+     - 4.03% (2,452)
+     - +34.3, -12.3
+
+The balance does not settle once it runs more than twice. Rounds three and
+four of the first trial each moved 146 registers, and the 10 ps tolerance
+moved 300 to 366 a round, since every copy of a leaf loads the leaf's input
+net and makes its siblings later. The trials with fewer hold buffers also
+left hold misses of 12 and 14 ps at the global estimate, and they have
+them for a reason outside the tree.
+
+The lane request ports have a minimum input delay of 0 at the reference
+register that ``at_mean_arrival`` picks, the register nearest the mean
+arrival at every loaded corner. The clock step's repair loads SS and FF
+together, and sign-off loads one corner at a time, so the two can pick
+different registers. Counting the lane inputs with less than the repair's
+10 ps of hold slack at the clock step's start:
+
+.. code-block:: text
+
+   tree                 repair (SS and FF)            FF alone
+   T26                  issue_cmp[109]      532       req_addr[0]       464
+   T28                  issue_cmp[86]       572       issue_select[11]  239
+   trial 1 (x24, turn)  req_addr[80]        599       req_addr[80]      599
+   trial 3 (no x24)     issue_data[252]     290       lsu_rsp_data[0]   592
+
+Hold buffer counts of tree trials therefore measure the reference pick as
+much as the tree, which revises T28's reading that its x24 passes caused the
+extra buffers: on T28's tree the repair saw 572 lane inputs under its margin
+where FF alone sees 239, and on T26's 532 against 464. Trial 3 looks better
+than T28 only because its repair saw half the lane input misses that
+sign-off would see. With FF alone, about 600 of the 1,696 lane inputs fall under
+10 ps on both trials. The minimum input delay of 0 at the mean, the 5%
+derates between the reference and the capturing register, which share no
+clock path credit, and 8 ps of uncertainty leave less than the input buffer
+and the load mux give. Every lane input whose register is not early needs
+delay, and the tree can't remove that.
+
+The fix is cheaper delay. The top's dont-use list bars ``*xp*`` cells, and
+with them the HB delay cells, so the clock step's repair and our delay
+chains used BUFx2. At FF an HB4xp67 gives 29 ps for 0.102 um2 and a BUFx2
+11 ps for 0.073 um2. The last two trials kept T28's tree on layout B and
+T29's on layout A, freed HB1xp67 to HB4xp67 for the clock step's repair
+and built the shift and partition-input chains of HB4xp67 (7303bf5):
+
+.. list-table:: Delay cells for hold, after the global step
+   :header-rows: 1
+
+   * - Item
+     - B, BUFx2 (T28)
+     - B, delay cells
+     - A, BUFx2 (T29)
+     - A, delay cells
+   * - Clock step's repair
+     - 1,613
+     - 661
+     - 2,286
+     - 862
+   * - Shift chains
+     - 735 on 228 endpoints
+     - 308 on 214
+     - 1,483 on 391
+     - 567 on 385
+   * - Partition input chains
+     - 415 on 202
+     - 204 on 201
+     - 239 on 133
+     - 133 on 133
+   * - Hold buffers
+     - 4.98% at sign-off
+     - 2.71% (1,262, 128.71 um2)
+     - 6.49% (4,274)
+     - 3.62% (1,694, 172.77 um2)
+   * - Setup, hold (ps)
+     - +33.4, +5.4 at sign-off
+     - +35.8, +2.0
+     - +30.1, +2.2
+     - +26.8, +4.0
+
+T30: make signoff of 7303bf5
+----------------------------
+
+T30 was a clean and uninterrupted ``make signoff`` of 7303bf5 on a fresh
+clone with an empty build folder (``TOP_THREADS=10 TOP_CPUS=5-14
+SIGNOFF_PART_CPUS=0-4``, 2 h 13 min). Its partition was T28's again byte for
+byte (DEF, netlist, LEF, the three Liberty views and GDS) and gave SIGNOFF
+PASS in both configurations, and again with ``--release`` (29 passed each).
+The top repeated the delay-cell trial of T31 on layout B through the global
+step at 10 threads, to the buffer (661 at the clock step, 308 in the shift
+chains, 204 at the partitions' inputs, +35.8 ps of setup at the global
+estimate). Both top configurations ended in SIGNOFF OPEN with 28 items
+passed and only the M4.W.3 ``tool:`` row open (3,770 markers). Every own
+script passed: the cell and floorplan checks, SRAM power, the grid vias,
+scan shift through all ten top chains, both four-state runs, flat timing at
+SS and FF in both modes, ``make handoff`` and its bad cases.
+
+.. list-table:: Top, layout B: T28 against T30
+   :header-rows: 1
+
+   * - Item
+     - T28 (41841ee, resumed from its timing ECO)
+     - T30 (7303bf5)
+   * - Hold buffers, both modes
+     - 3,159, 4.98% (241.84 of 4,859.32 um2)
+     - 1,264, 2.72% (128.92 of 4,744.83 um2)
+   * - By stage: clock stage, shift chains, partition inputs
+     - 1,613, 735 on 228, 415 on 202
+     - 661, 308 on 214, 204 on 201
+   * - ``clk`` port skew at SS, TT, FF (ps)
+     - 26.9, 23.9, 22.0
+     - 26.2, 25.8, 27.5
+   * - Clock pin slew at TT (ps)
+     - 41.7
+     - 42.5 (``req_addr[62]``)
+   * - Func setup at SS (ps)
+     - +33.4
+     - +6.4 (``lsu_req_addr[109]`` to ``u_req.entry_ahead2_word_q[125]``)
+   * - Func hold at SS, TT, FF (ps)
+     - +12.9, +10.9, +5.4
+     - +15.0, +12.9, +6.7
+   * - Shift hold at SS, TT, FF (ps)
+     - +32.8, +16.1, +5.4
+     - +36.7, +17.2, +6.7
+   * - Worst slew (ns)
+     - 0.310
+     - 0.298
+   * - Cell area (um2)
+     - 4,859.3
+     - 4,744.8
+   * - Power, func and shift (mW)
+     - 175.5, 51.2
+     - 175.2, 51.0
+   * - IR, func and shift (worst rail)
+     - 1.50%, 0.48%
+     - 1.50%, 0.47%
+
+Hold buffers, port skew, clock slew and every slack meet their targets, and
+flat timing agrees with the top's sign-off (func setup +6.4 ps at SS, func
+hold +6.7 ps and shift hold +8.4 ps at FF). Func setup misses the +20 ps
+that the top was meant to keep. The same ten endpoints are under +20.2 ps
+in sign-off and in the timing ECO's own extraction, all compare registers
+behind four lane address ports:
+
+.. code-block:: text
+
+   lsu_req_addr[109] (in)                         1005.3
+   input9227/Y (BUFx2, fanout 12, slew 79.1)       1058.3
+   hold12018/Y (HB4xp67)                          1169.4   +111.2
+   load_slew10425/Y (BUFx10, fanout 11)           1209.6
+   ... XNOR2, AND3, AND5, AND5, AO21
+   u_req.entry_ahead2_word_q[125]/D               1520.9   slack +7.1 (flow), +6.4 (sign-off)
+
+The hold buffer sits between the port's input buffer and its fanout, which
+drives the entry registers (hold) and the same-word and look-ahead compare
+logic (setup). Three of the four came from the global step's repair and one
+from the clock step's. Both repairs keep 80 ps of setup margin against
+their own estimate. The worst setup slack read +35.8 ps at the global
+estimate (T28 +57.7 ps) and +7.1 ps on the routed extraction (T28 +33.8 ps);
+we did not read which path was worst at the global estimate. The timing ECO repairs setup to a 5 ps
+margin only, so it left them. T26 and T28 had BUFx2 at the clock step and
+came out at +40.5 and +33.4 ps. We have not yet run a fix. Keeping hold
+delay off the shared part of these nets, or a 25 ps setup margin in the
+timing ECO, would be the next trial.
+
 Before and after on both layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -659,38 +855,46 @@ Before and after on both layouts
      - T19 (A)
      - 775f77f: T26 (B), T25 (A)
      - 41841ee: T28 (B), T29 (A)
+     - 7303bf5: T30 (B), T31 (A)
    * - Hold buffers
      - 8.31%
      - 5.71%
      - B 3.71%; A 3.03% after the global step
      - B 4.98%; A 6.49% after the global step
+     - B 2.72%; A 3.62% after the global step
    * - ``clk`` port skew at SS, TT, FF (ps)
      - 72.0, 67.3, 65.1
      - 30.4 at SS
      - B 23.9, 22.0, 21.4; A 15.7 at the tree
      - B 26.9, 23.9, 22.0; A 23.8 at the tree
+     - B 26.2, 25.8, 27.5; A 23.8 at the tree
    * - Func setup at SS (ps)
      - +5.4
      - +27.3
      - B +40.5; A +37.9 after the global step
      - B +33.4; A +30.1 after the global step
+     - B +6.4; A +26.8 after the global step
    * - Hold, worst of modes at FF (ps)
      - +5.2
      - +5.4
      - B +5.2
      - B +5.4
+     - B +6.7
    * - Clock pin slew at TT (ps)
      - not given
      - not given
      - B 74.0 (fails 60)
      - B 41.7
+     - B 42.5
    * - Worst slew (ns)
      - not given
      - 0.316
      - B 0.304
      - B 0.310
+     - B 0.298
    * - Cell area (um2), func and shift power (mW)
      - 5,048.7, not given
      - 4,920.5; 175.6, 51.1
      - B 4,741.5; 174.4, 50.9
      - B 4,859.3; 175.5, 51.2
+     - B 4,744.8; 175.2, 51.0

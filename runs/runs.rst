@@ -384,3 +384,23 @@ run P5), so their netlists were not equal to the RTL.
      - 
      - hold buffers after the global step 6.49% (4,274)
      - :doc:`repeatable_build`
+   * - T30
+     - both
+     - clean checkout 7303bf5, ``make signoff`` (``TOP_THREADS=10``), uninterrupted, 2 h 13 min: partition equal byte for byte to T28's, SIGNOFF PASS in both configurations and with ``--release``; top SIGNOFF OPEN in both configurations on the M4.W.3 row alone; every own script, the hand-off and its bad cases pass; release 1.4
+     - partition +22.0; top +6.4 (sign-off, func SS)
+     - 0
+     - partition +1.8; top +6.7 (FF, both modes)
+     - 0
+     - partition clean; top router 0; sign-off DRC: 3,770 M4.W.3 (tool)
+     - partition 2,143; top 4,745 (hold buffers 2.72%)
+     - :doc:`repeatable_build`
+   * - T31
+     - top
+     - trials from T28's placement (layout B) and T29's tree (layout A) at 4 threads to the global step: three port balance variants (balance and x24 pass in turn, a 10 ps tolerance, no x24 pass), then the HB delay cells for the clock step's hold repair and the delay chains (7303bf5)
+     - delay cells: B +35.8, A +26.8 after the global step's repair (estimate)
+     - 0
+     - delay cells: B +2.0, A +4.0 (estimate)
+     - 0
+     - 
+     - hold buffers after the global step: balance variants 5.00%, 3.91%, 4.03% (B); delay cells B 2.71%, A 3.62%
+     - :doc:`repeatable_build`
