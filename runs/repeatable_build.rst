@@ -771,7 +771,8 @@ The top repeated the delay-cell trial of T31 on layout B through the global
 step at 10 threads, to the buffer (661 at the clock step, 308 in the shift
 chains, 204 at the partitions' inputs, +35.8 ps of setup at the global
 estimate). Both top configurations ended in SIGNOFF OPEN with 28 items
-passed and only the M4.W.3 ``tool:`` row open (3,770 markers). Every own
+passed and only the M4.W.3 ``tool:`` row open (3,770 markers), and with
+``--release`` in SIGNOFF FAIL on that item alone (29 passed). Every own
 script passed: the cell and floorplan checks, SRAM power, the grid vias,
 scan shift through all ten top chains, both four-state runs, flat timing at
 SS and FF in both modes, ``make handoff`` and its bad cases.

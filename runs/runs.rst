@@ -386,7 +386,7 @@ run P5), so their netlists were not equal to the RTL.
      - :doc:`repeatable_build`
    * - T30
      - both
-     - clean checkout 7303bf5, ``make signoff`` (``TOP_THREADS=10``), uninterrupted, 2 h 13 min: partition equal byte for byte to T28's, SIGNOFF PASS in both configurations and with ``--release``; top SIGNOFF OPEN in both configurations on the M4.W.3 row alone; every own script, the hand-off and its bad cases pass; release 1.4
+     - clean checkout 7303bf5, ``make signoff`` (``TOP_THREADS=10``), uninterrupted, 2 h 13 min: partition equal byte for byte to T28's, SIGNOFF PASS in both configurations and with ``--release``; top SIGNOFF OPEN in both configurations on the M4.W.3 row alone, and with ``--release`` SIGNOFF FAIL on that item alone (29 passed); every own script, the hand-off and its bad cases pass; release 1.4
      - partition +22.0; top +6.4 (sign-off, func SS)
      - 0
      - partition +1.8; top +6.7 (FF, both modes)

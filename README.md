@@ -10,30 +10,30 @@ hardened partitions, and a top with the request stage, both crossbars and a
 register ring. It is built in ASAP7 for 900 MHz at SS (0.63 V, 100 C) with
 staggered-clock scan.
 
-![atu_top, final layout of run T26](runs/atu_top_final_t26.png)
+![atu_top, final layout of run T30](runs/atu_top_final_t30.png)
 
-The top as laid out in run T26, without its routing: the eight partitions in
+The top as laid out in run T30, without its routing: the eight partitions in
 two columns with their SRAMs (the east column mirrored to face the spine),
 the 64 um spine with the top's cells and the port register fences beside
 each partition, the lane and response pins on the south edge, the ring pins
 on the west edge, and the four M6 bands left to the L1 fill bus.
 
-**Status: not signed off; RTL frozen.** The released design is still
-release 1.3 (run T19 of commit 929c3e6), which does not rebuild at its
-figures (below). The latest complete run is T26, a clean `make signoff` of
-commit 775f77f. It gives SIGNOFF PASS for `atu_part` and `atu_part-shift`,
-and every one of the project's own scripts, `make handoff` and its bad
-cases pass. Both top configurations end in SIGNOFF FAIL on one design item,
-the clock pins' slew at TT: 74.0 ps at `issue_cmp[113]/CLK` against 60,
-29 of 4,579 pins over, all on leaves to which the port register balance
-had moved six more flops. They also fail on seven rows of `signoff/pending`
-from T23 whose items now pass (the command fails a row with nothing under
-it; those rows are gone since 41841ee), and show the M4.W.3 DRC row that
-the pending list keeps as a fault of the command. On every other item the
-top passes: func setup +40.5 ps at SS, func hold +5.2 ps and shift hold
-+6.0 ps at FF, `clk` port skew 23.9, 22.0 and 21.4 ps at SS, TT and FF,
-worst slew 0.304 ns, hold buffers at 3.71% of its cell area over both
-modes, and IR with the partitions at their func power 1.50% against 1.6%.
+**Status: not signed off; RTL frozen.** The released design is release 1.4,
+run T30, a clean and uninterrupted `make signoff` of commit 7303bf5 (2 h 13
+min on 15 cores). The partition gives SIGNOFF PASS in both configurations,
+also with `--release`. Both top configurations end in SIGNOFF OPEN with one
+open item, the M4.W.3 DRC markers that `signoff/pending` keeps as a fault of
+the command (a `tool:` row), and their `--release` runs fail on that item
+alone. Every one of the project's own scripts, `make
+handoff` and its bad cases pass. On the top, hold buffers take 2.72% of the
+cell area over both modes, the `clk` port skew is 26.2, 25.8 and 27.5 ps at
+SS, TT and FF, the worst clock pin reads 42.5 ps of slew at TT, every slack
+is positive (func setup +6.4 ps at SS, hold +6.7 ps at FF in both modes),
+the worst slew is 0.298 ns and the IR drop 1.50%. Func setup is under the
++20 ps that the top was meant to keep: the four worst lane address ports
+each carry one HB4xp67 hold buffer ahead of their fanout, which also drives
+the same-word compare logic (Open items).
+
 The RTL is frozen (doc/plan.rst, RTL freeze), declared at commit 009331b.
 Two changes have been made since, each for a reason from a report: at
 d46099f the ring reset mask moved for the hand-off's timing model, and at
@@ -41,39 +41,22 @@ c179ca0 the request stage's entry registers load on `lsu_req_ready`, which
 took the `lsu_req_valid` load enable of 1,696 flops off the top's worst
 setup path.
 
-Commit 41841ee fixes the clock slew at the tree: the moved registers hang
-from a copy of their leaf's buffer, and clock buffers whose loads see over
-45 ps at SS are made x24. T28, the clean `make signoff` of 41841ee, stopped
-in the top's timing ECO on a fault of its slew split (fixed in ae87d3c).
-Taken on from the timing ECO with the fix, both top configurations of T28
-end in SIGNOFF OPEN with the M4.W.3 row alone: clock pin slew 41.7 ps at
-TT, func setup +33.4 ps at SS, hold +5.4 ps at FF in both modes, `clk`
-port skew 26.9, 23.9 and 22.0 ps, worst slew 0.310 ns. These figures are
-not from one uninterrupted run, and the scan shift simulation, the
-four-state run on the netlists, flat timing and the hand-off were not run
-on it. The x24 passes moved the arrivals that the tree builder had
-balanced, so the top's hold buffers rose to 4.98% of its cell area on
-layout B (T28) and to 6.49% after the global step on layout A (T29),
-against 3.71% and 3.03% with 775f77f: under the requirement of 8%, over the
-4.0% aimed at. No release followed release 1.3.
-
-**Release 1.3 does not rebuild at its figures.** A clean `make signoff` of
-a01eca2 on a fresh clone gave another partition layout than T19's: the
-partition still passed (setup +22.0 ps, hold +1.8 ps), but both top
-configurations failed `clocks` on `clk` port skew (72.0 ps at SS against
-55.6) as well as the M4.W.3 row, `make check-cells-top` failed with hold
-buffers at 8.31% of the top's cell area, and top setup was +5.4 ps. The
-partition build had two outcomes because `optimize_mirroring` visits its
-cells in an order that changes between runs. Since d45102a the partition
-repeats byte for byte on any CPU set (runs T20, T22, T23, T24, T26 and T28), and the
-top's tree, port register balance and chain order were reworked at their
-causes (`runs/repeatable_build.rst`).
+Release 1.3 (run T19 of 929c3e6) did not rebuild at its figures: a clean
+`make signoff` of a01eca2 gave another partition layout, and the top then
+failed its `clk` port skew (72.0 ps at SS against 55.6) with hold buffers
+at 8.31%. The partition's `optimize_mirroring` visited its cells in an order
+that changed between runs. Since d45102a the partition repeats byte for byte
+on any CPU set (runs T20, T22, T23, T24, T26, T28 and T30), and the top's
+tree, port register balance, chain order and hold cells were reworked at
+their causes (`runs/repeatable_build.rst`). With release 1.4's flow the
+top was taken to sign-off on layout B (T30) and to the global step on
+layout A (T31: hold buffers 3.62%, setup +26.8 ps).
 
 ## Targets and results
 
-Measured in run T26 (commit 775f77f, layout B of the partition, which the
-flow now always builds) unless the row says otherwise. Release 1.3's
-figures (run T19) are in `runs/runs.rst`.
+Measured in run T30 (commit 7303bf5, release 1.4, on layout B of the
+partition, which the flow always builds) unless the row says otherwise.
+Release 1.3's figures (run T19) are in `runs/runs.rst`.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
@@ -81,23 +64,23 @@ figures (run T19) are in `runs/runs.rst`.
 | Response latency | at most 10 cycles | 9 | every bench run with uncontended ops |
 | Bench coverage | 90% of lines and branches | 100% of lines and branches at both levels | `signoff` coverage, in CI |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 at both levels (the six survivors are explained in doc/testbench.rst, Mutants) | `signoff` mutants, in CI |
-| Partition sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS in both configurations (and with `--release` in T23) | `make signoff` |
+| Partition sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS in both configurations, and with `--release` | `make signoff` |
 | Partition setup and hold, SS, TT and FF, both modes | met | setup +22.0 ps, hold +1.8 ps (worst of modes and corners) | `signoff` slack |
 | Partition outline | 53%, aspect 1.4:1 | die 8,289.8 um2 (107.73 x 76.95 um), aspect 1.40; 53.1% after placement (run P7) | `signoff` goals |
 | Partition static IR drop | 0.8% (share of the 3% at 1.25x load) | 0.64% in func, 0.21% in shift | `signoff` ir |
 | Partition power, func and shift | | 19.47 mW (FP32 workload), 5.02 mW (shift) | `signoff` power |
 | SRAM power | within 5% of 2.5 mW an access | 8.73 mW for the partition's 8 macros at 3.60 accesses a cycle, 3.1% under (partition func run) | `make check-sram-power-part` |
-| SLVT share | at most 32% of cells | 0% in the partition; 0.07% in the top (25 cells) | `make check-cells-part check-cells-top` |
-| Hold buffers | under 8% of cell area, both modes | partition 3.28% (751 buffers); top 3.71% over both modes (2,309 buffers, the delay chains at the partitions' inputs included) | `make check-cells-part check-cells-top` |
-| Top setup and hold, SS, TT and FF, both modes | met | func setup +40.5 ps (SS); func hold +17.4, +14.9 and +5.2 ps, shift hold +25.0, +16.8 and +6.0 ps at SS, TT and FF | `signoff` slack, timed with the partition's Liberty views |
-| Flat timing of the hierarchy, SS and FF, both modes | met | func setup +22.0 ps (SS, inside a partition), func hold +17.4 ps at SS and +5.2 ps at FF; shift hold +25.0 ps at SS and +1.6 ps at FF, with scan flops' D pins false once their SE is seen held at 1; no slew, capacitance or fanout violation at either corner | `make flat-timing` (stitched SPEF, port budgets from the top's sign-off reference registers) |
-| Slew, capacitance, fanout | within Liberty's and the SDC's limits | met at both levels, the partitions' input pins included at the top; top worst slew 0.304 ns at SS, worst capacitance 10.4 fF at FF | `signoff` electrical |
-| Clock pin slew | `signoff` clocks bound, 60 ps at TT | **missed at the top in T26: 74.0 ps at `issue_cmp[113]/CLK`, 29 of 4,579 pins over**; 41.7 ps in T28 (41841ee, taken on from its timing ECO), not yet from one uninterrupted run; partition met | `signoff` clocks |
-| Skew at port registers | `signoff` clocks bounds (55.6 ps on clk) | partition: clk 11.7 ps over 245 port registers (mean insertion 266 ps at SS), ring 1.7 ps, scan 119 ps; top: clk 23.9, 22.0 and 21.4 ps at SS, TT and FF over 1,972 (mean insertion 503 ps at SS), ring 5.7 ps, scan_clk_g0 224 ps (limit 250) | `signoff` clocks |
+| SLVT share | at most 32% of cells | 0% in the partition; 0.06% in the top (18 cells) | `make check-cells-part check-cells-top` |
+| Hold buffers | under 8% of cell area, both modes | partition 3.28% (751 buffers); top 2.72% over both modes (1,264 buffers, 128.92 of 4,744.83 um2, the delay chains at the partitions' inputs included) | `make check-cells-part check-cells-top` |
+| Top setup and hold, SS, TT and FF, both modes | met | func setup +6.4 ps (SS, `lsu_req_addr[109]` to `u_req.entry_ahead2_word_q[125]`); func hold +15.0, +12.9 and +6.7 ps, shift hold +36.7, +17.2 and +6.7 ps at SS, TT and FF | `signoff` slack, timed with the partition's Liberty views |
+| Flat timing of the hierarchy, SS and FF, both modes | met | func setup +6.4 ps (SS, the top's lane address path), func hold +15.0 ps at SS and +6.7 ps at FF; shift hold +26.1 ps at SS and +8.4 ps at FF, with scan flops' D pins false once their SE is seen held at 1; no slew, capacitance or fanout violation at either corner | `make flat-timing` (stitched SPEF, port budgets from the top's sign-off reference registers) |
+| Slew, capacitance, fanout | within Liberty's and the SDC's limits | met at both levels, the partitions' input pins included at the top; top worst slew 0.298 ns at SS, worst capacitance 11.9 fF at FF | `signoff` electrical |
+| Clock pin slew | `signoff` clocks bound, 60 ps at TT | top 42.5 ps at `req_addr[62]/CLK`, 0 of 4,579 pins over; partition met | `signoff` clocks |
+| Skew at port registers | `signoff` clocks bounds (55.6 ps on clk) | partition: clk 11.7 ps over 245 port registers (mean insertion 266 ps at SS), ring 1.7 ps, scan 119 ps; top: clk 26.2, 25.8 and 27.5 ps at SS, TT and FF over 1,972 (mean insertion 516 ps at SS), ring 5.4 ps, scan_clk_g0 233 ps (limit 250) | `signoff` clocks |
 | Channels between partitions | at most 10 um | 5.0 um | `make check-top-floorplan` |
-| Top static IR drop | 1.6% | func 1.50% (VSS, 10.5 mV; VDD 1.19%), shift 0.46%, with each partition at its own run's power (19.47 and 5.02 mW) | `signoff` ir |
-| Top power, func and shift | | 174.4 mW and 50.9 mW, of which the partitions 155.8 and 40.2 mW | `signoff` power |
-| DRC and LVS | clean | partition clean; top LVS and routing clean; top DRC open only on M4.W.3 (3,770 markers, all on the grid's vias onto the SRAM pins, a fault of the command; `make check-sram-pin-vias` stands in and passes (all 2,112 vias lie on SRAM pins)) | `signoff` drc, lvs, routing |
+| Top static IR drop | 1.6% | func 1.50% (VSS, 10.5 mV; VDD 1.19%), shift 0.47%, with each partition at its own run's power (19.47 and 5.02 mW) | `signoff` ir |
+| Top power, func and shift | | 175.2 mW and 51.0 mW, of which the partitions 155.8 and 40.2 mW | `signoff` power |
+| DRC and LVS | clean | partition clean; top LVS and routing clean; top DRC open only on M4.W.3 (3,770 markers in T30, all on the grid's vias onto the SRAM pins, a fault of the command; `make check-sram-pin-vias` stands in and passes (all 2,112 vias lie on SRAM pins)) | `signoff` drc, lvs, routing |
 | Scan shift through every chain | every chain flushes | partition 2 x 1,086 flops; final top with the final partition, four staggered groups: 8 x 2,172, 2,289 and 2,290, every bit out as sent | `make scan-sim-part scan-sim-top` |
 | Four-state run after reset | no control output unknown | passes on the RTL and on the final top with the final partition netlist | `make xprop-rtl xprop-netlist` |
 
@@ -107,17 +90,13 @@ since its timing view is typical only, and so is SRAM power.
 
 ## Releases
 
-No release has been made since release 1.3. T26's top fails `clocks`,
-and T28 stopped before its top was judged. The partition's release runs
-pass on the partition that every run since T20 builds (T23, and T28 below).
-
-Release 1.3 is run T19 of commit 929c3e6, with its records at a01eca2.
-The commits between 929c3e6 and a01eca2 change documents, records, the
-pending list's run names, pictures and IR maps only. The design is not
-signed off. `signoff run --release` was run once on each
-configuration from T19's build, the partition's from the run's own
-checkout and the top's from one of cfa862a, which carries T19's recorded
-figures:
+Release 1.4 is run T30, a clean and uninterrupted `make signoff` of commit
+7303bf5 from a fresh clone with an empty build folder (`TOP_THREADS=10
+TOP_CPUS=5-14 SIGNOFF_PART_CPUS=0-4`, 2 h 13 min), with its records at the
+commit that adds them. Later commits change documents, records, pictures
+and IR maps only. The design is not signed off. `signoff run --release` was
+run once on each configuration from T30's build, in the run's own checkout,
+which carries T30's recorded figures:
 
 | Configuration | Verdict | Failing items |
 |---|---|---|
@@ -125,6 +104,23 @@ figures:
 | `atu_part-shift` | SIGNOFF PASS (29 passed) | none |
 | `atu_top` | SIGNOFF FAIL (29 passed) | drc only (M4.W.3, 3,770 markers: a release allows no open row, so the command's fault counts) |
 | `atu_top-shift` | SIGNOFF FAIL (29 passed) | drc only (M4.W.3, 3,770 markers) |
+
+Against release 1.3, the partition is the other layout (B), which the flow
+now always builds. The request stage's entry registers load on
+`lsu_req_ready` (c179ca0). The top's clock tree drives its late branches
+from nearer ancestors, balances the issue registers with the port
+registers, hangs the moved registers on copies of their leaf's buffer and
+makes clock buffers x24 where their loads see over 45 ps (775f77f,
+41841ee). The top's hold repair and delay chains use the HB delay cells
+(7303bf5). Hold buffers fell from 5.71% to 2.72% of the top's cell area,
+the `clk` port skew stayed within 28 ps at every corner (T19 30.4 ps at
+SS) and the clock pins' slew is judged and met, but func setup at SS fell
+from +27.3 to +6.4 ps.
+
+Release 1.3 was run T19 of commit 929c3e6, with its records at a01eca2.
+Its release runs gave SIGNOFF PASS for both partition configurations and
+SIGNOFF FAIL for both top configurations on drc (M4.W.3, 3,770 markers)
+alone. It did not rebuild at its figures (Status).
 
 Release 1.2 was run T17 of commit ab4beb4. Its release runs gave SIGNOFF
 PASS for both partition configurations and failed both top configurations
@@ -143,7 +139,7 @@ SIGNOFF PASS for both partition configurations and SIGNOFF FAIL for
 first, while four top sign-off runs shared the machine, and the session
 ended during the second.
 
-The hand-off views are built by `make handoff` from T19's build (see below
+The hand-off views are built by `make handoff` from T30's build (see below
 and doc/integration.rst). What stays open is listed under Open items.
 
 ## Layout of the repository
@@ -186,7 +182,7 @@ checks: floorplan and cell targets, SRAM power, the grid vias on the SRAM
 pins, scan shift simulation through every chain, the four-state run on the
 final netlists and flat timing of the whole hierarchy at SS and FF in both
 modes. It ends with `make handoff` and its bad cases (`make test-handoff`).
-It takes about two hours (run T19, with `TOP_THREADS=12 TOP_CPUS=3-14`: 2 h 4 min; T26, with `TOP_THREADS=10 TOP_CPUS=5-14` beside other runs: 2 h 19 min).
+It takes about two hours (run T19, with `TOP_THREADS=12 TOP_CPUS=3-14`: 2 h 4 min; T30, with `TOP_THREADS=10 TOP_CPUS=5-14 SIGNOFF_PART_CPUS=0-4` beside other runs: 2 h 13 min).
 Give it `HANDOFF_RUN=NAME` to name the run in the hand-off manifest.
 
 `make handoff` copies and writes the views for chip integration into
@@ -210,50 +206,56 @@ outputs go to `build/`.
 ## Open items
 
 `signoff/pending` lists every check that still fails, with its figure and
-cause. It now holds only the M4.W.3 rows: T26's clock slew miss is fixed in
-41841ee at the tree (T28), and its row was taken out with the rows that T26
-cleared.
+cause. It holds only the M4.W.3 rows.
 
 - The top's DRC finds M4.W.3 at the grid's vias onto the SRAMs' 96 nm M4
   supply pins. The partition's own sign-off run draws its black-box SRAMs as
   their pins and passes on the same shapes, but the top's run does not draw
   the SRAMs nested in the partition, so the via shapes stand alone there. This
   is listed as a fault of the command (3,770 markers in runs T8, T12, T14,
-  T15, T16, T17, T19, T26 and T28 with signoff 1.6d, 3,822 in T23), and `make
-  check-sram-pin-vias` (every one of the 2,112 vias lies on an SRAM pin)
-  stands in for it.
-- The clock pins' slew at TT (74.0 ps against 60 in T26) is fixed at the
-  tree in 41841ee: T28, taken on from its timing ECO after the fault of the
-  slew split (instances found by an unescaped name) was fixed in ae87d3c,
-  read 41.7 ps. No uninterrupted `make signoff` of ae87d3c has been made.
-- The top's hold buffers met the 4.0% aimed at with 775f77f on both
-  partition layouts (T26 3.71% at sign-off on layout B, T25 3.03% after the
-  global step on layout A), but 41841ee's x24 passes moved the arrivals that
-  the tree builder balanced, and the figures after the global step rose to
-  4.89% (T28) and 6.49% (T29). Both stay under the requirement of 8%. A slew
-  fix that keeps the leaves' delay (sizing every leaf alike, or splitting
-  only the leaves that the balance loads) is the next step. The largest
-  remaining pool is the lane request ports: their minimum input delay is 0
-  at the port registers' mean arrival, the input delay's reference register
-  is timed with the early derate and the capture register with the late
-  one, and no common-path credit is given between them (about 25 ps at FF
-  on the common part of the tree), so every port register on the late side
-  of the mean needs delay (567 buffers at the clock stage on layout A in
-  T25, 1,107 in T29).
-- Layout A (T19's partition views) was taken to sign-off timing with the
-  flow of 48e04cb only (T21). With 775f77f and 41841ee it was laid out to
-  the global step (T25, T29): setup +37.9 and +30.1 ps after the global
-  repair.
+  T15, T16, T17, T19, T26, T28 and T30 with signoff 1.6d, 3,822 in T23), and
+  `make check-sram-pin-vias` (every one of the 2,112 vias lies on an SRAM
+  pin) stands in for it.
+- Func setup at SS is +6.4 ps in T30, under the +20 ps that the top was
+  meant to keep (T26 +40.5 ps, T28 +33.4 ps). The ten worst endpoints, all
+  under +20.2 ps, are same-word and look-ahead compare registers behind four
+  lane address ports (`lsu_req_addr[109]`, `[49]`, `[99]` and `[68]`). Each
+  of those ports carries one HB4xp67 hold buffer between its input buffer
+  and its fanout, which the clock step's or the global step's hold repair
+  put there for the entry registers that the same net loads. With a 79 ps
+  input slew it takes 111 ps at SS. A buffer there for hold is a known
+  hazard (see the global step's comment in `flow/atu_top/route.tcl`). The
+  next step is to keep hold delay off the shared part of these nets, either
+  by placing it at the entry registers' D pins or by letting the timing ECO
+  repair setup to a 25 ps margin.
+- The lane request ports' hold was the largest hold pool: their minimum
+  input delay is 0 at the reference register that `at_mean_arrival` picks,
+  the reference is timed with the early derate and the capture register
+  with the late one, and no common-path credit is given between them. With
+  FF alone, 239 to 599 of the 1,696 lane inputs had under 10 ps of hold
+  slack at the clock step on the trees of T28 and T31. The delay cells took
+  the top's hold buffers from 4.98% (T28) to 2.72% (T30) on layout B.
+- The flow's hold repair loads SS and FF together, and `at_mean_arrival`
+  then picks one reference register for both, while sign-off picks one at
+  each corner. On T28's tree the repair saw 572 lane inputs under its 10 ps
+  margin and FF alone 239, so the flow can repair more, or less, than
+  sign-off asks. A repair that reads the ports' budgets at FF alone would
+  remove the difference.
+- Layout A (T19's partition views) was laid out with release 1.4's flow to
+  the global step only (T31: hold buffers 3.62%, setup +26.8 ps and hold
+  +4.0 ps at the estimate). It was last taken to sign-off timing with the
+  flow of 48e04cb (T21).
 - `flow/atu_top/route.tcl` and `flow/atu_top/tune.tcl` call `set_dont_use`
   before they load the libraries, so it holds nothing there: the global
   step's and the timing ECO's repairs may use SLVT cells and the kit's
   HB*xp67 delay cells (578 HB4xp67 hold buffers in T19's top). The results
   of every run so far were made that way and pass the SLVT and hold-buffer
-  targets, so the order was left as it is.
+  targets, so the order was left as it is. The clock step frees the HB
+  delay cells on purpose since 7303bf5.
 - The lane request ports' setup was the top's critical timing until
   c179ca0: the load enable of 1,696 entry registers fanned out from
   `lsu_req_valid` (+8.6 ps in T23). The entry registers now load on
-  `lsu_req_ready`, and T26's worst func setup path at SS (+40.5 ps) runs
+  `lsu_req_ready`, and T26's worst func setup path at SS (+40.5 ps) ran
   from `u_req.retire2_q` to `issue_select[46]`.
 - The port registers are balanced by moving the late and early ones to
   copies of leaves near the group's median, not by a branch of their own. A trial
