@@ -116,8 +116,13 @@ if {$mode eq "func"} {
   # in run T15, the 83 loads of one placement buffer at up to 0.347 ns.
   repair_design -slew_margin 5 -cap_margin 5
   top_split_slew_nets
-  repair_timing -setup -setup_margin 5 -max_passes 10
-  repair_timing -hold -hold_margin 5
+
+  # The earlier hold repairs put a delay cell ahead of the fanout of four
+  # lane address ports, which also drives the compare logic, and run T30
+  # ended at +6.4 ps of setup there. Setup is repaired to 25 ps here, and
+  # the hold repair may not take it under 20 ps.
+  repair_timing -setup -setup_margin 25 -max_passes 10
+  repair_timing -hold -hold_margin 5 -setup_margin 20
 } else {
   # The shift misses are a few chain and ring inputs of partitions (run
   # T14), repaired on a database whose functional timing is already met.
