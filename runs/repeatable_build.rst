@@ -845,6 +845,57 @@ came out at +40.5 and +33.4 ps. We have not yet run a fix. Keeping hold
 delay off the shared part of these nets, or a 25 ps setup margin in the
 timing ECO, would be the next trial.
 
+T32: 7303bf5 on layout A, stopped in detailed routing
+-----------------------------------------------------
+
+T32 took 7303bf5's top on T19's partition views (layout A) on from the
+placement of T29 at 4 threads (``make final-top TOP_THREADS=4``), beside
+T30's sign-off and release runs. Its tree, repair, shift and global steps
+repeated T31's trial on layout A (862 delay cells at the clock step, 567 in
+the shift chains, 133 at the partitions' inputs). The first attempt at
+detailed routing was stopped by the kernel's out-of-memory killer while
+T30's release runs shared the machine. The second ran 19 iterations and
+then stayed at 130 to 133 violations from the fifteenth on, where T30's
+routing of layout B was down to one violation by its fifteenth iteration
+and to none at its thirtieth:
+
+.. code-block:: text
+
+   iteration        0      1      2     3     4    5    6    7    ...  14   15
+   T30 (B, 10 thr)  32247  13508  11991 1901  852  517  310  235  ...  1    1
+   T32 (A, 4 thr)   34004  13151  12779 2527  1267 779  534  363  ...  131  130
+
+We stopped it to finish this pass, so layout A has no sign-off figures with
+this flow, and we did not read where its last violations lie.
+
+T33: the timing ECO's setup margin, on T30's database
+-----------------------------------------------------
+
+T33 ran the top's timing ECO again from T30's route-repaired database
+(layout B, 4 threads), with setup repaired to 25 ps in place of 5 and the
+hold repair after it held to 20 ps of setup, then the shift session, the
+route repair, the final database and GDS (``make final-top`` from the ECO
+stage), and ``signoff run --only timing`` on the result. The functional
+session resized six cells (one upsized, five to a faster threshold
+voltage) that T30's left alone, added the same two hold buffers as T30's
+and routed 20 nets again. The shift session changed nothing.
+
+.. code-block:: text
+
+   func setup at SS (sign-off)   T30 +6.4 ps    T33 +23.8 ps (lsu_req_addr[106] to u_req.entry_ahead1_word_q[60])
+   func hold at SS, TT, FF       T30 +15.0, +12.9, +6.7     T33 the same
+   shift hold at SS, TT, FF      T30 +36.7, +17.2, +6.7     T33 the same
+   hold buffers                  T30 1,264, 2.72%           T33 1,264, 2.72%
+   SLVT cells                    T30 18                     T33 22 (0.07%)
+
+All eight checks of the timing group passed (``electrical``,
+``parasitics``, ``slack``, ``corners``, ``clocks``, ``exceptions``, ``sdc``
+and ``constrained``), with T30's port skew (26.2, 25.8 and 27.5 ps), clock
+pin slew (42.5 ps at TT) and worst slew (0.298 ns). DRC, LVS, power, IR and
+the own scripts were not run on T33. The change is in
+``flow/atu_top/tune.tcl`` since 292501d. It has not yet run in a clean ``make signoff``, so
+release 1.4 keeps T30's +6.4 ps.
+
 Before and after on both layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -404,3 +404,23 @@ run P5), so their netlists were not equal to the RTL.
      - 
      - hold buffers after the global step: balance variants 5.00%, 3.91%, 4.03% (B); delay cells B 2.71%, A 3.62%
      - :doc:`repeatable_build`
+   * - T32
+     - top
+     - 7303bf5 on T19's partition views (layout A) at 4 threads from T29's placement: tree to global step equal to T31's trial; detailed routing stopped at its 19th iteration with 130 to 133 violations since the 15th (the first attempt was stopped by the out-of-memory killer)
+     - +26.8 after the global step's repair (estimate)
+     - 0
+     - +4.0 (estimate)
+     - 0
+     - router 133 at iteration 18, stopped
+     - hold buffers after the global step 3.62%
+     - :doc:`repeatable_build`
+   * - T33
+     - top
+     - T30's route-repaired database, timing ECO with a 25 ps setup margin and a 20 ps setup margin on its hold repair, to GDS; ``signoff run --only timing``
+     - +23.8 (sign-off, func SS)
+     - 0
+     - +6.7 (FF, both modes)
+     - 
+     - router 0
+     - 4,745 (hold buffers 2.72%, SLVT 22 cells)
+     - :doc:`repeatable_build`

@@ -32,7 +32,10 @@ is positive (func setup +6.4 ps at SS, hold +6.7 ps at FF in both modes),
 the worst slew is 0.298 ns and the IR drop 1.50%. Func setup is under the
 +20 ps that the top was meant to keep: the four worst lane address ports
 each carry one HB4xp67 hold buffer ahead of their fanout, which also drives
-the same-word compare logic (Open items).
+the same-word compare logic. Since the commit after release 1.4's records,
+the timing ECO repairs setup to 25 ps. On T30's database that gave +23.8 ps
+at sign-off with every hold slack unchanged (run T33), but no clean `make
+signoff` has run it yet (Open items).
 
 The RTL is frozen (doc/plan.rst, RTL freeze), declared at commit 009331b.
 Two changes have been made since, each for a reason from a report: at
@@ -50,7 +53,8 @@ on any CPU set (runs T20, T22, T23, T24, T26, T28 and T30), and the top's
 tree, port register balance, chain order and hold cells were reworked at
 their causes (`runs/repeatable_build.rst`). With release 1.4's flow the
 top was taken to sign-off on layout B (T30) and to the global step on
-layout A (T31: hold buffers 3.62%, setup +26.8 ps).
+layout A (T31: hold buffers 3.62%, setup +26.8 ps). T32 took layout A on
+to detailed routing, which was stopped at 130 violations.
 
 ## Targets and results
 
@@ -93,8 +97,9 @@ since its timing view is typical only, and so is SRAM power.
 Release 1.4 is run T30, a clean and uninterrupted `make signoff` of commit
 7303bf5 from a fresh clone with an empty build folder (`TOP_THREADS=10
 TOP_CPUS=5-14 SIGNOFF_PART_CPUS=0-4`, 2 h 13 min), with its records at the
-commit that adds them. Later commits change documents, records, pictures
-and IR maps only. The design is not signed off. `signoff run --release` was
+commit that adds them. The one later flow change is the timing ECO's
+setup margin in `flow/atu_top/tune.tcl`, which no clean run has used yet.
+The design is not signed off. `signoff run --release` was
 run once on each configuration from T30's build, in the run's own checkout,
 which carries T30's recorded figures:
 
@@ -225,9 +230,12 @@ cause. It holds only the M4.W.3 rows.
   put there for the entry registers that the same net loads. With a 79 ps
   input slew it takes 111 ps at SS. A buffer there for hold is a known
   hazard (see the global step's comment in `flow/atu_top/route.tcl`). The
-  next step is to keep hold delay off the shared part of these nets, either
-  by placing it at the entry registers' D pins or by letting the timing ECO
-  repair setup to a 25 ps margin.
+  timing ECO now repairs setup to 25 ps and holds its hold repair to 20 ps
+  of setup. Run T33, that ECO on T30's database, read +23.8 ps at sign-off
+  with five cells moved to a faster threshold voltage and one upsized, and
+  every hold slack as in T30. A clean `make signoff` with it is the next
+  run. Keeping hold delay off the shared part of these nets would fix the
+  cause.
 - The lane request ports' hold was the largest hold pool: their minimum
   input delay is 0 at the reference register that `at_mean_arrival` picks,
   the reference is timed with the early derate and the capture register
@@ -242,9 +250,11 @@ cause. It holds only the M4.W.3 rows.
   sign-off asks. A repair that reads the ports' budgets at FF alone would
   remove the difference.
 - Layout A (T19's partition views) was laid out with release 1.4's flow to
-  the global step only (T31: hold buffers 3.62%, setup +26.8 ps and hold
-  +4.0 ps at the estimate). It was last taken to sign-off timing with the
-  flow of 48e04cb (T21).
+  the global step (T31: hold buffers 3.62%, setup +26.8 ps and hold +4.0 ps
+  at the estimate). Its detailed routing (T32, 4 threads) stayed at 130 to
+  133 violations from the 15th iteration on and was stopped, where layout B
+  routes clean. It was last taken to sign-off timing with the flow of
+  48e04cb (T21).
 - `flow/atu_top/route.tcl` and `flow/atu_top/tune.tcl` call `set_dont_use`
   before they load the libraries, so it holds nothing there: the global
   step's and the timing ECO's repairs may use SLVT cells and the kit's
