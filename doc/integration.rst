@@ -9,12 +9,13 @@ both crossbars and the register ring, and the request stage sits at its south
 end. The block runs at 900 MHz at SS (0.63 V, 100 C) and is signed off in
 functional and scan shift modes.
 
-Every figure below comes from run T30, a clean ``make signoff`` at commit
-7303bf5 that laid out both levels, signed them off and collected the
-hand-off views (the run table, row T30). It is release 1.4 (see the
+Every figure below comes from run T35, a clean ``make signoff`` at commit
+8d8063c that laid out both levels, signed them off and collected the
+hand-off views (the run table, row T35). It is release 1.5 (see the
 README, section Releases). The partition, layout B in the project's
-records, passes sign-off in both modes, also in T30's release runs
-(``--release``). It is the same partition, byte for byte, as in run T28.
+records, passes sign-off in both modes, also in T35's release runs
+(``--release``). It is the same partition, byte for byte, as in runs T28
+and T30.
 The top passes every timing, electrical, IR and power item and is open on
 one DRC item, listed under `Not signed off`_.
 
@@ -25,8 +26,8 @@ Placement and outline
    :header-rows: 1
 
    * - Item
-     - Partition (run T30)
-     - Top (run T30)
+     - Partition (run T35)
+     - Top (run T35)
    * - Die
      - 107.73 by 76.95 um
      - 279.45 by 343.17 um
@@ -50,7 +51,7 @@ column keeps the partition's orientation, with its spine edge east, and
 the east column is mirrored so that both spine edges face the spine.
 Partition ``p`` sits at level ``p mod 4``, counted from the south.
 
-.. list-table:: Partition placement (run T30)
+.. list-table:: Partition placement (run T35)
    :header-rows: 1
 
    * - Instance
@@ -89,7 +90,7 @@ free over the middle third of its height, and the top continues each of these
 bands across the whole die. The chip can run the fill bus from west to east
 over the block at the four heights below, where the block keeps M6 free.
 
-.. list-table:: M6 bands left to the fill bus (run T30)
+.. list-table:: M6 bands left to the fill bus (run T35)
    :header-rows: 1
 
    * - Level
@@ -121,7 +122,7 @@ floorplan sets. Positions can move from run to run, while the edges and
 layers stay fixed. The south pins are 24 by 84 nm on M5, placed clear of the
 M5 straps that reach the die edge, and the west pins are 84 by 24 nm on M4.
 
-.. list-table:: Top ports (run T30, final DEF)
+.. list-table:: Top ports (run T35, final DEF)
    :header-rows: 1
 
    * - Ports
@@ -239,7 +240,7 @@ The bumps sit on a 50 um grid for each rail, VDD from (25, 25) um and VSS
 25 um east of it, which puts 42 VDD and 35 VSS bumps over the die. A 16 um
 pad covers two M9 straps of its rail. The sign-off IR run feeds each rail at
 points one micron apart along those straps inside each pad, 1,344 points on
-VDD and 1,120 on VSS (run T30 floorplan log).
+VDD and 1,120 on VSS (run T35 floorplan log).
 
 Clocks and modes
 ----------------
@@ -288,7 +289,7 @@ registers, which the sign-off runs measure at each corner. The ports of the
 group clocks 1 to 3, which reach no register of the top, count from the
 clock edge at the pin.
 
-.. list-table:: Clock arrival at the top's port registers (run T30)
+.. list-table:: Clock arrival at the top's port registers (run T35)
    :header-rows: 1
 
    * - Clock
@@ -393,7 +394,7 @@ placed. The 4,591 loads of the port's net are cut into 300 regions of at
 most 24 pins and 30 um, each driven by a ``BUFx4f_ASAP7_75t_L``, and these
 buffers are grouped by eight onto 64 and then 8 ``BUFx12f_ASAP7_75t_L``,
 which the port drives. No pin of the tree is over the 0.32 ns slew limit
-(run T30). While ``scan_en`` is high the SRAM port clocks are held off, so
+(run T35). While ``scan_en`` is high the SRAM port clocks are held off, so
 the SRAM contents are kept through shift.
 
 Timing results
@@ -416,84 +417,84 @@ negative slack in total.
      - Setup TNS (ps), violating endpoints
      - Hold WNS (ps)
      - Hold TNS (ps), violating endpoints
-   * - partition (T30)
+   * - partition (T35)
      - func
      - SS
      - +22.0
      - 0, 0
      - +15.5
      - 0, 0
-   * - partition (T30)
+   * - partition (T35)
      - func
      - TT
      - +236.7
      - 0, 0
      - +13.8
      - 0, 0
-   * - partition (T30)
+   * - partition (T35)
      - func
      - FF
      - +274.3
      - 0, 0
      - +8.4
      - 0, 0
-   * - partition (T30)
+   * - partition (T35)
      - shift
      - SS
      - +2,828.1
      - 0, 0
      - +1.8
      - 0, 0
-   * - partition (T30)
+   * - partition (T35)
      - shift
      - TT
      - +3,017.3
      - 0, 0
      - +5.4
      - 0, 0
-   * - partition (T30)
+   * - partition (T35)
      - shift
      - FF
      - +3,120.7
      - 0, 0
      - +2.5
      - 0, 0
-   * - top (T30)
+   * - top (T35)
      - func
      - SS
-     - +6.4
+     - +23.8
      - 0, 0
      - +15.0
      - 0, 0
-   * - top (T30)
+   * - top (T35)
      - func
      - TT
-     - +187.2
+     - +192.3
      - 0, 0
      - +12.9
      - 0, 0
-   * - top (T30)
+   * - top (T35)
      - func
      - FF
-     - +279.3
+     - +280.9
      - 0, 0
      - +6.7
      - 0, 0
-   * - top (T30)
+   * - top (T35)
      - shift
      - SS
      - +117.4
      - 0, 0
      - +36.7
      - 0, 0
-   * - top (T30)
+   * - top (T35)
      - shift
      - TT
      - +402.4
      - 0, 0
      - +17.2
      - 0, 0
-   * - top (T30)
+   * - top (T35)
      - shift
      - FF
      - +554.9
@@ -502,10 +503,10 @@ negative slack in total.
      - 0, 0
 
 The top's worst setup path at SS runs from the lane address input
-``lsu_req_addr[109]`` into the request stage's entry register
-``u_req.entry_ahead2_word_q[125]`` (+6.4 ps). Behind its input buffer the
-address passes an ``HB4xp67_ASAP7_75t_L`` hold buffer (111 ps at SS) ahead
-of its fanout buffer, and then the compare logic in front of the register.
+``lsu_req_addr[106]`` into the request stage's entry register
+``u_req.entry_ahead1_word_q[60]`` (+23.8 ps). Behind its input buffer and
+fanout buffer the address passes the compare logic and then an
+``HB4xp67_ASAP7_75t_L`` hold buffer (79 ps at SS) in front of the register.
 The input paths are timed against an input delay of 450 ps. Hold passes in
 both modes at every corner, worst +6.7 ps at FF, from the entry register
 ``u_req.entry_cmp_q[85]`` into ``issue_cmp[85]``, a path of the top's own
@@ -523,7 +524,7 @@ It was not run at TT. In shift it treats the D pins of the 21,955 scan
 flip-flops as false endpoints after checking that the case analysis holds
 their SE pins at 1. All drivers were annotated with parasitics.
 
-.. list-table:: Flat timing of the hierarchy (run T30)
+.. list-table:: Flat timing of the hierarchy (run T35)
    :header-rows: 1
 
    * - Mode
@@ -534,13 +535,13 @@ their SE pins at 1. All drivers were annotated with parasitics.
      - Result
    * - func
      - SS
-     - +6.4
+     - +22.0
      - +15.0
      - 0 and 0
      - pass
    * - func
      - FF
-     - +279.3
+     - +280.9
      - +6.7
      - 0 and 0
      - pass
@@ -559,9 +560,12 @@ their SE pins at 1. All drivers were annotated with parasitics.
 
 The port budgets in the flat run count from the same reference registers as
 the top's sign-off at each mode and corner, read from its effective SDC.
-The worst func paths are the top's own, and each is the path and slack of
-the top's sign-off: setup at SS on the lane address path above (+6.4 ps),
-hold at SS from ``ring_in_reg[0]`` into ``stage_reg[0]`` (+15.0 ps) and hold
+The worst func setup path at SS lies inside the partitions. It runs
+from ``u_bank1.e1_from_e2`` into ``u_bank1.e2_result[28]`` in all eight
+copies (+22.0 ps), the path and slack of the partition's own sign-off, and
+the top's lane address path above follows at +23.8 ps. The worst func hold
+paths are the top's own, each with the path and slack of the top's
+sign-off: at SS from ``ring_in_reg[0]`` into ``stage_reg[0]`` (+15.0 ps) and
 at FF from ``u_req.entry_cmp_q[85]`` into ``issue_cmp[85]`` (+6.7 ps). In
 shift the worst hold paths lie inside the partitions, +26.1 ps at SS and
 +8.4 ps at FF. The one at FF runs from ``rsp_data[10]`` into
@@ -574,14 +578,14 @@ first registers (``req_replay[8]`` into ``gen_part[4].u_part/count_event[2]``),
 which the top's sign-off passed against the partition's Liberty model with
 +5.0 ps, so at those pins the model asks at least 10.4 ps less hold than the
 flat netlist needs. Since T17 the top gives those pins 25 ps of hold at the
-estimate. In run T30 the worst flat hold path into a partition's input
+estimate. In run T35 the worst flat hold path into a partition's input
 reads +7.4 ps at FF (``req_cmp[458]`` into
 ``gen_part[7].u_part/u_bank0.r0_cmp[10]``). A chip-level run with the
 partition as a Liberty model alone should keep a similar margin at the
 partition's inputs.
 
 The flat run also checks slew, capacitance and fanout over the whole
-hierarchy, and fails on any violation. It found none in T30 at either
+hierarchy, and fails on any violation. It found none in T35 at either
 corner. In T17 it had listed 11 input buffers inside the partitions over
 the 0.32 ns slew limit, on ``ring_rst_n`` (up to 1,043.6 ps) and on inputs
 that the top ties to a constant, because the partition's Liberty model
@@ -612,22 +616,22 @@ placement of the workload (Arrowtown-ATU plan, section Power and IR load).
      - VDD worst
      - VSS worst
      - Share of the 3%
-   * - partition (T30)
+   * - partition (T35)
      - func, ``test=workload``, 19.47 mW
      - 4.04 mV (0.58%)
      - 4.50 mV (0.64%)
      - 0.8%
-   * - partition (T30)
+   * - partition (T35)
      - shift, ``test=shift``, 5.02 mW
      - 1.49 mV (0.21%)
      - 1.50 mV (0.21%)
      - 0.8%
-   * - top (T30)
+   * - top (T35)
      - func, ``test=workload``, 175.16 mW
      - 8.33 mV (1.19%)
      - 10.48 mV (1.50%)
      - 1.6%
-   * - top (T30)
+   * - top (T35)
      - shift, ``test=shift``, 51.02 mW
      - 3.11 mV (0.44%)
      - 3.26 mV (0.47%)
@@ -640,7 +644,7 @@ cycles of the alternating pattern with all chains full, from 26,255.2 to
 2.14% in func and 0.68% in shift of the 2.4%.
 
 The maps below show the worst rail of each level and mode, except the
-top's shift map, which shows VDD. In run T30 the top's VSS in shift reads
+top's shift map, which shows VDD. In run T35 the top's VSS in shift reads
 slightly more than its VDD (3.26 against 3.11 mV). The maps are drawn by
 ``scripts/ir_map.py`` from the sign-off outputs (``make ir-maps`` for all
 eight, ``make ir-maps-doc`` to copy these four into this folder), and each one
@@ -650,7 +654,7 @@ without a supply pin, and the red circle is the worst pin.
 .. image:: ir_atu_part_func_VSS.png
    :width: 560
 
-The partition's VSS in func (run T30). The grey columns are the SRAMs, whose
+The partition's VSS in func (run T35). The grey columns are the SRAMs, whose
 load the IR run puts at one point each. The drop peaks in the middle third,
 where the fill-bus band keeps the M5 and M6 straps out, and is worst at a
 clock buffer in the west bank's channel.
@@ -658,13 +662,13 @@ clock buffer in the west bank's channel.
 .. image:: ir_atu_part_shift_VSS.png
    :width: 560
 
-The partition's VSS in shift (run T30), with the same shape at a third of the
+The partition's VSS in shift (run T35), with the same shape at a third of the
 drop.
 
 .. image:: ir_atu_top_func_VSS.png
    :width: 500
 
-The top's VSS in func (run T30). Each partition shows as one square at its
+The top's VSS in func (run T35). Each partition shows as one square at its
 centre. The partitions' loads dominate, and the worst point is the centre of
 ``gen_part[7].u_part`` at the north end of the east column. In the spine the
 drop peaks at level 0, inside that level's fill-bus band.
@@ -672,7 +676,7 @@ drop peaks at level 0, inside that level's fill-bus band.
 .. image:: ir_atu_top_shift_VDD.png
    :width: 500
 
-The top's VDD in shift (run T30). At their shift power the partitions' loads
+The top's VDD in shift (run T35). At their shift power the partitions' loads
 no longer dominate, and the worst pin is a buffer in the spine at level 0,
 inside that level's fill-bus band.
 
@@ -691,25 +695,25 @@ final netlist. Glitch power is not counted.
      - Macros (mW)
      - Clock network (mW)
      - Leakage (mW)
-   * - partition (T30)
+   * - partition (T35)
      - func, ``test=workload``
      - 19.47
      - 9.76, the 8 SRAMs
      - 2.24
      - 1.05
-   * - partition (T30)
+   * - partition (T35)
      - shift, ``test=shift``
      - 5.02
      - 1.04, the 8 SRAMs
      - 0.55
      - 1.05
-   * - top (T30)
+   * - top (T35)
      - func, ``test=workload``
      - 175.16
      - 155.78, the 8 partitions at 19.47 each
      - 4.04
      - 0.05
-   * - top (T30)
+   * - top (T35)
      - shift, ``test=shift``
      - 51.02
      - 40.17, the 8 partitions at 5.02 each
@@ -724,7 +728,7 @@ Because the SRAMs sit in the partitions, their power is checked on the
 partition's run by ``make check-sram-power-part``, against 2.5 mW an access
 within 5%. The workload uses one SRAM a bank.
 
-.. list-table:: SRAM power in the partition's func run (run T30)
+.. list-table:: SRAM power in the partition's func run (run T35)
    :header-rows: 1
 
    * - Instance
@@ -759,7 +763,7 @@ Ten chains run through the block. Chain ``2g+k`` enters at ``scan_in[2g+k]``,
 passes chain ``k`` of the west and then the east partition of group ``g``, and
 leaves at ``scan_out[2g+k]``. Chains 8 and 9 are the top's own, in group 0.
 
-.. list-table:: Chain map (final netlists, run T30)
+.. list-table:: Chain map (final netlists, run T35)
    :header-rows: 1
 
    * - Chain
@@ -807,7 +811,7 @@ top's chains, can change in a later layout.
 Verilator bench, with each chain driven one budget after its group edge and
 strobed one budget before the next, all four groups staggered as on the
 tester. It fills each chain with zeros, marks its length with a single one,
-and then checks that each bit comes out as sent. All chains passed (run T30)::
+and then checks that each bit comes out as sent. All chains passed (run T35)::
 
    chain 6: 2172 flops (netlist 2172), non-inverting (netlist non-inverting), 11257 of 11257 bits out as sent: pass
    chain 7: 2172 flops (netlist 2172), non-inverting (netlist non-inverting), 11257 of 11257 bits out as sent: pass
@@ -816,7 +820,7 @@ and then checks that each bit comes out as sent. All chains passed (run T30)::
    bench: pass
 
 ``make scan-sim-part`` passes the partition's two chains of 1,086 the same
-way (run T30).
+way (run T35).
 
 Resets
 ------
@@ -846,13 +850,13 @@ What rests on estimates
 Not signed off
 --------------
 
-Both top configurations end in SIGNOFF OPEN in run T30, with one open item,
+Both top configurations end in SIGNOFF OPEN in run T35, with one open item,
 DRC rule M4.W.3. It stands in ``signoff/pending`` as a fault of the command
 (``tool:``), which reports it as open, and a release run, which sets no row
 aside, fails on it (see the README). Every other item and every one of the
 project's own scripts passes.
 
-.. list-table:: Open item of the top (run T30)
+.. list-table:: Open item of the top (run T35)
    :header-rows: 1
 
    * - Item
@@ -869,14 +873,23 @@ project's own scripts passes.
        partition's GDS, so at the top the via shapes stand alone.
        The partition's sign-off run passes on the same shapes.
      - ``make check-sram-pin-vias`` stands in. All 2,112 vias onto the 8
-       SRAMs of the partition lie on their M4 pins (pass, run T30).
+       SRAMs of the partition lie on their M4 pins (pass, run T35).
 
-Some margins are thin in run T30. The top's func setup at SS is +6.4 ps on
-the lane address path (see `Timing results`_), its hold at FF is +6.7 ps,
-and the ``scan_clk_g0`` skew over its four port registers is 233.5 ps
-against the limit of 250 ps. The top's worst slew is 0.298 ns against
-0.32 ns at a cell of its own, and flat timing reads +8.4 ps of shift hold
-at FF (see `Flat timing`_).
+Some margins are thin in run T35. The top's hold at FF is +6.7 ps, and the
+``scan_clk_g0`` skew over its four port registers is 233.5 ps against the
+limit of 250 ps. The top's worst slew is 0.298 ns against 0.32 ns at a cell
+of its own, and flat timing reads +8.4 ps of shift hold at FF (see
+`Flat timing`_).
+
+The top's func setup at SS is +23.8 ps on the lane address path (see
+`Timing results`_), above the +20 ps that the top is meant to keep. In
+release 1.4 it was +6.4 ps, because the earlier hold repairs had put a
+delay cell between the input buffer and the fanout of four lane address
+ports, and that fanout also drives the compare logic. The timing ECO
+(``flow/atu_top/tune.tcl``) now repairs setup to 25 ps and lets its hold
+repair take setup no lower than 20 ps. In T35 it resized six cells, five to
+a faster threshold voltage and one to a larger size. The delay cells on
+those ports are still in place (README, section Open items).
 
 Views handed over
 -----------------
@@ -884,12 +897,12 @@ Views handed over
 ``make handoff``, which runs at the end of ``make signoff``, copies the
 views into ``build/handoff/``, one folder a level, and lists them in
 ``manifest.txt`` with the size, MD5 and kind of each file, the run and the
-commit. The manifest of run T30 names commit 7303bf5 "with uncommitted
+commit. The manifest of run T35 names commit 8d8063c "with uncommitted
 changes to runs/signoff.csv", because sign-off's ``--record`` rewrites that
 file in the checkout while the run goes on. Both GDS files hold the SRAMs as empty
 cells, because the kit ships no layout for the register file.
 
-.. list-table:: Views in ``build/handoff/`` (run T30)
+.. list-table:: Views in ``build/handoff/`` (run T35)
    :header-rows: 1
 
    * - View
@@ -933,7 +946,7 @@ The bound is 10 ps plus 10% of the clock's late arrival at that register.
 The models of both levels pass at all three corners
 (``checks/timing_CORNER.txt``).
 
-.. list-table:: Top model against sign-off, hold on the ``ring_clk`` outputs (run T30)
+.. list-table:: Top model against sign-off, hold on the ``ring_clk`` outputs (run T35)
    :header-rows: 1
 
    * - Corner

@@ -433,8 +433,8 @@ on it, and ``equiv`` and ``gatesim`` run on the netlists of the next clean
 Releases
 --------
 
-Release 1.4 is run T30, a clean and uninterrupted ``make signoff`` of
-commit 7303bf5. Its views are built by ``make handoff`` into
+Release 1.5 is run T35, a clean and uninterrupted ``make signoff`` of
+commit 8d8063c. Its views are built by ``make handoff`` into
 ``build/handoff/`` with a manifest, and doc/integration.rst gives its
 results. The partition passes sign-off in both configurations, also with
 ``signoff run --release``. The top is not signed off. Both its
@@ -442,11 +442,18 @@ configurations end with the command's M4.W.3 DRC markers at the SRAM pins
 as their one open item, a ``tool:`` row of ``signoff/pending``, which a
 release run does not set aside. Every other item passes, and so do the
 project's own scripts, flat timing and the hand-off's checks included. The
-top's hold buffers take 2.72% of its cell area, and its ``clk`` port skew
-is within 28 ps at every corner. Its func setup at SS is +6.4 ps, under the
-+20 ps we meant to keep, because four lane address ports carry a hold delay
-cell ahead of their fanout (README, Open items). The README lists the
+top's hold buffers take 2.72% of its cell area, its ``clk`` port skew is
+within 28 ps at every corner, and its func setup at SS is +23.8 ps, since
+the timing ECO now repairs setup to 25 ps. All of this is on partition
+layout B, which the flow builds. On layout A, the partition's other
+outcome before the build was made repeatable, the top now routes clean
+with the same flow but has no sign-off run yet. The README lists the
 release runs' verdicts.
+
+Release 1.4 was run T30 of commit 7303bf5. It had the same verdicts, but
+its func setup at SS was +6.4 ps, under the +20 ps we meant to keep,
+because four lane address ports carry a hold delay cell ahead of their
+fanout (README, Open items).
 
 Release 1.3 was run T19, a clean ``make signoff`` of commit 929c3e6, with
 its records at a01eca2. It did not rebuild at its figures. A clean ``make

@@ -896,6 +896,128 @@ the own scripts were not run on T33. The change is in
 ``flow/atu_top/tune.tcl`` since 292501d. It has not yet run in a clean ``make signoff``, so
 release 1.4 keeps T30's +6.4 ps.
 
+T35: a clean run of 8d8063c (release 1.5)
+-----------------------------------------
+
+T35 was a clean and uninterrupted ``make signoff`` of 8d8063c from a fresh
+clone with an empty build folder (``TOP_THREADS=10 TOP_CPUS=5-14
+SIGNOFF_PART_CPUS=0-4``), 2 h 40 min while the layout A runs below shared
+the machine. The partition came out equal byte for byte to T30's (and to
+T20's DEF, netlist, LEF and Liberty checksums above), and the top equal to
+T30's up to the timing ECO: the same router counts (852 violations after
+the fifth iteration, 517 after the sixth), 1,264 hold buffers and the same
+port skew. The timing ECO then gave what T33 gave on T30's database.
+
+.. code-block:: text
+
+   setup/func/SS  0.023813 ns (at least 0), lsu_req_addr[106] to u_req.entry_ahead1_word_q[60]$_DFFE_PP_/D
+   hold/func/FF   0.00673 ns (at least 0), u_req.entry_cmp_q[85]$_DFFE_PP_/QN to issue_cmp[85]$_DFF_P_/D
+   port_skew/func/SS/clk  0.02617 ns (at most 0.05555), 0 of 1972 port registers over
+   slew/func/SS   0 pins over; worst _31100_/A2 0.2979 ns (at most 0.32)
+   FIGURE hold_area_pct 2.72      FIGURE slvt_cells 22
+   FIGURE flat_setup_slack_ps_func_SS 22.0
+
+Both partition configurations gave SIGNOFF PASS, both top configurations
+SIGNOFF OPEN on the M4.W.3 row alone (3,770 markers), and every own script,
+``make handoff`` and ``make test-handoff`` passed. With ``--release``,
+run once on each configuration from T35's build, both partition
+configurations gave SIGNOFF PASS (29 passed) and both top configurations
+SIGNOFF FAIL (29 passed) on the M4.W.3 item alone, which a release run
+does not set aside.
+
+T36: layout A made again, and where its routing stops
+------------------------------------------------------
+
+T19's partition views were no longer in any build folder, so we made
+layout A again from its cause. In a scratch checkout of 8d8063c the
+partition's placement ran the stock ``optimize_mirroring`` in place of
+``flow_mirror_cells`` and stopped unless the wire length after it read
+72,793.8 um, the figure that told the two layouts apart in T20 (B reads
+72,794.2 um). The first attempt gave it, and the rest of the partition
+flow is deterministic, so the routed wire length came out at T19's
+90,238 um:
+
+.. code-block:: text
+
+   mirror (optimize_mirroring): wire length 74524.5 to 72793.8 um
+   320c87d51a8926c5fe6152e693b63d6192afddf74502ee5879a5aa614c32ae53  atu_part.def
+   e799e437e3cd5667fa5f44916a4bb002abd077109524f739218a7bcf8afb93d1  atu_part.v
+   b1b4f1f8806a34b24d844ab17625876c1bb25db7c45fd2b2456667486de1952f  atu_part.lef
+   3c3adfd5e82a3899f675722c8f0c7f979e84429ba0565f87ee5a472b6bacb42f  atu_part_SS.lib
+   da582a1ec4ba1ca39f2805f82e755cd9b47ae2588c0ea0c137baa9dfb0e6e0f1  atu_part_TT.lib
+   6f0a588dcd82f2fd24844b4d244d11575e91169218c6bed850d08895ad9bb7ad  atu_part_FF.lib
+
+The two layouts' abstracts differ only in the south edge of their
+blockage (y 0.245 um in A, 0.373 um in B), which is inside the
+partition's outline. The top of 8d8063c was then laid out on these views
+at 4 threads with a DRC report after every detailed routing iteration, and
+a second time at 10 threads. Both gave the same placement DEF and the same
+route guide byte for byte, and the same 34,004 violations after the first
+routing iteration, so the thread count does not decide it. The tree and
+the global step repeated T31 and T32 (port skew 23.8 ps at the tree,
+setup +26.8 ps and hold +4.0 ps after the global step's repair), and the
+router repeated T32 count for count, down to 138 violations at the
+thirteenth iteration.
+
+The reports show where it stops. After the seventh iteration 317 of the
+363 violations lay in one 10 by 20 um area of the spine (x 150 to 160 um,
+y 120 to 140 um), and after the thirteenth about 60 of the 138 lay within
+3 um of (155, 128). Most are M2 and M3 shorts and end-of-line keep-out
+violations on M2 to M4 between the response crossbar's nets
+(``rsp_data[104]``, ``rsp_data[330]``, ``rsp_data[430]``) and the buffer
+nets around them. The cells there are the crossbars' one-hot muxes:
+
+.. code-block:: text
+
+   5 x 5 um at (155.5, 128.5), after the global step
+   layout A  82 cells, 11.2 um2 (45%), 608 pins, 32 AO222x2
+   layout B  86 cells, 11.3 um2 (45%), 618 pins, 30 AO222x2
+
+Layout B has the same density at the same place, about 24 pins a square
+micron, and its router cleared it by the fifteenth iteration. So the
+cause is not something layout A adds. The mux area is at the edge of what
+the router clears quickly, and how long it takes depends on the exact
+arrangement of cells that the partition's timing gives the top. T32 was
+stopped too early. Left to the flow's 40 iterations, the run at 4 threads
+went on from 133 violations at the seventeenth iteration to 91 at the
+eighteenth, 12 at the twenty-fourth, one from the thirty-second (a short
+between ``rsp_data[328]`` and a buffer net at (154.7, 129.1)) and none
+after the thirty-seventh. The route repair then found nothing to repair.
+The run at 10 threads was stopped once it was seen to repeat the run at 4
+threads.
+
+.. code-block:: text
+
+   iteration        0      3     7    13   17   18   19  24  32  37
+   T36 (A, 4 thr)   34004  2527  363  138  133  91   38  12  1   0
+
+T37: trials on the mux area's density
+-------------------------------------
+
+While T36 still looked stuck, we tried three placements of the top on
+both layouts (5 threads), judged by the pin density of the spine in 4 um
+bins after placement. One free site on each side of every AO222x2 at
+detailed placement and routability-driven global placement each left the
+mux area as dense as it was (worst 4 um bin within 16 by 22 um of the hot
+spot 26.9 and 28.1 pins a square micron on layout A, against 26.9
+without), the second because its congestion estimate could not reach its
+target and it went back to its first snapshot. A global placement density
+of 0.5 in place of 0.6 did spread them (bins over the whole spine):
+
+.. code-block:: text
+
+   4 um bins over 24 pins/um2   A 130 -> 3    B 135 -> 2
+   worst bin (pins/um2)         A 29.3 -> 24.6    B 29.2 -> 24.7
+   setup at placement (ps)      A +95.3 -> +65.1    B +100.8 -> +71.7
+   after the global step (ps)   A setup +27.2, hold +5.3    B setup +47.8, hold -4.8
+   first routing iteration      A 34004 -> 29598    B 32247 -> 30002
+
+We stopped these trials when T36 was down to two violations, and it then
+routed clean with the flow as it stands, so the flow keeps a density of
+0.6. A lower density is the fix to reach
+for if the mux area stops the router again, at the cost of about 30 ps of
+setup at placement.
+
 Before and after on both layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -908,17 +1030,20 @@ Before and after on both layouts
      - 775f77f: T26 (B), T25 (A)
      - 41841ee: T28 (B), T29 (A)
      - 7303bf5: T30 (B), T31 (A)
+     - 8d8063c: T35 (B), T36 (A)
    * - Hold buffers
      - 8.31%
      - 5.71%
      - B 3.71%; A 3.03% after the global step
      - B 4.98%; A 6.49% after the global step
      - B 2.72%; A 3.62% after the global step
+     - B 2.72%; A 3.62% after the global step (T31)
    * - ``clk`` port skew at SS, TT, FF (ps)
      - 72.0, 67.3, 65.1
      - 30.4 at SS
      - B 23.9, 22.0, 21.4; A 15.7 at the tree
      - B 26.9, 23.9, 22.0; A 23.8 at the tree
+     - B 26.2, 25.8, 27.5; A 23.8 at the tree
      - B 26.2, 25.8, 27.5; A 23.8 at the tree
    * - Func setup at SS (ps)
      - +5.4
@@ -926,11 +1051,13 @@ Before and after on both layouts
      - B +40.5; A +37.9 after the global step
      - B +33.4; A +30.1 after the global step
      - B +6.4; A +26.8 after the global step
+     - B +23.8; A +26.8 after the global step
    * - Hold, worst of modes at FF (ps)
      - +5.2
      - +5.4
      - B +5.2
      - B +5.4
+     - B +6.7
      - B +6.7
    * - Clock pin slew at TT (ps)
      - not given
@@ -938,15 +1065,18 @@ Before and after on both layouts
      - B 74.0 (fails 60)
      - B 41.7
      - B 42.5
+     - B 42.5
    * - Worst slew (ns)
      - not given
      - 0.316
      - B 0.304
      - B 0.310
      - B 0.298
+     - B 0.298
    * - Cell area (um2), func and shift power (mW)
      - 5,048.7, not given
      - 4,920.5; 175.6, 51.1
      - B 4,741.5; 174.4, 50.9
      - B 4,859.3; 175.5, 51.2
+     - B 4,744.8; 175.2, 51.0
      - B 4,744.8; 175.2, 51.0

@@ -424,3 +424,33 @@ run P5), so their netlists were not equal to the RTL.
      - router 0
      - 4,745 (hold buffers 2.72%, SLVT 22 cells)
      - :doc:`repeatable_build`
+   * - T35
+     - both
+     - clean checkout 8d8063c, ``make signoff`` (``TOP_THREADS=10``), uninterrupted, 2 h 40 min beside the layout A runs: partition equal byte for byte to T30's, SIGNOFF PASS in both configurations and with ``--release``; top equal to T30's up to the timing ECO and to T33's after it, SIGNOFF OPEN in both configurations on the M4.W.3 row alone, and with ``--release`` SIGNOFF FAIL on that item alone (29 passed); every own script, the hand-off and its bad cases pass; release 1.5
+     - partition +22.0; top +23.8 (sign-off, func SS)
+     - 0
+     - partition +1.8; top +6.7 (FF, both modes)
+     - 0
+     - partition clean; top router 0; sign-off DRC: 3,770 M4.W.3 (tool)
+     - partition 2,143; top 4,745 (hold buffers 2.72%, SLVT 22 cells)
+     - :doc:`repeatable_build`
+   * - T36
+     - both
+     - layout A made again from 8d8063c with the stock ``optimize_mirroring`` (T19's wire length, 90,238 um routed), and the top of 8d8063c on it at 4 threads (a second run at 10 threads gave the same placement and route guide and was stopped): detailed routing clean at its 37th of 40 iterations, where T32 had been stopped at its 19th; route repair found nothing; no sign-off run on it
+     - +26.8 after the global step's repair (estimate)
+     - 0
+     - +4.0 (estimate)
+     - 0
+     - router 0 (34,004 at the first iteration, 138 at the thirteenth, 1 from the thirty-second)
+     - partition 2,143
+     - :doc:`repeatable_build`
+   * - T37
+     - top
+     - placement trials on both layouts at 5 threads against the crossbar muxes' pin density: one free site beside each AO222x2, routability-driven global placement, and a global placement density of 0.5; the first two left the mux area as dense, the third spread it; stopped in detailed routing once T36 was down to two violations
+     - density 0.5: A +27.2, B +47.8 after the global step's repair (estimate)
+     - 0
+     - density 0.5: A +5.3, B -4.8 (estimate, before the timing ECO)
+     - 0
+     - stopped after the first iteration (A 29,598, B 30,002)
+     - 
+     - :doc:`repeatable_build`

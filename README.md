@@ -10,32 +10,30 @@ hardened partitions, and a top with the request stage, both crossbars and a
 register ring. It is built in ASAP7 for 900 MHz at SS (0.63 V, 100 C) with
 staggered-clock scan.
 
-![atu_top, final layout of run T30](runs/atu_top_final_t30.png)
+![atu_top, final layout of run T35](runs/atu_top_final_t35.png)
 
-The top as laid out in run T30, without its routing: the eight partitions in
+The top as laid out in run T35, without its routing: the eight partitions in
 two columns with their SRAMs (the east column mirrored to face the spine),
 the 64 um spine with the top's cells and the port register fences beside
 each partition, the lane and response pins on the south edge, the ring pins
 on the west edge, and the four M6 bands left to the L1 fill bus.
 
-**Status: not signed off; RTL frozen.** The released design is release 1.4,
-run T30, a clean and uninterrupted `make signoff` of commit 7303bf5 (2 h 13
-min on 15 cores). The partition gives SIGNOFF PASS in both configurations,
-also with `--release`. Both top configurations end in SIGNOFF OPEN with one
-open item, the M4.W.3 DRC markers that `signoff/pending` keeps as a fault of
-the command (a `tool:` row), and their `--release` runs fail on that item
-alone. Every one of the project's own scripts, `make
-handoff` and its bad cases pass. On the top, hold buffers take 2.72% of the
-cell area over both modes, the `clk` port skew is 26.2, 25.8 and 27.5 ps at
-SS, TT and FF, the worst clock pin reads 42.5 ps of slew at TT, every slack
-is positive (func setup +6.4 ps at SS, hold +6.7 ps at FF in both modes),
-the worst slew is 0.298 ns and the IR drop 1.50%. Func setup is under the
-+20 ps that the top was meant to keep: the four worst lane address ports
-each carry one HB4xp67 hold buffer ahead of their fanout, which also drives
-the same-word compare logic. Since the commit after release 1.4's records,
-the timing ECO repairs setup to 25 ps. On T30's database that gave +23.8 ps
-at sign-off with every hold slack unchanged (run T33), but no clean `make
-signoff` has run it yet (Open items).
+**Status: not signed off; RTL frozen.** The released design is release 1.5,
+run T35, a clean and uninterrupted `make signoff` of commit 8d8063c (2 h 40
+min on 15 cores, beside other runs). The partition gives SIGNOFF PASS in
+both configurations, also with `--release`. Both top configurations end in
+SIGNOFF OPEN with one open item, the M4.W.3 DRC markers that
+`signoff/pending` keeps as a fault of the command (a `tool:` row), and
+their `--release` runs fail on that item alone. Every one of the project's own scripts, `make handoff`
+and its bad cases pass. On the top, hold buffers take 2.72% of the cell
+area over both modes, the `clk` port skew is 26.2, 25.8 and 27.5 ps at SS,
+TT and FF, the worst clock pin reads 42.5 ps of slew at TT, every slack is
+positive (func setup +23.8 ps at SS, hold +6.7 ps at FF in both modes), the
+worst slew is 0.298 ns and the IR drop 1.50%. These figures are for
+partition layout B, which the flow always builds. On layout A (T19's
+partition, made again in run T36 from the cause of the two outcomes) the
+same flow now routes the top clean at the 37th of its 40 detailed routing
+iterations. Layout A has no sign-off run yet (Open items).
 
 The RTL is frozen (doc/plan.rst, RTL freeze), declared at commit 009331b.
 Two changes have been made since, each for a reason from a report: at
@@ -49,16 +47,13 @@ Release 1.3 (run T19 of 929c3e6) did not rebuild at its figures: a clean
 failed its `clk` port skew (72.0 ps at SS against 55.6) with hold buffers
 at 8.31%. The partition's `optimize_mirroring` visited its cells in an order
 that changed between runs. Since d45102a the partition repeats byte for byte
-on any CPU set (runs T20, T22, T23, T24, T26, T28 and T30), and the top's
-tree, port register balance, chain order and hold cells were reworked at
-their causes (`runs/repeatable_build.rst`). With release 1.4's flow the
-top was taken to sign-off on layout B (T30) and to the global step on
-layout A (T31: hold buffers 3.62%, setup +26.8 ps). T32 took layout A on
-to detailed routing, which was stopped at 130 violations.
+on any CPU set (runs T20, T22, T23, T24, T26, T28, T30 and T35), and the
+top's tree, port register balance, chain order and hold cells were reworked
+at their causes (`runs/repeatable_build.rst`).
 
 ## Targets and results
 
-Measured in run T30 (commit 7303bf5, release 1.4, on layout B of the
+Measured in run T35 (commit 8d8063c, release 1.5, on layout B of the
 partition, which the flow always builds) unless the row says otherwise.
 Release 1.3's figures (run T19) are in `runs/runs.rst`.
 
@@ -74,17 +69,17 @@ Release 1.3's figures (run T19) are in `runs/runs.rst`.
 | Partition static IR drop | 0.8% (share of the 3% at 1.25x load) | 0.64% in func, 0.21% in shift | `signoff` ir |
 | Partition power, func and shift | | 19.47 mW (FP32 workload), 5.02 mW (shift) | `signoff` power |
 | SRAM power | within 5% of 2.5 mW an access | 8.73 mW for the partition's 8 macros at 3.60 accesses a cycle, 3.1% under (partition func run) | `make check-sram-power-part` |
-| SLVT share | at most 32% of cells | 0% in the partition; 0.06% in the top (18 cells) | `make check-cells-part check-cells-top` |
-| Hold buffers | under 8% of cell area, both modes | partition 3.28% (751 buffers); top 2.72% over both modes (1,264 buffers, 128.92 of 4,744.83 um2, the delay chains at the partitions' inputs included) | `make check-cells-part check-cells-top` |
-| Top setup and hold, SS, TT and FF, both modes | met | func setup +6.4 ps (SS, `lsu_req_addr[109]` to `u_req.entry_ahead2_word_q[125]`); func hold +15.0, +12.9 and +6.7 ps, shift hold +36.7, +17.2 and +6.7 ps at SS, TT and FF | `signoff` slack, timed with the partition's Liberty views |
-| Flat timing of the hierarchy, SS and FF, both modes | met | func setup +6.4 ps (SS, the top's lane address path), func hold +15.0 ps at SS and +6.7 ps at FF; shift hold +26.1 ps at SS and +8.4 ps at FF, with scan flops' D pins false once their SE is seen held at 1; no slew, capacitance or fanout violation at either corner | `make flat-timing` (stitched SPEF, port budgets from the top's sign-off reference registers) |
+| SLVT share | at most 32% of cells | 0% in the partition; 0.07% in the top (22 cells) | `make check-cells-part check-cells-top` |
+| Hold buffers | under 8% of cell area, both modes | partition 3.28% (751 buffers); top 2.72% over both modes (1,264 buffers, 128.92 of 4,744.84 um2, the delay chains at the partitions' inputs included) | `make check-cells-part check-cells-top` |
+| Top setup and hold, SS, TT and FF, both modes | met | func setup +23.8 ps (SS, `lsu_req_addr[106]` to `u_req.entry_ahead1_word_q[60]`); func hold +15.0, +12.9 and +6.7 ps, shift hold +36.7, +17.2 and +6.7 ps at SS, TT and FF | `signoff` slack, timed with the partition's Liberty views |
+| Flat timing of the hierarchy, SS and FF, both modes | met | func setup +22.0 ps (SS, the top's lane address path), func hold +15.0 ps at SS and +6.7 ps at FF; shift hold +26.1 ps at SS and +8.4 ps at FF, with scan flops' D pins false once their SE is seen held at 1; no slew, capacitance or fanout violation at either corner | `make flat-timing` (stitched SPEF, port budgets from the top's sign-off reference registers) |
 | Slew, capacitance, fanout | within Liberty's and the SDC's limits | met at both levels, the partitions' input pins included at the top; top worst slew 0.298 ns at SS, worst capacitance 11.9 fF at FF | `signoff` electrical |
 | Clock pin slew | `signoff` clocks bound, 60 ps at TT | top 42.5 ps at `req_addr[62]/CLK`, 0 of 4,579 pins over; partition met | `signoff` clocks |
 | Skew at port registers | `signoff` clocks bounds (55.6 ps on clk) | partition: clk 11.7 ps over 245 port registers (mean insertion 266 ps at SS), ring 1.7 ps, scan 119 ps; top: clk 26.2, 25.8 and 27.5 ps at SS, TT and FF over 1,972 (mean insertion 516 ps at SS), ring 5.4 ps, scan_clk_g0 233 ps (limit 250) | `signoff` clocks |
 | Channels between partitions | at most 10 um | 5.0 um | `make check-top-floorplan` |
 | Top static IR drop | 1.6% | func 1.50% (VSS, 10.5 mV; VDD 1.19%), shift 0.47%, with each partition at its own run's power (19.47 and 5.02 mW) | `signoff` ir |
 | Top power, func and shift | | 175.2 mW and 51.0 mW, of which the partitions 155.8 and 40.2 mW | `signoff` power |
-| DRC and LVS | clean | partition clean; top LVS and routing clean; top DRC open only on M4.W.3 (3,770 markers in T30, all on the grid's vias onto the SRAM pins, a fault of the command; `make check-sram-pin-vias` stands in and passes (all 2,112 vias lie on SRAM pins)) | `signoff` drc, lvs, routing |
+| DRC and LVS | clean | partition clean; top LVS and routing clean; top DRC open only on M4.W.3 (3,770 markers in T35, all on the grid's vias onto the SRAM pins, a fault of the command; `make check-sram-pin-vias` stands in and passes (all 2,112 vias lie on SRAM pins)) | `signoff` drc, lvs, routing |
 | Scan shift through every chain | every chain flushes | partition 2 x 1,086 flops; final top with the final partition, four staggered groups: 8 x 2,172, 2,289 and 2,290, every bit out as sent | `make scan-sim-part scan-sim-top` |
 | Four-state run after reset | no control output unknown | passes on the RTL and on the final top with the final partition netlist | `make xprop-rtl xprop-netlist` |
 
@@ -94,14 +89,12 @@ since its timing view is typical only, and so is SRAM power.
 
 ## Releases
 
-Release 1.4 is run T30, a clean and uninterrupted `make signoff` of commit
-7303bf5 from a fresh clone with an empty build folder (`TOP_THREADS=10
-TOP_CPUS=5-14 SIGNOFF_PART_CPUS=0-4`, 2 h 13 min), with its records at the
-commit that adds them. The one later flow change is the timing ECO's
-setup margin in `flow/atu_top/tune.tcl`, which no clean run has used yet.
-The design is not signed off. `signoff run --release` was
-run once on each configuration from T30's build, in the run's own checkout,
-which carries T30's recorded figures:
+Release 1.5 is run T35, a clean and uninterrupted `make signoff` of commit
+8d8063c from a fresh clone with an empty build folder (`TOP_THREADS=10
+TOP_CPUS=5-14 SIGNOFF_PART_CPUS=0-4`, 2 h 40 min), with its records at the
+commit that adds them. The design is not signed off. `signoff run
+--release` was run once on each configuration from T35's build, in the
+run's own checkout, which carries T35's recorded figures:
 
 | Configuration | Verdict | Failing items |
 |---|---|---|
@@ -110,17 +103,27 @@ which carries T30's recorded figures:
 | `atu_top` | SIGNOFF FAIL (29 passed) | drc only (M4.W.3, 3,770 markers: a release allows no open row, so the command's fault counts) |
 | `atu_top-shift` | SIGNOFF FAIL (29 passed) | drc only (M4.W.3, 3,770 markers) |
 
-Against release 1.3, the partition is the other layout (B), which the flow
-now always builds. The request stage's entry registers load on
-`lsu_req_ready` (c179ca0). The top's clock tree drives its late branches
-from nearer ancestors, balances the issue registers with the port
-registers, hangs the moved registers on copies of their leaf's buffer and
-makes clock buffers x24 where their loads see over 45 ps (775f77f,
-41841ee). The top's hold repair and delay chains use the HB delay cells
-(7303bf5). Hold buffers fell from 5.71% to 2.72% of the top's cell area,
-the `clk` port skew stayed within 28 ps at every corner (T19 30.4 ps at
-SS) and the clock pins' slew is judged and met, but func setup at SS fell
-from +27.3 to +6.4 ps.
+Against release 1.4, the flow changed in one place: the top's timing ECO
+repairs setup to a 25 ps margin in place of 5 ps and holds its hold repair
+to 20 ps of setup (292501d). It resized six cells (five to a faster
+threshold voltage, one upsized), so func setup at SS rose from +6.4 to
++23.8 ps with every hold slack, the port skew and the hold buffers as in
+release 1.4. The partition and the top up to the timing ECO are the same
+builds as release 1.4's.
+
+Release 1.4 was run T30 of commit 7303bf5. Its release runs gave SIGNOFF
+PASS for both partition configurations and SIGNOFF FAIL for both top
+configurations on drc (M4.W.3, 3,770 markers) alone. Against release 1.3,
+the partition is the other layout (B), which the flow now always builds.
+The request stage's entry registers load on `lsu_req_ready` (c179ca0). The
+top's clock tree drives its late branches from nearer ancestors, balances
+the issue registers with the port registers, hangs the moved registers on
+copies of their leaf's buffer and makes clock buffers x24 where their loads
+see over 45 ps (775f77f, 41841ee). The top's hold repair and delay chains
+use the HB delay cells (7303bf5). Hold buffers fell from 5.71% to 2.72% of
+the top's cell area, the `clk` port skew stayed within 28 ps at every
+corner (T19 30.4 ps at SS) and the clock pins' slew is judged and met, but
+func setup at SS fell from +27.3 to +6.4 ps.
 
 Release 1.3 was run T19 of commit 929c3e6, with its records at a01eca2.
 Its release runs gave SIGNOFF PASS for both partition configurations and
@@ -144,7 +147,7 @@ SIGNOFF PASS for both partition configurations and SIGNOFF FAIL for
 first, while four top sign-off runs shared the machine, and the session
 ended during the second.
 
-The hand-off views are built by `make handoff` from T30's build (see below
+The hand-off views are built by `make handoff` from T35's build (see below
 and doc/integration.rst). What stays open is listed under Open items.
 
 ## Layout of the repository
@@ -187,7 +190,7 @@ checks: floorplan and cell targets, SRAM power, the grid vias on the SRAM
 pins, scan shift simulation through every chain, the four-state run on the
 final netlists and flat timing of the whole hierarchy at SS and FF in both
 modes. It ends with `make handoff` and its bad cases (`make test-handoff`).
-It takes about two hours (run T19, with `TOP_THREADS=12 TOP_CPUS=3-14`: 2 h 4 min; T30, with `TOP_THREADS=10 TOP_CPUS=5-14 SIGNOFF_PART_CPUS=0-4` beside other runs: 2 h 13 min).
+It takes about two hours (run T19, with `TOP_THREADS=12 TOP_CPUS=3-14`: 2 h 4 min; T30, with `TOP_THREADS=10 TOP_CPUS=5-14 SIGNOFF_PART_CPUS=0-4` beside other runs: 2 h 13 min; T35, the same settings beside two other top layouts: 2 h 40 min).
 Give it `HANDOFF_RUN=NAME` to name the run in the hand-off manifest.
 
 `make handoff` copies and writes the views for chip integration into
@@ -218,24 +221,17 @@ cause. It holds only the M4.W.3 rows.
   their pins and passes on the same shapes, but the top's run does not draw
   the SRAMs nested in the partition, so the via shapes stand alone there. This
   is listed as a fault of the command (3,770 markers in runs T8, T12, T14,
-  T15, T16, T17, T19, T26, T28 and T30 with signoff 1.6d, 3,822 in T23), and
+  T15, T16, T17, T19, T26, T28, T30 and T35 with signoff 1.6d, 3,822 in T23), and
   `make check-sram-pin-vias` (every one of the 2,112 vias lies on an SRAM
   pin) stands in for it.
-- Func setup at SS is +6.4 ps in T30, under the +20 ps that the top was
-  meant to keep (T26 +40.5 ps, T28 +33.4 ps). The ten worst endpoints, all
-  under +20.2 ps, are same-word and look-ahead compare registers behind four
-  lane address ports (`lsu_req_addr[109]`, `[49]`, `[99]` and `[68]`). Each
-  of those ports carries one HB4xp67 hold buffer between its input buffer
-  and its fanout, which the clock step's or the global step's hold repair
-  put there for the entry registers that the same net loads. With a 79 ps
-  input slew it takes 111 ps at SS. A buffer there for hold is a known
-  hazard (see the global step's comment in `flow/atu_top/route.tcl`). The
-  timing ECO now repairs setup to 25 ps and holds its hold repair to 20 ps
-  of setup. Run T33, that ECO on T30's database, read +23.8 ps at sign-off
-  with five cells moved to a faster threshold voltage and one upsized, and
-  every hold slack as in T30. A clean `make signoff` with it is the next
-  run. Keeping hold delay off the shared part of these nets would fix the
-  cause.
+- Func setup at SS was +6.4 ps in T30 (release 1.4), under the +20 ps
+  that the top is meant to keep. The ten worst endpoints were same-word
+  and look-ahead compare registers behind four lane address ports, each
+  of which carried one HB4xp67 hold buffer between its input buffer and
+  its fanout (111 ps at SS with a 79 ps input slew). The timing ECO now
+  repairs setup to 25 ps, which gave +23.8 ps in T35. The hold buffers on
+  those ports are still there, so keeping hold delay off the shared part
+  of these nets would remove the cause rather than repair around it.
 - The lane request ports' hold was the largest hold pool: their minimum
   input delay is 0 at the reference register that `at_mean_arrival` picks,
   the reference is timed with the early derate and the capture register
@@ -249,12 +245,20 @@ cause. It holds only the M4.W.3 rows.
   margin and FF alone 239, so the flow can repair more, or less, than
   sign-off asks. A repair that reads the ports' budgets at FF alone would
   remove the difference.
-- Layout A (T19's partition views) was laid out with release 1.4's flow to
-  the global step (T31: hold buffers 3.62%, setup +26.8 ps and hold +4.0 ps
-  at the estimate). Its detailed routing (T32, 4 threads) stayed at 130 to
-  133 violations from the 15th iteration on and was stopped, where layout B
-  routes clean. It was last taken to sign-off timing with the flow of
-  48e04cb (T21).
+- Layout A (T19's partition, made again in run T36 by running the stock
+  `optimize_mirroring` until it gave T19's wire length) has no sign-off
+  run of the top. With release 1.5's flow the top meets its targets there
+  up to the global step (port skew 23.8 ps at the tree, hold buffers 3.62%
+  in T31, setup +26.8 ps and hold +4.0 ps at the estimate), and its
+  detailed routing, which runs T29 and T32 had stopped at about 130
+  violations, goes clean at the 37th of its 40 iterations (T36). The last
+  violations sit in a few square microns of the response crossbar's
+  AO222x2 muxes, at about 27 pins a square micron in 4 um bins, which
+  layout B has at the same place and clears by the fifteenth iteration. A
+  global placement density of 0.5 spreads that area (T37) but costs about
+  30 ps of setup at placement, so the flow keeps 0.6.
+  So the top's hold-buffer, port skew and slack targets are signed off on
+  layout B only; on layout A they are met at the global step's estimate.
 - `flow/atu_top/route.tcl` and `flow/atu_top/tune.tcl` call `set_dont_use`
   before they load the libraries, so it holds nothing there: the global
   step's and the timing ECO's repairs may use SLVT cells and the kit's
