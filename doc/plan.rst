@@ -447,7 +447,8 @@ within 28 ps at every corner, and its func setup at SS is +23.8 ps, since
 the timing ECO now repairs setup to 25 ps. All of this is on partition
 layout B, which the flow builds. On layout A, the partition's other
 outcome before the build was made repeatable, the top now routes clean
-with the same flow but has no sign-off run yet. The README lists the
+with the same flow, but its ``scan_clk_g0`` port skew fails sign-off
+timing (277.7 ps against 250 ps). The README lists the
 release runs' verdicts.
 
 Release 1.4 was run T30 of commit 7303bf5. It had the same verdicts, but

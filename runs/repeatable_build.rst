@@ -986,6 +986,23 @@ after the thirty-seventh. The route repair then found nothing to repair.
 The run at 10 threads was stopped once it was seen to repeat the run at 4
 threads.
 
+The timing ECO and final stage then ran, and ``signoff run --only
+timing`` judged A's final top. It failed ``clocks`` on the shift group
+clock, and the ``clk`` port skew came out over the 40 ps target at FF:
+
+.. code-block:: text
+
+   port_skew/shift/SS/scan_clk_g0  fail 0.27769 ns (at most 0.25), stage_data[24]$_DFF_P_/CLK at 0.1775, mean 0.4552
+   port_skew/func/SS/clk   0.035403 ns     TT 0.039235 ns     FF 0.041049 ns, worst lsu_rsp_data[8]
+   setup/func/SS   0.020138 ns, lsu_req_addr[67] to u_req.entry_ahead2_word_q[32]$_DFFE_PP_/D
+   hold/shift/FF   0.00536 ns      slew/func/SS worst 0.304 ns
+   FIGURE hold_area_pct 3.72       FIGURE slvt_cells 60
+
+On layout B the same ``scan_clk_g0`` item reads 233.5 ps. We have not yet
+read why the group clock's four port registers spread further on A, nor
+the ``lsu_rsp_data[8]`` branch. DRC, LVS, power, IR, scan shift and the
+other own scripts were not run on A.
+
 .. code-block:: text
 
    iteration        0      3     7    13   17   18   19  24  32  37
@@ -1037,46 +1054,46 @@ Before and after on both layouts
      - B 3.71%; A 3.03% after the global step
      - B 4.98%; A 6.49% after the global step
      - B 2.72%; A 3.62% after the global step
-     - B 2.72%; A 3.62% after the global step (T31)
+     - B 2.72%; A 3.72%
    * - ``clk`` port skew at SS, TT, FF (ps)
      - 72.0, 67.3, 65.1
      - 30.4 at SS
      - B 23.9, 22.0, 21.4; A 15.7 at the tree
      - B 26.9, 23.9, 22.0; A 23.8 at the tree
      - B 26.2, 25.8, 27.5; A 23.8 at the tree
-     - B 26.2, 25.8, 27.5; A 23.8 at the tree
+     - B 26.2, 25.8, 27.5; A 35.4, 39.2, 41.0
    * - Func setup at SS (ps)
      - +5.4
      - +27.3
      - B +40.5; A +37.9 after the global step
      - B +33.4; A +30.1 after the global step
      - B +6.4; A +26.8 after the global step
-     - B +23.8; A +26.8 after the global step
+     - B +23.8; A +20.1
    * - Hold, worst of modes at FF (ps)
      - +5.2
      - +5.4
      - B +5.2
      - B +5.4
      - B +6.7
-     - B +6.7
+     - B +6.7; A +5.4
    * - Clock pin slew at TT (ps)
      - not given
      - not given
      - B 74.0 (fails 60)
      - B 41.7
      - B 42.5
-     - B 42.5
+     - B 42.5; A 49.8
    * - Worst slew (ns)
      - not given
      - 0.316
      - B 0.304
      - B 0.310
      - B 0.298
-     - B 0.298
+     - B 0.298; A 0.304
    * - Cell area (um2), func and shift power (mW)
      - 5,048.7, not given
      - 4,920.5; 175.6, 51.1
      - B 4,741.5; 174.4, 50.9
      - B 4,859.3; 175.5, 51.2
      - B 4,744.8; 175.2, 51.0
-     - B 4,744.8; 175.2, 51.0
+     - B 4,744.8; 175.2, 51.0; A 4,781.4, power not run

@@ -436,13 +436,13 @@ run P5), so their netlists were not equal to the RTL.
      - :doc:`repeatable_build`
    * - T36
      - both
-     - layout A made again from 8d8063c with the stock ``optimize_mirroring`` (T19's wire length, 90,238 um routed), and the top of 8d8063c on it at 4 threads (a second run at 10 threads gave the same placement and route guide and was stopped): detailed routing clean at its 37th of 40 iterations, where T32 had been stopped at its 19th; route repair found nothing; no sign-off run on it
-     - +26.8 after the global step's repair (estimate)
+     - layout A made again from 8d8063c with the stock ``optimize_mirroring`` (T19's wire length, 90,238 um routed), and the top of 8d8063c on it at 4 threads (a second run at 10 threads gave the same placement and route guide and was stopped): detailed routing clean at its 37th of 40 iterations, where T32 had been stopped at its 19th; route repair found nothing; ``signoff run --only timing`` FAIL on ``clocks`` (``scan_clk_g0`` port skew 277.7 ps > 250 ps), ``clk`` port skew 35.4, 39.2, 41.0 ps, worst slew 0.304 ns, hold buffers 3.72%; the rest of sign-off not run
+     - +20.1 (sign-off timing, func SS)
      - 0
-     - +4.0 (estimate)
+     - +5.4 (shift, FF)
      - 0
      - router 0 (34,004 at the first iteration, 138 at the thirteenth, 1 from the thirty-second)
-     - partition 2,143
+     - top 4,781 (hold buffers 3.72%, SLVT 60 cells)
      - :doc:`repeatable_build`
    * - T37
      - top

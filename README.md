@@ -33,7 +33,8 @@ worst slew is 0.298 ns and the IR drop 1.50%. These figures are for
 partition layout B, which the flow always builds. On layout A (T19's
 partition, made again in run T36 from the cause of the two outcomes) the
 same flow now routes the top clean at the 37th of its 40 detailed routing
-iterations. Layout A has no sign-off run yet (Open items).
+iterations, but there its `scan_clk_g0` port skew fails sign-off and its
+`clk` port skew misses the 40 ps target at FF (Open items).
 
 The RTL is frozen (doc/plan.rst, RTL freeze), declared at commit 009331b.
 Two changes have been made since, each for a reason from a report: at
@@ -246,8 +247,7 @@ cause. It holds only the M4.W.3 rows.
   sign-off asks. A repair that reads the ports' budgets at FF alone would
   remove the difference.
 - Layout A (T19's partition, made again in run T36 by running the stock
-  `optimize_mirroring` until it gave T19's wire length) has no sign-off
-  run of the top. With release 1.5's flow the top meets its targets there
+  `optimize_mirroring` until it gave T19's wire length) is not signed off. With release 1.5's flow the top meets its targets there
   up to the global step (port skew 23.8 ps at the tree, hold buffers 3.62%
   in T31, setup +26.8 ps and hold +4.0 ps at the estimate), and its
   detailed routing, which runs T29 and T32 had stopped at about 130
@@ -257,8 +257,14 @@ cause. It holds only the M4.W.3 rows.
   layout B has at the same place and clears by the fifteenth iteration. A
   global placement density of 0.5 spreads that area (T37) but costs about
   30 ps of setup at placement, so the flow keeps 0.6.
-  So the top's hold-buffer, port skew and slack targets are signed off on
-  layout B only; on layout A they are met at the global step's estimate.
+  `signoff run --only timing` on A's final top (T36) fails `clocks` on
+  `port_skew/shift/SS/scan_clk_g0`, 277.7 ps against 250 ps (B 233.5 ps),
+  and the `clk` port skew reads 35.4, 39.2 and 41.0 ps at SS, TT and FF,
+  over the 40 ps target at FF. Func setup is +20.1 ps at SS, every hold
+  slack is positive (worst +5.4 ps, shift at FF), the worst slew 0.304 ns
+  and the hold buffers 3.72% (`make check-cells-top`). So the top's
+  targets are signed off on layout B only. DRC, LVS, power, IR and the
+  own scripts other than the cell check were not run on A.
 - `flow/atu_top/route.tcl` and `flow/atu_top/tune.tcl` call `set_dont_use`
   before they load the libraries, so it holds nothing there: the global
   step's and the timing ECO's repairs may use SLVT cells and the kit's
