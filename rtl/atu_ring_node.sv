@@ -225,9 +225,12 @@ module atu_ring_node
     .q(snap_req_seen)
   );
 
-  // The acknowledges have no reset of their own. They follow the requests, and
-  // holding them through a core reset keeps the ring from taking a stale copy
-  // for a fresh one.
+  // The acknowledges have no reset of their own. The ring sends MODE again
+  // once it has seen a core reset, so a MODE transfer that arrives during the
+  // reset is acknowledged without being loaded: taken after the reset, it
+  // would run the first beats on a copy older than the one sent again. The
+  // snapshot acknowledge is held through the reset, and the ring ignores the
+  // copy that it brings.
   assign mode_take = ~rst & ~ring_rst_seen & (mode_req_seen != mode_ack_q);
 
   always_ff @(posedge clk) begin
@@ -243,7 +246,7 @@ module atu_ring_node
   always_ff @(posedge clk) begin
     if (ring_rst_seen) begin
       mode_ack_q <= 1'b0;
-    end else if (mode_take) begin
+    end else if (rst | mode_take) begin
       mode_ack_q <= mode_req_seen;
     end
   end

@@ -47,6 +47,7 @@ module atu_top
   logic                ring_rst;
   logic [ATU_WEST-1:0] rst_level_q;
   logic                ring_rst_n_q;
+  logic                ring_rst_node;
   logic [3:0]          scan_clk_g;
 
   logic [B*8-1:0]      issue_select;
@@ -125,6 +126,12 @@ module atu_top
     ring_rst_n_q <= ~ring_rst;
   end
 
+  // The partitions leave the ring reset a ring cycle after the top's node,
+  // when the first flit that the top's node takes reaches partition 0, so no
+  // flit is performed here and dropped further on. The partitions register
+  // ring_rst_n_q once more, and the top's node takes it straight.
+  assign ring_rst_node = ~ring_rst_n_q;
+
   // request stage and crossbars
   atu_req u_req (
     .clk(clk_core),
@@ -189,7 +196,7 @@ module atu_top
     .MODE_MASK(6'h3F)
   ) u_ring_node (
     .ring_clk(clk_ring),
-    .ring_rst(ring_rst),
+    .ring_rst(ring_rst_node),
     .node_id(TOP_NODE),
     .ring_in_valid(ring_in_valid),
     .ring_in_write(ring_in_write),
@@ -210,7 +217,7 @@ module atu_top
     .mode_loaded(mode_loaded)
   );
 
-  // The partitions see the ring reset two cycles after the top's node, so we
+  // The partitions see the ring reset a cycle after the top's node, so we
   // mask the last partition's input to keep older flits off ring_out from the
   // second cycle in which the top's node is reset. The mask stays ahead of
   // that partition's register, because a gate at the port would give

@@ -2777,6 +2777,92 @@ module atu_tb;
                      first_limit, second_limit, mode, seen));
   endtask
 
+  // A MODE write that passes a node just before the node sees rst_n fall
+  // starts a transfer that reaches the core only in the reset. A second
+  // write passes during the reset, and from the first beat after ready the
+  // core must run on it, never on the first. The top's limit shows in the
+  // first beat's issue count, a partition's counter enable in its counts.
+  task automatic mode_write_into_core_reset(int node, int delay);
+    int        id;
+    int        seen;
+    int        row;
+    bit [31:0] mode;
+    bit [31:0] first;
+    bit [31:0] second;
+
+    ring_fill = 1'b0;
+    core_drain();
+    ring_drain();
+    if (node != TOP_NODE) begin
+      set_mode(node, 32'h10);
+      ring_drain();
+    end
+    core_wait(20);
+    first = (node == TOP_NODE) ? 32'h13 : 32'h00;
+    second = (node == TOP_NODE) ? 32'h15 : 32'h10;
+
+    // The first write passes the top node at the ring edge that ends the
+    // wait and a partition's node one ring cycle later for each position.
+    // A partition sees rst_n about 5 core cycles after the port.
+    set_mode(node, first);
+    while (ring_q.size() > 0)
+      @(posedge ring_clk);
+    repeat (node_position(node))
+      @(posedge ring_clk);
+    repeat ((node == TOP_NODE) ? delay : (delay > 4 ? delay - 4 : 0))
+      @(posedge clk);
+    #0.1;
+    rst_n = 1'b0;
+    core_fall = cycle;
+    core_fall_time = $realtime;
+    core_fall_seen = 1'b1;
+    set_mode(node, second);
+    repeat (core_reset_length())
+      @(posedge clk);
+    #0.1;
+    rst_n = 1'b1;
+    core_rise = cycle;
+    core_rise_time = $realtime;
+    core_fall_seen = 1'b0;
+
+    if (node == TOP_NODE) begin
+      beat_begin();
+      for (int l = 0; l < 8; l++)
+        beat_lane(l, 0, word_at((l * (BANKS / 8)) % BANKS, 1010), 0, 0);
+      next_beat.watch = 1'b1;
+      beat_end(0);
+      wait_ready();
+      core_drain();
+      if (watch_first_popcount != 5)
+        fail($sformatf("MODE limit 3 passed the top node, rst_n fell %0d core cycles later, limit 5 in the reset: the first beat issued %0d lanes",
+                       delay, watch_first_popcount));
+      probe_limit(2, seen);
+      ring_read(TOP_NODE, 1, mode);
+      if (seen != 5 || limit_effective(mode) != 5)
+        fail($sformatf("MODE limits 3 then 5 around a core reset: MODE reads %08h, the lane port issues %0d lanes", mode, seen));
+    end else begin
+      // two lanes on the node's banks in every beat, all of which count
+      for (int i = 0; i < 12; i++) begin
+        row = 600 + (12 * delay + i) % 100;
+        beat_begin();
+        for (int l = 0; l < 8; l++)
+          beat_lane(l, 1, word_at((l < 2) ? 2 * node + l : (2 * node + 2 + l - 2 + 6 * i) % BANKS, row), rand32(), 0);
+        beat_end(0);
+      end
+      wait_ready();
+      core_drain();
+      expect_snapshot(node);
+      ring_write(node, 2, rand32());
+      for (int i = 0; i < 6; i++)
+        ring_send(1'b0, TOP_NODE, 2, 0, CHECK_MODEL, 0, 0, id);
+      ring_send(1'b0, node, 3, 0, CHECK_MODEL, 0, 0, id);
+      ring_send(1'b0, node, 6, 0, CHECK_MODEL, 0, 0, id);
+      ring_wait(id);
+    end
+    set_mode(node, (node == TOP_NODE) ? 32'h18 : 32'h10);
+    ring_drain();
+  endtask
+
   task automatic test_reset_core();
     int         id;
     int         seen;
@@ -2852,6 +2938,12 @@ module atu_tb;
     for (int skew = 0; skew < 3; skew++)
       for (int phase = 0; phase < 9; phase++)
         mode_across_core_reset(skew, phase);
+
+    // MODE written just before a core reset and again in it
+    for (int delay = 0; delay < 8; delay++) begin
+      mode_write_into_core_reset(TOP_NODE, delay);
+      mode_write_into_core_reset(0, delay);
+    end
   endtask
 
   // An idle bank pipeline carries row 0, so a write that leaks out of a
@@ -2987,8 +3079,80 @@ module atu_tb;
     $display("NOTE snapshot of node %0d read busy %0d after the write", node, busy[0]);
   endtask
 
+  // A flit offered in the first ring cycles after a ring reset ends is
+  // either performed and leaves ring_out with done set, or dropped without
+  // effect. The nodes leave the reset in ring order, so the cycles around
+  // the release are tried on the top's MODE and SNAP and on the last
+  // partition's MODE, from a reset of the minimum length.
+  task automatic ring_release_write(int node, int register, int offset);
+    ring_job_t job;
+    int        id;
+    int        sent;
+    bit        left;
+    bit [31:0] data;
+    bit [31:0] busy;
+    bit [31:0] value;
+
+    ring_fill = 1'b0;
+    ring_drain();
+    ring_reset_pulse(ring_reset_length());
+    value = (register == 2) ? 32'd1 : (node == TOP_NODE) ? 32'h13 : 32'h00;
+    job.id = -1;
+    job.check = CHECK_ANY;
+    job.low = 0;
+    job.high = 0;
+    job.flit.valid = 1'b1;
+    job.flit.write = 1'b1;
+    job.flit.node = 4'(node);
+    job.flit.register = 4'(register);
+    job.flit.data = value;
+    job.flit.done = 1'b0;
+    repeat (offset)
+      @(posedge ring_clk);
+    sent = ring_cycle;
+    ring_q.push_back(job);
+
+    // a SNAP read in the next cycle shows busy when a snapshot started
+    job.flit.write = 1'b0;
+    job.flit.node = 4'(TOP_NODE);
+    job.flit.register = 4'd2;
+    job.flit.data = 32'd0;
+    if (register == 2)
+      ring_q.push_back(job);
+    while (ring_cycle < sent + RING_LATENCY)
+      @(posedge ring_clk);
+    @(negedge ring_clk);
+    left = ring_out_valid;
+    @(posedge ring_clk);
+    @(negedge ring_clk);
+    busy = ring_out_data;
+
+    if (register == 2) begin
+      if (!left && ring_out_valid && busy[0])
+        fail($sformatf("SNAP write to node %0d sent %0d ring cycles after ring_rst_n rose was dropped, yet a snapshot started (busy read 1)",
+                       node, offset));
+    end else begin
+      ring_send(1'b0, node, 1, 0, CHECK_ANY, 0, 0, id);
+      ring_wait(id);
+      data = ring_result[id];
+      if (left && data[5:0] != value[5:0])
+        fail($sformatf("MODE write %02h to node %0d sent %0d ring cycles after ring_rst_n rose left ring_out, MODE reads %02h",
+                       value, node, offset, data[5:0]));
+      if (!left && data[5:0] != ((node == TOP_NODE) ? 6'h18 : 6'h10))
+        fail($sformatf("MODE write %02h to node %0d sent %0d ring cycles after ring_rst_n rose was dropped, yet MODE reads %02h",
+                       value, node, offset, data[5:0]));
+    end
+    if (left)
+      $display("NOTE ring release: write to node %0d register %0d sent %0d ring cycles after ring_rst_n rose left ring_out",
+               node, register, offset);
+    else
+      $display("NOTE ring release: write to node %0d register %0d sent %0d ring cycles after ring_rst_n rose was dropped",
+               node, register, offset);
+  endtask
+
   task automatic test_reset_ring();
     int seen;
+    int last;
     build_pool();
     ring_fill = 1'b1;
 
@@ -3016,6 +3180,20 @@ module atu_tb;
     repeat (ring_reset_length() - 3)
       @(posedge ring_clk);
     ring_reset_end();
+
+    // writes in the cycles around the release of a ring reset
+    core_drain();
+    for (int n = 0; n < PARTS; n++)
+      if (node_position(n) == PARTS)
+        last = n;
+    for (int offset = 1; offset <= 3; offset++) begin
+      ring_release_write(TOP_NODE, 1, offset);
+      ring_release_write(TOP_NODE, 2, offset);
+      ring_release_write(last, 1, offset);
+    end
+    ring_reset_pulse(ring_reset_length());
+    repeat (10)
+      @(posedge ring_clk);
     ring_fill = 1'b1;
 
     // mode writes, then a ring reset
