@@ -394,8 +394,10 @@ placed. The 4,591 loads of the port's net are cut into 300 regions of at
 most 24 pins and 30 um, each driven by a ``BUFx4f_ASAP7_75t_L``, and these
 buffers are grouped by eight onto 64 and then 8 ``BUFx12f_ASAP7_75t_L``,
 which the port drives. No pin of the tree is over the 0.32 ns slew limit
-(run T35). While ``scan_en`` is high the SRAM port clocks are held off, so
-the SRAM contents are kept through shift.
+(run T35). While ``scan_en`` is high the SRAM port clocks are held off. When
+the functional clocks restart, the bank pipelines can write SRAM words with
+shifted data before the core reset reaches them, so the SRAM contents are not
+kept across a shift.
 
 Timing results
 --------------

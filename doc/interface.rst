@@ -49,28 +49,37 @@ Clocks and resets
      - The shift clock of the partition's group.
 
 Both resets may be asserted at any time, with both clocks running. The top
-synchronizes each reset in its own domain (two flip-flops), so a reset takes
-effect two or three cycles after the port falls and ends two or three cycles
-after it rises. Every flip-flop is reset synchronously.
+synchronizes each reset in its own domain (two flip-flops), so the
+synchronized reset starts two or three cycles after the port falls and ends
+two or three cycles after it rises. Every flip-flop is reset synchronously.
+The core reset then goes up the spine to the partitions (see Resets in
+operation). The ring reset reaches the top's node one ring cycle after the
+synchronizer and every partition's node one ring cycle after the top's, so
+the top's node drops the flits offered from the third ring cycle after the one
+in which ``ring_rst_n`` falls and takes flits again from the third ring cycle
+after the one in which it rises (the fourth if the synchronizer resolves
+late).
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``rst_n`` must stay low for at least 48 cycles of ``clk`` and at least 4 cycles
-of ``ring_clk``, whichever is longer (44.4 ns at the nominal clocks). The
+of ``ring_clk``, whichever is longer (53.3 ns at the nominal clocks). The
 derivation: the top's synchronizer needs 3 cycles of ``clk``; the spine
 pipeline takes the reset to the level-3 partitions in 4 more, and a partition
 registers it once; every pipeline then needs one cycle in reset. The ring side
 must see the core reset through its own two-flop synchronizer and hold its
 handshakes in reset for at least one ring cycle, which takes up to 3 ring
-cycles after the core reset starts; the fourth is margin for the phase between
-the clocks. 48 core cycles cover the first part with a wide margin and are
-shorter than four ring cycles at nominal clocks, so at nominal clocks the ring
-side sets the length.
+cycles after the core reset starts, and a ``MODE`` transfer that it started
+just before must reach the core within the reset, 3 core cycles more. The
+fourth ring cycle is margin for the phase between the clocks. 48 core cycles cover the first part with a wide margin, and at the
+nominal clocks they are longer than four ring cycles (53.3 ns against 40 ns),
+so they set the length.
 
 ``ring_rst_n`` must stay low for at least 4 cycles of ``ring_clk`` and at least
-16 cycles of ``clk``. The ring synchronizer takes 3 ring cycles, the partitions
-register the ring reset once more, and the core side must see the ring reset
+16 cycles of ``clk``. The ring synchronizer takes 3 ring cycles, the top's
+node and the partitions see the ring reset one and two ring cycles later with
+the same length, and the core side of each node must see the ring reset
 through a two-flop synchronizer and drop its handshake acknowledge before the
 ring restarts the handshake.
 
@@ -240,6 +249,8 @@ The unit's capacity is ``1024 * B`` words. At 6 and 7 partitions an address of
 the capacity or more is out of range: its op is accepted, issued and answered
 as usual, returns 0 and writes nothing. For the issue rules it belongs to bank
 ``a mod B``, and the FP hazard rule compares its full address like any other.
+The counters count it as an op of that bank and its lane as pending there, but
+never as forwarded.
 
 Issue and ordering
 ~~~~~~~~~~~~~~~~~~
@@ -316,7 +327,7 @@ Register ring
 
 The ring carries one flit a ring cycle and has no back-pressure. It runs from
 ``ring_in`` at the top through the top's node, the west partitions from level 0
-to level 3 and the east partitions from level 3 to level 0, to ``ring_out``.
+up and the east partitions back down to level 0, to ``ring_out``.
 Each node is one ring register stage, so a flit leaves ``ring_out`` a fixed
 number of ring cycles after it enters (``ATU_PARTITIONS + 1``, so 9 at 8
 partitions).
@@ -353,9 +364,10 @@ unused register). Every other flit passes unchanged. A flit addressed to no
 node leaves with ``done`` low. The ring master may send a flit in every ring
 cycle.
 
-Partition ``p`` has node number ``p``. Partitions 0 to 3 are the west column at
-levels 0 to 3, and the east column holds the rest from level 0 up (4 to 7 at 8
-partitions).
+Partition ``p`` has node number ``p``. The west column holds the first
+``(ATU_PARTITIONS + 1) div 2`` partitions and the east column the rest, each
+from level 0 up (0 to 3 and 4 to 7 at 8 partitions, 0 to 3 and 4 to 6 at 7, 0
+to 2 and 3 to 5 at 6).
 
 Registers
 ~~~~~~~~~
@@ -391,18 +403,19 @@ Registers
    * - 4
      - ``CNT1``
      - read
-     - beats that took more than one issue cycle
+     - beats that spent more than one cycle at the head
      - ops in bank 0 whose old value came from an op still in flight (any
        op, a ``LOAD`` or failing ``CAS`` included)
    * - 5
      - ``CNT2``
      - read
-     - issue cycles after a beat's first
-     - cycles in which a lane of bank 0 stayed pending
+     - cycles at the head after a beat's first
+     - cycles in which a lane of the head beat to bank 0 did not issue
    * - 6
      - ``CNT3``
      - read
-     - cycles in which a lane was held by the FP hazard rule
+     - cycles in which a pending lane of the head beat was on a word held
+       by the FP hazard rule
      - ops in bank 1
    * - 7
      - ``CNT4``
@@ -413,7 +426,7 @@ Registers
      - ``CNT5``
      - read
      - (unused, reads 0)
-     - cycles in which a lane of bank 1 stayed pending
+     - cycles in which a lane of the head beat to bank 1 did not issue
 
 ``MODE`` resets to issue limit 8, counter enable 1 and counter clear 0. Unused
 bits read 0. An issue limit of 0 or above 8 acts as 8. While counter clear is
@@ -427,47 +440,64 @@ a transfer is sent in the next one. The core applies the top's issue limit when
 the next beat becomes the head; counter bits apply at once. The copy lands in
 the core within 3 ring cycles plus 4 core cycles after the write passes the
 node when no transfer is open, and within 6 ring cycles plus 8 core cycles when
-one is.
+one is. Around a core reset these bounds do not apply. A transfer that reaches
+the core during the reset is dropped, and the node sends ``MODE`` again once it
+has seen the reset end, with the writes that passed it until then. The top's copy
+is in force for the first beat after ``lsu_req_ready`` rises, and a
+partition's copy lands within 4 ring cycles plus 13 core cycles after
+``rst_n`` rises (54.4 ns at the nominal clocks).
 
 Counters are read by snapshot. A write to ``SNAP`` sets busy and asks the core
 side to copy all counters of the node at once; when the copy has crossed back,
 busy clears. The counter registers always read the last completed snapshot,
 so a read returns in the passing flit, at the fixed ring latency. A write to
-``SNAP`` while busy is ignored. A snapshot takes up to 4 ring cycles. A ring
-master that wants a consistent set writes ``SNAP``, reads ``SNAP`` until busy
-is 0, then reads the counters.
+``SNAP`` while busy is ignored. A ``SNAP`` write that reaches a node while the
+node sees a core reset is ignored as well, and the node's counter registers
+read 0. A snapshot takes up to 4 ring cycles, so a ``SNAP`` read that passes
+the node five or more ring cycles after the write reads busy 0. A ring master
+that wants a consistent set writes ``SNAP``, reads ``SNAP`` until busy is 0,
+then reads the counters.
 
 Resets in operation
 -------------------
 
-**Core reset alone.** Beats in the queue and ops in flight are dropped: an op
-whose lane was reported in ``lsu_acc_mask`` but whose response has not appeared
-by the first cycle of the reset at the top never gets a response, and may or may
-not have written its word. It writes either its whole new value or nothing. An
+**Core reset alone.** The ports show a core reset from the third cycle after
+the cycle in which ``rst_n`` falls (the fourth if the synchronizer resolves
+late). A beat taken before then and still queued is dropped, and so are ops in
+flight. An op whose lane was reported in ``lsu_acc_mask`` but whose response
+has not appeared before that cycle never gets a response, and may or may not
+have written its word. It writes either its whole new value or nothing. An
 op whose response appeared has written. A lane that was never reported has not
 written. The window of ops that may or may not have written is at most the 11
 issue cycles before the reset reaches the top. SRAM contents are kept.
-``lsu_acc_valid`` and ``lsu_rsp_valid`` are low from the first cycle of the
-reset at the top until new beats issue. ``lsu_req_ready`` is low during the
-reset, and rises once every partition has been out of reset for a cycle and
-the mode bits have been copied again from the ring: at least 8 cycles after the
-synchronized reset ends. The ring keeps running, and each node sends its
-``MODE`` again. Counters restart from 0, and once a node has seen the core
-reset its counter registers read 0 until the next snapshot, so a snapshot in
-flight when the core reset starts completes with zeros in every counter.
+``lsu_acc_valid`` and ``lsu_rsp_valid`` are low from that cycle until new
+beats issue. ``lsu_req_ready`` is low during the reset, and rises once every
+partition has been out of reset for a cycle and the mode bits have been copied
+again from the ring: at least 8 cycles after the synchronized reset ends. The
+ring keeps running, and each node sends its ``MODE`` again. Counters restart
+from 0, and once a node has seen the core reset its counter registers read 0
+until the next snapshot, so a snapshot in flight when the core reset starts
+completes with zeros in every counter.
 
 **Ring reset alone.** Every node's ``MODE`` returns to its default, busy
 clears, the snapshot registers read 0, and flits in the ring are dropped:
-``ring_out_valid`` is low from the second cycle of the reset at the top until
-flits entering after the reset reach ``ring_out``. The flit that leaves in the
-first cycle was already held in the last partition's output register. Flits offered while the
-ring is in reset are dropped. Each node sends its default ``MODE`` to the
-core, which applies it as above, so after a ring reset the issue limit returns
-to 8 at a beat boundary. ``lsu_req_ready`` stays high, and requests and
-responses go on.
+``ring_out_valid`` is low from the second cycle of the reset at the top's
+node until flits entering after the reset reach ``ring_out``. The flit that
+leaves in the first cycle was already held in the last partition's output
+register. Flits offered while the top's node is in reset are dropped without
+effect. The partitions' nodes leave the reset one ring cycle after the top's,
+when the first flit that the top's node takes reaches partition 0, so every
+flit offered after that is performed and leaves ``ring_out`` as usual. Each node sends its default ``MODE`` to the core, which
+applies it as above, so after a ring reset the issue limit returns to 8 at a
+beat boundary. ``lsu_req_ready`` stays high, and requests and
+responses go on. The counters keep their counts.
 
 **Both resets.** Each part behaves as above. ``lsu_req_ready`` rises once the
-ring is out of reset and the core has received the default ``MODE``.
+ring is out of reset and the core has received the default ``MODE``. This holds
+when ``ring_rst_n`` falls at least 6 ring cycles before ``rst_n`` rises, so
+that the core side of every node sees the ring reset before its core reset
+ends. With less overlap the unit may instead recover as from a core reset alone
+and then see a ring reset alone, which is harmless.
 
 Scan
 ----
@@ -488,8 +518,10 @@ Scan
 Every flip-flop is a scan flip-flop, clocked in shift by its group's clock
 through a clock multiplexer that ``scan_en`` selects. The chip's test clock
 controller stops both functional clocks and all shift clocks while ``scan_en``
-changes. SRAMs are not clocked while ``scan_en`` is high, so their contents are
-kept through shift.
+changes. SRAMs are not clocked while ``scan_en`` is high, but when the
+functional clocks restart the bank pipelines can write SRAM words with shifted
+data before the core reset reaches them, so SRAM contents are not kept across a
+shift.
 
 Groups are whole partitions. Chain ``2g+k`` (``g`` = 0 to 3, ``k`` = 0 or 1)
 runs from ``scan_in[2g+k]`` through chain ``k`` of each partition of group
