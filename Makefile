@@ -21,7 +21,7 @@ PART_RTL := $(addprefix rtl/,atu_pkg.sv atu_sync.sv atu_clk_gate.sv atu_clk_mux.
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: all synth-part floorplan-part place-part timing-part clock-part route-part final-part eco-part check-floorplan \
+.PHONY: all synth-part floorplan-part place-part timing-part clock-part route-part tune-part final-part eco-part check-floorplan \
   test-check-floorplan ci-flow model bench ci clean-part FORCE
 
 all: timing-part
@@ -122,12 +122,22 @@ $(PART_BUILD)/route/$(PART).odb: $(PART_BUILD)/route/inputs.md5
 
 route-part: $(PART_BUILD)/route/$(PART).odb
 
+# shift-mode hold ECO on the routed database
+$(PART_BUILD)/tune/$(PART).odb: $(PART_BUILD)/route/$(PART).odb flow/atu_part/tune.tcl flow/atu_part/extract.tcl \
+  constraints/atu_part.shift.sdc
+	@mkdir -p $(@D)
+	FLOW_CORNERS="$(HOLD_CORNERS)" $(OPENROAD) flow/atu_part/tune.tcl > $(@D)/openroad.log 2>&1 \
+	  || { tail -20 $(@D)/openroad.log; exit 1; }
+	@grep "^tune:" $(@D)/openroad.log
+
+tune-part: $(PART_BUILD)/tune/$(PART).odb
+
 # final database, netlist, abstract, parasitics and GDS
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 KIT_GDS := $(FLOW_HOME)/platforms/asap7/gds
 PART_FINAL := $(PART_BUILD)/final
 
-$(PART_FINAL)/$(PART).odb: $(PART_BUILD)/route/$(PART).odb flow/atu_part/final.tcl
+$(PART_FINAL)/$(PART).odb: $(PART_BUILD)/tune/$(PART).odb flow/atu_part/final.tcl
 	@mkdir -p $(@D)
 	$(OPENROAD) flow/atu_part/final.tcl > $(@D)/openroad.log 2>&1 \
 	  || { tail -20 $(@D)/openroad.log; exit 1; }
@@ -248,7 +258,7 @@ own-checks: $(OWN_CHECKS)
 
 clean-part:
 	rm -rf $(PART_BUILD)/synth $(PART_BUILD)/floorplan $(PART_BUILD)/place $(PART_BUILD)/timing \
-	  $(PART_BUILD)/cts $(PART_BUILD)/eco $(PART_BUILD)/ci
+	  $(PART_BUILD)/cts $(PART_BUILD)/eco $(PART_BUILD)/tune $(PART_BUILD)/ci
 
 FORCE:
 

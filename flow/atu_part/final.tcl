@@ -1,7 +1,7 @@
-# atu_part final database, netlist and parasitics from the routed database
+# atu_part final database, netlist and parasitics from the hold ECO's database
 source [file dirname [info script]]/setup.tcl
 
-flow_load route
+flow_load tune
 set out_dir $build_dir/final
 file mkdir $out_dir
 
