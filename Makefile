@@ -125,10 +125,15 @@ route-part: $(PART_BUILD)/route/$(PART).odb
 # shift-mode hold ECO on the routed database
 $(PART_BUILD)/tune/$(PART).odb: $(PART_BUILD)/route/$(PART).odb flow/atu_part/tune.tcl flow/atu_part/extract.tcl \
   constraints/atu_part.shift.sdc
-	@mkdir -p $(@D)
-	FLOW_CORNERS="$(HOLD_CORNERS)" $(OPENROAD) flow/atu_part/tune.tcl > $(@D)/openroad.log 2>&1 \
-	  || { tail -20 $(@D)/openroad.log; exit 1; }
-	@grep "^tune:" $(@D)/openroad.log
+	@mkdir -p $(@D); rm -f $(@D)/access_nets.txt $(@D)/attempt*.log; \
+	for attempt in 1 2 3 4 5 6; do \
+	  echo "FLOW_CORNERS=\"$(HOLD_CORNERS)\" $(OPENROAD) flow/atu_part/tune.tcl (attempt $$attempt)"; \
+	  FLOW_CORNERS="$(HOLD_CORNERS)" $(OPENROAD) flow/atu_part/tune.tcl > $(@D)/openroad.log 2>&1 && break; \
+	  grep -q "^tune: DRT-1231" $(@D)/openroad.log || { tail -20 $(@D)/openroad.log; exit 1; }; \
+	  cp $(@D)/openroad.log $(@D)/attempt$$attempt.log; \
+	  [ $$attempt -lt 6 ] || { echo "tune: the router stopped six times on pins without access"; exit 1; }; \
+	done; \
+	{ cat $(@D)/attempt*.log 2>/dev/null; cat $(@D)/openroad.log; } | grep "^tune:"
 
 tune-part: $(PART_BUILD)/tune/$(PART).odb
 

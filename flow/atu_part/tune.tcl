@@ -82,6 +82,20 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
+# A net whose pin the router found without access in an earlier attempt
+# (see below) loses its wires too.
+set access_file $out_dir/access_nets.txt
+if {[file exists $access_file]} {
+  set handle [open $access_file]
+  foreach name [split [string trim [read $handle]] "\n"] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      error "tune: net $name of $access_file is not in the database"
+    }
+    dict set dirty $name $net
+  }
+  close $handle
+}
 dict for {name net} $dirty {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -90,7 +104,34 @@ dict for {name net} $dirty {
 }
 puts "tune: [dict size $dirty] nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter 20 -verbose 1
+
+# The router computes pin access only for the nets without wires, and stops
+# with DRT-1231 when it rips up an untouched net whose pin then has none
+# (as in the top's ECO). That net goes to the access file and the stage
+# stops, to be run again from the start by make.
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $out_dir/drc.rpt -droute_end_iter 20 -verbose 1} message]
+set router_log [utl::teeStringEnd]
+if {$failed} {
+  if {![regexp {Pin (\S+) does not have access point} $router_log -> pin_name]} {
+    error "tune: router stopped: $message"
+  }
+  set split [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "tune: instance $inst_name from the router's message is not in the database"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+  set handle [open $access_file a]
+  puts $handle [$net getName]
+  close $handle
+  puts "tune: DRT-1231 at $pin_name, net [$net getName] to be routed again from the start"
+  exit 3
+}
 
 filler_placement {FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_L}
 global_connect
