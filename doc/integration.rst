@@ -192,7 +192,8 @@ M5 straps that reach the die edge, and the west pins are 84 by 24 nm on M4.
    * - ``VDD``, ``VSS``
      - top face
      - M9
-     - 28 vertical straps a rail, 1.6 um wide at a 10 um pitch
+     - vertical straps 1.4 um wide at a 5 um pitch a rail, 55 on VDD and
+       56 on VSS
 
 A partition has all its signal pins on its spine edge on M4 and its supply
 pins on M6, 12 straps a rail, none of them in the fill-bus band.
@@ -228,7 +229,7 @@ Layers and power
        5.44 um pitch over the spine, 2.72 um over the partitions)
    * - M8, M9
      - not used
-     - power only, straps 1.6 um wide at a 10 um pitch a rail
+     - power only, straps 1.4 um wide at a 5 um pitch a rail
 
 Over each column of partitions the M7 grid carries a second pair of straps
 midway between the top's pairs, while the spine keeps the 5.44 um pitch for
@@ -236,11 +237,14 @@ its vertical wires. The extra pairs are there because the sign-off IR run
 draws each partition's whole current at one point near its centre (see
 `IR drop`_).
 
-The bumps sit on a 50 um grid for each rail, VDD from (25, 25) um and VSS
-25 um east of it, which puts 42 VDD and 35 VSS bumps over the die. A 16 um
-pad covers two M9 straps of its rail. The sign-off IR run feeds each rail at
-points one micron apart along those straps inside each pad, 1,344 points on
-VDD and 1,120 on VSS (run T35 floorplan log).
+The bumps sit on one 50 um array from (25, 25) um, with VDD and VSS
+alternating along each row and each column, which puts 21 VDD and 21 VSS
+bumps over the die. A point of the die is then up to 50 um from a bump of
+its rail, so the M8 and M9 meshes have a pair of 1.4 um straps every 5 um.
+A 16 um pad covers three M9 straps of VDD or four of VSS. The sign-off IR run
+feeds each rail at points one micron apart along those straps inside each
+pad of its rail, 960 points on VDD and 1,280 on VSS (run T39 floorplan
+log).
 
 Clocks and modes
 ----------------

@@ -442,7 +442,10 @@ the core within 3 ring cycles plus 4 core cycles after the write passes the
 node when no transfer is open, and within 6 ring cycles plus 8 core cycles when
 one is. Around a core reset these bounds do not apply. A transfer that reaches
 the core during the reset is dropped, and the node sends ``MODE`` again once it
-has seen the reset end, with the writes that passed it until then. The top's copy
+has seen the reset end, with the writes that passed it until then. That is at
+least until the second rising edge of ``ring_clk`` after ``rst_n`` rises, so a
+write that passes the node at or before that edge is in the copy sent again.
+The top's copy
 is in force for the first beat after ``lsu_req_ready`` rises, and a
 partition's copy lands within 4 ring cycles plus 13 core cycles after
 ``rst_n`` rises (54.4 ns at the nominal clocks).

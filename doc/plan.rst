@@ -430,6 +430,21 @@ unchanged. The bench, coverage, mutants and the four-state run passed again
 on it, and ``equiv`` and ``gatesim`` run on the netlists of the next clean
 ``make signoff``.
 
+Two more changes, at commit dfdec3c, come from bench cases that failed on
+the frozen RTL. In the first, a ``MODE`` write to the top's ring node sent
+two ring cycles after ``ring_rst_n`` rose was performed at the top and then
+dropped by partition 0, which was still in reset, so ``MODE`` changed while
+the flit never left ``ring_out``. The top's node now takes the ring reset
+from the register that also feeds the partitions, and leaves the reset one
+ring cycle ahead of them, as the flit reaches partition 0 a ring cycle after
+the top's node. In the second, a ``MODE`` transfer launched just before the
+node saw a core reset was kept open through the reset and taken when it
+ended, so the first beats ran under the issue limit from before the reset.
+The core side now acknowledges a transfer without loading it while it is in
+reset, and takes the copy that the node sends again. Both cases pass on the
+new RTL, with the other bench runs, and the coverage, mutants, ``equiv`` and
+``gatesim`` checks run in the next clean ``make signoff``.
+
 Releases
 --------
 

@@ -153,8 +153,15 @@ Runs
        followed by a core reset and the issue limit checked at the lane port,
        two ``MODE`` writes that pass the top node while the core is in reset
        (the first beat after ``lsu_req_ready`` rises, the probes and the
-       ``MODE`` read back must all show the second), and snapshots in flight
-       across a core reset. Then a core reset with every bank idle, after
+       ``MODE`` read back must all show the second), a ``MODE`` write that
+       passes the node 0 to 7 core cycles before ``rst_n`` falls and a second
+       one during the reset (at the top the first beat after
+       ``lsu_req_ready`` rises must issue under the second limit, and at
+       partition 0 every op after the reset must be counted), a ``MODE``
+       write that passes the top node at the second ring edge after
+       ``rst_n`` rises, with the reset 0 to 26 core cycles over its minimum
+       (the first beat after ``lsu_req_ready`` rises must issue under it),
+       and snapshots in flight across a core reset. Then a core reset with every bank idle, after
        which both halves of row 0 of every bank must read back as stored,
        and 27 core resets during which every partition's ``MODE`` goes from
        counting off to counting on (see Mutants).
@@ -162,8 +169,12 @@ Runs
        reset, DR-3, DR-5
    * - ``+test=reset_ring``
      - Ring resets of the minimum length in mid-traffic, flits offered
-       during the reset, and one to three ``MODE`` writes followed by a ring
-       reset with the issue limit returning to 8.
+       during the reset, one to three ``MODE`` writes followed by a ring
+       reset with the issue limit returning to 8, and a write sent 1, 2 and
+       3 ring cycles after ``ring_rst_n`` rises to the top's ``MODE`` and
+       ``SNAP`` and to the last partition's ``MODE``. Each must either leave
+       ``ring_out`` and take effect, or be dropped without effect (no
+       ``MODE`` change, no snapshot), and a ``NOTE`` line says which.
      - Ring reset alone, DR-3
    * - ``+test=reset_both``
      - A power-on reset of both domains at the minimum lengths, both resets
@@ -531,47 +542,62 @@ Mutants
 The sign-off's mutants check draws 30 mutants over all modules and 20 in
 control logic at each level. In the partition's draw the partition copy
 under test is ``gen_part[0]``, so its ring node is node 0 and its banks are
-banks 0 and 1. Three survivors of that draw are caught by ``reset_core``:
+banks 0 and 1. Three mutants of the draws are caught only by cases written for
+them:
 
 .. list-table::
    :header-rows: 1
 
-   * - Mutant (partition draw)
+   * - Mutant
      - What changes at the ports
      - Caught by
-   * - 18, reset value of bank 0's ``e3_write`` inverted
+   * - Partition 18, reset value of bank 0's ``e3_write`` inverted
        (``rtl/atu_bank.sv:231``)
      - The bank's idle pipeline writes its own row 0 when a core reset ends,
        so word 0x0000 reads 0 afterwards.
-     - The row 0 read-back after the core reset with the banks idle.
-   * - 16, ``mode_pending_q`` never cleared by a launch
-       (``rtl/atu_ring_node.sv:153``)
-     - The node sends ``MODE`` over and over. A transfer sent just before
-       the node sees a core reset is taken by the core after the reset, so
-       the ``MODE`` from before the reset applies for a ring cycle or two.
-     - The sweep of 27 core resets: with counting off before the reset,
-       the first op of bank 0 and of bank 1 after ``lsu_req_ready`` rises
-       is not counted.
-   * - 91, a launch no longer held off by ``core_rst_seen``
-       (``rtl/atu_ring_node.sv:142``)
-     - The node sends ``MODE`` while it sees the core in reset, and the core
-       takes that old copy when the reset ends.
-     - As mutant 16.
+     - The row 0 read-back after the core reset with the banks idle
+       (``reset_core``).
+   * - Top 103, the top node's ``MODE`` launch no longer held off by
+       ``core_rst_seen`` (``rtl/atu_ring_node.sv:142``)
+     - The node keeps sending ``MODE`` while it sees the core in reset. A
+       copy launched in the last ring cycles of the reset is taken once the
+       core is out of it, so a ``MODE`` write that passes the node at the
+       second ring edge after ``rst_n`` rises misses the first beat after
+       ``lsu_req_ready`` rises.
+     - ``mode_write_at_core_release`` in ``reset_core``: with the reset 0
+       to 26 core cycles over its minimum, the first beat must issue under
+       the limit written.
+   * - Partition 91, the same change in partition 0's node
+     - As mutant 103. A write of counting on that passes partition 0's node
+       at the second ring edge after ``rst_n`` rises lands after the copy of
+       counting off from before it, so ops after the reset go uncounted.
+     - ``mode_write_at_part_release`` in ``reset_core``: with the reset 0
+       to 26 core cycles over its minimum, every op after the reset must be
+       counted.
 
-The sweep relies on this reading of the specification. After a core reset
-the core side of a node may run on the reset value of ``MODE`` until the
-copy that the node sends again has landed, but never on a ``MODE`` from
-before the reset, because the node sends its ``MODE`` again after the reset.
-Both the reset value and the new ``MODE`` count, so every op must be counted.
-The copy of partition 0 lands after ``lsu_req_ready`` rises only when a
-ring edge falls between the top's and the partition's end of reset, which
-is two core cycles apart. With the mutants put into a copy of the RTL by
-hand, 4 of the 27 resets show mutant 16 and 6 show mutant 91, each time as
-a count one short in bank 0 and in bank 1.
+The sweep of 27 core resets in ``reset_core`` rests on this reading of the
+specification. After a core reset the core side of a node may run on the
+reset value of ``MODE`` until the copy that the node sends again has landed,
+but never on a ``MODE`` from before the reset. Both the reset value and the
+new ``MODE`` count, so every op must be counted. The copy of partition 0
+lands after ``lsu_req_ready`` rises only when a ring edge falls between the
+top's and the partition's end of reset, which is two core cycles apart.
+Before commit dfdec3c the sweep caught mutants 16 and 91, because a copy
+launched just before the node saw the reset was taken by the core when the
+reset ended. That was a fault of the RTL (doc/plan.rst, RTL freeze), and
+with the core now acknowledging such a copy without loading it the two
+mutants no longer differ in the sweep.
 
 These survivors remain, because no port behaviour that the specification
 defines differs:
 
+- Partition 16, ``mode_pending_q`` never cleared by a launch
+  (``rtl/atu_ring_node.sv:153``). The node sends ``MODE`` again as soon as
+  each transfer is acknowledged. Every transfer carries the ``MODE`` current
+  at its launch, and launches are still held off while the node sees a core
+  reset, so the core loads the same value again and again. A ``MODE`` write
+  now usually finds a transfer open and lands within the bound of 6 ring
+  cycles plus 8 core cycles that the specification gives for that case.
 - Partition 2, ``mode_idle`` stuck at 1 (``rtl/atu_ring_node.sv:141``). The
   node may start a transfer before the acknowledge of the last one is back.
   Outside a core reset the core takes every transfer within 3 core cycles,

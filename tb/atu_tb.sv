@@ -2782,6 +2782,100 @@ module atu_tb;
   // write passes during the reset, and from the first beat after ready the
   // core must run on it, never on the first. The top's limit shows in the
   // first beat's issue count, a partition's counter enable in its counts.
+  // A MODE write that passes the top node in the second ring cycle after
+  // rst_n rises comes before the node sees the reset end, so it goes with the
+  // copy sent again and must be in force for the first beat after ready. The
+  // reset length moves the release over the ring cycle and over the phase of
+  // any transfer still running in the reset.
+  task automatic mode_write_at_core_release(int extra);
+    int seen;
+    bit [31:0] mode;
+
+    ring_fill = 1'b0;
+    core_drain();
+    ring_drain();
+    set_mode(TOP_NODE, 32'h13);
+    ring_drain();
+    core_wait(20);
+    core_reset_pulse(core_reset_length() + extra);
+    set_mode(TOP_NODE, 32'h15);
+
+    beat_begin();
+    for (int l = 0; l < 8; l++)
+      beat_lane(l, 0, word_at((l * (BANKS / 8)) % BANKS, 1011), 0, 0);
+    next_beat.watch = 1'b1;
+    beat_end(0);
+    wait_ready();
+    core_drain();
+    if (watch_first_popcount != 5)
+      fail($sformatf("MODE limit 5 passed the top node 2 ring cycles after rst_n rose (reset %0d core cycles over the minimum): the first beat issued %0d lanes",
+                     extra, watch_first_popcount));
+    probe_limit(2, seen);
+    ring_read(TOP_NODE, 1, mode);
+    if (seen != 5 || limit_effective(mode) != 5)
+      fail($sformatf("MODE limit 5 at the end of a core reset: MODE reads %08h, the lane port issues %0d lanes", mode, seen));
+    set_mode(TOP_NODE, 32'h18);
+    ring_drain();
+  endtask
+
+  // The same at partition 0: counting off before the reset, and counting on
+  // written so that it passes the partition's node at the second ring edge
+  // after rst_n rises, which is before the node sees the reset end. The
+  // reset value counts too, so every op after the reset must be counted.
+  task automatic mode_write_at_part_release(int extra);
+    int  id;
+    int  row;
+    real rise;
+
+    ring_fill = 1'b0;
+    core_drain();
+    ring_drain();
+    set_mode(0, 32'h00);
+    ring_drain();
+    core_wait(20);
+
+    @(posedge clk);
+    #0.1;
+    rst_n = 1'b0;
+    core_fall = cycle;
+    core_fall_time = $realtime;
+    core_fall_seen = 1'b1;
+    rise = $realtime + (core_reset_length() + extra) * period_ns;
+
+    // driven at the last ring edge before the rise, so it passes the top
+    // node at the first edge after it and partition 0 at the second
+    @(posedge ring_clk);
+    while ($realtime + 2.0 * RING_PERIOD < rise)
+      @(posedge ring_clk);
+    set_mode(0, 32'h10);
+    while ($realtime + 0.05 < rise)
+      @(posedge clk);
+    #0.1;
+    rst_n = 1'b1;
+    core_rise = cycle;
+    core_rise_time = $realtime;
+    core_fall_seen = 1'b0;
+
+    for (int i = 0; i < 12; i++) begin
+      row = 700 + (12 * extra + i) % 100;
+      beat_begin();
+      for (int l = 0; l < 8; l++)
+        beat_lane(l, 1, word_at((l < 2) ? l : (2 + l - 2 + 6 * i) % BANKS, row), rand32(), 0);
+      beat_end(0);
+    end
+    wait_ready();
+    core_drain();
+    expect_snapshot(0);
+    ring_write(0, 2, rand32());
+    for (int i = 0; i < 6; i++)
+      ring_send(1'b0, TOP_NODE, 2, 0, CHECK_MODEL, 0, 0, id);
+    ring_send(1'b0, 0, 3, 0, CHECK_MODEL, 0, 0, id);
+    ring_send(1'b0, 0, 6, 0, CHECK_MODEL, 0, 0, id);
+    ring_wait(id);
+    set_mode(0, 32'h10);
+    ring_drain();
+  endtask
+
   task automatic mode_write_into_core_reset(int node, int delay);
     int        id;
     int        seen;
@@ -2944,6 +3038,12 @@ module atu_tb;
       mode_write_into_core_reset(TOP_NODE, delay);
       mode_write_into_core_reset(0, delay);
     end
+
+    // MODE written as the core reset ends
+    for (int extra = 0; extra < 27; extra += 2)
+      mode_write_at_part_release(extra);
+    for (int extra = 0; extra < 27; extra += 2)
+      mode_write_at_core_release(extra);
   endtask
 
   // An idle bank pipeline carries row 0, so a write that leaks out of a
@@ -3790,7 +3890,7 @@ module atu_tb;
       test_name = "directed";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    timeout_ns = (test_name == "reset_both") ? 2.0e5 : (test_name == "ring" || test_name == "directed") ? 1.0e5 : 6.0e4;
+    timeout_ns = (test_name == "reset_both") ? 2.0e5 : (test_name == "ring" || test_name == "directed" || test_name == "reset_core") ? 1.0e5 : 6.0e4;
     rng = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0001_0000_01B3);
     void'(rand32());
 
