@@ -185,14 +185,20 @@ def compare_level(args, level, lines):
             continue
         moved = found[key][0] + SHIFT[(direction, check)] * (arrivals[clock][check] - origins[clock][check])
         difference = moved - expected[key][0]
-        bound = args.bound_ps + args.bound_pct / 100 * arrivals[clock]["setup"]
-        verdict = "pass" if abs(difference) <= bound else "FAIL"
+        pessimism = args.bound_ps + args.bound_pct / 100 * arrivals[clock]["setup"]
+        if difference > args.optimism_ps:
+            verdict, side, allowed = "FAIL", "optimistic", args.optimism_ps
+        elif -difference > pessimism:
+            verdict, side, allowed = "FAIL", "pessimistic", pessimism
+        else:
+            verdict = "pass"
         lines.append(f"  {clock:9} {direction:8} {check:6} {found[key][0]:9.1f} {moved:9.1f} {expected[key][0]:9.1f} "
-                     f"{difference:8.1f} {bound:6.1f}  {verdict:5} {found[key][1]}, {expected[key][1]}")
+                     f"{difference:8.1f} {args.optimism_ps:6.1f} {pessimism:6.1f}  {verdict:5} "
+                     f"{found[key][1]}, {expected[key][1]}")
         if verdict == "FAIL":
             failures.append(f"{clock} {direction} {check}: the model gives {moved:.1f} ps, sign-off "
                             f"{expected[key][0]:.1f} ps ({found[key][1]}, {expected[key][1]}), {difference:+.1f} ps "
-                            f"apart, at most {bound:.1f} allowed")
+                            f"apart ({side}), at most {allowed:.1f} allowed")
     for clock in sorted(set(arrivals) & set(origins)):
         lines.append(f"  {clock} arrives at sign-off's reference register {arrivals[clock]['hold']:.1f} ps early "
                      f"and {arrivals[clock]['setup']:.1f} ps late, at the model's clock pin "
@@ -207,10 +213,13 @@ def check_timing(args):
              "",
              "model: the model alone against the level's SDC, budgets counted from its own clock pin",
              "moved: the same, counted from sign-off's reference register as sign-off counts them",
-             f"bound: {args.bound_ps:g} ps and {args.bound_pct:g}% of the clock's late arrival at that register",
+             "differs: moved less sign-off, above zero where the model is optimistic",
+             f"above: the most the model may be optimistic, {args.optimism_ps:g} ps",
+             f"below: the most it may be pessimistic, {args.bound_ps:g} ps and {args.bound_pct:g}% of the clock's "
+             "late arrival at that register",
              "",
              f"  {'clock':9} {'ports':8} {'check':6} {'model':>9} {'moved':>9} {'sign-off':>9} {'differs':>8} "
-             f"{'bound':>6}  {'':5} worst port (model, sign-off)"]
+             f"{'above':>6} {'below':>6}  {'':5} worst port (model, sign-off)"]
     failures = []
     for level in args.levels:
         failures += compare_level(args, level, lines)
@@ -238,8 +247,11 @@ def main():
     timing.add_argument("--levels", nargs="+", required=True)
     timing.add_argument("--dir", required=True, help="LEVEL_CORNER.model.tsv and .reference.tsv, and the table")
     timing.add_argument("--signoff", required=True, help="sign-off output folders, LEVEL/timing/func/CORNER/sta.tsv")
-    timing.add_argument("--bound-ps", type=float, required=True)
-    timing.add_argument("--bound-pct", type=float, required=True)
+    timing.add_argument("--optimism-ps", type=float, required=True,
+                        help="most that a model's slack may lie above sign-off's")
+    timing.add_argument("--bound-ps", type=float, required=True, help="pessimism allowed, ps")
+    timing.add_argument("--bound-pct", type=float, required=True,
+                        help="and %% of the clock's late arrival at sign-off's reference register")
     timing.add_argument("--reference-tolerance", type=float, default=1.0, help="ps")
     args = parser.parse_args()
     passed = check_views(args) if args.command == "views" else check_timing(args)

@@ -7,10 +7,17 @@ HANDOFF_RUN ?= unnamed
 HANDOFF_CPUS ?= 0-2
 HANDOFF_JOBS ?= 3
 
-# Port slack bound of the models against sign-off, in ps and in % of the
-# late clock arrival at sign-off's reference register. write_timing_model
-# sets the derates aside, so a model's setup and hold margins are nominal
-# while sign-off derates the clock latency and the path inside by 5% each.
+# Port slack bounds of the models against sign-off. A model may be
+# pessimistic by 10 ps and 10% of the clock's late arrival at sign-off's
+# reference register, but optimistic by 3 ps only, because a chip team that
+# times the block by its model would pass a path that fails by as much.
+# write_timing_model sets the SDC's derates aside (the partition's models of
+# run T39 came out the same with and without them), and the timer that reads
+# a model derates its delay arcs but not its setup and hold checks. Against
+# the partition's sign-off of T39, its models were 6.3 to 23.4 ps optimistic
+# on the input checks and up to 17.5 ps on output hold, so this check fails
+# on them (see the README).
+HANDOFF_OPTIMISM_PS ?= 3
 HANDOFF_BOUND_PS ?= 10
 HANDOFF_BOUND_PCT ?= 10
 
@@ -135,8 +142,8 @@ HANDOFF_VIEWS_ARGS = --config signoff/atu_top.toml --macro $(PART) \
   --file $(HANDOFF_TOP)/$(TOP).func.sdc=constraints/$(TOP).func.sdc \
   --file $(HANDOFF_TOP)/$(TOP).shift.sdc=constraints/$(TOP).shift.sdc \
   --runs $(HANDOFF_SIGNOFF)/$(TOP) $(HANDOFF_SIGNOFF)/$(TOP)-shift
-HANDOFF_TIMING_ARGS = --levels $(PART) $(TOP) --signoff $(HANDOFF_SIGNOFF) \
-  --bound-ps $(HANDOFF_BOUND_PS) --bound-pct $(HANDOFF_BOUND_PCT)
+HANDOFF_BOUND_ARGS = --optimism-ps $(HANDOFF_OPTIMISM_PS) --bound-ps $(HANDOFF_BOUND_PS) --bound-pct $(HANDOFF_BOUND_PCT)
+HANDOFF_TIMING_ARGS = --levels $(PART) $(TOP) --signoff $(HANDOFF_SIGNOFF) $(HANDOFF_BOUND_ARGS)
 
 check-handoff: $(HANDOFF_TIMING)
 	@status=0; \
@@ -151,13 +158,36 @@ check-handoff: $(HANDOFF_TIMING)
 	exit $$status
 
 # Each check must reject its bad case: a partition LEF that is not the
-# signed-off one, and a partition model whose hold arc of req_data[28] gets
-# a leading 1.
+# signed-off one, a partition model whose hold arc of req_data[28] gets a
+# leading 1 (pessimistic), and one whose every hold check against clk is
+# 10 ps lower (optimistic).
 HANDOFF_TEST := $(HANDOFF_DIR)/test
+HANDOFF_ARC_FAIL = ^FAIL $(PART) SS clk inputs hold: .*(req_data\[28\], .*(pessimistic)
+HANDOFF_HOLD_FAIL = ^FAIL $(PART) SS clk inputs hold: .*(optimistic)
+
+# bad SS model of the partition: the case, the command that makes it from
+# the good model, and the failure that the timing check must report
+define handoff_bad_model
+	@mkdir -p $(HANDOFF_TEST)/$(1)
+	@$(2) $(HANDOFF_PART)/$(PART)_SS.lib > $(HANDOFF_TEST)/$(1)/$(PART)_SS.lib
+	@! cmp -s $(HANDOFF_PART)/$(PART)_SS.lib $(HANDOFF_TEST)/$(1)/$(PART)_SS.lib \
+	  || { echo "$(1) changed nothing"; exit 1; }
+	@cp $(HANDOFF_CHECKS)/$(PART)_SS.reference.tsv $(HANDOFF_TEST)/$(1)/
+	@HANDOFF_LIB=$(HANDOFF_TEST)/$(1)/$(PART)_SS.lib HANDOFF_CELL=$(PART) HANDOFF_CORNER=SS \
+	  HANDOFF_SDC=constraints/$(PART).func.sdc HANDOFF_OUT=$(HANDOFF_TEST)/$(1)/$(PART)_SS.model.tsv \
+	  $(HANDOFF_STA) scripts/handoff_model.tcl > $(HANDOFF_TEST)/$(1)/model.log 2>&1 \
+	  || { tail -5 $(HANDOFF_TEST)/$(1)/model.log; exit 1; }
+	@if $(PYTHON) scripts/check_handoff.py timing --corner SS --levels $(PART) --signoff $(HANDOFF_SIGNOFF) \
+	  $(HANDOFF_BOUND_ARGS) --dir $(HANDOFF_TEST)/$(1) > $(HANDOFF_TEST)/$(1)/timing.log 2>&1; then \
+	  echo "check_handoff.py passed the bad case $(1)"; exit 1; \
+	elif ! grep -q "$(3)" $(HANDOFF_TEST)/$(1)/timing.log; then \
+	  cat $(HANDOFF_TEST)/$(1)/timing.log; echo "check_handoff.py failed on $(1) for another reason"; exit 1; \
+	else echo "check_handoff.py rejected $(1) as it should:"; grep -m 1 "$(3)" $(HANDOFF_TEST)/$(1)/timing.log; fi
+endef
 
 test-handoff: $(HANDOFF_PART)/$(PART)_SS.lib $(HANDOFF_CHECKS)/$(PART)_SS.reference.tsv
 	@rm -rf $(HANDOFF_TEST)
-	@mkdir -p $(HANDOFF_TEST)/views/$(PART) $(HANDOFF_TEST)/timing
+	@mkdir -p $(HANDOFF_TEST)/views/$(PART)
 	@cp tests/cases/bad_handoff_part.lef $(HANDOFF_TEST)/views/$(PART)/$(PART).lef
 	@for corner in $(HANDOFF_CORNERS); do cp $(PART_FINAL)/$(PART)_$$corner.lib $(HANDOFF_TEST)/views/$(PART)/; done
 	@if $(PYTHON) scripts/check_handoff.py views --config signoff/atu_top.toml --macro $(PART) \
@@ -166,18 +196,5 @@ test-handoff: $(HANDOFF_PART)/$(PART)_SS.lib $(HANDOFF_CHECKS)/$(PART)_SS.refere
 	elif ! grep -q "^FAIL $(HANDOFF_TEST)/views/$(PART)/$(PART).lef differs from" $(HANDOFF_TEST)/views.log; then \
 	  cat $(HANDOFF_TEST)/views.log; echo "check_handoff.py failed on part_lef for another reason"; exit 1; \
 	else echo "check_handoff.py rejected part_lef as it should:"; grep -m 1 "^FAIL" $(HANDOFF_TEST)/views.log; fi
-	@sed -f tests/cases/bad_handoff_arc.sed $(HANDOFF_PART)/$(PART)_SS.lib > $(HANDOFF_TEST)/$(PART)_SS.lib
-	@! cmp -s $(HANDOFF_PART)/$(PART)_SS.lib $(HANDOFF_TEST)/$(PART)_SS.lib \
-	  || { echo "bad_handoff_arc.sed changed nothing"; exit 1; }
-	@cp $(HANDOFF_CHECKS)/$(PART)_SS.reference.tsv $(HANDOFF_TEST)/timing/
-	@HANDOFF_LIB=$(HANDOFF_TEST)/$(PART)_SS.lib HANDOFF_CELL=$(PART) HANDOFF_CORNER=SS \
-	  HANDOFF_SDC=constraints/$(PART).func.sdc HANDOFF_OUT=$(HANDOFF_TEST)/timing/$(PART)_SS.model.tsv \
-	  $(HANDOFF_STA) scripts/handoff_model.tcl > $(HANDOFF_TEST)/model.log 2>&1 \
-	  || { tail -5 $(HANDOFF_TEST)/model.log; exit 1; }
-	@if $(PYTHON) scripts/check_handoff.py timing --corner SS --levels $(PART) --signoff $(HANDOFF_SIGNOFF) \
-	  --bound-ps $(HANDOFF_BOUND_PS) --bound-pct $(HANDOFF_BOUND_PCT) --dir $(HANDOFF_TEST)/timing \
-	  > $(HANDOFF_TEST)/timing.log 2>&1; then \
-	  echo "check_handoff.py passed the bad case part_arc"; exit 1; \
-	elif ! grep -q "^FAIL $(PART) SS clk inputs hold: .*(req_data\[28\], " $(HANDOFF_TEST)/timing.log; then \
-	  cat $(HANDOFF_TEST)/timing.log; echo "check_handoff.py failed on part_arc for another reason"; exit 1; \
-	else echo "check_handoff.py rejected part_arc as it should:"; grep -m 1 "^FAIL" $(HANDOFF_TEST)/timing.log; fi
+	$(call handoff_bad_model,part_arc,sed -f tests/cases/bad_handoff_arc.sed,$(HANDOFF_ARC_FAIL))
+	$(call handoff_bad_model,part_hold,awk -f tests/cases/bad_handoff_hold.awk,$(HANDOFF_HOLD_FAIL))
