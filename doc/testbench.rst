@@ -402,9 +402,10 @@ Results
 -------
 
 Measured by the sign-off bench check (``signoff run signoff/atu_top.toml
---only bench,mutants,coverage -j 4``) on the full design with 16 banks:
-Verilator 5.046, the check's own build of the bench, with the coverage and
-mutants checks running beside it. The cycles are core
+--only bench,mutants,coverage -j 2``, commit 78d885e) on the full design
+with 16 banks: Verilator 5.046, the check's own build of the bench, with the
+coverage and mutants checks running beside it and a layout run on the same
+machine, so the wall times are loose. The cycles are core
 cycles. The ``shift`` run adds 5,600 group cycles (28 us) with the core clock
 stopped.
 
@@ -417,52 +418,52 @@ stopped.
      - Result
    * - ``test=directed``
      - 38,438
-     - 1.21
+     - 1.87
      - pass
    * - ``test=random,seed=1``
      - 7,719
-     - 0.26
+     - 0.24
      - pass
    * - ``test=random,seed=2``
      - 7,809
-     - 0.13
+     - 0.30
      - pass
    * - ``test=same_address``
      - 5,524
-     - 0.16
+     - 0.22
      - pass
    * - ``test=workload``
      - 2,224
-     - 0.07
+     - 0.11
      - pass, ``lane_ops_per_cycle`` 8.00, ``latency_cycles`` 9
    * - ``test=reset_core``
-     - 34,032
-     - 0.55
+     - 57,314
+     - 1.93
      - pass
    * - ``test=reset_ring``
-     - 3,528
-     - 0.06
+     - 6,388
+     - 0.23
      - pass
    * - ``test=reset_both``
      - 45,142
-     - 0.69
+     - 1.11
      - pass
    * - ``test=shift``
      - 1,815
-     - 0.18
+     - 0.45
      - pass, no chain at the ports of the RTL
    * - ``test=ring``
      - 30,893
-     - 0.44
+     - 1.04
      - pass
    * - ``test=model_cases``
      - 956
-     - 0.02
+     - 0.04
      - pass
 
-Every run reports ``latency_cycles`` 9. The eleven runs take 3.8 s of wall
-time together (the check's ``rtl_simulation_s`` is 3.6 s, against its budget
-of 40 s), and the whole bench check 401 s, most of it the build. The
+Every run reports ``latency_cycles`` 9. The eleven runs take 7.5 s of wall
+time together (the check's ``rtl_simulation_s``, against its budget of
+40 s), and the whole bench check 543 s, most of it the build. The
 snapshot case at the end of ``reset_core`` reads busy 1 after the ``SNAP``
 write and zeros in every counter after the core reset, as the specification
 requires.
@@ -505,20 +506,25 @@ No code is excluded. With all eleven runs at 8 partitions:
      - Branches
      - Check time (s)
    * - ``atu_top``
-     - 100 % (522 of 522)
+     - 100 % (525 of 525)
      - 100 % (207 of 207)
-     - 402
+     - 543
    * - ``atu_part``
      - 100 % (332 of 332)
      - 100 % (172 of 172)
-     - 427
+     - 469
 
-Both lists of uncovered lines are empty. The check times are from runs with
-``--only bench,mutants,coverage -j 4``, in which the three checks build at
-the same time. The mutation draw is the default one of sign-off 1.6d, and
-every run passes with no mutant on. With the row 0 and ``MODE`` checks in
-``reset_core`` the partition's draw went from 26 of 30 and 18 of 20 to the
-figures below (see Mutants), and the top's is unchanged:
+Both lists of uncovered lines are empty. The top's figures come from the
+run above, the partition's from ``signoff run signoff/atu_part.toml --only
+mutants,coverage -j 3`` on the RTL of dfdec3c with the bench before the
+release cases of 78d885e, which can only add to it. The check times are from
+runs in which the checks build at the same time. The mutation draw is the
+default one of sign-off 1.6d, and every run passes with no mutant on. The
+RTL of dfdec3c changed the draws. Its fixes made partition mutants 16 and
+91 survive and added top mutant 103, and the release cases of
+``reset_core`` then caught 91 and 103 (see Mutants). The partition's
+figures come from ``signoff run signoff/atu_part.toml --only bench,mutants
+-j 3`` with the bench of 78d885e:
 
 .. list-table::
    :header-rows: 1
@@ -530,11 +536,11 @@ figures below (see Mutants), and the top's is unchanged:
    * - ``atu_top``
      - 28 of 30
      - 19 of 20
-     - 609
+     - 1,373
    * - ``atu_part``
-     - 28 of 30
+     - 27 of 30
      - 19 of 20
-     - 493
+     - 674
 
 Mutants
 -------

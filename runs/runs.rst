@@ -454,3 +454,23 @@ run P5), so their netlists were not equal to the RTL.
      - stopped after the first iteration (A 29,598, B 30,002)
      - 
      - :doc:`repeatable_build`
+   * - T39
+     - both
+     - clean checkout 5a87824 (the reset fixes, bumps on one alternating 50 um array, M8/M9 at a 5 um pair pitch) with the bump feed points of f854a87, ``make signoff``: partition SIGNOFF FAIL in both configurations on shift hold alone (-10.8 ps at FF on a chain link, -5.3 ps at SS on ``req_data[12]``), which led to the partition's hold ECO; top stopped in detailed routing to start again on the repaired partition
+     - partition +22.0 (sign-off); top +20.0 after the global step's repair (estimate)
+     - 0
+     - partition -10.8 (sign-off, shift FF); top +3.8 (estimate)
+     - 0
+     - partition clean; top stopped at the third iteration (29,303 at the first, 10,400 at the second)
+     - partition 2,149
+     - :doc:`reset_fix_layout`
+   * - T40
+     - both
+     - clean checkout 600ece6 (the partition's hold ECO added), restarted from T39's partition routing and top floorplan, whose inputs were unchanged; ``make signoff``: partition SIGNOFF PASS in both configurations; the partition models fail the hand-off check's new optimism bound (up to +23.4 ps); top in detailed routing when this row was written
+     - partition +22.0 (sign-off); top +44.4 after the global step's repair (estimate)
+     - 0
+     - partition +5.0 (sign-off); top +5.3 (estimate)
+     - 0
+     - partition clean; top 28,669 at the first iteration, 1,045 at the fourth
+     - partition 2,150
+     - :doc:`reset_fix_layout`

@@ -1,0 +1,156 @@
+Reset fixes laid out
+====================
+
+The ring reset and core reset fixes of commit dfdec3c changed both levels'
+netlists, and the top's bumps moved to one 50 um array with VDD and VSS
+alternating (21 each) with the M8 and M9 meshes at a 5 um pair pitch
+(e477d95). Both need a new layout and sign-off at both levels.
+
+T39: make signoff of 5a87824, stopped
+-------------------------------------
+
+A clean checkout of 5a87824 with the bump feed points of f854a87, which
+``make bumps-top`` wrote from the run's own top floorplan while the
+partition was being laid out. ``make signoff`` with ``TOP_THREADS=10
+TOP_CPUS=5-14 SIGNOFF_PART_CPUS=0-4``.
+
+The partition came out with the same setup slack as before the fix, but
+sign-off failed it on hold in shift mode in both configurations:
+
+.. code-block:: text
+
+   FAIL  slack        30 of 33 items passed
+     fail hold/shift/SS: -0.005267 ns, req_data[12] to u_bank0.r0_data[12]$_DFF_P_/D; 2 of 4344 endpoints miss
+     fail hold/shift/TT: -0.002485 ns, u_ring_node.shadow_q[4]$_SDFFE_PP0P_/QN to u_ring_node.count_q[67]$_SDFFE_PP0P_/SI
+     fail hold/shift/FF: -0.010843 ns, u_ring_node.shadow_q[4]$_SDFFE_PP0P_/QN to u_ring_node.count_q[67]$_SDFFE_PP0P_/SI
+
+Every other check of both partition configurations passed: IR 0.65% in
+func and 0.22% in shift, 27 of 30 and 18 of 20 mutants, 100% of lines and
+branches, DRC and LVS clean, func setup +22.0 ps.
+
+The partition's shift-mode hold repair runs at the global step with a 10 ps
+margin, and detailed routing then took a chain link and a ``req_data``
+input under zero. The flow had no repair after routing at the partition
+level. We added one (``tune-part``, 7f4b235 and 600ece6): shift-mode hold
+repair at SS and FF against the extracted parasitics with a 5 ps margin,
+every untouched cell locked, and only the changed nets routed again, with
+the top's handling of the router's pin access stops. On T39's routed
+partition it read -10.84 ps before the repair, as sign-off did, and
++5.06 ps after it, with 11 hold buffers.
+
+The top had reached detailed routing when the run was stopped, to start
+again on the repaired partition, whose timing views the top's stages read.
+Global routing had no overflow, and the global step's estimate was setup
++20.0 ps and hold +3.8 ps. Detailed routing was at its third iteration
+(29,303 violations at the first, 10,400 at the second).
+
+T40: make signoff of 600ece6
+----------------------------
+
+A clean checkout of 600ece6, whose build folder started with T39's
+partition stages up to routing and the top's synthesis and floorplan, the
+stages whose inputs had not changed (each stage hashes its inputs, and the
+partition repeats byte for byte at 8 threads). ``make signoff`` with
+``TOP_THREADS=10 TOP_CPUS=5-14 SIGNOFF_PART_CPUS=0-4``.
+
+The hold ECO's first attempt stopped on a pin without access
+(``u_bank1.e3_row[9]$_DFF_P_/SE``), and the second routed its 23 nets
+clean. Both partition configurations then gave SIGNOFF PASS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - T39
+     - T40
+   * - Func setup (SS)
+     - +22.0 ps
+     - +22.0 ps
+   * - Hold, worst of modes and corners
+     - -10.8 ps (shift, FF)
+     - +5.0 ps
+   * - Cell area
+     - 2,148.9 um2
+     - 2,150.0 um2
+   * - Power, func and shift
+     - 19.60 and 5.05 mW
+     - 19.60 and 5.05 mW
+   * - IR drop, func and shift
+     - 0.65% and 0.22%
+     - 0.65% and 0.22%
+
+Hand-off models against sign-off
+--------------------------------
+
+``scripts/check_handoff.py`` now allows a model 3 ps of optimism (model
+slack above sign-off's) and keeps the old pessimism bound (08926d6). Run on
+T40's partition models and partition sign-off, 20 of the 24 rows fail.
+Only output setup at TT and FF comes within the bound. The differences, in
+ps, with optimism above zero:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, ports, check
+     - SS
+     - TT
+     - FF
+   * - ``clk`` inputs hold
+     - +20.4
+     - +13.1
+     - +9.3
+   * - ``clk`` inputs setup
+     - +13.6
+     - +11.4
+     - +9.9
+   * - ``clk`` outputs hold
+     - +11.7
+     - +8.9
+     - +7.2
+   * - ``clk`` outputs setup
+     - +4.3
+     - +1.4
+     - -0.1
+   * - ``ring_clk`` inputs hold
+     - +12.0
+     - +8.4
+     - +6.3
+   * - ``ring_clk`` inputs setup
+     - +23.4
+     - +16.8
+     - +13.1
+   * - ``ring_clk`` outputs hold
+     - +17.5
+     - +11.0
+     - +7.7
+   * - ``ring_clk`` outputs setup
+     - +3.4
+     - +2.2
+     - +1.6
+
+The models written with and without the SDC's derates came out the same
+on T39's partition: ``write_timing_model`` sets the derates aside, and the
+timer that reads a model derates its delay arcs but not its setup and hold
+checks. Two smaller causes add to it. The model is written with an ideal
+edge at ``clk``, where sign-off's driving cell gives 46 ps of slew at SS
+(4.9 ps of the input hold optimism), and the SDC's 4 fF output load stays in
+the cached parasitics of the session, which adds about 11.7 ps to every
+clock-to-output arc (``rsp_data[30]``, SS).
+
+A trial writer on T39's partition, not in the flow, wrote each model twice
+in one session: once with nominal delays for the delay arcs, and once with
+every delay of the timing graph set to its derated value for the checks,
+with the clock ports given the driving cell's slew and the output loads
+cleared. Its input checks came within 3.0 ps pessimistic and 1.9 ps
+optimistic of sign-off, and its output setup within 1.4 and 0.7 ps, at SS,
+TT and FF, on T39's and T40's partitions. Output hold stayed 8.4 to 19.9 ps
+optimistic: ``write_timing_model`` gives each output one clock-to-output
+delay, from its slowest path, the timer takes the hold side from that delay
+too, and OpenSTA reads no second arc or ``min_delay_flag`` for it. Those
+models also ask 9.8 to 51.1 ps more hold at the partition's ``clk`` inputs
+than T40's, which the top's layout reads, so they need a new top layout.
+
+The top's global step on the repaired partition's views read setup
++44.4 ps and hold +5.3 ps (estimates), with no overflow, and its detailed
+routing went from 28,669 violations at the first iteration to 1,045 at the
+fourth. The top's results are not in this record.

@@ -19,29 +19,50 @@ each partition, the lane and response pins on the south edge, the ring pins
 on the west edge, and the four M6 bands left to the L1 fill bus.
 
 **Status: not signed off; RTL frozen.** The released design is release 1.5,
-run T35, a clean and uninterrupted `make signoff` of commit 8d8063c (2 h 40
-min on 15 cores, beside other runs). The partition gives SIGNOFF PASS in
-both configurations, also with `--release`. Both top configurations end in
-SIGNOFF OPEN with one open item, the M4.W.3 DRC markers that
-`signoff/pending` keeps as a fault of the command (a `tool:` row), and
-their `--release` runs fail on that item alone. Every one of the project's own scripts, `make handoff`
-and its bad cases pass. On the top, hold buffers take 2.72% of the cell
-area over both modes, the `clk` port skew is 26.2, 25.8 and 27.5 ps at SS,
-TT and FF, the worst clock pin reads 42.5 ps of slew at TT, every slack is
-positive (func setup +23.8 ps at SS, hold +6.7 ps at FF in both modes), the
-worst slew is 0.298 ns and the IR drop 1.50%. These figures are for
-partition layout B, which the flow always builds. On layout A (T19's
-partition, made again in run T36 from the cause of the two outcomes) the
-same flow now routes the top clean at the 37th of its 40 detailed routing
-iterations, but there its `scan_clk_g0` port skew fails sign-off and its
-`clk` port skew misses the 40 ps target at FF (Open items).
+run T35, a clean and uninterrupted `make signoff` of commit 8d8063c. Its
+RTL has two faults of the register ring that bench cases added since show,
+and its top's IR result rests on twice the bump density that the 50 um
+pitch allows. Main carries the fixes: the RTL of dfdec3c, the bumps on one
+50 um array with VDD and VSS alternating (21 each) and M8/M9 meshes at a
+5 um pair pitch (e477d95), a partition hold ECO after routing (7f4b235,
+600ece6), and a hand-off check that allows a model 3 ps of optimism
+(08926d6).
+
+Run T40, a `make signoff` of 600ece6, laid the current design out. Its
+partition gives SIGNOFF PASS in both configurations (func setup +22.0 ps at
+SS, hold +5.0 ps, IR 0.65%). Its top had not finished when these records
+were written (see `runs/reset_fix_layout.rst`), so the top of the current
+RTL, its IR drop at the required bump pitch and its hand-off are not yet
+signed off. The hand-off check fails on the partition's models of T40,
+which are up to 23.4 ps optimistic against sign-off (Open items).
+
+Release 1.5's top ends in SIGNOFF OPEN in both configurations with one
+open item, the M4.W.3 DRC markers that `signoff/pending` keeps as a fault
+of the command (a `tool:` row), and its `--release` runs fail on that item
+alone. On that top, hold buffers take 2.72% of the cell area over both
+modes, the `clk` port skew is 26.2, 25.8 and 27.5 ps at SS, TT and FF, the
+worst clock pin reads 42.5 ps of slew at TT, every slack is positive (func
+setup +23.8 ps at SS, hold +6.7 ps at FF in both modes), the worst slew is
+0.298 ns and the IR drop 1.50%. These figures are for partition layout B,
+which the flow always builds. On layout A (T19's partition, made again in
+run T36 from the cause of the two outcomes) the same flow routes the top
+clean at the 37th of its 40 detailed routing iterations, but there its
+`scan_clk_g0` port skew fails sign-off and its `clk` port skew misses the
+40 ps target at FF (Open items).
 
 The RTL is frozen (doc/plan.rst, RTL freeze), declared at commit 009331b.
-Two changes have been made since, each for a reason from a report: at
-d46099f the ring reset mask moved for the hand-off's timing model, and at
-c179ca0 the request stage's entry registers load on `lsu_req_ready`, which
-took the `lsu_req_valid` load enable of 1,696 flops off the top's worst
-setup path.
+Three changes have been made since, each for a reason from a report or a
+failing test: at d46099f the ring reset mask moved for the hand-off's timing
+model, and at c179ca0 the request stage's entry registers load on
+`lsu_req_ready`, which took the `lsu_req_valid` load enable of 1,696 flops
+off the top's worst setup path. At dfdec3c two bench cases that failed on
+the frozen RTL were fixed. A write to the top's ring node two ring cycles
+after `ring_rst_n` rose was performed there and then dropped by partition 0,
+so the top's node now leaves the ring reset one ring cycle later, a cycle
+ahead of the partitions. A `MODE` transfer that passed the top's node just
+before a core reset was taken when the reset ended, so the first beats used
+the old issue limit; a node now acknowledges a transfer during a core reset
+without loading it.
 
 Release 1.3 (run T19 of 929c3e6) did not rebuild at its figures: a clean
 `make signoff` of a01eca2 gave another partition layout, and the top then
@@ -56,6 +77,8 @@ at their causes (`runs/repeatable_build.rst`).
 
 Measured in run T35 (commit 8d8063c, release 1.5, on layout B of the
 partition, which the flow always builds) unless the row says otherwise.
+Rows that name T40 are of the current RTL (run T40 of 600ece6), and the
+function rows of the bench of 78d885e.
 Release 1.3's figures (run T19) are in `runs/runs.rst`.
 
 | Target | Specification | Measured | Where |
@@ -63,12 +86,12 @@ Release 1.3's figures (run T19) are in `runs/runs.rst`.
 | Lane ops a cycle | 8 | 8.00 | bench `workload` run |
 | Response latency | at most 10 cycles | 9 | every bench run with uncontended ops |
 | Bench coverage | 90% of lines and branches | 100% of lines and branches at both levels | `signoff` coverage, in CI |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 and 19 of 20 at both levels (the six survivors are explained in doc/testbench.rst, Mutants) | `signoff` mutants, in CI |
-| Partition sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS in both configurations, and with `--release` | `make signoff` |
-| Partition setup and hold, SS, TT and FF, both modes | met | setup +22.0 ps, hold +1.8 ps (worst of modes and corners) | `signoff` slack |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20, partition 27 of 30 and 19 of 20, with the bench of 78d885e (the six survivors are explained in doc/testbench.rst, Mutants) | `signoff` mutants, in CI |
+| Partition sign-off, func and shift | SIGNOFF PASS | T40: SIGNOFF PASS in both configurations (T35 also with `--release`) | `make signoff` |
+| Partition setup and hold, SS, TT and FF, both modes | met | T40: setup +22.0 ps, hold +5.0 ps (worst of modes and corners; T35 +22.0 and +1.8 ps) | `signoff` slack |
 | Partition outline | 53%, aspect 1.4:1 | die 8,289.8 um2 (107.73 x 76.95 um), aspect 1.40; 53.1% after placement (run P7) | `signoff` goals |
-| Partition static IR drop | 0.8% (share of the 3% at 1.25x load) | 0.64% in func, 0.21% in shift | `signoff` ir |
-| Partition power, func and shift | | 19.47 mW (FP32 workload), 5.02 mW (shift) | `signoff` power |
+| Partition static IR drop | 0.8% (share of the 3% at 1.25x load) | T40: 0.65% in func, 0.22% in shift | `signoff` ir |
+| Partition power, func and shift | | T40: 19.60 mW (FP32 workload), 5.05 mW (shift) | `signoff` power |
 | SRAM power | within 5% of 2.5 mW an access | 8.73 mW for the partition's 8 macros at 3.60 accesses a cycle, 3.1% under (partition func run) | `make check-sram-power-part` |
 | SLVT share | at most 32% of cells | 0% in the partition; 0.07% in the top (22 cells) | `make check-cells-part check-cells-top` |
 | Hold buffers | under 8% of cell area, both modes | partition 3.28% (751 buffers); top 2.72% over both modes (1,264 buffers, 128.92 of 4,744.84 um2, the delay chains at the partitions' inputs included) | `make check-cells-part check-cells-top` |
@@ -78,7 +101,7 @@ Release 1.3's figures (run T19) are in `runs/runs.rst`.
 | Clock pin slew | `signoff` clocks bound, 60 ps at TT | top 42.5 ps at `req_addr[62]/CLK`, 0 of 4,579 pins over; partition met | `signoff` clocks |
 | Skew at port registers | `signoff` clocks bounds (55.6 ps on clk) | partition: clk 11.7 ps over 245 port registers (mean insertion 266 ps at SS), ring 1.7 ps, scan 119 ps; top: clk 26.2, 25.8 and 27.5 ps at SS, TT and FF over 1,972 (mean insertion 516 ps at SS), ring 5.4 ps, scan_clk_g0 233 ps (limit 250) | `signoff` clocks |
 | Channels between partitions | at most 10 um | 5.0 um | `make check-top-floorplan` |
-| Top static IR drop | 1.6% | func 1.50% (VSS, 10.5 mV; VDD 1.19%), shift 0.47%, with each partition at its own run's power (19.47 and 5.02 mW) | `signoff` ir |
+| Top static IR drop | 1.6% at bumps of a 50 um pitch | func 1.50% (VSS, 10.5 mV; VDD 1.19%), shift 0.47%, with each partition at its own run's power (19.47 and 5.02 mW), but on bumps 25 um apart (42 VDD and 35 VSS), twice the density allowed; at the 50 um alternating array (21 and 21) not yet measured, since T40's top did not finish | `signoff` ir |
 | Top power, func and shift | | 175.2 mW and 51.0 mW, of which the partitions 155.8 and 40.2 mW | `signoff` power |
 | DRC and LVS | clean | partition clean; top LVS and routing clean; top DRC open only on M4.W.3 (3,770 markers in T35, all on the grid's vias onto the SRAM pins, a fault of the command; `make check-sram-pin-vias` stands in and passes (all 2,112 vias lie on SRAM pins)) | `signoff` drc, lvs, routing |
 | Scan shift through every chain | every chain flushes | partition 2 x 1,086 flops; final top with the final partition, four staggered groups: 8 x 2,172, 2,289 and 2,290, every bit out as sent | `make scan-sim-part scan-sim-top` |
@@ -89,6 +112,8 @@ per run are in `runs/signoff.csv`. Paths that touch the SRAM are estimates,
 since its timing view is typical only, and so is SRAM power.
 
 ## Releases
+
+No release has been made of the current RTL. Release 1.5 below is the latest.
 
 Release 1.5 is run T35, a clean and uninterrupted `make signoff` of commit
 8d8063c from a fresh clone with an empty build folder (`TOP_THREADS=10
@@ -201,13 +226,16 @@ written in a session of its own) and SPEF at each corner, the stitched flat
 SPEF, and the top's SDC for func and shift, with a generated `manifest.txt`
 (file, size, checksum, commit and run). Its checks hold the partition's
 views to those that the top's sign-off read, and each Liberty model's port
-slacks to the level's sign-off figures. doc/integration.rst is written for
+slacks to the level's sign-off figures: at most 3 ps above them
+(optimistic), and at most 10 ps and 10% of the clock's late arrival below
+them (pessimistic). doc/integration.rst is written for
 the engineers who receive them. `make pictures PICTURE_RUN=NAME
 PYTHON_EXE=...` draws both levels' final layouts without routing, and `make
 ir-maps` the IR drop maps of the four sign-off runs.
 
 Stage targets: `make synth-part floorplan-part place-part clock-part
-route-part final-part` and `make synth-top floorplan-top place-top clock-top
+route-part tune-part final-part` (`tune-part` is the partition's shift-mode
+hold ECO) and `make synth-top floorplan-top place-top clock-top
 route-top eco-top tune-top final-top` (`eco-top` is the top's route repair, `tune-top` its timing ECO); `make bench`, `make model` (the Murphi models, outside
 CI) and `scripts/sim_sizes.sh` (the bench at 6 and 7 partitions). Build
 outputs go to `build/`.
@@ -217,6 +245,28 @@ outputs go to `build/`.
 `signoff/pending` lists every check that still fails, with its figure and
 cause. It holds only the M4.W.3 rows.
 
+- The top of the current RTL is not signed off. Run T40 laid out the
+  partition (SIGNOFF PASS in both configurations) and had the top in
+  detailed routing when these records were written. So the top's sign-off
+  in both modes, its IR drop at the 50 um bump pitch (21 VDD and 21 VSS
+  bumps, 960 and 1,280 feed points), its own checks and its hand-off are
+  still to be run on one layout. Release 1.5's top IR figure of 1.50% was
+  measured on bumps 25 um apart and does not show that the 1.6% share is
+  met at the required pitch.
+- `make check-handoff` fails: the partition's models of T40 are 3.4 to
+  23.4 ps optimistic against its sign-off on 20 of 24 rows (inputs and
+  outputs, setup and hold, at SS, TT and FF), over the 3 ps now allowed.
+  `write_timing_model` sets the SDC's derates aside and the timer that
+  reads a model does not derate its checks. The clock port is also written
+  with an ideal edge, and the SDC's output load stays in the session's
+  parasitics. A trial writer that takes the checks from a second pass with
+  every delay set to its derated value brings the inputs and output setup
+  within 3 ps on T39's and T40's partitions, but output hold stays 8.4 to
+  19.9 ps optimistic, because a model carries one clock-to-output delay
+  per output, from its slowest path. Those models also ask more hold at the
+  partition's inputs than the top's layout read, so they need a new top
+  layout (`runs/reset_fix_layout.rst`, Hand-off models against sign-off).
+  The top's models were not checked against the new bound.
 - The top's DRC finds M4.W.3 at the grid's vias onto the SRAMs' 96 nm M4
   supply pins. The partition's own sign-off run draws its black-box SRAMs as
   their pins and passes on the same shapes, but the top's run does not draw
@@ -271,7 +321,8 @@ cause. It holds only the M4.W.3 rows.
   HB*xp67 delay cells (578 HB4xp67 hold buffers in T19's top). The results
   of every run so far were made that way and pass the SLVT and hold-buffer
   targets, so the order was left as it is. The clock step frees the HB
-  delay cells on purpose since 7303bf5.
+  delay cells on purpose since 7303bf5. The partition's `route.tcl` and its
+  hold ECO (`flow/atu_part/tune.tcl`, from 7f4b235) have the same order.
 - The lane request ports' setup was the top's critical timing until
   c179ca0: the load enable of 1,696 entry registers fanned out from
   `lsu_req_valid` (+8.6 ps in T23). The entry registers now load on
