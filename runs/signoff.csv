@@ -4,39 +4,39 @@ atu_part,bench_lane_ops_per_cycle,8
 atu_part,bench_latency_cycles,9
 atu_part,bench_shift_window_from_ns,26255.2
 atu_part,bench_shift_window_to_ns,28255.2
-atu_part,cell_area_um2,2142.98
+atu_part,cell_area_um2,2150.03
 atu_part,core_area_um2,8091.54
 atu_part,die_area_um2,8289.82
 atu_part,die_aspect,1.4
-atu_part,excepted_endpoints,904
+atu_part,excepted_endpoints,868
 atu_part,exceptions,9
-atu_part,hold_slack_ns,0.001837
+atu_part,hold_slack_ns,0.004981
 atu_part,max_delays_ns,1.111
 atu_part,period_ns,1.111
-atu_part,power_mw,19.4723
-atu_part,setup_slack_ns,0.021999
-atu_part,synth_cells,13471
+atu_part,power_mw,19.6
+atu_part,setup_slack_ns,0.022046
+atu_part,synth_cells,13603
 atu_part,timed_endpoints,10090
-atu_part,wire_length_um,90368.4
+atu_part,wire_length_um,89940.8
 atu_part-shift,bench_cycles,1815
 atu_part-shift,bench_lane_ops_per_cycle,8
 atu_part-shift,bench_latency_cycles,9
 atu_part-shift,bench_shift_window_from_ns,26255.2
 atu_part-shift,bench_shift_window_to_ns,28255.2
-atu_part-shift,cell_area_um2,2142.98
+atu_part-shift,cell_area_um2,2150.03
 atu_part-shift,core_area_um2,8091.54
 atu_part-shift,die_area_um2,8289.82
 atu_part-shift,die_aspect,1.4
-atu_part-shift,excepted_endpoints,904
+atu_part-shift,excepted_endpoints,868
 atu_part-shift,exceptions,9
-atu_part-shift,hold_slack_ns,0.001837
+atu_part-shift,hold_slack_ns,0.004981
 atu_part-shift,max_delays_ns,1.111
 atu_part-shift,period_ns,1.111
-atu_part-shift,power_mw,5.02133
-atu_part-shift,setup_slack_ns,0.021999
-atu_part-shift,synth_cells,13471
+atu_part-shift,power_mw,5.05351
+atu_part-shift,setup_slack_ns,0.022046
+atu_part-shift,synth_cells,13603
 atu_part-shift,timed_endpoints,10090
-atu_part-shift,wire_length_um,90368.4
+atu_part-shift,wire_length_um,89940.8
 atu_top,bench_cycles,2224
 atu_top,bench_lane_ops_per_cycle,8
 atu_top,bench_latency_cycles,9

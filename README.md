@@ -107,8 +107,9 @@ Release 1.3's figures (run T19) are in `runs/runs.rst`.
 | Scan shift through every chain | every chain flushes | partition 2 x 1,086 flops; final top with the final partition, four staggered groups: 8 x 2,172, 2,289 and 2,290, every bit out as sent | `make scan-sim-part scan-sim-top` |
 | Four-state run after reset | no control output unknown | passes on the RTL and on the final top with the final partition netlist | `make xprop-rtl xprop-netlist` |
 
-Figures come from the runs listed in `runs/runs.rst`, and sign-off figures
-per run are in `runs/signoff.csv`. Paths that touch the SRAM are estimates,
+Figures come from the runs listed in `runs/runs.rst`. `runs/signoff.csv`
+holds the figures that each configuration's last full sign-off run recorded
+(`--record`): T40's for the partition, T35's for the top. Paths that touch the SRAM are estimates,
 since its timing view is typical only, and so is SRAM power.
 
 ## Releases
