@@ -19,6 +19,14 @@ and T30.
 The top passes every timing, electrical, IR and power item and is open on
 one DRC item, listed under `Not signed off`_.
 
+Run T40 laid out the RTL of commit dfdec3c, which mends two register ring
+faults (doc/plan.rst, RTL freeze), with the bumps on one 50 um array and the
+partition's hold ECO (the run table, row T40). Its partition passes sign-off
+in both modes, and its top is open on the same DRC item alone. The sections
+Layers and power and `IR drop`_ give T40's arrangement and figures, and the
+other sections still give release 1.5's. The hand-off models of T40 fail the
+hand-off check's optimism bound (README, Open items).
+
 Placement and outline
 ---------------------
 
@@ -608,8 +616,8 @@ typical supply of 0.70 V. No IR run at SS (0.63 V) exists. Each level holds a
 share of the 3% budget. That budget applies at 1.25 times the load, and the
 shares at the load add up to 2.4%. The partition is fed at its M6 pins, the
 top at its bump points. The top's runs count each partition as one load at
-its centre, with the power of the partition's run in the same mode, 19.47 mW
-a copy in func and 5.02 mW in shift (sign-off's note on the power check). Up
+its centre, with the power of the partition's run in the same mode, 19.60 mW
+a copy in func and 5.05 mW in shift (sign-off's note on the power check). Up
 to run T14 the top took the shift run's power in both modes. With all eight
 copies at the loaded partition's power, the top's load bounds every legal
 placement of the workload (Arrowtown-ATU plan, section Power and IR load).
@@ -622,36 +630,37 @@ placement of the workload (Arrowtown-ATU plan, section Power and IR load).
      - VDD worst
      - VSS worst
      - Share of the 3%
-   * - partition (T35)
-     - func, ``test=workload``, 19.47 mW
-     - 4.04 mV (0.58%)
-     - 4.50 mV (0.64%)
+   * - partition (T40)
+     - func, ``test=workload``, 19.60 mW
+     - 4.37 mV (0.62%)
+     - 4.52 mV (0.65%)
      - 0.8%
-   * - partition (T35)
-     - shift, ``test=shift``, 5.02 mW
-     - 1.49 mV (0.21%)
-     - 1.50 mV (0.21%)
+   * - partition (T40)
+     - shift, ``test=shift``, 5.05 mW
+     - 1.46 mV (0.21%)
+     - 1.53 mV (0.22%)
      - 0.8%
-   * - top (T35)
-     - func, ``test=workload``, 175.16 mW
-     - 8.33 mV (1.19%)
-     - 10.48 mV (1.50%)
+   * - top (T40)
+     - func, ``test=workload``, 175.34 mW
+     - 7.66 mV (1.09%)
+     - 8.32 mV (1.19%)
      - 1.6%
-   * - top (T35)
-     - shift, ``test=shift``, 51.02 mW
-     - 3.11 mV (0.44%)
-     - 3.26 mV (0.47%)
+   * - top (T40)
+     - shift, ``test=shift``, 51.00 mW
+     - 3.35 mV (0.48%)
+     - 3.04 mV (0.43%)
      - 1.6%
 
 The func workload is eight conflict-free FP32 adds a cycle in the banks of
 partitions 0 to 3 (design review, DR-11). The shift load is the last 400
 cycles of the alternating pattern with all chains full, from 26,255.2 to
 28,255.2 ns of the shift bench. Stacked, the worst rails of both levels take
-2.14% in func and 0.68% in shift of the 2.4%.
+1.84% in func and 0.70% in shift of the 2.4%. Release 1.5 (run T35) read
+1.50% at the top in func, on bumps 25 um apart and M8/M9 straps of 1.6 um
+at a 10 um pitch; T40 has the bump array of the requirements and the
+denser meshes (see `Layers and power`_).
 
-The maps below show the worst rail of each level and mode, except the
-top's shift map, which shows VDD. In run T35 the top's VSS in shift reads
-slightly more than its VDD (3.26 against 3.11 mV). The maps are drawn by
+The maps below show the worst rail of each level and mode. The maps are drawn by
 ``scripts/ir_map.py`` from the sign-off outputs (``make ir-maps`` for all
 eight, ``make ir-maps-doc`` to copy these four into this folder), and each one
 names its run in its title. The colour scale is in mV, grey marks places
@@ -660,31 +669,31 @@ without a supply pin, and the red circle is the worst pin.
 .. image:: ir_atu_part_func_VSS.png
    :width: 560
 
-The partition's VSS in func (run T35). The grey columns are the SRAMs, whose
+The partition's VSS in func (run T40). The grey columns are the SRAMs, whose
 load the IR run puts at one point each. The drop peaks in the middle third,
 where the fill-bus band keeps the M5 and M6 straps out, and is worst at a
-clock buffer in the west bank's channel.
+cell on the east edge of the west bank.
 
 .. image:: ir_atu_part_shift_VSS.png
    :width: 560
 
-The partition's VSS in shift (run T35), with the same shape at a third of the
+The partition's VSS in shift (run T40), with the same shape at a third of the
 drop.
 
 .. image:: ir_atu_top_func_VSS.png
    :width: 500
 
-The top's VSS in func (run T35). Each partition shows as one square at its
+The top's VSS in func (run T40). Each partition shows as one square at its
 centre. The partitions' loads dominate, and the worst point is the centre of
-``gen_part[7].u_part`` at the north end of the east column. In the spine the
+``gen_part[3].u_part`` at the north end of the west column. In the spine the
 drop peaks at level 0, inside that level's fill-bus band.
 
 .. image:: ir_atu_top_shift_VDD.png
    :width: 500
 
-The top's VDD in shift (run T35). At their shift power the partitions' loads
-no longer dominate, and the worst pin is a buffer in the spine at level 0,
-inside that level's fill-bus band.
+The top's VDD in shift (run T40). At their shift power the partitions' loads
+no longer dominate, and the worst pin is a clock buffer in the spine at
+level 0, inside that level's fill-bus band.
 
 Power
 -----

@@ -151,6 +151,44 @@ models also ask 9.8 to 51.1 ps more hold at the partition's ``clk`` inputs
 than T40's, which the top's layout reads, so they need a new top layout.
 
 The top's global step on the repaired partition's views read setup
-+44.4 ps and hold +5.3 ps (estimates), with no overflow, and its detailed
-routing went from 28,669 violations at the first iteration to 1,045 at the
-fourth. The top's results are not in this record.
++44.4 ps and hold +5.3 ps (estimates), with no overflow. Detailed routing
+went from 28,669 violations at the first iteration to 1,045 at the fourth
+and 0 at the tenth, and route repair found nothing. The timing ECO's
+functional session read setup +23.7 ps and hold -3.1 ps before its repair
+and +27.1 and +7.5 ps after it (12 nets routed again), and its shift
+session found nothing to repair (hold +10.2 ps). The final top read setup
++26.5 ps and hold +15.2 ps in func.
+
+In both top configurations sign-off passed slack, clocks, electrical,
+routing, LVS, power and IR, among the rest. The IR drop at the bump array
+of the requirements, fed at 960 VDD and 1,280 VSS points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - VDD worst
+     - VSS worst
+     - Share
+   * - func (T40)
+     - 7.66 mV (1.09%)
+     - 8.32 mV (1.19%)
+     - 1.6%
+   * - shift (T40)
+     - 3.35 mV (0.48%)
+     - 3.04 mV (0.43%)
+     - 1.6%
+   * - func (T35, bumps 25 um apart, M8/M9 1.6 um at 10 um)
+     - 8.33 mV (1.19%)
+     - 10.48 mV (1.50%)
+     - 1.6%
+
+With half the bumps, the denser M8 and M9 meshes more than made up for the
+longer path to a bump of each rail.
+
+Of the project's own scripts, the floorplan, cell, SRAM power, SRAM pin via
+and top floorplan checks and both four-state runs passed, and flat timing of
+the hierarchy passed func and shift at SS (func setup +22.0 ps, hold
++15.2 ps, shift hold +30.1 ps). Flat timing at FF, the scan shift runs and
+``make handoff`` were still running when this record was written. The
+top's hold buffers take 2.67% of its cell area and its SLVT cells 0.10%.

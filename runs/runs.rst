@@ -466,11 +466,11 @@ run P5), so their netlists were not equal to the RTL.
      - :doc:`reset_fix_layout`
    * - T40
      - both
-     - clean checkout 600ece6 (the partition's hold ECO added), restarted from T39's partition routing and top floorplan, whose inputs were unchanged; ``make signoff``: partition SIGNOFF PASS in both configurations; the partition models fail the hand-off check's new optimism bound (up to +23.4 ps); top in detailed routing when this row was written
-     - partition +22.0 (sign-off); top +44.4 after the global step's repair (estimate)
+     - clean checkout 600ece6 (the partition's hold ECO added), restarted from T39's partition routing and top floorplan, whose inputs were unchanged; ``make signoff``: partition SIGNOFF PASS in both configurations; top SIGNOFF OPEN in both configurations on the M4.W.3 row alone (3,822 markers, tool), IR 1.19% at 21 VDD and 21 VSS bumps; the partition models fail the hand-off check's new optimism bound (up to +23.4 ps)
+     - partition +22.0; top +26.5 (sign-off, func SS)
      - 0
-     - partition +5.0 (sign-off); top +5.3 (estimate)
+     - partition +5.0; top +7.5 (sign-off, func FF)
      - 0
-     - partition clean; top 28,669 at the first iteration, 1,045 at the fourth
-     - partition 2,150
+     - partition clean; top router 0 at the tenth iteration; sign-off DRC: 3,822 M4.W.3 (tool)
+     - partition 2,150; top 4,740
      - :doc:`reset_fix_layout`

@@ -10,9 +10,9 @@ hardened partitions, and a top with the request stage, both crossbars and a
 register ring. It is built in ASAP7 for 900 MHz at SS (0.63 V, 100 C) with
 staggered-clock scan.
 
-![atu_top, final layout of run T35](runs/atu_top_final_t35.png)
+![atu_top, final layout of run T40](runs/atu_top_final_t40.png)
 
-The top as laid out in run T35, without its routing: the eight partitions in
+The top as laid out in run T40, without its routing: the eight partitions in
 two columns with their SRAMs (the east column mirrored to face the spine),
 the 64 um spine with the top's cells and the port register fences beside
 each partition, the lane and response pins on the south edge, the ring pins
@@ -30,11 +30,19 @@ pitch allows. Main carries the fixes: the RTL of dfdec3c, the bumps on one
 
 Run T40, a `make signoff` of 600ece6, laid the current design out. Its
 partition gives SIGNOFF PASS in both configurations (func setup +22.0 ps at
-SS, hold +5.0 ps, IR 0.65%). Its top had not finished when these records
-were written (see `runs/reset_fix_layout.rst`), so the top of the current
-RTL, its IR drop at the required bump pitch and its hand-off are not yet
-signed off. The hand-off check fails on the partition's models of T40,
-which are up to 23.4 ps optimistic against sign-off (Open items).
+SS, hold +5.0 ps, IR 0.65%). Both top configurations end in SIGNOFF OPEN,
+open only on the M4.W.3 DRC row that `signoff/pending` keeps as a fault of
+the command (3,822 markers, tried again in this run). Every top slack is
+positive (func setup +26.5 ps at SS, hold +7.5 ps at FF in func and
++10.2 ps in shift), the `clk` port skew is 32.2, 26.7 and 23.4 ps at SS, TT
+and FF, `scan_clk_g0` 211.4 ps (limit 250), the worst clock pin reads
+47.8 ps of slew at TT and the worst slew is 0.295 ns. At the required bump
+pitch (21 VDD and 21 VSS bumps) the top's IR drop is 1.19% in func and
+0.48% in shift, inside its 1.6% share. Not all of T40's own scripts had
+finished when these records were written (Open items). The hand-off check
+fails on the
+partition's models of T40, which are up to 23.4 ps optimistic against
+sign-off (Open items). No `--release` run was made of T40.
 
 Release 1.5's top ends in SIGNOFF OPEN in both configurations with one
 open item, the M4.W.3 DRC markers that `signoff/pending` keeps as a fault
@@ -92,24 +100,24 @@ Release 1.3's figures (run T19) are in `runs/runs.rst`.
 | Partition outline | 53%, aspect 1.4:1 | die 8,289.8 um2 (107.73 x 76.95 um), aspect 1.40; 53.1% after placement (run P7) | `signoff` goals |
 | Partition static IR drop | 0.8% (share of the 3% at 1.25x load) | T40: 0.65% in func, 0.22% in shift | `signoff` ir |
 | Partition power, func and shift | | T40: 19.60 mW (FP32 workload), 5.05 mW (shift) | `signoff` power |
-| SRAM power | within 5% of 2.5 mW an access | 8.73 mW for the partition's 8 macros at 3.60 accesses a cycle, 3.1% under (partition func run) | `make check-sram-power-part` |
-| SLVT share | at most 32% of cells | 0% in the partition; 0.07% in the top (22 cells) | `make check-cells-part check-cells-top` |
-| Hold buffers | under 8% of cell area, both modes | partition 3.28% (751 buffers); top 2.72% over both modes (1,264 buffers, 128.92 of 4,744.84 um2, the delay chains at the partitions' inputs included) | `make check-cells-part check-cells-top` |
-| Top setup and hold, SS, TT and FF, both modes | met | func setup +23.8 ps (SS, `lsu_req_addr[106]` to `u_req.entry_ahead1_word_q[60]`); func hold +15.0, +12.9 and +6.7 ps, shift hold +36.7, +17.2 and +6.7 ps at SS, TT and FF | `signoff` slack, timed with the partition's Liberty views |
+| SRAM power | within 5% of 2.5 mW an access | T40: 8.73 mW for the partition's 8 macros at 3.60 accesses a cycle, 3.1% under (partition func run) | `make check-sram-power-part` |
+| SLVT share | at most 32% of cells | T40: 0% in the partition; 0.10% in the top (32 cells) | `make check-cells-part check-cells-top` |
+| Hold buffers | under 8% of cell area, both modes | T40: partition 3.03% (710 buffers, the hold ECO's included); top 2.67% over both modes (1,242 buffers, 126.67 of 4,740.26 um2, the delay chains at the partitions' inputs included) | `make check-cells-part check-cells-top` |
+| Top setup and hold, SS, TT and FF, both modes | met | T40: func setup +26.5 ps (SS, `lsu_req_addr[76]` to `u_req.entry_ahead1_word_q[104]`); func hold +15.2, +14.1 and +7.5 ps, shift hold +30.4, +19.5 and +10.2 ps at SS, TT and FF (T35: setup +23.8 ps, hold +6.7 ps at FF) | `signoff` slack, timed with the partition's Liberty views |
 | Flat timing of the hierarchy, SS and FF, both modes | met | func setup +22.0 ps (SS, the top's lane address path), func hold +15.0 ps at SS and +6.7 ps at FF; shift hold +26.1 ps at SS and +8.4 ps at FF, with scan flops' D pins false once their SE is seen held at 1; no slew, capacitance or fanout violation at either corner | `make flat-timing` (stitched SPEF, port budgets from the top's sign-off reference registers) |
-| Slew, capacitance, fanout | within Liberty's and the SDC's limits | met at both levels, the partitions' input pins included at the top; top worst slew 0.298 ns at SS, worst capacitance 11.9 fF at FF | `signoff` electrical |
-| Clock pin slew | `signoff` clocks bound, 60 ps at TT | top 42.5 ps at `req_addr[62]/CLK`, 0 of 4,579 pins over; partition met | `signoff` clocks |
-| Skew at port registers | `signoff` clocks bounds (55.6 ps on clk) | partition: clk 11.7 ps over 245 port registers (mean insertion 266 ps at SS), ring 1.7 ps, scan 119 ps; top: clk 26.2, 25.8 and 27.5 ps at SS, TT and FF over 1,972 (mean insertion 516 ps at SS), ring 5.4 ps, scan_clk_g0 233 ps (limit 250) | `signoff` clocks |
-| Channels between partitions | at most 10 um | 5.0 um | `make check-top-floorplan` |
-| Top static IR drop | 1.6% at bumps of a 50 um pitch | func 1.50% (VSS, 10.5 mV; VDD 1.19%), shift 0.47%, with each partition at its own run's power (19.47 and 5.02 mW), but on bumps 25 um apart (42 VDD and 35 VSS), twice the density allowed; at the 50 um alternating array (21 and 21) not yet measured, since T40's top did not finish | `signoff` ir |
-| Top power, func and shift | | 175.2 mW and 51.0 mW, of which the partitions 155.8 and 40.2 mW | `signoff` power |
-| DRC and LVS | clean | partition clean; top LVS and routing clean; top DRC open only on M4.W.3 (3,770 markers in T35, all on the grid's vias onto the SRAM pins, a fault of the command; `make check-sram-pin-vias` stands in and passes (all 2,112 vias lie on SRAM pins)) | `signoff` drc, lvs, routing |
+| Slew, capacitance, fanout | within Liberty's and the SDC's limits | met at both levels, the partitions' input pins included at the top; T40 top worst slew 0.295 ns at SS (T35: 0.298 ns, worst capacitance 11.9 fF at FF) | `signoff` electrical |
+| Clock pin slew | `signoff` clocks bound, 60 ps at TT | T40: top 47.8 ps at `req_addr[124]/CLK`, 0 of 4,579 pins over; partition met | `signoff` clocks |
+| Skew at port registers | `signoff` clocks bounds (55.6 ps on clk) | T40 top: clk 32.2, 26.7 and 23.4 ps at SS, TT and FF over 1,972 (mean insertion 515 ps at SS), ring 6.8 ps, scan_clk_g0 211 ps (limit 250); T35 partition: clk 11.7 ps over 245 port registers, ring 1.7 ps, scan 119 ps | `signoff` clocks |
+| Channels between partitions | at most 10 um | T40: 5.0 um | `make check-top-floorplan` |
+| Top static IR drop | 1.6% at bumps of a 50 um pitch | T40: func 1.19% (VSS, 8.32 mV; VDD 1.09%), shift 0.48% (VDD), on 21 VDD and 21 VSS bumps of one 50 um array, with each partition at its own run's power (19.60 and 5.05 mW). T35's 1.50% was on bumps 25 um apart | `signoff` ir |
+| Top power, func and shift | | T40: 175.3 mW and 51.0 mW (T35: 175.2 and 51.0 mW, of which the partitions 155.8 and 40.2 mW) | `signoff` power |
+| DRC and LVS | clean | partition clean (T40); top LVS and routing clean; top DRC open only on M4.W.3 (3,822 markers in T40, 3,770 in T35, all on the grid's vias onto the SRAM pins, a fault of the command; `make check-sram-pin-vias` stands in and passes (all 2,112 vias lie on SRAM pins)) | `signoff` drc, lvs, routing |
 | Scan shift through every chain | every chain flushes | partition 2 x 1,086 flops; final top with the final partition, four staggered groups: 8 x 2,172, 2,289 and 2,290, every bit out as sent | `make scan-sim-part scan-sim-top` |
 | Four-state run after reset | no control output unknown | passes on the RTL and on the final top with the final partition netlist | `make xprop-rtl xprop-netlist` |
 
 Figures come from the runs listed in `runs/runs.rst`. `runs/signoff.csv`
 holds the figures that each configuration's last full sign-off run recorded
-(`--record`): T40's for the partition, T35's for the top. Paths that touch the SRAM are estimates,
+(`--record`), all from run T40. Paths that touch the SRAM are estimates,
 since its timing view is typical only, and so is SRAM power.
 
 ## Releases
@@ -246,14 +254,13 @@ outputs go to `build/`.
 `signoff/pending` lists every check that still fails, with its figure and
 cause. It holds only the M4.W.3 rows.
 
-- The top of the current RTL is not signed off. Run T40 laid out the
-  partition (SIGNOFF PASS in both configurations) and had the top in
-  detailed routing when these records were written. So the top's sign-off
-  in both modes, its IR drop at the 50 um bump pitch (21 VDD and 21 VSS
-  bumps, 960 and 1,280 feed points), its own checks and its hand-off are
-  still to be run on one layout. Release 1.5's top IR figure of 1.50% was
-  measured on bumps 25 um apart and does not show that the 1.6% share is
-  met at the required pitch.
+- The top of the current RTL (run T40) is open only on the M4.W.3 row
+  below. Of T40's own scripts, the floorplan, cell, SRAM power, SRAM pin via
+  and top floorplan checks and both four-state runs passed, and flat timing
+  passed func and shift at SS (func setup +22.0 ps, hold +15.2 ps). Flat
+  timing at FF, the scan shift runs through every chain and `make handoff`
+  had not finished when these records were written, and no `--release` run
+  was made of T40.
 - `make check-handoff` fails: the partition's models of T40 are 3.4 to
   23.4 ps optimistic against its sign-off on 20 of 24 rows (inputs and
   outputs, setup and hold, at SS, TT and FF), over the 3 ps now allowed.
@@ -273,7 +280,8 @@ cause. It holds only the M4.W.3 rows.
   their pins and passes on the same shapes, but the top's run does not draw
   the SRAMs nested in the partition, so the via shapes stand alone there. This
   is listed as a fault of the command (3,770 markers in runs T8, T12, T14,
-  T15, T16, T17, T19, T26, T28, T30 and T35 with signoff 1.6d, 3,822 in T23), and
+  T15, T16, T17, T19, T26, T28, T30 and T35 with signoff 1.6d, 3,822 in T23
+  and T40), and
   `make check-sram-pin-vias` (every one of the 2,112 vias lies on an SRAM
   pin) stands in for it.
 - Func setup at SS was +6.4 ps in T30 (release 1.4), under the +20 ps
