@@ -187,8 +187,23 @@ With half the bumps, the denser M8 and M9 meshes more than made up for the
 longer path to a bump of each rail.
 
 Of the project's own scripts, the floorplan, cell, SRAM power, SRAM pin via
-and top floorplan checks and both four-state runs passed, and flat timing of
-the hierarchy passed func and shift at SS (func setup +22.0 ps, hold
-+15.2 ps, shift hold +30.1 ps). Flat timing at FF, the scan shift runs and
-``make handoff`` were still running when this record was written. The
-top's hold buffers take 2.67% of its cell area and its SLVT cells 0.10%.
+and top floorplan checks, both four-state runs, flat timing of the
+hierarchy (func setup +22.0 ps at SS, hold +15.2 ps at SS and +7.5 ps at
+FF; shift hold +30.1 and +7.2 ps) and the scan shift of every chain at both
+levels passed. The top's hold buffers take 2.67% of its cell area and its
+SLVT cells 0.10%.
+
+``make test-scan-sim`` failed in T40. It rejected the bad netlist whose
+700th flop on chain 1 has its scan enable tied low, but with ``chain 1:
+the marker did not come out within 2236 cycles`` where the case expected a
+``chain 1: ... fail`` line: on this netlist that flop's functional input
+holds still, so the marker never passes. The case now expects either
+message, and ``make test-scan-sim`` on T40's build then passed both cases.
+
+``make handoff`` in T40 ran the checkout's check with the old symmetric
+bound, and failed there too, on ``ring_clk`` input setup at SS (+23.4 ps
+against 23.1 ps). With the check of 08926d6 (``make check-handoff
+test-handoff`` on T40's build), 20 of the partition's 24 rows and 18 of the
+top's 24 fail, the top's by up to +42.3 ps (``clk`` inputs setup at SS,
+``lsu_req_addr[76]``), and the three bad cases are rejected as they should
+be.
