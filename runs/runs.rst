@@ -466,7 +466,7 @@ run P5), so their netlists were not equal to the RTL.
      - :doc:`reset_fix_layout`
    * - T40
      - both
-     - clean checkout 600ece6 (the partition's hold ECO added), restarted from T39's partition routing and top floorplan, whose inputs were unchanged; ``make signoff``: partition SIGNOFF PASS in both configurations; top SIGNOFF OPEN in both configurations on the M4.W.3 row alone (3,822 markers, tool), IR 1.19% at 21 VDD and 21 VSS bumps; the partition models fail the hand-off check's new optimism bound (up to +23.4 ps)
+     - clean checkout 600ece6 (the partition's hold ECO added), restarted from T39's partition routing and top floorplan, whose inputs were unchanged; ``make signoff``: partition SIGNOFF PASS in both configurations; top SIGNOFF OPEN in both configurations on the M4.W.3 row alone (3,822 markers, tool), IR 1.19% at 21 VDD and 21 VSS bumps; the models fail the hand-off check's new optimism bound (partition up to +23.4 ps, top up to +42.3 ps)
      - partition +22.0; top +26.5 (sign-off, func SS)
      - 0
      - partition +5.0; top +7.5 (sign-off, func FF)
