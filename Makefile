@@ -154,14 +154,19 @@ $(PART_FINAL)/$(PART).gds: $(PART_FINAL)/$(PART).odb scripts/write_gds.py
 	  -rd gds="$(KIT_GDS)/asap7sc7p5t_28_L_220121a.gds $(KIT_GDS)/asap7sc7p5t_28_SL_220121a.gds" \
 	  -rd empty="fakeregfile_128x64" > $(PART_FINAL)/gds.log 2>&1 || { tail -20 $(PART_FINAL)/gds.log; exit 1; }
 
-# Liberty models for the top, one corner a session
-PART_LIBS := $(foreach corner,SS TT FF,$(PART_FINAL)/$(PART)_$(corner).lib)
+# Liberty models for the top, one corner a session: each corner's model for
+# max analysis and its early model for min analysis
+PART_LIBS := $(foreach corner,SS TT FF,$(PART_FINAL)/$(PART)_$(corner).lib $(PART_FINAL)/$(PART)_$(corner)_early.lib)
 
-$(PART_FINAL)/$(PART)_%.lib: $(PART_FINAL)/$(PART).odb flow/atu_part/views.tcl constraints/atu_part.func.sdc \
-  flow/atu_part/order_arcs.py
+$(PART_FINAL)/$(PART)_%.lib: $(PART_FINAL)/$(PART).odb flow/atu_part/views.tcl flow/lib/timing_model.tcl \
+  constraints/atu_part.func.sdc flow/atu_part/order_arcs.py
 	CORNER=$* $(OPENROAD) flow/atu_part/views.tcl > $(PART_FINAL)/views_$*.log 2>&1 \
 	  || { tail -20 $(PART_FINAL)/views_$*.log; exit 1; }
 	$(PYTHON) flow/atu_part/order_arcs.py $@
+	$(PYTHON) flow/atu_part/order_arcs.py $(PART_FINAL)/$(PART)_$*_early.lib
+
+$(PART_FINAL)/$(PART)_%_early.lib: $(PART_FINAL)/$(PART)_%.lib
+	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
 
 final-part: $(PART_FINAL)/$(PART).gds $(PART_LIBS)
 

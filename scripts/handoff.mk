@@ -11,12 +11,12 @@ HANDOFF_JOBS ?= 3
 # pessimistic by 10 ps and 10% of the clock's late arrival at sign-off's
 # reference register, but optimistic by 3 ps only, because a chip team that
 # times the block by its model would pass a path that fails by as much.
-# write_timing_model sets the SDC's derates aside (the partition's models of
-# run T39 came out the same with and without them), and the timer that reads
-# a model derates its delay arcs but not its setup and hold checks. Against
-# the partition's sign-off of T39, its models were 6.3 to 23.4 ps optimistic
-# on the input checks and up to 17.5 ps on output hold, so this check fails
-# on them (see the README).
+# Each level hands over a model pair per corner (flow/lib/timing_model.tcl),
+# the model for max analysis and its early model for min analysis. Written
+# by write_timing_model alone, the partition's models of run T40 were up to
+# 23.4 ps optimistic (no derates in the checks, one clock-to-output delay
+# from the slowest path); the pair from the same layout came within 1.9 ps
+# optimistic and 3.0 ps pessimistic at SS, TT and FF.
 HANDOFF_OPTIMISM_PS ?= 3
 HANDOFF_BOUND_PS ?= 10
 HANDOFF_BOUND_PCT ?= 10
@@ -29,16 +29,17 @@ HANDOFF_OPENROAD := taskset -c $(HANDOFF_CPUS) openroad -exit -no_init -threads 
 HANDOFF_STA := taskset -c $(HANDOFF_CPUS) sta -no_init -no_splash -exit
 
 HANDOFF_PART_VIEWS := $(addprefix $(HANDOFF_PART)/$(PART),.lef .gds .v _pg.v \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner)_early.lib _$(corner).spef))
 HANDOFF_TOP_VIEWS := $(addprefix $(HANDOFF_TOP)/$(TOP),.lef .gds .v _pg.v .func.sdc .shift.sdc \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef _flat_$(corner).spef))
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner)_early.lib _$(corner).spef _flat_$(corner).spef))
 HANDOFF_TIMING := $(foreach level,$(PART) $(TOP),$(foreach corner,$(HANDOFF_CORNERS), \
   $(HANDOFF_CHECKS)/$(level)_$(corner).model.tsv $(HANDOFF_CHECKS)/$(level)_$(corner).reference.tsv))
 
 # make signoff's outputs, read by the recipes below. No rule names them as
 # prerequisites, because make would then remake the partition's models
 # (their SDC is newer in a fresh checkout) in a build that other runs share.
-HANDOFF_INPUTS := $(addprefix $(PART_FINAL)/$(PART),.lef .gds .v _pg.v .odb $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)) \
+HANDOFF_INPUTS := $(addprefix $(PART_FINAL)/$(PART),.lef .gds .v _pg.v .odb \
+    $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner)_early.lib)) \
   $(addprefix $(TOP_BUILD)/final/$(TOP),.odb .gds .v _pg.v) \
   $(foreach level,$(PART) $(TOP),$(HANDOFF_SIGNOFF)/$(level)/report.json \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/$(level)/parasitics/$(corner).spef \
@@ -101,9 +102,12 @@ $(HANDOFF_TOP)/$(TOP).lef: flow/atu_top/handoff.tcl
 	  $(HANDOFF_OPENROAD) flow/atu_top/handoff.tcl)
 
 # one corner a session, the partition by the models the top's sign-off read
-$(HANDOFF_TOP)/$(TOP)_%.lib: flow/atu_top/handoff.tcl
+$(HANDOFF_TOP)/$(TOP)_%.lib: flow/atu_top/handoff.tcl flow/lib/timing_model.tcl
 	$(call handoff_session,$(TOP_ENV) TOP_THREADS=1 TOP_PART_VIEW=$(PART_FINAL) FLOW_CORNERS=$* HANDOFF_VIEW=model \
 	  HANDOFF_DIR=$(@D) HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/$(TOP)/parasitics/$*.spef $(HANDOFF_OPENROAD) flow/atu_top/handoff.tcl)
+
+$(HANDOFF_TOP)/$(TOP)_%_early.lib: $(HANDOFF_TOP)/$(TOP)_%.lib
+	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
 
 # the top's parasitics and the partition's, once for each copy
 $(HANDOFF_TOP)/$(TOP)_flat_%.spef: scripts/stitch_spef.py
@@ -117,12 +121,14 @@ $(HANDOFF_TOP)/%:
 
 # checks: the models alone, and the clock arrival that sign-off's port
 # budgets count from, on each level's final database
-$(HANDOFF_CHECKS)/$(PART)_%.model.tsv: $(HANDOFF_PART)/$(PART)_%.lib scripts/handoff_model.tcl
-	$(call handoff_session,HANDOFF_LIB=$< HANDOFF_CELL=$(PART) HANDOFF_CORNER=$* \
+$(HANDOFF_CHECKS)/$(PART)_%.model.tsv: $(HANDOFF_PART)/$(PART)_%.lib $(HANDOFF_PART)/$(PART)_%_early.lib \
+  scripts/handoff_model.tcl
+	$(call handoff_session,HANDOFF_LIB=$< HANDOFF_EARLY_LIB=$(word 2,$^) HANDOFF_CELL=$(PART) HANDOFF_CORNER=$* \
 	  HANDOFF_SDC=constraints/$(PART).func.sdc HANDOFF_OUT=$@ $(HANDOFF_STA) scripts/handoff_model.tcl)
 
-$(HANDOFF_CHECKS)/$(TOP)_%.model.tsv: $(HANDOFF_TOP)/$(TOP)_%.lib scripts/handoff_model.tcl
-	$(call handoff_session,HANDOFF_LIB=$< HANDOFF_CELL=$(TOP) HANDOFF_CORNER=$* \
+$(HANDOFF_CHECKS)/$(TOP)_%.model.tsv: $(HANDOFF_TOP)/$(TOP)_%.lib $(HANDOFF_TOP)/$(TOP)_%_early.lib \
+  scripts/handoff_model.tcl
+	$(call handoff_session,HANDOFF_LIB=$< HANDOFF_EARLY_LIB=$(word 2,$^) HANDOFF_CELL=$(TOP) HANDOFF_CORNER=$* \
 	  HANDOFF_SDC=constraints/$(TOP).func.sdc HANDOFF_OUT=$@ $(HANDOFF_STA) scripts/handoff_model.tcl)
 
 $(HANDOFF_CHECKS)/$(PART)_%.reference.tsv: scripts/handoff_reference.tcl
@@ -158,22 +164,25 @@ check-handoff: $(HANDOFF_TIMING)
 	exit $$status
 
 # Each check must reject its bad case: a partition LEF that is not the
-# signed-off one, a partition model whose hold arc of req_data[28] gets a
-# leading 1 (pessimistic), and one whose every hold check against clk is
-# 10 ps lower (optimistic).
+# signed-off one, a partition model pair whose hold arc of req_data[28]
+# gets a leading 1 (pessimistic), and one whose every hold check against
+# clk is 10 ps lower (optimistic).
 HANDOFF_TEST := $(HANDOFF_DIR)/test
 HANDOFF_ARC_FAIL = ^FAIL $(PART) SS clk inputs hold: .*(req_data\[28\], .*(pessimistic)
 HANDOFF_HOLD_FAIL = ^FAIL $(PART) SS clk inputs hold: .*(optimistic)
 
-# bad SS model of the partition: the case, the command that makes it from
-# the good model, and the failure that the timing check must report
+# bad SS model pair of the partition: the case, the command that makes it
+# from each good model, and the failure that the timing check must report
 define handoff_bad_model
 	@mkdir -p $(HANDOFF_TEST)/$(1)
-	@$(2) $(HANDOFF_PART)/$(PART)_SS.lib > $(HANDOFF_TEST)/$(1)/$(PART)_SS.lib
-	@! cmp -s $(HANDOFF_PART)/$(PART)_SS.lib $(HANDOFF_TEST)/$(1)/$(PART)_SS.lib \
-	  || { echo "$(1) changed nothing"; exit 1; }
+	@for model in $(PART)_SS $(PART)_SS_early; do \
+	  $(2) $(HANDOFF_PART)/$$model.lib > $(HANDOFF_TEST)/$(1)/$$model.lib || exit 1; \
+	  ! cmp -s $(HANDOFF_PART)/$$model.lib $(HANDOFF_TEST)/$(1)/$$model.lib \
+	    || { echo "$(1) changed nothing in $$model.lib"; exit 1; }; \
+	done
 	@cp $(HANDOFF_CHECKS)/$(PART)_SS.reference.tsv $(HANDOFF_TEST)/$(1)/
-	@HANDOFF_LIB=$(HANDOFF_TEST)/$(1)/$(PART)_SS.lib HANDOFF_CELL=$(PART) HANDOFF_CORNER=SS \
+	@HANDOFF_LIB=$(HANDOFF_TEST)/$(1)/$(PART)_SS.lib HANDOFF_EARLY_LIB=$(HANDOFF_TEST)/$(1)/$(PART)_SS_early.lib \
+	  HANDOFF_CELL=$(PART) HANDOFF_CORNER=SS \
 	  HANDOFF_SDC=constraints/$(PART).func.sdc HANDOFF_OUT=$(HANDOFF_TEST)/$(1)/$(PART)_SS.model.tsv \
 	  $(HANDOFF_STA) scripts/handoff_model.tcl > $(HANDOFF_TEST)/$(1)/model.log 2>&1 \
 	  || { tail -5 $(HANDOFF_TEST)/$(1)/model.log; exit 1; }
@@ -185,7 +194,7 @@ define handoff_bad_model
 	else echo "check_handoff.py rejected $(1) as it should:"; grep -m 1 "$(3)" $(HANDOFF_TEST)/$(1)/timing.log; fi
 endef
 
-test-handoff: $(HANDOFF_PART)/$(PART)_SS.lib $(HANDOFF_CHECKS)/$(PART)_SS.reference.tsv
+test-handoff: $(HANDOFF_PART)/$(PART)_SS.lib $(HANDOFF_PART)/$(PART)_SS_early.lib $(HANDOFF_CHECKS)/$(PART)_SS.reference.tsv
 	@rm -rf $(HANDOFF_TEST)
 	@mkdir -p $(HANDOFF_TEST)/views/$(PART)
 	@cp tests/cases/bad_handoff_part.lef $(HANDOFF_TEST)/views/$(PART)/$(PART).lef

@@ -1,7 +1,9 @@
-# A hand-off Liberty model (HANDOFF_LIB, cell HANDOFF_CELL) alone in a
-# wrapper of its own ports, timed in OpenSTA against HANDOFF_SDC at
-# HANDOFF_CORNER; the worst path to every endpoint goes to HANDOFF_OUT.
+# A hand-off Liberty model (HANDOFF_LIB for max analysis, HANDOFF_EARLY_LIB
+# for min analysis, cell HANDOFF_CELL) alone in a wrapper of its own ports,
+# timed in OpenSTA against HANDOFF_SDC at HANDOFF_CORNER; the worst path to
+# every endpoint goes to HANDOFF_OUT.
 set lib $::env(HANDOFF_LIB)
+set early_lib $::env(HANDOFF_EARLY_LIB)
 set cell_name $::env(HANDOFF_CELL)
 set corner $::env(HANDOFF_CORNER)
 set sdc $::env(HANDOFF_SDC)
@@ -25,7 +27,7 @@ foreach vt {LVT SLVT} {
     $kit/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
 lappend libs $kit/fakeregfile_128x64.lib
-foreach file [concat $libs [list $lib $sdc]] {
+foreach file [concat $libs [list $lib $early_lib $sdc]] {
   if {![file isfile $file]} {
     fail "missing input $file"
   }
@@ -35,11 +37,13 @@ foreach file $libs {
     fail "read_liberty $file: $message"
   }
 }
-sta::redirect_string_begin
-set failed [catch {read_liberty $lib} message]
-set log [sta::redirect_string_end]
-if {$failed || [regexp -nocase {warning|error} $log]} {
-  fail "read_liberty $lib: $message $log"
+foreach {side file} [list -max $lib -min $early_lib] {
+  sta::redirect_string_begin
+  set failed [catch {read_liberty $side $file} message]
+  set log [sta::redirect_string_end]
+  if {$failed || [regexp -nocase {warning|error} $log]} {
+    fail "read_liberty $side $file: $message $log"
+  }
 }
 set cell [lindex [get_lib_cells -quiet */$cell_name] 0]
 if {$cell eq ""} {

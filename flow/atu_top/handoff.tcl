@@ -2,6 +2,7 @@
 # (HANDOFF_VIEW lef) or the Liberty model of one corner (HANDOFF_VIEW model,
 # the corner in FLOW_CORNERS) into HANDOFF_DIR
 source [file dirname [info script]]/setup.tcl
+source $flow_dir/../lib/timing_model.tcl
 
 set view $::env(HANDOFF_VIEW)
 set out_dir $::env(HANDOFF_DIR)
@@ -30,7 +31,8 @@ proc set_driving_cell {args} {
 }
 
 set ::clock_tree_built 1
+flow_record_sdc
 flow_read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib
+flow_write_model ${design}_$corner $design $out_dir/${design}_$corner.lib $::env(HANDOFF_SPEF)
