@@ -61,41 +61,82 @@ proc flow_derate {kind side type} {
   return 1.0
 }
 
-# The clock ports are left undriven, because write_timing_model would add
-# the driving cell's delay to every arc of the model. The tree behind them
-# must still see the slew that the cell gives at each port, as sign-off
-# times it (46 ps on the partition's clk at SS, where an undriven port made
-# the model's hold 5 ps optimistic). So the SDC's driving cell is set on the
-# clock ports and the delays of their nets are then put back to the values
-# they had undriven.
-proc flow_drive_clock_ports {} {
-  if {$::flow_driving_cell eq ""} {
-    error "the SDC sets no driving cell"
-  }
-  set data [all_inputs -no_clocks]
-  set ports [lmap port [all_inputs] {expr {$port in $data ? [continue] : $port}}]
-  sta::find_delays
+# out-edge delays of the ports' vertices, as {edge arc min max}
+proc flow_port_edges {ports} {
   set scene [sta::cmd_scene]
-  set undriven {}
+  set found {}
   foreach port $ports {
     set edges [[lindex [[sta::get_port_pin $port] vertices] 0] out_edge_iterator]
     while {[$edges has_next]} {
       set edge [$edges next]
       foreach arc [$edge timing_arcs] {
-        lappend undriven [list $edge $arc [$edge arc_delay $arc $scene min] [$edge arc_delay $arc $scene max]]
+        lappend found [list $edge $arc [$edge arc_delay $arc $scene min] [$edge arc_delay $arc $scene max]]
       }
     }
     $edges finish
   }
-  if {![llength $undriven]} {
-    error "no clock port drives a net"
+  return $found
+}
+
+# total capacitance on a port's net, the larger of report_net's two figures
+proc flow_port_load {port} {
+  sta::redirect_string_begin
+  report_net -digits 4 [get_full_name $port]
+  set report [sta::redirect_string_end]
+  if {![regexp {Total capacitance: [-0-9.e]+-([-0-9.e]+)} $report -> load]} {
+    error "report_net gives no total capacitance for [get_full_name $port]"
+  }
+  return $load
+}
+
+# write_timing_model counts a clock port's arrival into every arc, and the
+# SDC's driving cell gives the port its drive delay through the net's RC
+# (30.0 ps on the top's clk at FF). A timer that reads the model drives the
+# model's clock pin, a lumped capacitance, again (17.2 ps with the same
+# cell), and the port left undriven made the top's model 5 ps optimistic on
+# hold. So the ports are driven as sign-off drives them, and each port's net
+# delays are lowered by the drive delay into its lumped load, found with a
+# lumped pi model. The SPEF is read again afterwards.
+proc flow_drive_clock_ports {spef} {
+  if {$::flow_driving_cell eq ""} {
+    error "the SDC sets no driving cell"
+  }
+  set data [all_inputs -no_clocks]
+  set ports [lmap port [all_inputs] {expr {$port in $data ? [continue] : $port}}]
+  if {![llength $ports]} {
+    error "no clock port"
   }
   sta::set_driving_cell {*}$::flow_driving_cell $ports
+  read_spef $spef
   sta::find_delays
-  foreach item $undriven {
+  set driven [flow_port_edges $ports]
+  if {![llength $driven]} {
+    error "no clock port drives a net"
+  }
+
+  foreach port $ports {
+    set load [flow_port_load $port]
+    foreach side {-min -max} {
+      sta::set_pi_model $side [get_full_name $port] $load 0 0
+      foreach item [flow_port_edges [list $port]] {
+        sta::set_elmore $side [get_full_name $port] [get_full_name [[lindex $item 0] to_pin]] 0
+      }
+    }
+  }
+  sta::find_delays
+  set lumped [flow_port_edges $ports]
+
+  read_spef $spef
+  sta::find_delays
+  set scene [sta::cmd_scene]
+  foreach item $driven again [flow_port_edges $ports] drive $lumped {
     lassign $item edge arc min max
-    sta::set_arc_delay $edge $arc $scene min $min
-    sta::set_arc_delay $edge $arc $scene max $max
+    if {[lindex $again 0] ne $edge || [lindex $drive 0] ne $edge
+        || abs([lindex $again 2] - $min) > 1e-3 || abs([lindex $again 3] - $max) > 1e-3} {
+      error "the clock ports' net delays did not return with the SPEF read again"
+    }
+    sta::set_arc_delay $edge $arc $scene min [expr {$min - [lindex $drive 2]}]
+    sta::set_arc_delay $edge $arc $scene max [expr {$max - [lindex $drive 3]}]
   }
   sta::arrivals_invalid
   return [llength $ports]
@@ -217,11 +258,10 @@ proc flow_write_model {library cell path spef} {
   # write_timing_model sets the output loads aside, but parasitics reduced
   # with a load keep it until they are read again, and the model's clock to
   # output arcs then count the SDC's 4 fF twice (11.7 ps on rsp_data[30] of
-  # the partition at SS). So the loads are cleared and the parasitics read
-  # after them, before any delay is found.
+  # the partition at SS). So the loads are cleared before the clock ports'
+  # step reads the parasitics.
   set_load 0 [all_outputs]
-  read_spef $spef
-  set clocks [flow_drive_clock_ports]
+  set clocks [flow_drive_clock_ports $spef]
   write_timing_model -library_name $library -cell_name $cell $path
   set arcs [flow_delay_arcs]
 

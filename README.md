@@ -229,8 +229,10 @@ Give it `HANDOFF_RUN=NAME` to name the run in the hand-off manifest.
 
 `make handoff` copies and writes the views for chip integration into
 `build/handoff/` from the final databases and sign-off outputs: for each
-level the netlist, GDS, LEF abstract, Liberty models at SS, TT and FF (each
-written in a session of its own) and SPEF at each corner, the stitched flat
+level the netlist, GDS, LEF abstract, a pair of Liberty models at SS, TT
+and FF (`NAME_CORNER.lib` for max analysis and `NAME_CORNER_early.lib`,
+whose clock-to-output arcs come from the fastest paths, for min analysis;
+each corner written in a session of its own) and SPEF at each corner, the stitched flat
 SPEF, and the top's SDC for func and shift, with a generated `manifest.txt`
 (file, size, checksum, commit and run). Its checks hold the partition's
 views to those that the top's sign-off read, and each Liberty model's port
