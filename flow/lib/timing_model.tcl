@@ -89,29 +89,32 @@ proc flow_port_load {port} {
   return $load
 }
 
-# write_timing_model counts a clock port's arrival into every arc, and the
-# SDC's driving cell gives the port its drive delay through the net's RC
-# (30.0 ps on the top's clk at FF). A timer that reads the model drives the
-# model's clock pin, a lumped capacitance, again (17.2 ps with the same
-# cell), and the port left undriven made the top's model 5 ps optimistic on
-# hold. So the ports are driven as sign-off drives them, and each port's net
-# delays are lowered by the drive delay into its lumped load, found with a
-# lumped pi model. The SPEF is read again afterwards.
-proc flow_drive_clock_ports {spef} {
+# The SDC's driving cell gives each input its drive delay through the net's
+# RC (30.0 ps on the top's clk at FF, 27.0 ps on its ring_in_reg[3] at SS),
+# and write_timing_model counts it into the model's arcs and checks. A timer
+# that reads the model drives the model's pin, a lumped capacitance, again
+# (17.2 ps on clk). Left in, that made the top's models up to 16.7 ps
+# optimistic on input hold; an undriven clock port made them 5 ps
+# optimistic on output hold, since the tree then sees no slew. So every
+# input is driven as sign-off drives it, clock ports included, and each
+# input's net delays are lowered by the drive delay into its lumped load,
+# found with a lumped pi model. The SPEF is read again afterwards.
+proc flow_drive_inputs {spef} {
   if {$::flow_driving_cell eq ""} {
     error "the SDC sets no driving cell"
   }
   set data [all_inputs -no_clocks]
-  set ports [lmap port [all_inputs] {expr {$port in $data ? [continue] : $port}}]
-  if {![llength $ports]} {
+  set clocks [lmap port [all_inputs] {expr {$port in $data ? [continue] : $port}}]
+  if {![llength $clocks]} {
     error "no clock port"
   }
-  sta::set_driving_cell {*}$::flow_driving_cell $ports
+  sta::set_driving_cell {*}$::flow_driving_cell $clocks
+  set ports [all_inputs]
   read_spef $spef
   sta::find_delays
   set driven [flow_port_edges $ports]
   if {![llength $driven]} {
-    error "no clock port drives a net"
+    error "no input drives a net"
   }
 
   foreach port $ports {
@@ -133,13 +136,13 @@ proc flow_drive_clock_ports {spef} {
     lassign $item edge arc min max
     if {[lindex $again 0] ne $edge || [lindex $drive 0] ne $edge
         || abs([lindex $again 2] - $min) > 1e-3 || abs([lindex $again 3] - $max) > 1e-3} {
-      error "the clock ports' net delays did not return with the SPEF read again"
+      error "the inputs' net delays did not return with the SPEF read again"
     }
     sta::set_arc_delay $edge $arc $scene min [expr {$min - [lindex $drive 2]}]
     sta::set_arc_delay $edge $arc $scene max [expr {$max - [lindex $drive 3]}]
   }
   sta::arrivals_invalid
-  return [llength $ports]
+  return [llength $clocks]
 }
 
 # Every delay arc of the graph with its kind for the derates and its
@@ -258,10 +261,10 @@ proc flow_write_model {library cell path spef} {
   # write_timing_model sets the output loads aside, but parasitics reduced
   # with a load keep it until they are read again, and the model's clock to
   # output arcs then count the SDC's 4 fF twice (11.7 ps on rsp_data[30] of
-  # the partition at SS). So the loads are cleared before the clock ports'
-  # step reads the parasitics.
+  # the partition at SS). So the loads are cleared before flow_drive_inputs
+  # reads the parasitics.
   set_load 0 [all_outputs]
-  set clocks [flow_drive_clock_ports $spef]
+  set clocks [flow_drive_inputs $spef]
   write_timing_model -library_name $library -cell_name $cell $path
   set arcs [flow_delay_arcs]
 
