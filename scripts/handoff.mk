@@ -165,21 +165,22 @@ check-handoff: $(HANDOFF_TIMING)
 
 # Each check must reject its bad case: a partition LEF that is not the
 # signed-off one, a partition model pair whose hold arc of req_data[28]
-# gets a leading 1 (pessimistic), and one whose every hold check against
-# clk is 10 ps lower (optimistic).
+# gets a leading 1 (pessimistic), one whose every hold check against clk is
+# 10 ps lower (optimistic), and one whose early model is the max model, so
+# that output hold is read from the slowest paths (optimistic).
 HANDOFF_TEST := $(HANDOFF_DIR)/test
 HANDOFF_ARC_FAIL = ^FAIL $(PART) SS clk inputs hold: .*(req_data\[28\], .*(pessimistic)
 HANDOFF_HOLD_FAIL = ^FAIL $(PART) SS clk inputs hold: .*(optimistic)
+HANDOFF_EARLY_FAIL = ^FAIL $(PART) SS clk outputs hold: .*(optimistic)
 
 # bad SS model pair of the partition: the case, the command that makes it
 # from each good model, and the failure that the timing check must report
 define handoff_bad_model
 	@mkdir -p $(HANDOFF_TEST)/$(1)
-	@for model in $(PART)_SS $(PART)_SS_early; do \
+	@changed=0; for model in $(PART)_SS $(PART)_SS_early; do \
 	  $(2) $(HANDOFF_PART)/$$model.lib > $(HANDOFF_TEST)/$(1)/$$model.lib || exit 1; \
-	  ! cmp -s $(HANDOFF_PART)/$$model.lib $(HANDOFF_TEST)/$(1)/$$model.lib \
-	    || { echo "$(1) changed nothing in $$model.lib"; exit 1; }; \
-	done
+	  cmp -s $(HANDOFF_PART)/$$model.lib $(HANDOFF_TEST)/$(1)/$$model.lib || changed=1; \
+	done; [ $$changed = 1 ] || { echo "$(1) changed neither model"; exit 1; }
 	@cp $(HANDOFF_CHECKS)/$(PART)_SS.reference.tsv $(HANDOFF_TEST)/$(1)/
 	@HANDOFF_LIB=$(HANDOFF_TEST)/$(1)/$(PART)_SS.lib HANDOFF_EARLY_LIB=$(HANDOFF_TEST)/$(1)/$(PART)_SS_early.lib \
 	  HANDOFF_CELL=$(PART) HANDOFF_CORNER=SS \
@@ -207,3 +208,4 @@ test-handoff: $(HANDOFF_PART)/$(PART)_SS.lib $(HANDOFF_PART)/$(PART)_SS_early.li
 	else echo "check_handoff.py rejected part_lef as it should:"; grep -m 1 "^FAIL" $(HANDOFF_TEST)/views.log; fi
 	$(call handoff_bad_model,part_arc,sed -f tests/cases/bad_handoff_arc.sed,$(HANDOFF_ARC_FAIL))
 	$(call handoff_bad_model,part_hold,awk -f tests/cases/bad_handoff_hold.awk,$(HANDOFF_HOLD_FAIL))
+	$(call handoff_bad_model,part_early,sh tests/cases/bad_handoff_early.sh,$(HANDOFF_EARLY_FAIL))
