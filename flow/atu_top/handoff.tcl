@@ -15,9 +15,13 @@ if {$view eq "lef"} {
 }
 
 # One corner a session, because with several loaded every model gets the
-# slow corner's clock-to-output (see the partition's views).
+# slow corner's clock-to-output (see the partition's views). The
+# partition's early model serves min analysis, so that the top's early
+# model has the partition's fastest outputs.
 set corner [lindex $flow_corners 0]
-flow_load final
+flow_read_libs
+read_liberty -min $part_view/atu_part_${corner}_early.lib
+read_db $build_dir/final/$design.odb
 read_spef $::env(HANDOFF_SPEF)
 
 # The SDC drives every input, clocks too, and write_timing_model would count

@@ -15,8 +15,7 @@ set flow_lefs [list \
 
 # Every stage times the slow corner, the clock and routing stages add the
 # fast one for hold (FLOW_CORNERS). The partition's own views once it has
-# been routed, its early models for min analysis, else the stand-in, which
-# has one model for every corner.
+# been routed, else the stand-in, which has one model for every corner.
 if {[info exists ::env(FLOW_CORNERS)]} {
   set flow_corners $::env(FLOW_CORNERS)
 } else {
@@ -36,26 +35,10 @@ foreach flow_corner $flow_corners {
   }
   if {[file exists $part_view/atu_part_$flow_corner.lib]} {
     lappend libs $part_view/atu_part_$flow_corner.lib
-    dict set flow_corner_min_libs $flow_corner [list $part_view/atu_part_${flow_corner}_early.lib]
   } else {
     lappend libs $part_view/atu_part.lib
   }
   dict set flow_corner_libs $flow_corner $libs
-}
-
-# the partition's early models, for min analysis alone
-rename flow_read_libs flow_read_corner_libs
-proc flow_read_libs {} {
-  flow_read_corner_libs
-  if {![info exists ::flow_corner_min_libs]} {
-    return
-  }
-  foreach corner $::flow_corners {
-    set corner_option [expr {[llength $::flow_corners] > 1 ? [list -corner $corner] : {}}]
-    foreach lib [dict get $::flow_corner_min_libs $corner] {
-      read_liberty {*}$corner_option -min $lib
-    }
-  }
 }
 
 # constraints
