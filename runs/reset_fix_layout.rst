@@ -146,9 +146,7 @@ optimistic of sign-off, and its output setup within 1.4 and 0.7 ps, at SS,
 TT and FF, on T39's and T40's partitions. Output hold stayed 8.4 to 19.9 ps
 optimistic: ``write_timing_model`` gives each output one clock-to-output
 delay, from its slowest path, the timer takes the hold side from that delay
-too, and OpenSTA reads no second arc or ``min_delay_flag`` for it. Those
-models also ask 9.8 to 51.1 ps more hold at the partition's ``clk`` inputs
-than T40's, which the top's layout reads, so they need a new top layout.
+too, and OpenSTA reads no second arc or ``min_delay_flag`` for it.
 
 The top's global step on the repaired partition's views read setup
 +44.4 ps and hold +5.3 ps (estimates), with no overflow. Detailed routing
@@ -207,3 +205,105 @@ test-handoff`` on T40's build), 20 of the partition's 24 rows and 18 of the
 top's 24 fail, the top's by up to +42.3 ps (``clk`` inputs setup at SS,
 ``lsu_req_addr[76]``), and the three bad cases are rejected as they should
 be.
+
+Hand-off models at their cause
+------------------------------
+
+``flow/lib/timing_model.tcl`` now writes each level's models (c87a736,
+6e77511, 23c3e63). In one session a corner it writes the model three
+times: with nominal delays for the delay arcs, with every delay of the
+timing graph set to its derated value for the setup and hold checks, and
+with every max delay set to the min one for an early model, whose
+clock-to-output arcs come from the fastest paths. The early model
+(``NAME_CORNER_early.lib``) is read for min analysis (``read_liberty
+-min``) by the hand-off's model check and by the top's model writer.
+Sign-off and the top's stages read one Liberty a corner, the first. Before any delay is
+found the output loads are cleared, and every input, the clock ports
+included, is driven by the SDC's driving cell through its net's RC, with
+the net's delays lowered by the drive delay into the pin's lumped load. A
+timer that reads the model adds that drive itself at the model's pin.
+
+Each step was measured on T40's layouts and sign-off before the next. The
+worst optimism of each level (model slack above sign-off's) over the eight
+rows of a corner, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Writer
+     - Partition SS, TT, FF
+     - Top
+     - Cause of the worst row
+   * - ``write_timing_model`` alone (T40's models)
+     - +23.4, +16.8, +13.1
+     - +42.3 (SS)
+     - checks without the derates
+   * - derated checks, early model (c87a736)
+     - +1.9, +1.4, +1.4
+     - +5.2 (FF)
+     - the top's clock port left undriven, 101 um of net behind it
+   * - clock ports driven, less the lumped drive (6e77511)
+     - +1.8, +1.3, +1.0
+     - +0.9 (FF), +10.3 (SS)
+     - ``ring_in_reg[3]``: its 27.0 ps of drive through a long net counted
+       by the model and again by the timer
+   * - every input so (23c3e63)
+     - +0.6, +0.6, +0.6
+     - +0.2 (SS)
+     - within the 3 ps bound (TT and FF of the top not run)
+
+With c87a736's partition models in place of T40's, ``signoff run --only
+timing`` on T40's top passed in both modes: the hold at the partitions'
+inputs fell from +28.3 to +17.9 ps at FF, and the top's worst slacks stayed
+(setup +26.5 ps at SS, hold +7.5 ps at FF). The new models did not need
+another top layout for their checks, but the top's stages of 23c3e63 read
+them, and the early models, so the top was laid out again (T41).
+
+T41: make signoff of 23c3e63, stopped
+-------------------------------------
+
+A clean checkout of 23c3e63, whose build folder started with T40's
+partition stages and the top's synthesis, the stages whose inputs had not
+changed. The checkout's files were dated back, and the partition's models
+removed so that they were written again. ``make signoff`` with
+``TOP_THREADS=10 TOP_CPUS=5-14 SIGNOFF_PART_CPUS=0-4``. Starts at c87a736
+and 6e77511 had been stopped after 41 and 18 minutes, each time the model
+writer was mended (see above).
+
+The partition's models came out byte for byte as the writer had given them
+on T40's partition, and both partition configurations gave SIGNOFF PASS
+with T40's figures (func setup +22.0 ps at SS, hold +5.0 ps, IR 0.65% and
+0.22%), now with the bench of 78d885e: 27 of 30 mutants and 19 of 20 in
+control, 100% of lines and branches.
+
+At that commit every top stage read the partition's early models for min
+analysis. The clock step's hold repair found 1,211 endpoints (T40 1,123)
+and added 45 buffers (T40 17), and the shift step's delay chains grew from
+251 buffers on 164 endpoints to 630 on 396, among them 220 on the issue
+registers' D pins and 53 on ``lsu_rsp_data``. They took 104 ps of setup in
+shift mode (+155.3 to +50.9 ps, T40 +133.2 to +124.1), and the global
+step read func setup -59.8 ps and hold -76.0 ps before its repair (T40
++46.5 and -8.0 ps). Its hold repair then ran for over 30 minutes on one
+thread on 541 endpoints without a line of progress, and the run was
+stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, estimate
+     - T40
+     - T41
+   * - After the clock step, setup and hold
+     - +75.2 and +10.1 ps
+     - +65.9 and +10.1 ps
+   * - Shift step's delay chains
+     - 251 buffers, 164 endpoints
+     - 630 buffers, 396 endpoints
+   * - Global step before repair, setup and hold
+     - +46.5 and -8.0 ps
+     - -59.8 and -76.0 ps
+
+We did not find why the chains grew on registers that no partition path
+reaches, and the issue registers' chains are what cost the setup. The top's
+stages read one model a corner again (2f90ea4), as in T40, and only the
+top's model writer reads the partition's early model.
