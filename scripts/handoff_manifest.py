@@ -13,7 +13,8 @@ import sys
 KINDS = [
     (r"_flat_(\w+)\.spef$", "parasitics of the whole hierarchy, {}"),
     (r"_(SS|TT|FF)\.spef$", "parasitics of the level alone, {}"),
-    (r"_(SS|TT|FF)\.lib$", "Liberty timing model, {}"),
+    (r"_(SS|TT|FF)_early\.lib$", "Liberty timing model for min analysis, {}"),
+    (r"_(SS|TT|FF)\.lib$", "Liberty timing model for max analysis, {}"),
     (r"\.(func|shift)\.sdc$", "constraints, {} mode"),
     (r"_pg\.v$", "netlist with supply pins"),
     (r"\.v$", "netlist"),
