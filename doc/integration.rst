@@ -21,11 +21,12 @@ one DRC item, listed under `Not signed off`_.
 
 Run T40 laid out the RTL of commit dfdec3c, which mends two register ring
 faults (doc/plan.rst, RTL freeze), with the bumps on one 50 um array and the
-partition's hold ECO (the run table, row T40). Its partition passes sign-off
-in both modes, and its top is open on the same DRC item alone. The sections
-Layers and power and `IR drop`_ give T40's arrangement and figures, and the
-other sections still give release 1.5's. The hand-off models of T40 fail the
-hand-off check's optimism bound (README, Open items).
+partition's hold ECO (the run table, row T40). Run T42 signed T40's top off
+with the partition's models of the current writer (row T42). Its partition
+passes sign-off in both modes, and its top is open on the same DRC item
+alone. The sections Layers and power, `IR drop`_ and `Views handed over`_
+give the figures of T40's layout, and the other sections still give release
+1.5's.
 
 Placement and outline
 ---------------------
@@ -912,12 +913,10 @@ Views handed over
 ``make handoff``, which runs at the end of ``make signoff``, copies the
 views into ``build/handoff/``, one folder a level, and lists them in
 ``manifest.txt`` with the size, MD5 and kind of each file, the run and the
-commit. The manifest of run T35 names commit 8d8063c "with uncommitted
-changes to runs/signoff.csv", because sign-off's ``--record`` rewrites that
-file in the checkout while the run goes on. Both GDS files hold the SRAMs as empty
-cells, because the kit ships no layout for the register file.
+commit. Both GDS files hold the SRAMs as empty cells, because the kit ships
+no layout for the register file.
 
-.. list-table:: Views in ``build/handoff/`` (run T35)
+.. list-table:: Views in ``build/handoff/`` (run T42)
    :header-rows: 1
 
    * - View
@@ -926,9 +925,12 @@ cells, because the kit ships no layout for the register file.
    * - LEF abstract
      - ``atu_part.lef``
      - ``atu_top.lef``
-   * - Liberty timing model, SS, TT and FF
+   * - Liberty timing model for max analysis, SS, TT and FF
      - ``atu_part_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - ``atu_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
+   * - Liberty timing model for min analysis, SS, TT and FF
+     - ``atu_part_SS_early.lib``, ``_TT_early.lib``, ``_FF_early.lib``
+     - ``atu_top_SS_early.lib``, ``_TT_early.lib``, ``_FF_early.lib``
    * - GDS
      - ``atu_part.gds``
      - ``atu_top.gds``, with the partitions
@@ -947,53 +949,64 @@ cells, because the kit ships no layout for the register file.
 
 The manifest marks the three SPEF files of each kind as one and the same
 file. The partition's views are copied from its final layout and its
-parasitics from sign-off's extraction. The top's models are written by
-``write_timing_model`` from the top's final database, with the partition's
-models and the top's sign-off parasitics, one session a corner.
+parasitics from sign-off's extraction. The top's models are written from
+the top's final database with the partition's models and the top's
+sign-off parasitics.
+
+Each corner's models come as a pair, and a chip-level run must read both.
+A Liberty timing group holds one delay, so the model for max analysis
+carries each output's clock-to-output delay from its slowest path, and the
+early model the same from its fastest path. Both have the same setup and
+hold checks. In OpenSTA they are read as below; other timers take the early
+model as their min library.
+
+.. code-block:: tcl
+
+   read_liberty -max atu_top_SS.lib
+   read_liberty -min atu_top_SS_early.lib
+
+The checks in the models include the 5% early and late derates of the
+block's sign-off, and the clock-to-output delays are nominal, so the chip's
+own derates apply to them once. Every input pin's arcs and checks leave out
+the drive into the pin, which the chip's timer adds from its own driver and
+the pin capacitance that the model gives. The timing views are written by
+``flow/lib/timing_model.tcl``, one session a corner.
 
 Two checks run on the views. The views check compares the partition's LEF,
 Liberty and GDS, the top's GDS and both SDC files with the files that the
-two top sign-off runs read, and finds all 16 the same
-(``checks/views.txt``). The timing check times each Liberty model alone
-against its level's func SDC and compares its worst port slacks with
-sign-off's, once the budgets are counted from sign-off's reference register.
-The bound is 10 ps plus 10% of the clock's late arrival at that register.
-The models of both levels pass at all three corners
-(``checks/timing_CORNER.txt``).
+two top sign-off runs read (``checks/views.txt``). The timing check times
+each model pair alone against its level's func SDC and compares its worst
+port slacks with sign-off's, once the budgets are counted from sign-off's
+reference register. A model may lie 3 ps above sign-off (optimistic), and
+10 ps plus 10% of the clock's late arrival at that register below it
+(pessimistic).
 
-.. list-table:: Top model against sign-off, hold on the ``ring_clk`` outputs (run T35)
+In run T42 the views check finds all 16 files the same, and both levels'
+model pairs pass the timing check at all three corners
+(``checks/timing_CORNER.txt``). Differences are the model's slack less
+sign-off's, above zero where the model is optimistic:
+
+.. list-table:: Model pairs against sign-off (run T42)
    :header-rows: 1
 
-   * - Corner
-     - Model (ps), worst output
-     - Sign-off (ps), worst output
-     - Difference (ps)
-     - Bound (ps)
-   * - SS
-     - +434.5, ``ring_out_data[6]``
-     - +420.9, ``ring_out_data[6]``
-     - +13.6
-     - 52.0
-   * - TT
-     - +317.1, ``ring_out_data[0]``
-     - +304.7, ``ring_out_data[0]``
-     - +12.3
-     - 43.6
-   * - FF
-     - +242.4, ``ring_out_data[0]``
-     - +231.7, ``ring_out_data[0]``
-     - +10.7
-     - 38.7
+   * - Level
+     - Corner
+     - Most optimistic (ps)
+     - Most pessimistic (ps)
+   * - partition
+     - SS, TT, FF
+     - +0.6, ``ring_clk`` output setup
+     - -1.0, -0.8, -0.8, ``clk`` input setup
+   * - top
+     - SS, TT, FF
+     - +0.2, ``clk`` output setup
+     - -17.2, -11.2, -7.8, ``ring_clk`` output hold
 
-Up to run T17 this check failed on ``ring_out_valid``, which was then the
-AND of the last partition's ring output and the top's synchronized ring
-reset. Its hold path ran from the reset register and its setup path from
-the partition, and ``write_timing_model`` writes one delay for each output
-from its slowest path, so the model read 425.9 ps of hold at SS where
-sign-off read 248.9 ps. The reset mask now gates the last partition's ring
-input instead, and every ring output comes from one register. On the
-``clk`` inputs the top's model gives +33.3 ps of hold at FF against
-sign-off's +13.6 ps, within the bound of 44.6 ps.
+The top's ring outputs come from the last partition's ring register. Its
+early model gives their fastest paths, while the top's sign-off reads the
+partition's model for max analysis alone and takes their hold from the
+slowest, so the top's sign-off reads 7.8 to 17.2 ps more hold there than
+the pair does. The pair is the one to trust (README, Open items).
 
 Partition count
 ---------------

@@ -307,3 +307,67 @@ We did not find why the chains grew on registers that no partition path
 reaches, and the issue registers' chains are what cost the setup. The top's
 stages read one model a corner again (2f90ea4), as in T40, and only the
 top's model writer reads the partition's early model.
+
+T42: sign-off of T40's layout with the new models
+-------------------------------------------------
+
+A clean checkout of 2f90ea4 (later 51804ff for the hand-off), whose build
+folder held T40's top stages, whose hashed inputs were unchanged with the
+top's stages back on one model a corner, and T41's partition with its
+models and sign-off runs. The sign-off steps of ``make signoff`` were run
+in turn: both top configurations with ``--record``, the own scripts,
+``make handoff`` and ``make test-handoff``.
+
+Both top configurations end in SIGNOFF OPEN on the M4.W.3 row alone (3,822
+markers, tried again), with T40's figures: func setup +26.5 ps at SS, hold
++15.2, +14.1 and +7.5 ps in func and +30.4, +19.5 and +10.2 ps in shift at
+SS, TT and FF, IR 1.19% (func) and 0.48% (shift), 28 of 30 mutants and 19
+of 20 in control with the bench of 78d885e. Against the new partition
+models the top's hold at the partitions' inputs fell as the writer's
+derated checks ask:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst hold at a partition input
+     - SS
+     - TT
+     - FF
+   * - T40, the old writer's models
+     - +73.9 ps
+     - +47.7 ps
+     - +28.3 ps
+   * - T42, 23c3e63's models
+     - +53.3 ps
+     - +34.4 ps
+     - +18.9 ps
+
+Every own script passed, with T40's figures: flat timing func setup
++22.0 ps at SS, hold +15.2 and +7.5 ps, shift hold +30.1 and +7.2 ps; scan
+shift of every chain at both levels; both four-state runs; the cell checks
+(hold buffers 3.03% in the partition and 2.67% in the top), and the bad
+cases of every check.
+
+``make handoff`` first stopped at its manifest, which knew no early model
+(51804ff). Run again, its views check found all 16 files the same, and the
+timing check passed at both levels and all three corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Most optimistic, SS, TT, FF
+     - Most pessimistic, SS, TT, FF
+   * - partition
+     - +0.6, +0.6, +0.6 ps (``ring_clk`` output setup)
+     - -1.0, -0.8, -0.8 ps (``clk`` input setup)
+   * - top
+     - +0.2, +0.2, +0.2 ps (``clk`` output setup)
+     - -17.2, -11.2, -7.8 ps (``ring_clk`` output hold)
+
+The top's ring outputs start at the last partition's ring register
+(``gen_part[4].u_part/ring_out_data``). The top's early model takes their
+hold from the partition's early model, and the top's sign-off from the
+partition's max model alone, so the 7.8 to 17.2 ps are sign-off's
+optimism there, not the model's. ``make test-handoff`` rejected all four
+bad cases (``part_lef``, ``part_arc``, ``part_hold``, ``part_early``).

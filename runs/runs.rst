@@ -474,3 +474,23 @@ run P5), so their netlists were not equal to the RTL.
      - partition clean; top router 0 at the tenth iteration; sign-off DRC: 3,822 M4.W.3 (tool)
      - partition 2,150; top 4,740
      - :doc:`reset_fix_layout`
+   * - T41
+     - both
+     - checkout 23c3e63 (hand-off model pairs, top stages reading the partition's early models), restarted from T40's partition stages and top synthesis: partition SIGNOFF PASS in both configurations with T40's figures; top stopped at the global step's hold repair (setup -59.8 ps and hold -76.0 ps before it, after the shift step's 630 chain buffers), which led to 2f90ea4
+     - partition +22.0 (sign-off); top -59.8 (estimate, global step before repair)
+     - 0
+     - partition +5.0 (sign-off); top -76.0 (estimate)
+     - 0
+     - partition clean; top not routed
+     - partition 2,150
+     - :doc:`reset_fix_layout`
+   * - T42
+     - top
+     - the sign-off steps of ``make signoff`` at 2f90ea4 on T40's top and T41's partition (T40's layouts, the partition's models of 23c3e63's writer): top SIGNOFF OPEN in both configurations on the M4.W.3 row alone (3,822 markers, tool), hold at the partitions' inputs +18.9 ps at FF (T40 +28.3 ps with the old models); every own script passed; the hand-off's model pairs pass their check at both levels and all three corners (at most +0.6 ps, partition ``ring_clk`` output setup)
+     - top +26.5 (sign-off, func SS)
+     - 0
+     - top +7.5 (sign-off, func FF)
+     - 0
+     - top router 0 (T40's routing); sign-off DRC: 3,822 M4.W.3 (tool)
+     - top 4,740
+     - :doc:`reset_fix_layout`

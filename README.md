@@ -21,27 +21,35 @@ on the west edge, and the four M6 bands left to the L1 fill bus.
 **Status: not signed off; RTL frozen.** The released design is release 1.5,
 run T35, a clean and uninterrupted `make signoff` of commit 8d8063c. Its
 RTL has two faults of the register ring that bench cases added since show,
-and its top's IR result rests on twice the bump density that the 50 um
-pitch allows. Main carries the fixes: the RTL of dfdec3c, the bumps on one
-50 um array with VDD and VSS alternating (21 each) and M8/M9 meshes at a
-5 um pair pitch (e477d95), a partition hold ECO after routing (7f4b235,
-600ece6), and a hand-off check that allows a model 3 ps of optimism
-(08926d6).
+its top's IR result rests on twice the bump density that the 50 um pitch
+allows, and its hand-off models were up to 42 ps optimistic. Main carries
+the fixes: the RTL of dfdec3c, the bumps on one 50 um array with VDD and
+VSS alternating (21 each) and M8/M9 meshes at a 5 um pair pitch (e477d95),
+a partition hold ECO after routing (7f4b235, 600ece6), a hand-off check
+that allows a model 3 ps of optimism (08926d6), and a model writer that
+gives each corner a pair of models with derated checks (c87a736, 6e77511,
+23c3e63).
 
-Run T40, a `make signoff` of 600ece6, laid the current design out. Its
-partition gives SIGNOFF PASS in both configurations (func setup +22.0 ps at
-SS, hold +5.0 ps, IR 0.65%). Both top configurations end in SIGNOFF OPEN,
-open only on the M4.W.3 DRC row that `signoff/pending` keeps as a fault of
-the command (3,822 markers, tried again in this run). Every top slack is
-positive (func setup +26.5 ps at SS, hold +7.5 ps at FF in func and
-+10.2 ps in shift), the `clk` port skew is 32.2, 26.7 and 23.4 ps at SS, TT
-and FF, `scan_clk_g0` 211.4 ps (limit 250), the worst clock pin reads
-47.8 ps of slew at TT and the worst slew is 0.295 ns. At the required bump
-pitch (21 VDD and 21 VSS bumps) the top's IR drop is 1.19% in func and
-0.48% in shift, inside its 1.6% share. The hand-off check fails on the
-models of T40, which are up to 23.4 ps (partition) and 42.3 ps (top)
-optimistic against sign-off (Open items). No `--release` run was made of
-T40.
+The current design was laid out in run T40 (600ece6) and run through
+sign-off again in run T42, the sign-off steps of `make signoff` at 2f90ea4
+on T40's top and T41's partition. T41's partition is T40's layout, byte for
+byte, with its models written again by the new writer, and the top's
+sign-off reads those models. The top was placed and routed against the
+models of the old writer. A `make signoff` of this commit would lay it out
+again against the new ones, and that has not been run (Open items). The
+partition gives SIGNOFF PASS in both configurations (T41: func setup
++22.0 ps at SS, hold +5.0 ps, IR 0.65%). Both top configurations end in
+SIGNOFF OPEN, open only on the M4.W.3 DRC row that `signoff/pending` keeps
+as a fault of the command (3,822 markers, tried again in T42). Every top
+slack is positive (func setup +26.5 ps at SS, hold +7.5 ps at FF in func
+and +10.2 ps in shift, +18.9 ps at the partitions' inputs), the `clk` port
+skew is 32.2, 26.7 and 23.4 ps at SS, TT and FF, `scan_clk_g0` 211.4 ps
+(limit 250), the worst clock pin reads 47.8 ps of slew at TT and the worst
+slew is 0.295 ns. At the required bump pitch (21 VDD and 21 VSS bumps) the
+top's IR drop is 1.19% in func and 0.48% in shift, inside its 1.6% share.
+The hand-off's model pairs pass its check at both levels and all three
+corners, at most 0.6 ps above sign-off (optimistic). No `--release` run was
+made of T42.
 
 Release 1.5's top ends in SIGNOFF OPEN in both configurations with one
 open item, the M4.W.3 DRC markers that `signoff/pending` keeps as a fault
@@ -84,8 +92,10 @@ at their causes (`runs/repeatable_build.rst`).
 
 Measured in run T35 (commit 8d8063c, release 1.5, on layout B of the
 partition, which the flow always builds) unless the row says otherwise.
-Rows that name T40 are of the current RTL (run T40 of 600ece6), and the
-function rows of the bench of 78d885e.
+Rows that name T41 or T42 are of the current RTL, on T40's layout of
+600ece6: the partition as signed off in run T41, the top and the own
+scripts as run in T42 (see Status). The function rows are of the bench of
+78d885e.
 Release 1.3's figures (run T19) are in `runs/runs.rst`.
 
 | Target | Specification | Measured | Where |
@@ -94,34 +104,37 @@ Release 1.3's figures (run T19) are in `runs/runs.rst`.
 | Response latency | at most 10 cycles | 9 | every bench run with uncontended ops |
 | Bench coverage | 90% of lines and branches | 100% of lines and branches at both levels | `signoff` coverage, in CI |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20, partition 27 of 30 and 19 of 20, with the bench of 78d885e (the six survivors are explained in doc/testbench.rst, Mutants) | `signoff` mutants, in CI |
-| Partition sign-off, func and shift | SIGNOFF PASS | T40: SIGNOFF PASS in both configurations (T35 also with `--release`) | `make signoff` |
-| Partition setup and hold, SS, TT and FF, both modes | met | T40: setup +22.0 ps, hold +5.0 ps (worst of modes and corners; T35 +22.0 and +1.8 ps) | `signoff` slack |
+| Partition sign-off, func and shift | SIGNOFF PASS | T41: SIGNOFF PASS in both configurations (T35 also with `--release`) | `make signoff` |
+| Partition setup and hold, SS, TT and FF, both modes | met | T41: setup +22.0 ps, hold +5.0 ps (worst of modes and corners; T35 +22.0 and +1.8 ps) | `signoff` slack |
 | Partition outline | 53%, aspect 1.4:1 | die 8,289.8 um2 (107.73 x 76.95 um), aspect 1.40; 53.1% after placement (run P7) | `signoff` goals |
-| Partition static IR drop | 0.8% (share of the 3% at 1.25x load) | T40: 0.65% in func, 0.22% in shift | `signoff` ir |
-| Partition power, func and shift | | T40: 19.60 mW (FP32 workload), 5.05 mW (shift) | `signoff` power |
-| SRAM power | within 5% of 2.5 mW an access | T40: 8.73 mW for the partition's 8 macros at 3.60 accesses a cycle, 3.1% under (partition func run) | `make check-sram-power-part` |
-| SLVT share | at most 32% of cells | T40: 0% in the partition; 0.10% in the top (32 cells) | `make check-cells-part check-cells-top` |
-| Hold buffers | under 8% of cell area, both modes | T40: partition 3.03% (710 buffers, the hold ECO's included); top 2.67% over both modes (1,242 buffers, 126.67 of 4,740.26 um2, the delay chains at the partitions' inputs included) | `make check-cells-part check-cells-top` |
-| Top setup and hold, SS, TT and FF, both modes | met | T40: func setup +26.5 ps (SS, `lsu_req_addr[76]` to `u_req.entry_ahead1_word_q[104]`); func hold +15.2, +14.1 and +7.5 ps, shift hold +30.4, +19.5 and +10.2 ps at SS, TT and FF (T35: setup +23.8 ps, hold +6.7 ps at FF) | `signoff` slack, timed with the partition's Liberty views |
-| Flat timing of the hierarchy, SS and FF, both modes | met | T40: func setup +22.0 ps (SS), func hold +15.2 ps at SS and +7.5 ps at FF; shift hold +30.1 ps at SS and +7.2 ps at FF, with scan flops' D pins false once their SE is seen held at 1; no slew violation at either corner | `make flat-timing` (stitched SPEF, port budgets from the top's sign-off reference registers) |
-| Slew, capacitance, fanout | within Liberty's and the SDC's limits | met at both levels, the partitions' input pins included at the top; T40 top worst slew 0.295 ns at SS (T35: 0.298 ns, worst capacitance 11.9 fF at FF) | `signoff` electrical |
-| Clock pin slew | `signoff` clocks bound, 60 ps at TT | T40: top 47.8 ps at `req_addr[124]/CLK`, 0 of 4,579 pins over; partition met | `signoff` clocks |
-| Skew at port registers | `signoff` clocks bounds (55.6 ps on clk) | T40 top: clk 32.2, 26.7 and 23.4 ps at SS, TT and FF over 1,972 (mean insertion 515 ps at SS), ring 6.8 ps, scan_clk_g0 211 ps (limit 250); T35 partition: clk 11.7 ps over 245 port registers, ring 1.7 ps, scan 119 ps | `signoff` clocks |
-| Channels between partitions | at most 10 um | T40: 5.0 um | `make check-top-floorplan` |
-| Top static IR drop | 1.6% at bumps of a 50 um pitch | T40: func 1.19% (VSS, 8.32 mV; VDD 1.09%), shift 0.48% (VDD), on 21 VDD and 21 VSS bumps of one 50 um array, with each partition at its own run's power (19.60 and 5.05 mW). T35's 1.50% was on bumps 25 um apart | `signoff` ir |
-| Top power, func and shift | | T40: 175.3 mW and 51.0 mW (T35: 175.2 and 51.0 mW, of which the partitions 155.8 and 40.2 mW) | `signoff` power |
-| DRC and LVS | clean | partition clean (T40); top LVS and routing clean; top DRC open only on M4.W.3 (3,822 markers in T40, 3,770 in T35, all on the grid's vias onto the SRAM pins, a fault of the command; `make check-sram-pin-vias` stands in and passes (all 2,112 vias lie on SRAM pins)) | `signoff` drc, lvs, routing |
-| Scan shift through every chain | every chain flushes | T40: partition 2 x 1,086 flops; final top with the final partition, four staggered groups: 8 x 2,172, 2,289 and 2,290, every bit out as sent | `make scan-sim-part scan-sim-top` |
-| Four-state run after reset | no control output unknown | T40: passes on the RTL and on the final top with the final partition netlist | `make xprop-rtl xprop-netlist` |
+| Partition static IR drop | 0.8% (share of the 3% at 1.25x load) | T41: 0.65% in func, 0.22% in shift | `signoff` ir |
+| Partition power, func and shift | | T41: 19.60 mW (FP32 workload), 5.05 mW (shift) | `signoff` power |
+| SRAM power | within 5% of 2.5 mW an access | T42: 8.73 mW for the partition's 8 macros at 3.60 accesses a cycle, 3.1% under (partition func run) | `make check-sram-power-part` |
+| SLVT share | at most 32% of cells | T42: 0% in the partition; 0.10% in the top (32 cells) | `make check-cells-part check-cells-top` |
+| Hold buffers | under 8% of cell area, both modes | T42: partition 3.03% (710 buffers, the hold ECO's included); top 2.67% over both modes (1,242 buffers, 126.67 of 4,740.26 um2, the delay chains at the partitions' inputs included) | `make check-cells-part check-cells-top` |
+| Top setup and hold, SS, TT and FF, both modes | met | T42: func setup +26.5 ps (SS, `lsu_req_addr[76]` to `u_req.entry_ahead1_word_q[104]`); func hold +15.2, +14.1 and +7.5 ps, shift hold +30.4, +19.5 and +10.2 ps at SS, TT and FF; at the partitions' inputs +53.3, +34.4 and +18.9 ps (T35: setup +23.8 ps, hold +6.7 ps at FF) | `signoff` slack, timed with the partition's Liberty views |
+| Flat timing of the hierarchy, SS and FF, both modes | met | T42: func setup +22.0 ps (SS), func hold +15.2 ps at SS and +7.5 ps at FF; shift hold +30.1 ps at SS and +7.2 ps at FF, with scan flops' D pins false once their SE is seen held at 1; no slew violation at either corner | `make flat-timing` (stitched SPEF, port budgets from the top's sign-off reference registers) |
+| Slew, capacitance, fanout | within Liberty's and the SDC's limits | met at both levels, the partitions' input pins included at the top; T42 top worst slew 0.295 ns at SS (T35: 0.298 ns, worst capacitance 11.9 fF at FF) | `signoff` electrical |
+| Clock pin slew | `signoff` clocks bound, 60 ps at TT | T42: top 47.8 ps at `req_addr[124]/CLK`, 0 of 4,579 pins over; partition met | `signoff` clocks |
+| Skew at port registers | `signoff` clocks bounds (55.6 ps on clk) | T42 top: clk 32.2, 26.7 and 23.4 ps at SS, TT and FF over 1,972 (mean insertion 515 ps at SS), ring 6.8 ps, scan_clk_g0 211 ps (limit 250); T35 partition: clk 11.7 ps over 245 port registers, ring 1.7 ps, scan 119 ps | `signoff` clocks |
+| Channels between partitions | at most 10 um | T42: 5.0 um | `make check-top-floorplan` |
+| Top static IR drop | 1.6% at bumps of a 50 um pitch | T42: func 1.19% (VSS, 8.32 mV; VDD 1.09%), shift 0.48% (VDD), on 21 VDD and 21 VSS bumps of one 50 um array, with each partition at its own run's power (19.60 and 5.05 mW). T35's 1.50% was on bumps 25 um apart | `signoff` ir |
+| Top power, func and shift | | T42: 175.3 mW and 51.0 mW (T35: 175.2 and 51.0 mW, of which the partitions 155.8 and 40.2 mW) | `signoff` power |
+| DRC and LVS | clean | partition clean (T41); top LVS and routing clean; top DRC open only on M4.W.3 (3,822 markers in T42, 3,770 in T35, all on the grid's vias onto the SRAM pins, a fault of the command; `make check-sram-pin-vias` stands in and passes (all 2,112 vias lie on SRAM pins)) | `signoff` drc, lvs, routing |
+| Scan shift through every chain | every chain flushes | T42: partition 2 x 1,086 flops; final top with the final partition, four staggered groups: 8 x 2,172, 2,289 and 2,290, every bit out as sent | `make scan-sim-part scan-sim-top` |
+| Four-state run after reset | no control output unknown | T42: passes on the RTL and on the final top with the final partition netlist | `make xprop-rtl xprop-netlist` |
 
 Figures come from the runs listed in `runs/runs.rst`. `runs/signoff.csv`
 holds the figures that each configuration's last full sign-off run recorded
-(`--record`), all from run T40. Paths that touch the SRAM are estimates,
+(`--record`): the partition's from run T41, the top's from run T42. Paths that touch the SRAM are estimates,
 since its timing view is typical only, and so is SRAM power.
 
 ## Releases
 
-No release has been made of the current RTL. Release 1.5 below is the latest.
+No release has been made of the current RTL. Release 1.5 below is the
+latest. The current RTL's sign-off is run T42 (see Status), which reused
+T40's layout and T41's partition run rather than building from an empty
+build folder, and had no `--release` run.
 
 Release 1.5 is run T35, a clean and uninterrupted `make signoff` of commit
 8d8063c from a fresh clone with an empty build folder (`TOP_THREADS=10
@@ -255,26 +268,30 @@ outputs go to `build/`.
 `signoff/pending` lists every check that still fails, with its figure and
 cause. It holds only the M4.W.3 rows.
 
-- The top of the current RTL (run T40) is open only on the M4.W.3 row
-  below, and no `--release` run was made of T40. Its own scripts passed,
-  except `make test-scan-sim`, whose scan enable case was rejected with
-  another message than the one it expected; the case now accepts both, and
-  passed on T40's build (`runs/reset_fix_layout.rst`).
-- `make check-handoff` fails: the partition's models of T40 are 3.4 to
-  23.4 ps optimistic against its sign-off on 20 of 24 rows (inputs and
-  outputs, setup and hold, at SS, TT and FF), and the top's up to 42.3 ps
-  on 18 of 24, over the 3 ps now allowed.
-  `write_timing_model` sets the SDC's derates aside and the timer that
-  reads a model does not derate its checks. The clock port is also written
-  with an ideal edge, and the SDC's output load stays in the session's
-  parasitics. A trial writer that takes the checks from a second pass with
-  every delay set to its derated value brings the inputs and output setup
-  within 3 ps on T39's and T40's partitions, but output hold stays 8.4 to
-  19.9 ps optimistic, because a model carries one clock-to-output delay
-  per output, from its slowest path. Those models also ask more hold at the
-  partition's inputs than the top's layout read, so they need a new top
-  layout (`runs/reset_fix_layout.rst`, Hand-off models against sign-off).
-  The trial writer was not run on the top's models.
+- The top of the current RTL (T40's layout, run through sign-off in T42)
+  is open only on the M4.W.3 row below, and no `--release` run was made of
+  it. Every own script passed in T42, `make test-scan-sim` with the scan
+  enable case that 4495414 mended after T40 (`runs/reset_fix_layout.rst`).
+- The signed-off top was placed and routed by 600ece6 against the
+  partition's models of the old writer, whose input checks carry no
+  derates, and signed off against the new models, which ask up to about
+  10 ps more hold at the partition's inputs (+17.9 ps left at FF). A
+  `make signoff` of this commit lays the top out again against the new
+  models; that run has not been made, so the flow at this commit has no
+  signed-off top of its own. Run T41, whose top stages also read the
+  partition's early models for min analysis, was stopped at the global
+  step (setup -59.8 ps and hold -76.0 ps after the shift step's 630 delay
+  chain buffers, 220 of them on the issue registers), and the top's stages
+  read one model a corner again since 2f90ea4. Why the chains grew on the
+  issue registers was not found.
+- Sign-off reads one Liberty model of the partition a corner, the one for
+  max analysis, so the top's sign-off takes the hold of paths from the
+  partition's outputs from their slowest clock-to-output arcs. Read alone,
+  that model's output hold was 8.4 to 19.9 ps optimistic against the
+  partition's sign-off of T40 (`runs/reset_fix_layout.rst`). The top's
+  stages read the same model, so its hold repair sees those paths the same
+  way. Flat timing of the whole hierarchy (`make flat-timing`) times them
+  from the netlists.
 - The top's DRC finds M4.W.3 at the grid's vias onto the SRAMs' 96 nm M4
   supply pins. The partition's own sign-off run draws its black-box SRAMs as
   their pins and passes on the same shapes, but the top's run does not draw
