@@ -13,10 +13,9 @@ HANDOFF_JOBS ?= 3
 # times the block by its model would pass a path that fails by as much.
 # Each level hands over a model pair per corner (flow/lib/timing_model.tcl),
 # the model for max analysis and its early model for min analysis. Written
-# by write_timing_model alone, the partition's models of run T40 were up to
-# 23.4 ps optimistic (no derates in the checks, one clock-to-output delay
-# from the slowest path); the pair from the same layout came within 1.9 ps
-# optimistic and 3.0 ps pessimistic at SS, TT and FF.
+# by write_timing_model alone, the models of run T40 were up to 23.4 ps
+# (partition) and 42.3 ps (top) optimistic; the pairs of run T42, from the
+# same layouts, came within 0.6 ps optimistic at SS, TT and FF.
 HANDOFF_OPTIMISM_PS ?= 3
 HANDOFF_BOUND_PS ?= 10
 HANDOFF_BOUND_PCT ?= 10

@@ -248,7 +248,7 @@ whose clock-to-output arcs come from the fastest paths, for min analysis;
 each corner written in a session of its own) and SPEF at each corner, the stitched flat
 SPEF, and the top's SDC for func and shift, with a generated `manifest.txt`
 (file, size, checksum, commit and run). Its checks hold the partition's
-views to those that the top's sign-off read, and each Liberty model's port
+views to those that the top's sign-off read, and each model pair's port
 slacks to the level's sign-off figures: at most 3 ps above them
 (optimistic), and at most 10 ps and 10% of the clock's late arrival below
 them (pessimistic). doc/integration.rst is written for
