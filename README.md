@@ -292,6 +292,11 @@ cause. It holds only the M4.W.3 rows.
   stages read the same model, so its hold repair sees those paths the same
   way. Flat timing of the whole hierarchy (`make flat-timing`) times them
   from the netlists.
+- The hand-off timing check compares the worst port slack of each group
+  (clock, direction and check) with sign-off's, not each port's. A port
+  whose model is optimistic passes while another port sets the group's
+  worst: with 6e77511's writer, T40's top model at FF was 9.0 ps optimistic
+  on `ring_in_reg[3]` while its `ring_clk` input hold row passed.
 - The top's DRC finds M4.W.3 at the grid's vias onto the SRAMs' 96 nm M4
   supply pins. The partition's own sign-off run draws its black-box SRAMs as
   their pins and passes on the same shapes, but the top's run does not draw
