@@ -17,6 +17,11 @@ proc route_load {stage sdc} {
   flow_read_sdc $sdc
   set_propagated_clock [all_clocks]
   top_parasitics
+  # The delay chains time on the placement estimate, and with the
+  # platform's clock wire (51 ohm/um) run T43's shift step read the
+  # response registers' capture 76 ps later than sign-off did, so their
+  # chains were three delay cells long. The clock step's M5 figure is used.
+  set_wire_rc -clock -layer M5
   set_routing_layers -signal $::min_layer-$::max_layer -clock M4-$::max_layer
 
   top_route_adjustments
@@ -119,7 +124,11 @@ if {$step eq "shift"} {
   route_load clock $shift_sdc
   route_summary shift_before
   flow_report $out_dir shift_hold {report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1}
-  hold_chains shift 5 HB4xp67_ASAP7_75t_L 60
+  # A chain's endpoint can also end a path from a later group, which has
+  # only the 1.25 ns stagger for its setup. Those chains stop at 80 ps of
+  # shift setup: in T43, 240 ps of delay cells on lsu_rsp_data[100] left
+  # the path from partition 7 at -56.7 ps at sign-off.
+  hold_chains shift 5 HB4xp67_ASAP7_75t_L 60 {} 80
   detailed_placement -max_displacement $displacement
   check_placement -verbose
   estimate_parasitics -placement
