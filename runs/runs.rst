@@ -494,3 +494,23 @@ run P5), so their netlists were not equal to the RTL.
      - top router 0 (T40's routing); sign-off DRC: 3,822 M4.W.3 (tool)
      - top 4,740
      - :doc:`reset_fix_layout`
+   * - T43
+     - both
+     - clean checkout 8650461, ``make signoff`` (``TOP_THREADS=10``), uninterrupted: partition equal byte for byte to T40's and T41's, SIGNOFF PASS in both configurations and with ``--release``; top placed and clocked on the new model pairs (port registers 57.2 ps apart before the balance), 617 shift chain cells; top SIGNOFF FAIL in both configurations on shift setup at SS (-56.7 ps, 3 endpoints) beside the M4.W.3 row (3,822 markers, tool); every own script, the hand-off (models at most 0.6 ps optimistic) and its bad cases pass; 4 h 56 min beside run T44 and the release runs
+     - partition +22.0; top +33.8 func, -56.7 shift (sign-off, SS)
+     - top -72.5 (shift SS)
+     - partition +5.0; top +6.5 (sign-off, func FF)
+     - 0
+     - partition clean; top router 0 at the fourteenth pass; sign-off DRC: 3,822 M4.W.3 (tool)
+     - partition 2,150; top 4,847 (hold buffers 4.44%, SLVT 84 cells)
+     - :doc:`clean_signoff_t43`
+   * - T44
+     - top
+     - checkout 8650461 with c40b5e7's route script, restarted from T43's clock stage: the shift step chains 98 endpoints with 148 cells (T43 393 with 617), none skipped for setup, and the global step's partition input chains fall from 455 to 7 cells; stopped at the first detailed routing iteration to free the cores for T43's release runs
+     - +24.2 (estimate, before detailed routing)
+     - 0
+     - -3.6 (estimate)
+     - 0
+     - stopped at the first iteration (31,213)
+     - 
+     - :doc:`clean_signoff_t43`
