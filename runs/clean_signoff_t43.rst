@@ -145,6 +145,10 @@ cases. ``make signoff`` ended with an error for the top's sign-off after 4
 h 56 min, beside run T44 and, for the last half hour, the top's release
 runs.
 
+The top's ``--release`` runs, each with its own ``--out`` from T43's
+build, gave SIGNOFF FAIL in both configurations (28 passed) on slack and
+drc: the shift setup miss, and the M4.W.3 row, which a release counts.
+
 T44: the fix judged at the global step
 --------------------------------------
 

@@ -496,7 +496,7 @@ run P5), so their netlists were not equal to the RTL.
      - :doc:`reset_fix_layout`
    * - T43
      - both
-     - clean checkout 8650461, ``make signoff`` (``TOP_THREADS=10``), uninterrupted: partition equal byte for byte to T40's and T41's, SIGNOFF PASS in both configurations and with ``--release``; top placed and clocked on the new model pairs (port registers 57.2 ps apart before the balance), 617 shift chain cells; top SIGNOFF FAIL in both configurations on shift setup at SS (-56.7 ps, 3 endpoints) beside the M4.W.3 row (3,822 markers, tool); every own script, the hand-off (models at most 0.6 ps optimistic) and its bad cases pass; 4 h 56 min beside run T44 and the release runs
+     - clean checkout 8650461, ``make signoff`` (``TOP_THREADS=10``), uninterrupted: partition equal byte for byte to T40's and T41's, SIGNOFF PASS in both configurations and with ``--release``; top placed and clocked on the new model pairs (port registers 57.2 ps apart before the balance), 617 shift chain cells; top SIGNOFF FAIL in both configurations on shift setup at SS (-56.7 ps, 3 endpoints) beside the M4.W.3 row (3,822 markers, tool), and with ``--release`` SIGNOFF FAIL on slack and drc (28 passed); every own script, the hand-off (models at most 0.6 ps optimistic) and its bad cases pass; 4 h 56 min beside run T44 and the release runs
      - partition +22.0; top +33.8 func, -56.7 shift (sign-off, SS)
      - top -72.5 (shift SS)
      - partition +5.0; top +6.5 (sign-off, func FF)

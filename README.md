@@ -93,8 +93,10 @@ configurations, also with `--release`. Its run record gives the rest.
 | 1.0 | T15 | 5b090a1 | `atu_top-shift` failed drc, func hold at FF and slew; `atu_top` gave no verdict |
 
 Release 1.5's RTL has the two ring faults that dfdec3c fixed, and its top's
-IR figure (1.50%) rests on bumps 25 um apart. T43's `--release` runs are
-in the run table (row T43).
+IR figure (1.50%) rests on bumps 25 um apart. T43's `--release` runs gave
+SIGNOFF PASS for both partition configurations (29 passed) and SIGNOFF
+FAIL for both top configurations (28 passed) on slack and on the M4.W.3
+row, since a release allows no open row.
 
 ## Layout of the repository
 
