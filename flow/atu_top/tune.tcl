@@ -121,7 +121,10 @@ if {$mode eq "func"} {
   # lane address ports, which also drives the compare logic, and run T30
   # ended at +6.4 ps of setup there. Setup is repaired to 25 ps here, and
   # the hold repair may not take it under 20 ps.
-  repair_timing -setup -setup_margin 25 -max_passes 10
+  # Buffers stay: most are hold delay cells, and removing one joins two
+  # routed nets, which the incremental global router could not do in run
+  # T45 (GRT-0703 at the first setup move).
+  repair_timing -setup -setup_margin 25 -max_passes 10 -skip_buffer_removal
   repair_timing -hold -hold_margin 5 -setup_margin 20
 } else {
   # The shift misses are a few chain and ring inputs of partitions (run
