@@ -26,9 +26,10 @@ with the partition's models of the current writer (row T42). Its partition
 passes sign-off in both modes, and its top is open on the same DRC item
 alone. The sections Layers and power, `IR drop`_ and `Views handed over`_
 give the figures of T40's layout, and the other sections still give release
-1.5's. Run T43, a clean ``make signoff`` of the same RTL, laid the top out
-again and is not used here, since its top misses shift setup (the README,
-Open items).
+1.5's. Runs T43 and T45, clean ``make signoff`` runs of the same RTL, and
+T46, which restarts T45 at the top's timing ECO, laid the top out again and
+are not used here, since their tops miss a target (the README, Open
+items).
 
 Placement and outline
 ---------------------

@@ -514,3 +514,23 @@ run P5), so their netlists were not equal to the RTL.
      - stopped at the first iteration (31,213)
      - 
      - :doc:`clean_signoff_t43`
+   * - T45
+     - both
+     - clean checkout b7d5cb1, ``make signoff`` (``TOP_THREADS=10``), alone: partition equal byte for byte to T43's, SIGNOFF PASS in both configurations and with ``--release`` (29 passed); top route stage equal to T44's, detailed routing clean; the timing ECO's setup repair stopped on GRT-0703 after removing a buffer, so the top had no final database and the run was stopped after 2 h 20 min
+     - partition +22.0 (sign-off); top -3.2 (ECO, before repair)
+     - top -3.2
+     - partition +5.0; top -11.8 (ECO, before repair)
+     - 0
+     - partition clean; top router 0 at the twelfth pass
+     - partition 2,150
+     - :doc:`clean_signoff_t45`
+   * - T46
+     - top
+     - T45's build from the route repair stage with 4e4b690's timing ECO (buffer removal skipped): top SIGNOFF FAIL in both configurations on the ``clk`` port register skew (65.4, 61.2 and 60.0 ps at SS, TT and FF against 55.6) and on the stale shift setup rows (shift setup now +140.9 ps), beside the M4.W.3 row (3,822 markers, tool); no ``--release`` run
+     - top +27.1 (sign-off, func SS)
+     - 0
+     - top +5.5 (sign-off, FF)
+     - 0
+     - top router 0; sign-off DRC: 3,822 M4.W.3 (tool)
+     - top 4,773 (hold buffers 2.97%, SLVT 16 cells)
+     - :doc:`clean_signoff_t45`

@@ -42,34 +42,34 @@ atu_top,bench_lane_ops_per_cycle,8
 atu_top,bench_latency_cycles,9
 atu_top,bench_shift_window_from_ns,26255.2
 atu_top,bench_shift_window_to_ns,28255.2
-atu_top,cell_area_um2,4847.28
+atu_top,cell_area_um2,4772.73
 atu_top,core_area_um2,95898.9
 atu_top,die_area_um2,95898.9
 atu_top,excepted_endpoints,2379
 atu_top,exceptions,16
-atu_top,hold_slack_ns,0.006523
+atu_top,hold_slack_ns,0.005517
 atu_top,max_delays_ns,6.111
 atu_top,period_ns,1.111
-atu_top,power_mw,176.357
-atu_top,setup_slack_ns,-0.056671
+atu_top,power_mw,176.328
+atu_top,setup_slack_ns,0.027052
 atu_top,synth_cells,26111
 atu_top,timed_endpoints,22031
-atu_top,wire_length_um,593564
+atu_top,wire_length_um,589957
 atu_top-shift,bench_cycles,1815
 atu_top-shift,bench_lane_ops_per_cycle,8
 atu_top-shift,bench_latency_cycles,9
 atu_top-shift,bench_shift_window_from_ns,26255.2
 atu_top-shift,bench_shift_window_to_ns,28255.2
-atu_top-shift,cell_area_um2,4847.28
+atu_top-shift,cell_area_um2,4772.73
 atu_top-shift,core_area_um2,95898.9
 atu_top-shift,die_area_um2,95898.9
 atu_top-shift,excepted_endpoints,2379
 atu_top-shift,exceptions,16
-atu_top-shift,hold_slack_ns,0.006523
+atu_top-shift,hold_slack_ns,0.005517
 atu_top-shift,max_delays_ns,6.111
 atu_top-shift,period_ns,1.111
-atu_top-shift,power_mw,51.3023
-atu_top-shift,setup_slack_ns,-0.056671
+atu_top-shift,power_mw,51.2165
+atu_top-shift,setup_slack_ns,0.027052
 atu_top-shift,synth_cells,26111
 atu_top-shift,timed_endpoints,22031
-atu_top-shift,wire_length_um,593564
+atu_top-shift,wire_length_um,589957

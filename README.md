@@ -10,30 +10,30 @@ hardened partitions, and a top with the request stage, both crossbars and a
 register ring. It is built in ASAP7 for 900 MHz at SS (0.63 V, 100 C) with
 staggered-clock scan.
 
-![atu_top, final layout of run T43](runs/atu_top_final_t43.png)
+![atu_top, final layout of run T46](runs/atu_top_final_t46.png)
 
-The top as laid out in run T43, without its routing: the eight partitions in
+The top as laid out in run T46, without its routing: the eight partitions in
 two columns with their SRAMs (the east column mirrored to face the spine),
 the 64 um spine with the top's cells and the port register fences beside
 each partition, the lane and response pins on the south edge, the ring pins
 on the west edge, and the four M6 bands left to the L1 fill bus.
 
-**Status: not signed off; RTL frozen.** Run T43 is a clean and
-uninterrupted `make signoff` of commit 8650461 from a fresh clone with an
-empty build folder. The partition gives SIGNOFF PASS in both
-configurations, also with `--release`. Both top configurations give
-SIGNOFF FAIL on one slack item, shift setup at SS (-56.7 ps, 3 of 10,852
-endpoints, from partition 7's `rsp_lane[5]` into `lsu_rsp_data[100]`),
-besides the M4.W.3 DRC row that `signoff/pending` keeps as a fault of the
-command (3,822 markers). Every other top item passes, and so do every own
-script, `make handoff` and its bad cases. The shift miss comes from delay
-chains that the top's shift step put on response registers, timed with the
-platform's clock wire resistance. Commit c40b5e7 mends that in the flow,
-and has been run from T43's clock stage through the global step only
-(run T44, stopped in detailed routing to give the cores to T43's
-release runs), so no run has signed off the flow of this commit
-(`runs/clean_signoff_t43.rst`). The latest release is 1.5 (run T35),
-whose RTL lacks the ring fixes of dfdec3c (Releases).
+**Status: not signed off; RTL frozen.** Run T45 is a clean `make signoff`
+of commit b7d5cb1 from a fresh clone with an empty build folder. The
+partition gives SIGNOFF PASS in both configurations, also with
+`--release`. The top stopped in its timing ECO on an error of the global
+router, which commit 4e4b690 mends. Run T46 took T45's build from the
+top's route repair stage with that fix. Both top configurations give
+SIGNOFF FAIL on the port register skew of `clk` (65.4 ps at SS against
+55.6 ps, 48 of 1,972 registers over), besides the M4.W.3 DRC row that
+`signoff/pending` keeps as a fault of the command (3,822 markers). Shift
+setup, which T43 missed, now passes at +140.9 ps, so its pending rows,
+the only other failure, were removed. Every other top item passes, as do
+every own script, `make handoff` and its bad cases. The skew comes from
+clock tree leaves that hang from branch buffers up to 108 um away (Open
+items). No clean run has yet signed off the flow of this commit
+(`runs/clean_signoff_t45.rst`). The latest release is 1.5 (run T35), whose
+RTL lacks the ring fixes of dfdec3c (Releases).
 
 The RTL is frozen (doc/plan.rst, RTL freeze), declared at commit 009331b.
 Three changes have been made since, each for a reason from a report or a
@@ -44,10 +44,12 @@ failing test: the ring reset mask moved for the hand-off's timing model
 
 ## Targets and results
 
-Measured in run T43 (clean `make signoff` of 8650461) unless the row says
-otherwise. Paths that touch the SRAM are estimates, since its timing view
-is typical only, and so is SRAM power. `runs/signoff.csv` holds the figures
-that T43's sign-off runs recorded (`--record`).
+Measured in run T46 (T45's clean build of b7d5cb1, restarted at the top's
+timing ECO with 4e4b690) unless the row says otherwise. The partition rows
+are T45's, which equal T43's byte for byte. Paths that touch the SRAM
+are estimates, since its timing view is typical only, and so is SRAM
+power. `runs/signoff.csv` holds the figures that T45's partition and
+T46's top sign-off runs recorded (`--record`).
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
@@ -55,29 +57,30 @@ that T43's sign-off runs recorded (`--record`).
 | Response latency | at most 10 cycles | 9 | every bench run with uncontended ops |
 | Bench coverage | 90% of lines and branches | 100% of lines and branches at both levels | `signoff` coverage, in CI |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20, partition 27 of 30 and 19 of 20 (the survivors are explained in doc/testbench.rst, Mutants) | `signoff` mutants, in CI |
-| Partition sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS in both configurations, also with `--release` | `make signoff` |
+| Partition sign-off, func and shift | SIGNOFF PASS | SIGNOFF PASS in both configurations, also with `--release` (T45) | `make signoff` |
 | Partition setup and hold, SS, TT and FF, both modes | met | setup +22.0 ps, hold +5.0 ps (worst of modes and corners) | `signoff` slack |
 | Partition outline | 53%, aspect 1.4:1 | die 8,289.8 um2 (107.73 x 76.95 um), aspect 1.40; 53.2% after placement | `signoff` goals, `make check-floorplan` |
 | Partition static IR drop | 0.8% (share of the 3% at 1.25x load) | 0.65% in func, 0.22% in shift | `signoff` ir |
 | Partition power, func and shift | | 19.60 mW (FP32 workload), 5.05 mW (shift) | `signoff` power |
 | SRAM power | within 5% of 2.5 mW an access | 8.73 mW for the partition's 8 macros at 3.60 accesses a cycle, 3.1% under (partition func run) | `make check-sram-power-part` |
-| SLVT share | at most 32% of cells | 0% in the partition; 0.25% in the top (84 cells) | `make check-cells-part check-cells-top` |
-| Hold buffers | under 8% of cell area, both modes | partition 3.03% (710 buffers); top 4.44% over both modes (2,108 buffers, 215.10 of 4,847.28 um2) | `make check-cells-part check-cells-top` |
-| Top setup and hold, SS, TT and FF, both modes | met | **missed**: shift setup at SS -56.7 ps (3 endpoints, Open items); func setup +33.8 ps at SS; func hold +18.3, +14.8 and +6.5 ps, shift hold +32.6, +17.5 and +7.0 ps at SS, TT and FF | `signoff` slack, timed with the partition's Liberty views |
-| Flat timing of the hierarchy, SS and FF, both modes | met | func setup +22.0 ps (SS), func hold +18.3 ps at SS and +6.5 ps at FF; shift hold +30.1 ps at SS and +6.9 ps at FF; no slew violation. Shift setup is not judged here, since scan flops' D pins are false once their SE is seen held at 1 | `make flat-timing` |
-| Slew, capacitance, fanout | within Liberty's and the SDC's limits | met at both levels; top worst slew 0.280 ns at SS, worst capacitance 16.0 fF at FF | `signoff` electrical |
-| Clock pin slew | `signoff` clocks bound, 60 ps at TT | top 49.6 ps at `req_data[135]/CLK`, 0 of 4,579 pins over; partition met | `signoff` clocks |
-| Skew at port registers | `signoff` clocks bounds (55.6 ps on clk) | top: clk 54.2, 49.2 and 47.1 ps at SS, TT and FF over 1,972 (mean insertion 536 ps at SS), ring 6.2 ps, scan_clk_g0 179.7 ps (limit 250); partition: clk 8.4 ps, ring 2.2 ps, scan_clk 116.4 ps at SS | `signoff` clocks |
+| SLVT share | at most 32% of cells | 0% in the partition; 0.05% in the top (16 cells) | `make check-cells-part check-cells-top` |
+| Hold buffers | under 8% of cell area, both modes | partition 3.03% (710 buffers); top 2.97% over both modes (1,388 buffers, 141.59 of 4,772.73 um2) | `make check-cells-part check-cells-top` |
+| Top setup and hold, SS, TT and FF, both modes | met | func setup +27.1 ps and shift setup +140.9 ps at SS; func hold +19.2, +12.4 and +5.5 ps, shift hold +16.8, +12.3 and +5.5 ps at SS, TT and FF | `signoff` slack, timed with the partition's Liberty views |
+| Flat timing of the hierarchy, SS and FF, both modes | met | func setup +22.0 ps (SS), func hold +19.2 ps at SS and +5.5 ps at FF; shift hold +28.8 ps at SS and +5.5 ps at FF; no slew violation. Shift setup is not judged here, since scan flops' D pins are false once their SE is seen held at 1 | `make flat-timing` |
+| Slew, capacitance, fanout | within Liberty's and the SDC's limits | met at both levels; top worst slew 0.293 ns at SS, worst capacitance 16.3 fF at FF | `signoff` electrical |
+| Clock pin slew | `signoff` clocks bound, 60 ps at TT | top 47.9 ps at `req_data[135]/CLK`, 0 of 4,579 pins over; partition met | `signoff` clocks |
+| Skew at port registers | `signoff` clocks bounds (55.6 ps on clk) | **missed**: top clk 65.4, 61.2 and 60.0 ps at SS, TT and FF, 48, 9 and 7 of 1,972 over (mean insertion 548 ps at SS, Open items); top ring 6.9 ps, scan_clk_g0 171.2 ps (limit 250); partition: clk 8.4 ps, ring 2.2 ps, scan_clk 116.4 ps at SS | `signoff` clocks |
 | Channels between partitions | at most 10 um | 5.0 um | `make check-top-floorplan` |
-| Top static IR drop | 1.6% at bumps of a 50 um pitch | func 1.19% (VSS, 8.32 mV; VDD 1.14%), shift 0.50%, on 21 VDD and 21 VSS bumps of one 50 um array, with each partition at its own run's power | `signoff` ir |
-| Top power, func and shift | | 176.4 mW and 51.3 mW | `signoff` power |
+| Top static IR drop | 1.6% at bumps of a 50 um pitch | func 1.19% (VSS, 8.32 mV; VDD 1.14%), shift 0.49%, on 21 VDD and 21 VSS bumps of one 50 um array, with each partition at its own run's power | `signoff` ir |
+| Top power, func and shift | | 176.3 mW and 51.2 mW | `signoff` power |
 | DRC and LVS | clean | partition clean; top LVS and routing clean; top DRC open only on M4.W.3 (3,822 markers, all on the grid's vias onto the SRAM pins, a fault of the command; `make check-sram-pin-vias` stands in and passes) | `signoff` drc, lvs, routing |
 | Scan shift through every chain | every chain flushes | partition 2 x 1,086 flops; final top with the final partition, four staggered groups: 8 x 2,172, 2,289 and 2,290, every bit out as sent | `make scan-sim-part scan-sim-top` |
 | Four-state run after reset | no control output unknown | passes on the RTL and on the final top with the final partition netlist | `make xprop-rtl xprop-netlist` |
 
 ## Releases
 
-No release has been made of the current RTL: T43's top misses a target.
+No release has been made of the current RTL: no clean run of it has a
+top that meets its targets.
 Each release below is a clean and uninterrupted `make signoff` of its
 commit, followed by `signoff run --release` on each configuration from the
 run's build. Every release's partition gave SIGNOFF PASS in both
@@ -93,10 +96,12 @@ configurations, also with `--release`. Its run record gives the rest.
 | 1.0 | T15 | 5b090a1 | `atu_top-shift` failed drc, func hold at FF and slew; `atu_top` gave no verdict |
 
 Release 1.5's RTL has the two ring faults that dfdec3c fixed, and its top's
-IR figure (1.50%) rests on bumps 25 um apart. T43's `--release` runs gave
-SIGNOFF PASS for both partition configurations (29 passed) and SIGNOFF
-FAIL for both top configurations (28 passed) on slack and on the M4.W.3
-row, since a release allows no open row.
+IR figure (1.50%) rests on bumps 25 um apart. Of the current RTL, T43's
+and T45's `--release` runs gave SIGNOFF PASS for both partition
+configurations (29 passed). T43's gave SIGNOFF FAIL for both top
+configurations (28 passed) on slack and on the M4.W.3 row, since a release
+allows no open row. T45 had no top to release, and T46, which restarts
+from a stage, had no release run.
 
 ## Layout of the repository
 
@@ -167,36 +172,30 @@ outputs go to `build/`.
 ## Open items
 
 `signoff/pending` lists every check that still fails, with its figure and
-cause: the M4.W.3 rows and T43's shift setup rows.
+cause: the M4.W.3 rows and the `clk` port skew rows of T46.
 
-- Top shift setup at SS, -56.7 ps in T43 on three response registers. In
-  shift, a path from partition 7 (scan group 3) into a response register
-  (group 0) has the 1.25 ns between the groups' edges. The shift step had
-  put up to three HB4xp67 delay cells (240 ps at SS) on these registers'
-  D pins for the hold of paths from the group 0 partitions, timed with the
-  platform's clock wire resistance (51 ohm/um), which read the registers'
-  capture 76 ps later than sign-off. The flow's timing ECO repairs only
-  hold in shift, so nothing repaired the setup. Since c40b5e7 the route
-  steps estimate clock wires with the clock step's M5 figure and the
-  shift chains stop at 80 ps of shift setup. Restarted from T43's clock
-  stage (run T44), the shift step chained 98 endpoints with 148 cells
-  (T43: 393 with 617), none of them response or issue registers, and the
-  global step's estimate read setup +24.2 ps and hold -3.6 ps before
-  detailed routing. T44 was stopped there, so the fix is not signed off.
-  A clean `make signoff` of c40b5e7 with its release runs is the next run.
-- The top's placement follows the partition's models, since the placer's
-  timing reads them. With the pairs of 23c3e63 it changed from T40's, and
-  on it the clock tree's port registers came out 57.2 ps apart before the
-  balance (T40 15.7 ps) and 54.2 ps at sign-off, against the 55.6 ps
-  bound (T40 32.2 ps). The cause in the tree builder was not looked for.
-  With the late leaves the top's hold buffers rose from 2.67% to 4.44% of
-  its cell area.
+- Port register skew of `clk`, 65.4 ps at SS in T46 against 55.6 ps
+  (54.2 ps in T43 on the same tree). The tree builder hangs 15 leaves from
+  two level 4 branch buffers in the middle of the spine, 85 to 108 um
+  away, and their entry registers come up to 57 ps late before the port
+  register balance. The balance reads 34.2 ps on the placement estimate,
+  and the routed long clock wires add the rest. The retap of late branches
+  only looks at the tree's repeaters, so it misses these wires. A trial
+  that drove the late leaves from nearer branch buffers took the skew
+  before the balance to 38.1 ps but left 52.1 ps after it (34.2 ps
+  without), and with a tighter early bound 33.3 ps after it, so neither
+  was taken (`runs/clean_signoff_t45.rst`). Most of the skew is added
+  between the clock step's estimate and sign-off, and where it is added
+  has not been traced yet.
+- The top's timing ECO skips buffer removal in its setup repair since
+  4e4b690, because removing a buffer on the routed database stopped T45 on
+  GRT-0703. T46 is the only run of it, and it is not a clean run.
 - The top's DRC finds M4.W.3 at the grid's vias onto the SRAMs' 96 nm M4
   supply pins. The partition's own sign-off run draws its black-box SRAMs as
   their pins and passes on the same shapes, but the top's run does not draw
   the SRAMs nested in the partition, so the via shapes stand alone there. This
   is listed as a fault of the command (3,770 markers in most runs up to T35, 3,822
-  in T23, T40, T42 and T43, signoff 1.6d, tried again in each run), and
+  in T23, T40, T42, T43 and T46, signoff 1.6d, tried again in each run), and
   `make check-sram-pin-vias` (every one of the 2,112 vias lies on an SRAM
   pin) stands in for it.
 - Sign-off reads one Liberty model of the partition a corner, the one for
@@ -207,10 +206,11 @@ cause: the M4.W.3 rows and T43's shift setup rows.
   stages read the same model. Flat timing of the whole hierarchy (`make
   flat-timing`) times those paths from the netlists. Run T41, whose top
   stages read the early models too, was stopped at the global step; its
-  placement and tree were T43's, so its delay chains had the same cause.
+  placement and tree were T43's, so its delay chains had the cause that
+  c40b5e7 mended.
 - Flat timing's shift mode treats scan flops' D pins as false once their
-  SE is seen held at 1, so it does not time the cross-group paths that
-  T43's sign-off failed.
+  SE is seen held at 1, so it does not time cross-group paths in shift,
+  such as those that T43's sign-off failed.
 - The hand-off timing check compares the worst port slack of each group
   (clock, direction and check) with sign-off's, not each port's. A port
   whose model is optimistic passes while another port sets the group's
@@ -224,7 +224,7 @@ cause: the M4.W.3 rows and T43's shift setup rows.
 - `flow/atu_top/route.tcl` and `flow/atu_top/tune.tcl` call `set_dont_use`
   before they load the libraries, so it holds nothing there: the global
   step's and the timing ECO's repairs may use SLVT cells and the HB*xp67
-  delay cells (84 SLVT cells in T43's top). The results pass the SLVT and
+  delay cells (16 SLVT cells in T46's top). The results pass the SLVT and
   hold-buffer targets, so the order was left as it is. The partition's
   `route.tcl` and its hold ECO (`flow/atu_part/tune.tcl`) have the same
   order.
@@ -243,4 +243,4 @@ cause: the M4.W.3 rows and T43's shift setup rows.
   database, is outside `make signoff` and CI, since the partition meets
   setup without it. It runs at 8650461 (on T43's placed partition it found
   no setup violation and left no SLVT cell). The top's route repair
-  (`eco-top`) stays in the flow and found nothing to repair in T43.
+  (`eco-top`) stays in the flow and found nothing to repair in T43 and T45.
