@@ -34,16 +34,19 @@ The timing ECO's functional session then stopped:
       0* |  0 |  0 |  0 |  0 |  0 | +0.0% | -3.240 | -3.2 | -3.2 | 2 | u_req.entry_data_q\[485\]$_DFFE_PP_/D
    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
 
-The session's setup repair starts with buffer removal. Removing a buffer
-joins its two nets, and the incremental global router, which follows the
-netlist in this session, found no segment of the joined route at the pin.
-T43's session never got that far, since its one setup miss was mended by a
-VT swap. ``make signoff`` went on to sign off a top that had no final
+The error came at the setup repair's first move, and the repair's
+sequence starts with buffer removal. Removing a buffer joins its two nets
+into one, and GRT-0703 is the incremental global router, which follows the
+netlist in this session, finding no segment of a route at a pin. In T43
+the same repair mended its one setup miss with a VT swap and removed no
+buffer. ``make signoff`` went on to sign off a top that had no final
 database, so T45 was stopped there, after 2 h 20 min.
 
 Fix (4e4b690): the session's setup repair skips buffer removal. Most of
 the top's buffers at this stage are hold delay cells, so removing one only
-trades setup for a hold miss that the next repair puts back.
+trades setup for a hold miss that the next repair puts back. With it, the
+session ran through on the same database (below), which bears out the
+cause, though the net that the router stopped on was not identified.
 
 T46: the ECO mended
 -------------------
@@ -95,6 +98,9 @@ corners.
    * - Worst clock pin slew at TT (bound 60 ps)
      - 49.6 ps
      - 47.9 ps
+   * - Hold buffers over both modes, SLVT cells
+     - 4.44% (2,108), 84
+     - 2.97% (1,388), 16
    * - Worst slew at SS (bound 320 ps)
      - 280 ps
      - 293 ps
