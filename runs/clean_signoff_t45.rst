@@ -131,9 +131,8 @@ flops come up to 57 ps after the port registers' mean (509.8 ps), while
 ``clkbuf_leaf_84``, 1 um from its branch buffer, ends at 509.1 ps. The retap of late branches only
 looks at the repeaters that the tree's repair adds, so it leaves these
 wires alone. The balance then moves 656 registers and reads 34.2 ps on the
-placement estimate, but the routed long clock wires come out slower than
-the estimate: 54.2 ps at sign-off in T43, and 65.4 ps in T46, whose
-routing differs from T43's around the changed delay chains.
+placement estimate, but sign-off reads 54.2 ps in T43 and 65.4 ps in T46,
+whose routing differs from T43's around the changed delay chains.
 
 A trial drove each late leaf from one of the four branch buffers nearer
 to it than its own, under the rule of the late branch retap. It moved 12

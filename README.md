@@ -179,14 +179,14 @@ cause: the M4.W.3 rows and the `clk` port skew rows of T46.
   two level 4 branch buffers in the middle of the spine, 85 to 108 um
   away, and their entry registers come up to 57 ps late before the port
   register balance. The balance reads 34.2 ps on the placement estimate,
-  and the routed long clock wires add the rest. The retap of late branches
+  and sign-off 20 to 31 ps more. The retap of late branches
   only looks at the tree's repeaters, so it misses these wires. A trial
   that drove the late leaves from nearer branch buffers took the skew
   before the balance to 38.1 ps but left 52.1 ps after it (34.2 ps
   without), and with a tighter early bound 33.3 ps after it, so neither
-  was taken (`runs/clean_signoff_t45.rst`). Most of the skew is added
-  between the clock step's estimate and sign-off, and where it is added
-  has not been traced yet.
+  was taken (`runs/clean_signoff_t45.rst`). Where the routed tree adds
+  the skew that the clock step's estimate does not show has not been
+  traced yet.
 - The top's timing ECO skips buffer removal in its setup repair since
   4e4b690, because removing a buffer on the routed database stopped T45 on
   GRT-0703. T46 is the only run of it, and it is not a clean run.
